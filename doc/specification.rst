@@ -1,0 +1,641 @@
+.. ===========================================================================
+.. specification.rst    Hebei-TWC architecture, floorplan and clocking
+.. ===========================================================================
+
+=======================
+Hebei-TWC Specification
+=======================
+
+1. Design
+=========
+
+Hebei-TWC is the line-scan registration comparator of a web print
+inspection processor, built in IHP SG13G2 for a 100 MHz clock. It compares
+each line of a 4,096-pixel, 8-bit line-scan camera with a stored reference
+image and returns a defect map and a per-line summary. The camera delivers
+four taps of 1,024 pixels at two pixels per tap per cycle. A line period is
+625 cycles at the 160 kHz line rate, and 512 of them carry pixels.
+
+The design has two levels. ``twc_lane`` processes one tap. It is hardened
+once and placed four times as ``u_lane0`` to ``u_lane3``, and lane n serves
+tap n. ``twc_top`` holds the four lanes, the south-edge port registers, the
+pipeline stations, the line timer, the result merge, the summary builder,
+the top's ring stop and the reset synchronizers.
+
+Each lane bins every captured line into 64 sums of 16 pixels and scores it
+against W candidate reference lines by the sum of absolute differences
+(SAD). A dynamic-programming lattice over the candidates absorbs web
+stretch and encoder slip, and a traceback D lines deep fixes the reference
+offset of each line. The planned window is W = 7 with D = 8. Eight line
+periods after capture the line is read back from the capture buffer and
+compared pixel by pixel against the minimum and maximum of a 3x3 window of
+the chosen reference line, then thresholded into a flag and a 7-bit
+magnitude.
+
+Everything seen at the ports is defined in the Hebei-TWC Interface Manual:
+the ports and streams, the registers and ring protocol, the line timing,
+the resets and the lane function. This document gives the design behind
+those rules and cites the manual instead of repeating them.
+
+1.1 Units
+---------
+
+The lane is divided into the units below, one module per file.
+
+=================== ============================================== ===========================
+Unit                Function                                       State
+=================== ============================================== ===========================
+``lane_ingress``    input registers, 16-to-64 bit packers          flops
+``lane_binner``     capture and reference bin sums                 capture bins in flops
+``lane_scorer``     W SAD accumulators of 18 bits                  flops
+``lane_lattice``    cumulative costs, pointers, traceback          flops only
+``lane_comparator`` prefetch, 3x3 min and max, threshold, count    window flops, edge pixels
+``lane_egress``     output registers, per-line result              flops
+``lane_memory``     SRAM wrappers and fixed access frames          written flags and tags
+``lane_pass``       forward and return pass registers              flops
+``lane_ring_stop``  ring node, lane registers, crossing to ``clk`` ring flops, shadows
+=================== ============================================== ===========================
+
+The top and the shared wrappers are listed below.
+
+==================== =========================================================
+Module               Function
+==================== =========================================================
+``top_edge``         port registers along the south edge
+``top_station``      pipeline stations below the near lanes
+``top_line_timer``   line acceptance, numbering, compare starts, apply bit
+``top_merge``        defect map merge from the four lanes
+``top_summary``      per-line summary record
+``top_ring_stop``    top registers, commit, crossing to ``clk``
+``top_reset``        reset synchronizers of the top
+``twc_sram_1024x64`` wrapper of RM_IHPSG13_1P_1024x64_c2_bm_bist
+``twc_sram_256x48``  wrapper of RM_IHPSG13_1P_256x48_c2_bm_bist
+``twc_clock_gate``   sg13g2_slgcp_1 with SCE on ``scan_en``
+``twc_sync``         two-stage synchronizer
+``twc_reset_sync``   reset synchronizer, bypassed when ``test_mode`` = 1
+==================== =========================================================
+
+2. Line schedule
+================
+
+Each lane repeats the same schedule in every line period. The table below
+gives the work done in the period of capture line n for W = 7 and D = 8.
+Cycle 0 is the line start at the lane's input register, and S is the
+compare start of line n-8, which is cycle 0 at the full line rate.
+
+==================================================== ======================== ==================
+Work                                                 Cycles                   Memory
+==================================================== ======================== ==================
+Pack capture line n into slot n mod 8                0 to 515                 capture buffer
+Pack reference line n+3 into ring slot (n+3) mod 16  with the reference beats reference ring
+Bin capture line n and reference line n+3            with the beats           signature store
+SAD of line n against candidates n-3 to n+2          as capture bins complete signature store
+SAD against candidate n+3                            with the reference bins  none
+Lattice update and traceback of line n               40 cycles after the      lattice flops
+                                                     scoring event
+Latch the offset of line n-8 and prefetch            S-24 to S                capture buffer,
+                                                                              reference ring
+Compare line n-8 against rows r-1, r and r+1         S to S+511, then the     capture buffer,
+                                                     lane pipeline            reference ring
+==================================================== ======================== ==================
+
+The candidates n-3 to n+2 were binned in earlier periods and are read from
+the signature store as each word of four capture bins completes. Candidate
+n+3 is the reference line arriving in the same period and is scored as its
+bins complete, so the scoring of line n ends with the 512th reference beat.
+The scoring event, the traceback publication and the prefetch point are
+defined in the Hebei-TWC Interface Manual, section 3.5.
+
+At W = 5 the lane scores line n against candidates n-2 to n+2, all of them
+already in the signature store. The newest reference line is not a
+candidate, so the store is read five times per word instead of W-1 times.
+The rest of the schedule is unchanged.
+
+At W = 9 the newest candidate of line n, line n+4, arrives only in period
+n+1. Scoring therefore runs one line late. In period p the lane scores line
+p-1 against candidates p-5 to p+3, and the capture bins of line p-1 are
+held through period p in a second set of bin flops. The compare moves one
+period earlier and D drops to 6 (section 4).
+
+3. Memories
+===========
+
+Each lane has four single-port macros of the PDK, listed below. Every
+access follows a fixed frame per macro, so there is no arbitration.
+
+================ ================================ ======== ======================== ==================================
+Instance         Macro                            Placed   Contents                 Accesses
+================ ================================ ======== ======================== ==================================
+capture buffer   RM_IHPSG13_1P_1024x64_c2_bm_bist MX       8 lines x 128 words      1 read, 1 write per 4 cycles,
+                                                                                    read first
+ring bank 0      RM_IHPSG13_1P_1024x64_c2_bm_bist R0       even ring slots,         at most 2 reads and 1 write
+                                                           8 x 128 words            per 4 cycles
+ring bank 1      RM_IHPSG13_1P_1024x64_c2_bm_bist MX       odd ring slots,          at most 2 reads and 1 write
+                                                           8 x 128 words            per 4 cycles
+signature store  RM_IHPSG13_1P_256x48_c2_bm_bist  R0       16 lines x 16 words      W-1 reads (5 at W = 5) and
+                                                           of 4 bins                1 write per 32 cycles
+================ ================================ ======== ======================== ==================================
+
+A capture or reference word holds 8 pixels, which arrive in 4 beats, so
+each line writes one word every 4 cycles. The compare reads one word of the
+capture line and one word of each of the three reference rows every 4
+cycles. Rows r-1, r and r+1 lie in alternate ring slots, so one bank sees
+two of the reads and the other bank one. A signature word holds 4 bins of
+16 pixels, which take 32 cycles to arrive.
+
+3.1 Access frames
+-----------------
+
+The frames of the capture buffer and both ring banks restart on every
+compare start. A free-running frame would drift against the compare start,
+because 625 is not a multiple of 4, and would delay the first reads of a
+compare by up to three cycles (section 11). Reads come first in the frame.
+Line m and line m+8 share a capture slot, and the comparator must read each
+word of line m before the packer overwrites it.
+
+A restart can fall on a write slot, which is then lost. The gap between two
+write slots then grows to at most 7 cycles, in which two packed words can
+arrive. Writes therefore wait in a two-word queue per macro. Compare starts
+are at least 625 cycles apart and a line's words span 516 cycles, so at
+most one restart falls inside a line and the queue drains before the next
+line begins.
+
+3.2 Written flags
+-----------------
+
+Every capture, ring and signature slot has a written flag that carries the
+number of the line written into it as a tag. A slot counts as written for a
+line only when its flag is set and its tag equals that line. The flag is
+cleared at the start of the period that writes the slot. It is set only
+after the queue has written the last word of a complete line, and for a
+reference line only once the line is known to be in the window (Hebei-TWC
+Interface Manual, sections 2.3 and 3.5). A main reset clears every flag.
+
+The tag is needed because a slot is only cleared when the period that
+reuses it begins. At the end of a run, or when line starts are more than
+5,000 cycles apart, a compare can reach a slot that still holds the line 16
+before the one it wants, with its flag set.
+
+Macro contents power up random. A candidate whose slot is not written is
+scored as the maximum cost without reading the store, and a capture line
+or compare row that is not written is not read. No word is therefore read
+before it is written.
+
+3.3 Macro pins
+--------------
+
+The 1024x64 macro's clock-to-output is about 7.3 ns at the slow corner
+(1.08 V, 125 C) in the PDK's timing view, which leaves no room for logic in
+a 10 ns cycle. Every read data bit therefore goes straight into a register
+placed at the macro pins. The macro's data input hold is about 1 ns at the
+slow corner, so its input paths get hold delay cells at the pins, or the
+macro clock is made to lead its registers.
+
+The BIST pins are tied off, the bit masks are tied to all ones, and A_DLY
+is tied high. The tie cells are placed in the pair channels next to the
+pins (section 7.2).
+
+4. Sizing parameter
+===================
+
+The candidate window W is the RTL parameter ``WINDOW`` (5, 7 or 9). Its
+effect on the schedule is given below. H, LAG, D and the compare start are
+defined for verification in the Hebei-TWC Interface Manual, section 3.
+
+===== ===== ============ ================ ======= ===============
+W     H     Scoring lag  Compare period   Depth D Compare start
+===== ===== ============ ================ ======= ===============
+5     2     0            m+8              8       5,000 cycles
+7     3     0            m+8              8       5,000 cycles
+9     4     1 line       m+7              6       4,375 cycles
+===== ===== ============ ================ ======= ===============
+
+The compare period c is the period, counted at the full line rate, in which
+the compare of line m runs. The comparator reads reference lines m-h-1 to
+m+h+1, with h = H, while the ring writes line c+3 into the slot of line
+c-13. That slot must not be one that the compare reads, so c must not
+exceed m+11-h. Latency allows c = m+8 at most, and the traceback of line m
+must be complete before c. W = 5 and 7 therefore compare in period m+8 with
+a full traceback of 8 lines. At W = 9 the rule gives c = m+7, and with the
+one-line scoring lag the last traceback before the compare covers lines m
+to m+5, so D = 6.
+
+The state that grows with W is listed below. It is counted from the widths
+of section 11 and does not include the logic around it.
+
+======================================== ========== ========== ==========
+State                                    W = 5      W = 7      W = 9
+======================================== ========== ========== ==========
+SAD accumulator bits, 18 per candidate   90         126        162
+Cumulative cost bits, 21 per offset      105        147        189
+Pointer bits, 2 per offset for D lines   80         112        108
+Capture bin sets of 768 bits             1          1          2
+======================================== ========== ========== ==========
+
+The estimates are about 13,000 cells per lane and 9,000 at the top, about
+61,000 cells in all with the 16 SRAMs. The first synthesis is run at W = 7,
+and its cells are counted as sign-off's logic-cell figure counts them, with
+buffers and ties aside. W is then set to the value whose lane comes nearest
+13,000 logic cells. The planned sizes in the sign-off limits are 26,000
+cells per lane and 18,000 at the top, twice the estimates. Sign-off's size
+check allows 1.5 times the planned size in logic cells.
+
+The measured count and the chosen W go in the table below. The count is not
+yet measured, and W stays at 7 until it is.
+
+=========================================== ======================
+Item                                        Value
+=========================================== ======================
+Logic cells per lane at W = 7               not yet measured
+Logic cells at the top                      not yet measured
+Chosen ``WINDOW``                           7 (planned)
+=========================================== ======================
+
+5. Clocks, modes and crossings
+==============================
+
+The design has the three clocks listed below.
+
+============ ============ ========= ============= ==================================
+Clock        Port         Period    Modes         Relation
+============ ============ ========= ============= ==================================
+``clk``      ``clk``      10 ns     func          main clock
+``ring_clk`` ``ring_clk`` 40 ns     func, shift   asynchronous to ``clk``
+``scan_clk`` ``clk``      40 ns     shift         shift clock on the ``clk`` port
+============ ============ ========= ============= ==================================
+
+The clock root is placed in the south band, and the clocks reach the lanes
+through the central channel. Clock gating is done only through
+``twc_clock_gate``.
+
+The timing targets are listed below. Setup and hold are closed in every
+mode at both corners, with extracted parasitics.
+
+================================ ====================================
+Item                             Target
+================================ ====================================
+Slow corner                      1.08 V, 125 C, 5% OCV
+Fast corner                      1.32 V, -40 C, 5% OCV
+Setup uncertainty                300 ps
+Hold uncertainty                 50 ps
+``cap_*`` input delay            4.0 ns
+``ref_*`` input delay            5.0 ns
+``dm_*``, ``sum_*`` output delay 4.5 ns into 20 fF
+``ring_in_*`` input delay        16 ns of the 40 ns period
+``ring_out_*`` output delay      16 ns of the 40 ns period
+================================ ====================================
+
+The modes are set by the case values below.
+
+======= ============= =========== ==========================================
+Mode    ``test_mode`` ``scan_en`` Clocks
+======= ============= =========== ==========================================
+func    0             0           ``clk``, ``ring_clk``
+shift   1             1           ``scan_clk`` on ``clk``, ``ring_clk``
+======= ============= =========== ==========================================
+
+Scan chains do not mix clock domains. The chain layout is given in the
+Hebei-TWC Interface Manual, section 9.
+
+5.1 Crossings and settings
+--------------------------
+
+Only two crossings exist. Ring-domain settings reach ``clk`` through a
+two-phase toggle handshake in each lane and in the top, and status returns
+to ``ring_clk`` through the same kind of handshake in the other direction.
+Both are qualified crossings. The transferred data is held stable for at
+least the two synchronizer stages of the receiving side, so its path is
+bounded by a ``set_max_delay`` of one ``clk`` period (10 ns).
+
+Lane settings are staged when they cross and applied together. A commit
+written to the top raises an apply bit that the line timer sends to every
+lane with a line start through the stations, so all lanes change on the
+same line. The top's stop is the last on the ring, so a commit frame passes
+all four lanes before it reaches the top. Each lane finishes its transfer
+into ``clk`` within a bound that is shorter than the commit's ring delay
+(Hebei-TWC Interface Manual, section 4). THRESHOLD is taken by the
+comparator only at a compare start, and PENALTY by the lattice only at a
+scoring event, so neither changes in the middle of a line at any line rate.
+
+6. Resets
+=========
+
+Each level synchronizes ``rst_n`` and ``ring_rst_n`` itself. Both are
+asserted asynchronously and released through a two-stage ``twc_reset_sync``
+in each clock domain they reach, bypassed when ``test_mode`` = 1. The
+toggle, acknowledge and transfer flops on both sides of each crossing are
+cleared by either reset, which is synchronized into the other domain for
+them. Lanes act only on line starts from the top's line timer, so a
+difference of one cycle in reset release between lanes cannot change the
+outputs.
+
+The action of each reset is given below. The outcome seen at the ports is
+specified in the Hebei-TWC Interface Manual, section 5.
+
+===================== =============================== ===============================
+Reset                 Cleared                         Afterwards
+===================== =============================== ===============================
+``rst_n`` alone       all ``clk`` logic (line timer,  The ``clk`` side of every lane
+                      lattice, written flags),        reloads both staged and applied
+                      pending commit, both            settings from the ring
+                      handshakes                      registers. The line timer
+                                                      accepts no line start until
+                                                      every lane has reloaded.
+``ring_rst_n`` alone  ring registers, ring frames,    Lines go on with the applied
+                      pending commit, both            settings. Every lane reloads
+                      handshakes                      its staged values (the
+                                                      defaults), and the apply is
+                                                      withheld until every lane has
+                                                      reloaded.
+both                  all of the above                As ``rst_n`` alone, with the
+                                                      defaults loaded.
+===================== =============================== ===============================
+
+No port accepts a transfer while the logic behind it is in reset. The edge
+registers drop capture and reference beats until the ``clk`` side is
+released, the line timer rejects line starts until it runs, and the ring
+input drops frames until the ring side is released. The exact edge counts
+are in the Hebei-TWC Interface Manual, section 5.
+
+6.1 Minimum reset length
+------------------------
+
+Each reset must be held low for at least 160 ns with both clocks running.
+The synchronizer stages inside the handshakes and the pipeline registers
+of the stations, pass registers and comparator datapath carry no reset.
+They are flushed by their clocks while the reset holds the registers that
+feed them. The reset must last long enough for each item below.
+
+====================================== ================================ =========
+Item                                   Edges                            Time
+====================================== ================================ =========
+Handshake synchronizer in ``ring_clk`` 3 ``ring_clk`` (two stages and   120 ns
+                                       one edge of uncertainty)
+Handshake round trip                   3 ``clk`` for the request and    150 ns
+                                       3 ``ring_clk`` for the
+                                       acknowledge
+Longest pipeline without reset         12 ``clk`` (port to port, the L  120 ns
+                                       of section 10)
+Minimum reset length                   16 ``clk`` or 4 ``ring_clk``     160 ns
+====================================== ================================ =========
+
+The round trip is the longest item. A reset of 4 ``ring_clk`` periods
+covers it with one ``clk`` period to spare. A pipeline without reset must
+not be longer than 16 ``clk`` stages.
+
+7. Floorplan
+============
+
+The die is a rectangle 1.5 times as tall as wide, about 2,080 by 3,120 um.
+Its regions are listed below from south to north.
+
+============== ============== =================================================
+Region         Height         Contents
+============== ============== =================================================
+South band     about 300 um   edge registers at the south pins, near-lane
+                              stations, line timer, merge, summary, ring stop,
+                              reset, clock root
+Near row       1,380 um       ``u_lane0`` (west, R0) and ``u_lane1`` (east, MY)
+Row channel    at most 30 um  top-level wiring, power straps, ties for the far
+                              lanes' unused pass inputs
+Far row        1,380 um       ``u_lane2`` (R0, above ``u_lane0``) and
+                              ``u_lane3`` (MY, above ``u_lane1``)
+============== ============== =================================================
+
+West lanes are R0 and east lanes MY, so each lane's inner side faces the
+central channel, which is also at most 30 um wide. Channels hold only
+top-level wiring, power straps and tie cells. The width is two lanes and
+the central channel (2,030 um) with 25 um margins. The height is the south
+band, two rows and the row channel (3,090 um) with a margin of 30 um.
+
+7.1 Lane
+--------
+
+A lane is about 1,000 by 1,380 um. Its four SRAMs stand in a column against
+the outer edge, and the rest of the logic is placed in an inner column of
+about 215 um. The column is listed below from south to north.
+
+==================== ==================== ===============================
+Row                  Height               Contents
+==================== ==================== ===============================
+capture buffer       336.46 um            macro, MX, pins north
+pair channel A       about 100 um         its packers, read registers,
+                                          hold cells and ties
+ring bank 0          336.46 um            macro, R0, pins south
+ring bank 1          336.46 um            macro, MX, pins north
+pair channel B       about 100 um         as channel A
+signature store      118.78 um            macro, R0, pins south
+==================== ==================== ===============================
+
+The column is 784.48 um wide and 1,328 um tall. With a margin at each end
+it sets the lane height of 1,380 um, and the inner column brings the width
+to 1,000 um. Macros are placed in R0 or MX only.
+
+7.2 Pair channels
+-----------------
+
+Every signal pin of these macros is on Metal2 along one long edge, and no
+layer runs north-south over a macro. Each pair's nets therefore leave only
+along its channel on the horizontal layers Metal3 and Metal5. At a pitch of
+0.42 um a 100 um channel offers 238 tracks on each, 476 in all. Pair A
+needs 284 nets (64 data in, 64 data out, 10 address and 4 control per
+macro) and pair B needs 250. The logic that serves a pair is placed in its
+channel, so that only packed words cross to the inner column.
+
+The inner column holds the rest of the lane logic and the north-south pass
+corridor on Metal2 and Metal4. The 108 pass wires (72 forward, 36 return)
+take about 26 um of it at a pitch of 0.48 um on both layers. The SRAMs
+block Metal1 to Metal4 and Metal5 runs east-west, so nothing crosses the
+SRAM column north-south.
+
+7.3 Utilization
+---------------
+
+Lane utilization is the standard-cell area over the core area less the
+macro area, with a target of 52%. Sign-off's own utilization figure counts
+the macros with the cells over the whole core. Both figures for the planned
+lane are derived below, and reports give both with their bases.
+
+===================================================== ==========
+Item                                                  Value
+===================================================== ==========
+Lane core, 1,000 x 1,380 um                           1.380 mm2
+Macros, 3 x 784.48 x 336.46 um + 596.48 x 118.78 um   0.863 mm2
+Free area, core less macros                           0.517 mm2
+Placed cells (estimate)                               0.27 mm2
+Utilization, cells over free area                     52%
+Sign-off's figure, cells and macros over core         82%
+===================================================== ==========
+
+The outline is fixed at RTL freeze from the measured cell area A, as a core
+of 0.863 mm2 + A / 0.52. The SRAM column fixes the height, so the change
+goes into the width of the inner column, and the die is then set to keep
+its ratio of 1.5.
+
+8. Power
+========
+
+Lanes have Metal1 rails and Metal5 straps over the macros and the logic.
+Over the macros the Metal5 straps cross the macros' Metal4 supply pins and
+connect to them. The lane's supply pins are TopMetal1 stripes. Lane signals
+stay on Metal1 to Metal5.
+
+The top routes signals up to TopMetal1 and powers the die with TopMetal2
+straps, which join the lanes' TopMetal1 stripes. The static IR-drop target
+of 3% per rail is shared as 2.0% in the lane and 1.0% at the top, because
+a lane cell sees the top's drop to the lane pins and the lane's own drop
+beyond them.
+
+9. Bus plan
+===========
+
+Each bus bit crosses three registers between a south pin and a lane input
+register, and two between a lane output register and a south pin. The
+requirement of two cycles from the edge register to every lane input
+register leaves room for exactly one station between them. The path of
+every lane's buses is given below.
+
+=============================== ============================ ====================================
+Hop                             Near lanes (0, 1)            Far lanes (2, 3)
+=============================== ============================ ====================================
+Port to edge register           at the pin                   at the pin
+Edge register to station        band wiring to a             band wiring to the near lane's
+                                ``top_station`` register     ``thru_fwd`` register
+                                below the lane
+Station to lane input register  into the lane's south pins   pass corridor, north pins, straight
+                                                             hop across the row channel
+=============================== ============================ ====================================
+
+The return path is the mirror image through ``thru_ret``. The line timer
+drives the ``in_line_*`` signals through the same stations, so every lane
+sees a line event and its capture beat in the same cycle.
+
+The upstream hub's pin order interleaves the four taps bit by bit, so each
+lane's 48 bus bits (16 capture, 16 reference and 16 defect map) are spread
+along the whole south edge. Nearly all of the 192 lane bus bits must run
+sideways in the south band to reach their lane, which is why about 190
+wires cross over there.
+
+The far lanes sit behind the near lanes' SRAM columns, which block Metal1
+to Metal4 and leave Metal5 running east-west. A route over the macros
+would need a north-south layer above them and could have no repeater or
+register along its 1,400 um run. The far lanes' buses therefore pass
+through the near lanes as feedthroughs. The near lane's pass register is
+the station that the budget allows in any case, and every lane carries the
+same corridor, so one lane layout serves all four placements. Each
+``thru_fwd_out`` bit leaves the north edge at the x of its own-input pin,
+so a far lane meets its partner in a straight hop.
+
+The full bus plan, with each bus's route, layers, stations, repeaters and
+slack, follows from the flat timing run with extracted parasitics. That
+run is not yet done.
+
+10. Latency
+===========
+
+The end-to-end latency is the compare start plus L, where L counts the
+cycles from the capture pins to the lane, through the lane's compare
+pipeline and back to the defect-map pins. The parts are given below.
+
+=============================================== ============
+Part                                            Cycles
+=============================================== ============
+Compare start after the line start              5,000
+Port to lane input register                     3
+Lane input register to lane output register, c  7
+Lane output register to port                    2
+Latency at W = 5 and 7                          5,012
+Latency at W = 9 (compare start 4,375)          4,387
+=============================================== ============
+
+The bound is eight line periods plus 12 cycles (5,012), so L must not
+exceed 12 and c is at most 7. The compare of each line is timed from that
+line's own start by the line timer, which keeps the start times of the
+last eight lines. Neither a pause nor the end of a run can delay it, so the
+latency does not depend on the line spacing. Every lane sees the compare
+start in the same cycle, so the latency is the same on every lane.
+
+The offset of a line is latched at the prefetch point, 24 cycles before
+the compare start, from the last traceback published by then. A traceback
+is published exactly 40 cycles after its scoring event. At the full line
+rate the scoring event of the period before the compare is the 512th
+reference beat, which comes at least 64 cycles before the next line start,
+and that line start is the compare start. The traceback is therefore
+published at least 24 cycles before the compare start, in time for the
+prefetch. The 64-cycle reference margin of the stream contract covers the
+40 cycles of the traceback and the 24 of the prefetch. Below the full rate
+the compare start comes before the next line start, and the offset is
+taken from the lines scored by then.
+
+The prefetch reads words 0 and 1 of the capture line and of the three
+reference rows. Two words are needed because the window of pixel 7, the
+last of word 0, takes pixel 8 from word 1. From the compare start the
+restarted frames keep the reads two words ahead.
+
+11. Main sizes and margins
+==========================
+
+The main sizes follow from the line format and the schedule, as derived
+below.
+
+===================== ========== =============================================
+Size                  Value      Derivation
+===================== ========== =============================================
+Line period           625 cycles 100 MHz over the 160 kHz line rate
+Active line           512 cycles 1,024 pixels of a tap at two per cycle
+Frame drift           1 cycle    625 = 4 x 156 + 1, so a free-running frame
+                      per line   drifts one phase per line. In its worst
+                                 phase the first window completes three
+                                 cycles late, c = 8 and the latency would be
+                                 5,013. Frames restart on the compare start.
+Capture slots         8          At the full rate the compare of line m
+                                 starts 8 periods after its line start, when
+                                 line m+8 is written into the same slot.
+                                 Read first lets the two share it, so lines
+                                 m to m+7 need 8 slots of 128 words, one
+                                 1024x64 macro. At W = 9 the compare is one
+                                 period earlier and no slot is shared.
+Ring slots            16         The ring holds lines m-h-1 to c+3, that is
+                                 c-m+h+5 lines. This is 16 at W = 7 (c = m+8)
+                                 and W = 9 (c = m+7), and 15 at W = 5. The 16
+                                 slots of 128 words fill two 1024x64 banks.
+Signature slots       16         16 words of four 12-bit bins per line,
+                                 indexed like the ring. 256 words of 48 bits.
+Bin width             12 bits    16 pixels of at most 255 give 4,080.
+SAD width             18 bits    64 bins differing by at most 4,080 give
+                                 261,120, so the code 262,143 that marks an
+                                 unwritten candidate is never a real SAD.
+Cumulative cost width 21 bits    After normalization C(k) is at most
+                                 (W-1)(262,143 + P), with P at most
+                                 64 x 255. At W = 7 this is 1,670,778, below
+                                 2,097,151. At W = 5 it is 1,113,852, which
+                                 already needs 21 bits. At W = 9 the bound is
+                                 2,227,704, so the clamp of the lattice can
+                                 act there.
+Reference margin      64 cycles  40 cycles of traceback and 24 of prefetch
+                                 (section 10).
+===================== ========== =============================================
+
+12. Targets and status
+======================
+
+The targets that verification measures are listed below with their
+status. The first three figures are printed by the top's testbench in its
+workload run.
+
+=============================== ================= ==================
+Figure                          Limit             Measured
+=============================== ================= ==================
+``bench_cycles_per_line``       at most 625       not yet measured
+``bench_latency_cycles``        at most 5,012     not yet measured
+``bench_latency_spread_cycles`` 0                 not yet measured
+Lane static IR drop             2.0%              not yet measured
+Top static IR drop              1.0%              not yet measured
+Lane utilization, plan basis    52%               not yet measured
+=============================== ================= ==================
+
+No figure in this document is measured yet. The sizes are derived from the
+requirements and from the LEF and Liberty views of the PDK's SRAM macros
+and standard cells. Synthesis, placement, flat timing and the testbench have
+not been run. The faults found in the plan and their fixes are listed in
+the Hebei-TWC Design Review.
