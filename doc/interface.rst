@@ -99,12 +99,14 @@ n+3). Reference lines 0, 1 and 2 are never received.
 A capture beat with ``cap_valid`` and ``cap_sol`` high starts a line if the
 line timer is running (section 6) and the previous accepted line start was
 at least 625 cycles earlier. Otherwise the line start is rejected and
-counted in the REJECTED register. The capture beats that follow a rejected
-line start belong to no line and are ignored. An accepted line takes the
-512 valid capture beats that follow from its first beat, the first beat
-included. A ``cap_sol`` inside those 512 beats is rejected as above. If
-fewer than 512 valid beats arrive before the next accepted line start, the
-line is short.
+counted in the REJECTED register. Only the spacing decides, so a line
+start 625 cycles or more after the previous one is accepted even if that
+line has not yet received all its beats. An accepted line takes the 512
+valid capture beats that follow from its first beat, the first beat
+included, and later beats are ignored until the next accepted line start.
+A rejected ``cap_sol`` beat is treated as an ordinary beat of the line in
+progress. If fewer than 512 valid beats arrive before the next accepted
+line start, the line is short.
 
 A reference line starts with a beat with ``ref_valid`` and ``ref_sol`` high
 and takes the next 512 valid reference beats. A new ``ref_sol`` restarts it,
@@ -530,7 +532,8 @@ or output registers.
 
 * ``in_line_start`` arrives with the first capture beat of the line
   (``in_cap_sol`` is then high too). A capture beat with ``in_cap_sol`` high
-  and ``in_line_start`` low was rejected by the line timer and is ignored.
+  and ``in_line_start`` low was rejected by the line timer. It starts no
+  line and counts as an ordinary beat of the line in progress.
 * ``in_line_compare`` arrives 32 cycles before the compare start S of line
   ``in_line_compare_number``, that is 4,968 cycles after its line start
   (4,343 for W = 9).
