@@ -1,0 +1,971 @@
+#!/usr/bin/env python3
+# =============================================================================
+# generate_cases.py    Writes the testbench cases from the model
+# =============================================================================
+
+import argparse
+import random
+import sys
+import tempfile
+import zlib
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+from twc_image import Print  # noqa: E402
+from twc_model import (BEATS, LANES, LINE_PERIOD, PREFETCH_LEAD, READY_CYCLES,  # noqa: E402
+                       TAP_PIXELS, TRACEBACK_DELAY, Registers, compare, simulate)
+from twc_traffic import Traffic  # noqa: E402
+
+# -----------------------------------------------------------------------------
+# Record codes
+# -----------------------------------------------------------------------------
+
+CODE_HEADER = 0x01
+CODE_PRINT = 0x02
+CODE_RECIPE = 0x03
+CODE_CAPTURE = 0x10
+CODE_REFERENCE = 0x11
+CODE_RESET = 0x20
+CODE_RING = 0x30
+CODE_LINE = 0x40
+CODE_END = 0x7F
+
+RESET_CODES = {"main": 1, "ring": 2, "both": 3}
+RING_CHECK, RING_DROPPED, RING_UNCHECKED = 0, 1, 2
+NO_MARK = 0xFFFF
+
+# Ring posedge j falls in clk cycle 4j+1 (ring_clk is 4 clk periods, phase 1.75)
+RING_RATIO = 4
+
+# Status sampling and crossing margins, in clk cycles
+STATUS_AGE = 16 * RING_RATIO + 8
+STATUS_UPDATE = 12
+LOADED_SETTLE = 200
+COMMIT_EARLY = 24
+COMMIT_LATE = 56
+
+LANE_THRESHOLD, LANE_PENALTY, LANE_RESULT, LANE_COUNT_LOW, LANE_COUNT_HIGH = range(5)
+TOP_CONTROL, TOP_LINE_LOW, TOP_LINE_HIGH, TOP_REJECTED = range(4)
+TOP_NODE = 4
+
+
+def ring_to_clk(edge):
+    return RING_RATIO * edge + 1
+
+
+def first_ring_cycle_after(clk_cycle):
+    """Ring cycle whose inputs are sampled by the first ring edge after a release."""
+    edge = 0
+    while RING_RATIO * edge + 1.75 <= clk_cycle + 1:
+        edge += 1
+    return edge - 1
+
+
+def signed32(value):
+    return value & 0xFFFFFFFF
+
+
+class Frame:
+    def __init__(self, cycle, node, address, write, value, status, mode):
+        self.cycle = cycle
+        self.node = node
+        self.address = address
+        self.write = write
+        self.value = value
+        self.status = status
+        self.mode = mode
+
+    @property
+    def header(self):
+        return (self.write << 7) | (self.node << 4) | self.address
+
+    @property
+    def return_header(self):
+        return (self.write << 7) | (((self.node - 5) & 7) << 4) | self.address
+
+    def reach(self):
+        # clk cycle in which the data byte is at the addressed stop
+        position = self.node + 3 if self.node <= TOP_NODE else 8
+        return ring_to_clk(self.cycle + position)
+
+
+# -----------------------------------------------------------------------------
+# One case
+# -----------------------------------------------------------------------------
+
+class Case:
+    def __init__(self, name, seed, image=None, window=7):
+        self.name = name
+        self.seed = seed
+        self.random = random.Random(seed)
+        self.traffic = Traffic(window, image or Print(seed=seed))
+        self.frames = []
+        self.marks = {}
+        self.figures = False
+        self.end = 0
+        self.tags = 0
+        self.purpose = None
+        self.coverage = ""
+
+    # Resets
+    def reset(self, kind, start, length=16):
+        self.traffic.reset(kind, start, length)
+        return start + length
+
+    # Ring frames
+    def frame(self, cycle, node, address, write, value=None, mode=RING_CHECK):
+        for other in self.frames:
+            if abs(other.cycle - cycle) < 3:
+                raise ValueError(f"{self.name}: ring frames at {other.cycle} and {cycle} overlap")
+        if value is None:
+            value = self.random.randrange(256)
+        status = self.random.randrange(128) << 1
+        frame = Frame(cycle, node, address, write, value, status, mode)
+        self.frames.append(frame)
+        return frame
+
+    def write(self, cycle, node, address, value, mode=RING_CHECK, lands=True):
+        frame = self.frame(cycle, node, address, 1, value, mode)
+        if lands and node < LANES and address in (LANE_THRESHOLD, LANE_PENALTY):
+            name = "threshold" if address == LANE_THRESHOLD else "penalty"
+            self.traffic.write(frame.reach(), node, name, value)
+        return frame
+
+    def read(self, cycle, node, address, mode=RING_CHECK):
+        return self.frame(cycle, node, address, 0, None, mode)
+
+    def commit(self, cycle, tag=None, mode=RING_CHECK):
+        frame = self.write(cycle, TOP_NODE, TOP_CONTROL, 0x01, mode)
+        if tag is True:
+            self.tags += 1
+            tag = self.tags
+        self.traffic.commit(ring_to_clk(cycle) + COMMIT_EARLY, ring_to_clk(cycle) + COMMIT_LATE,
+                            tag or 0)
+        frame.commit_tag = tag or 0
+        return frame
+
+    def settings(self, cycle, thresholds=None, penalties=None, commit=True, tag=None):
+        """Writes lanes 0 to 3 in order, then the commit; returns the next free ring cycle."""
+        for lane in range(LANES):
+            if thresholds is not None:
+                self.write(cycle, lane, LANE_THRESHOLD, thresholds[lane])
+                cycle += 3
+            if penalties is not None:
+                self.write(cycle, lane, LANE_PENALTY, penalties[lane])
+                cycle += 3
+        if commit:
+            self.commit(cycle, tag)
+            cycle += 3
+        return cycle
+
+    # -------------------------------------------------------------------------
+    # Expected values
+    # -------------------------------------------------------------------------
+
+    def outcomes(self):
+        base = simulate(self.traffic.stimulus)
+        variants = {}
+        for tag in range(1, self.tags + 1):
+            variants[tag] = simulate(self.traffic.stimulus, {tag: 1})
+        if self.tags:
+            combined = simulate(self.traffic.stimulus, {tag: 1 for tag in variants})
+            for index, line in enumerate(combined.lines):
+                options = [base.lines[index]] + [variant.lines[index] for variant in variants.values()]
+                if not any(same_line(line, option) for option in options):
+                    raise ValueError(f"{self.name}: tags interact on line {line.number}")
+        return base, variants
+
+    def status_values(self, outcomes, frame):
+        node, address = frame.node, frame.address
+        when = frame.reach()
+        earliest = when - STATUS_AGE
+        latest = when + STATUS_UPDATE
+        values = set()
+        for outcome in outcomes:
+            values |= self.status_of(outcome, node, address, earliest, latest, when)
+        return sorted(values)
+
+    def status_of(self, outcome, node, address, earliest, latest, when):
+        resets = self.traffic.stimulus.resets
+        if node < LANES:
+            if address in (LANE_THRESHOLD, LANE_PENALTY):
+                return {self.register(node, address, when)}
+            if address > LANE_COUNT_HIGH:
+                return {0}
+            timeline = [(time, value) for time, value, _ in outcome.lane_status[node]]
+            for reset in resets:
+                if reset.kind in ("main", "both"):
+                    timeline.append((reset.start, (0, 0)))
+            results = window(timeline, earliest, latest, (0, 0))
+            loaded = self.loaded(earliest, latest)
+            values = set()
+            for result, count in results:
+                if address == LANE_RESULT:
+                    values.add(result)
+                elif address == LANE_COUNT_LOW:
+                    values.add(count & 0xFF)
+                else:
+                    for bit in loaded:
+                        values.add((bit << 7) | (count >> 8))
+            return values
+        if address == TOP_CONTROL:
+            values = set()
+            running = self.running(earliest, latest)
+            pending = self.pending(outcome, earliest, latest)
+            for loaded in self.loaded(earliest, latest):
+                for run in running:
+                    for waiting in pending:
+                        values.add(waiting | (loaded << 1) | (run << 2))
+            return values
+        if address in (TOP_LINE_LOW, TOP_LINE_HIGH):
+            numbers = window(outcome.line_numbers, earliest, latest, 0)
+            shift = 0 if address == TOP_LINE_LOW else 8
+            return {(number >> shift) & 0xFF for number in numbers}
+        if address == TOP_REJECTED:
+            return set(window(outcome.rejected, earliest, latest, 0))
+        return {0}
+
+    def register(self, lane, address, when):
+        name = "threshold" if address == LANE_THRESHOLD else "penalty"
+        registers = Registers(self.traffic.stimulus.writes, self.traffic.stimulus.resets)
+        return registers.value(lane, name, when)
+
+    def unsettled(self, earliest, latest, kinds):
+        for reset in self.traffic.stimulus.resets:
+            if reset.kind not in kinds:
+                continue
+            if reset.start <= latest and earliest <= reset.release + LOADED_SETTLE:
+                return True
+        return False
+
+    def loaded(self, earliest, latest):
+        if self.unsettled(earliest, latest, ("main", "ring", "both")):
+            return {0, 1}
+        return {1}
+
+    def running(self, earliest, latest):
+        resets = self.traffic.stimulus.resets
+        for reset in resets:
+            if reset.kind in ("main", "both") and reset.start <= latest and \
+                    earliest <= reset.release + READY_CYCLES:
+                return {0, 1}
+        return {1}
+
+    def pending(self, outcome, earliest, latest):
+        applies = [time for time, _ in outcome.applies]
+        for frame in self.frames:
+            if not hasattr(frame, "commit_tag"):
+                continue
+            begin = ring_to_clk(frame.cycle)
+            later = [time for time in applies if time >= begin]
+            finish = (later[0] if later else begin + 10 * LINE_PERIOD) + STATUS_AGE
+            if begin <= latest and earliest <= finish:
+                return {0, 1}
+        return {0}
+
+    # -------------------------------------------------------------------------
+    # Output
+    # -------------------------------------------------------------------------
+
+    def words(self):
+        base, variants = self.outcomes()
+        if self.purpose is not None:
+            self.coverage = self.purpose(self, base, variants)
+        outcomes = [base] + list(variants.values())
+        stimulus = self.traffic.stimulus
+        records = []
+
+        # Header and image
+        records.append([CODE_HEADER, stimulus.window, base.geometry.latency, self.end,
+                        1 if self.figures else 0, self.seed])
+        image = self.traffic.image
+        record = [CODE_PRINT, image.seed, image.base, image.column_mask, image.row_mask,
+                  len(image.edges)]
+        for column, step in image.edges:
+            record += [column, signed32(step)]
+        records.append(record)
+        for index, recipe in enumerate(self.traffic.recipes):
+            record = [CODE_RECIPE, index, signed32(recipe.row), signed32(recipe.shift),
+                      recipe.noise, recipe.noise_seed & 0xFFFFFFFF, len(recipe.defects)]
+            for start, length, delta in recipe.defects:
+                record += [start, length, signed32(delta)]
+            records.append(record)
+
+        # Stimulus
+        for burst in sorted(stimulus.capture, key=lambda burst: burst.start):
+            records.append([CODE_CAPTURE, burst.start, burst.beats, int(burst.sol), burst.recipe])
+        for burst in sorted(stimulus.reference, key=lambda burst: burst.start):
+            records.append([CODE_REFERENCE, burst.start, burst.beats, int(burst.sol), burst.recipe])
+        for reset in sorted(stimulus.resets, key=lambda reset: reset.start):
+            records.append([CODE_RESET, RESET_CODES[reset.kind], reset.start, reset.length])
+        for frame in sorted(self.frames, key=lambda frame: frame.cycle):
+            records.append(self.frame_record(frame, outcomes))
+
+        # Expected lines
+        lines = 0
+        for index, line in enumerate(base.lines):
+            alternatives = [(0, 0, line)]
+            for tag, variant in variants.items():
+                other = variant.lines[index]
+                if not same_line(other, line):
+                    alternatives = [(tag, 0, line), (tag, 1, other)]
+            for tag, choice, option in alternatives:
+                records.append(self.line_record(option, tag, choice))
+            lines += 1
+        self.check_frames(base)
+        records.append([CODE_END, lines])
+
+        flat = []
+        for record in records:
+            flat.append((record[0] << 24) | (len(record) - 1))
+            flat += [value & 0xFFFFFFFF for value in record[1:]]
+        return flat, base
+
+    def frame_record(self, frame, outcomes):
+        if frame.write or frame.node > TOP_NODE:
+            data = [frame.value]
+        elif frame.mode == RING_CHECK:
+            data = self.status_values(outcomes, frame)
+        else:
+            data = [0]
+        acknowledge = 1 if frame.node <= TOP_NODE else 0
+        return [CODE_RING, frame.cycle, frame.header, frame.value, frame.status, frame.mode,
+                frame.return_header, frame.status | acknowledge, len(data)] + data
+
+    def line_record(self, line, tag, choice):
+        stream = line.beat_bytes()
+        crc = zlib.crc32(bytes(int(value) for value in stream)) & 0xFFFFFFFF
+        flags = [(position << 8) | int(value) for position, value in enumerate(stream)
+                 if value & 0x80]
+        marks = self.marks.get(line.start)
+        mark_words = []
+        for lane in range(LANES):
+            beat = NO_MARK
+            if marks and line.lanes[lane].valid:
+                beat = marks[lane]
+                first = first_double_flag(stream, lane)
+                if first != beat:
+                    raise ValueError(f"{self.name}: mark of lane {lane} in line {line.number} "
+                                     f"is found at beat {first}, not {beat}")
+            mark_words.append(beat)
+        return [CODE_LINE, line.number, line.start, line.dm_start, tag, choice] + \
+            line.words + [crc] + mark_words + [len(flags)] + flags
+
+    def check_frames(self, outcome):
+        for frame in self.frames:
+            for reset in self.traffic.stimulus.resets:
+                begin = ring_to_clk(frame.cycle) - RING_RATIO
+                finish = ring_to_clk(frame.cycle + 9)
+                if frame.mode == RING_CHECK and reset.start <= finish and begin <= reset.release + 16:
+                    raise ValueError(f"{self.name}: ring frame at {frame.cycle} meets a reset "
+                                     f"at {reset.start}")
+
+    def write_file(self, directory):
+        flat, base = self.words()
+        path = Path(directory) / f"{self.name}.hex"
+        with open(path, "w") as handle:
+            handle.write(f"// {self.name}.hex: generated by tests/generate_cases.py from the "
+                         f"reference model, seed {self.seed}. Do not edit.\n")
+            for value in flat:
+                handle.write(f"{value:08x}\n")
+        return path, base
+
+
+def window(timeline, earliest, latest, initial):
+    ordered = sorted(timeline, key=lambda item: item[0])
+    current = initial
+    values = []
+    for time, value in ordered:
+        if time <= earliest:
+            current = value
+        elif time <= latest:
+            values.append(value)
+    return [current] + values
+
+
+def same_line(first, second):
+    return first.words == second.words and bytes(first.defect_map) == bytes(second.defect_map)
+
+
+def first_double_flag(stream, lane):
+    for beat in range(BEATS):
+        low = stream[beat * 8 + 2 * lane]
+        high = stream[beat * 8 + 2 * lane + 1]
+        if low & 0x80 and high & 0x80:
+            return beat
+    return None
+
+
+# -----------------------------------------------------------------------------
+# Scenario helpers
+# -----------------------------------------------------------------------------
+
+FIRST_LINE = 1000
+REFERENCE_DELAY = 20
+
+
+def ring_at(clk_cycle):
+    edge = max(0, (clk_cycle - 1 + RING_RATIO - 1) // RING_RATIO)
+    return edge
+
+
+def random_defects(rng, lanes=range(LANES), low=128, count=(1, 3), strength=(36, 90)):
+    defects = []
+    for lane in lanes:
+        for _ in range(rng.randint(*count)):
+            start = tap_start(lane) + rng.randrange(low, 1016)
+            delta = rng.choice((-1, 1)) * rng.randint(*strength)
+            defects.append((start, rng.randint(1, 3), delta))
+    return defects
+
+
+def tap_start(lane):
+    return 1024 * lane
+
+
+def mark_defects(beats):
+    return [(tap_start(lane) + 2 * beat, 2, 110) for lane, beat in enumerate(beats)]
+
+
+class Drift:
+    """Bounded random walk of the registration offset."""
+
+    def __init__(self, rng, limit=2, hold=(3, 6)):
+        self.rng = rng
+        self.limit = limit
+        self.hold = hold
+        self.values = []
+
+    def __call__(self, number):
+        while len(self.values) <= number:
+            last = self.values[-1] if self.values else 0
+            step = self.rng.choice((-1, 1)) if self.values else 0
+            value = max(-self.limit, min(self.limit, last + step))
+            self.values += [value] * self.rng.randint(*self.hold)
+        return self.values[number]
+
+
+class Lines:
+    """Capture lines numbered within an epoch, each carrying reference line n+3."""
+
+    def __init__(self, case, row_base=0, drift=None, noise=2):
+        self.case = case
+        self.row_base = row_base
+        self.drift = drift or (lambda number: 0)
+        self.noise = noise
+        self.starts = {}
+
+    def add(self, number, start, shift=0, defects=(), beats=BEATS, reference_delay=REFERENCE_DELAY,
+            reference_beats=BEATS, reference=True, offset=None):
+        traffic = self.case.traffic
+        drift = self.drift(number) if offset is None else offset
+        traffic.capture(start, self.row_base + number + drift, shift, self.noise, defects, beats)
+        if reference:
+            traffic.reference(start + reference_delay, self.row_base + number + 3,
+                              reference_beats)
+        self.starts[number] = start
+        return start
+
+
+def cut_streams(case, start, release):
+    """Ends every burst that would still run when the stream restarts after a reset."""
+    for bursts in (case.traffic.stimulus.capture, case.traffic.stimulus.reference):
+        for burst in bursts:
+            if burst.start < start and burst.start + burst.beats > release:
+                burst.beats = release - burst.start
+
+
+def first_cycle_access(case, release):
+    """Line start and reference beat on the first cycle after a main reset ends."""
+    case.traffic.capture(release, 0, beats=200)
+    case.traffic.reference(release, 3, beats=100)
+
+
+def quiet_commit(case, ring_cycle, margin=8):
+    """First ring cycle from ring_cycle whose commit cannot meet a capture line start."""
+    starts = sorted(burst.start for burst in case.traffic.stimulus.capture if burst.sol)
+    while True:
+        earliest = ring_to_clk(ring_cycle) + COMMIT_EARLY - margin
+        latest = ring_to_clk(ring_cycle) + COMMIT_LATE + margin
+        if not any(earliest - 3 <= start <= latest + 3 for start in starts):
+            return ring_cycle
+        ring_cycle += 1
+
+
+# -----------------------------------------------------------------------------
+# Purpose checks, so that a case cannot lose what it was written for
+# -----------------------------------------------------------------------------
+
+SEAM_COLUMNS = (1024, 2048, 3072)
+
+
+def purpose_seams(case, base, variants):
+    references = {burst.start: burst for burst in case.traffic.stimulus.reference}
+    captures = {burst.start: burst for burst in case.traffic.stimulus.capture}
+    ordered = sorted(references)
+    sensitive = 0
+    for line in base.lines:
+        if not all(lane.valid for lane in line.lanes):
+            continue
+        for column in SEAM_COLUMNS:
+            if np.any(line.defect_map[column - 2:column + 2] & 0x80):
+                raise ValueError(f"seams: line {line.number} is flagged at seam {column}")
+        rows = []
+        for offset in (-1, 0, 1):
+            row = line.number + line.lanes[0].offset + offset
+            rows.append(references[ordered[row - 3]].pixels)
+        rows = np.stack(rows)
+        clamped = np.concatenate([
+            compare(captures[line.start].pixels[lane * TAP_PIXELS:(lane + 1) * TAP_PIXELS],
+                    rows[:, lane * TAP_PIXELS:(lane + 1) * TAP_PIXELS],
+                    [line.lanes[lane].threshold])
+            for lane in range(LANES)])
+        if any(np.any(clamped[column - 1:column + 1] & 0x80) for column in SEAM_COLUMNS):
+            sensitive += 1
+    if sensitive < 4:
+        raise ValueError(f"seams: only {sensitive} lines would fail with seams clamped")
+    return f"{sensitive} lines flagged if seams were clamped"
+
+
+def purpose_reference(case, base, variants):
+    reasons = {line.number: line.lanes[0].reason for line in base.lines}
+    wanted = {11: "not fully scored", 15: "not fully scored", 19: "not fully scored"}
+    for number, reason in wanted.items():
+        if reasons[number] != reason:
+            raise ValueError(f"reference: line {number} is '{reasons[number]}', not '{reason}'")
+    stale = [number for number, reason in reasons.items() if reason.startswith("row") and
+             number >= 26]
+    slow_valid = [number for number in range(30, 35) if reasons[number] == ""]
+    fast_valid = [number for number in range(37, 49) if reasons.get(number) == ""]
+    if not stale or not slow_valid or len(fast_valid) < 8:
+        raise ValueError(f"reference: stale {stale}, slow {slow_valid}, 702 {fast_valid}")
+    return f"unwritten rows in lines {stale}, {len(fast_valid)} valid at 702 cycles"
+
+
+def purpose_settings(case, base, variants):
+    revised = []
+    for line in base.lines:
+        if line.number < 14 or line.number >= 31 or not line.lanes[0].valid:
+            continue
+        compare_start = line.start + base.geometry.compare_delay
+        for epoch, event, scored, offsets in base.tracebacks:
+            available = event + TRACEBACK_DELAY
+            if compare_start - PREFETCH_LEAD < available <= compare_start + BEATS:
+                if any(line.number in offsets[lane] and
+                       offsets[lane][line.number] != line.lanes[lane].offset for lane in range(LANES)):
+                    revised.append(line.number)
+    applied = []
+    for time, tag in base.applies:
+        for line in base.lines:
+            compare_start = line.start + base.geometry.compare_delay
+            if compare_start < time < compare_start + BEATS and line.lanes[0].valid:
+                applied.append(line.number)
+    if not revised or not applied:
+        raise ValueError(f"settings: offsets revised in {revised}, applies during {applied}")
+    return f"offset revised during lines {revised}, apply during line {applied}"
+
+
+def purpose_commit(case, base, variants):
+    split = 0
+    for tag, variant in variants.items():
+        if any(not same_line(first, second) for first, second in zip(base.lines, variant.lines)):
+            split += 1
+    if split < len(variants) // 2:
+        raise ValueError(f"commit: only {split} of {len(variants)} commits have two outcomes")
+    return f"{split} of {len(variants)} commits may go with either line"
+
+
+# -----------------------------------------------------------------------------
+# Cases
+# -----------------------------------------------------------------------------
+
+def startup(case):
+    release = case.reset("both", 0)
+    return release
+
+
+def finish(case, last_start, extra=0):
+    latency = 5012 if case.traffic.stimulus.window != 9 else 4387
+    case.end = last_start + latency + BEATS + 600 + extra
+
+
+def case_workload(seed):
+    case = Case("workload", seed)
+    rng = case.random
+    case.figures = True
+    startup(case)
+    cycle = case.settings(40, thresholds=[0x20, 0x24, 0x1C, 0x28], penalties=[4, 4, 6, 4])
+    lines = Lines(case, row_base=100, drift=Drift(rng))
+    count = 26
+    marks = [10 + 6 * lane for lane in range(LANES)]
+    for number in range(count):
+        start = FIRST_LINE + number * LINE_PERIOD
+        defects = random_defects(rng, low=96)
+        shift = rng.choice((0, 0, 0, 1, -1))
+        if number >= 8:
+            defects = mark_defects(marks) + defects
+            case.marks[start] = marks
+        lines.add(number, start, shift, defects, reference_delay=rng.randint(0, 40))
+    for lane in range(LANES):
+        case.read(ring_at(FIRST_LINE + 20 * LINE_PERIOD) + 3 * lane, lane, LANE_RESULT)
+    case.read(ring_at(FIRST_LINE + 21 * LINE_PERIOD), TOP_NODE, TOP_LINE_LOW)
+    finish(case, FIRST_LINE + (count - 1) * LINE_PERIOD)
+    return case
+
+
+def case_seams(seed):
+    image = Print(seed=seed, base=30, column_mask=15, row_mask=15,
+                  edges=[(1024, 150), (2048, -150), (3072, 150)])
+    case = Case("seams", seed, image)
+    case.purpose = purpose_seams
+    rng = case.random
+    startup(case)
+    lines = Lines(case, row_base=40, drift=Drift(rng, limit=1))
+    count = 18
+    for number in range(count):
+        start = FIRST_LINE + number * LINE_PERIOD
+        shift = (1, -1)[number % 2]
+        ends = [(0, 1, rng.randint(-40, 40)), (1, 1, rng.randint(-40, 40)),
+                (4094, 1, rng.randint(-40, 40)), (4095, 1, rng.randint(-40, 40))]
+        lines.add(number, start, shift, ends + random_defects(rng, count=(0, 1)))
+    for burst in case.traffic.stimulus.reference:
+        recipe = case.traffic.recipes[burst.recipe]
+        recipe.defects = [(0, 1, 60), (1, 1, -20), (4095, 1, -50), (4094, 1, 30)]
+        burst.pixels = recipe.pixels(image)
+    finish(case, FIRST_LINE + (count - 1) * LINE_PERIOD)
+    return case
+
+
+def case_reference(seed):
+    case = Case("reference", seed)
+    case.purpose = purpose_reference
+    rng = case.random
+    startup(case)
+    values = {}
+    walk = Drift(rng)
+
+    def drift(number):
+        return values.get(number, walk(number))
+
+    lines = Lines(case, row_base=200, drift=drift)
+    start = FIRST_LINE
+    number = 0
+
+    # Missing, short and late reference lines at the full rate
+    for number in range(30):
+        start = FIRST_LINE + number * LINE_PERIOD
+        options = {}
+        if number == 10:
+            options["reference"] = False
+        if number == 14:
+            options["reference_beats"] = 300
+        if number == 18:
+            options["reference_delay"] = LINE_PERIOD - 63 - BEATS
+        if number == 22:
+            options["reference_delay"] = LINE_PERIOD - 64 - BEATS
+        if number >= 26:
+            values[number] = 3
+        lines.add(number, start, defects=random_defects(rng), **options)
+
+    # Run stops, then lines 5,100 cycles apart
+    for index, offset in enumerate((3, 3, 0, 2, 3)):
+        number = 30 + index
+        values[number] = offset
+        start += 5100
+        lines.add(number, start, defects=random_defects(rng))
+
+    # Lines 702 cycles apart, compare start during reference writes
+    for index in range(14):
+        number = 35 + index
+        values[number] = 0
+        start += 702 if index else 5100
+        lines.add(number, start, defects=random_defects(rng), reference_delay=rng.randint(0, 60))
+    finish(case, start)
+    return case
+
+
+def case_drain(seed):
+    case = Case("drain", seed)
+    rng = case.random
+    startup(case)
+    lines = Lines(case, row_base=300, drift=Drift(rng))
+    start = FIRST_LINE
+    for number in range(32):
+        if number:
+            start += 10000 if number == 20 else LINE_PERIOD
+        lines.add(number, start, defects=random_defects(rng))
+    for lane in range(LANES):
+        case.read(ring_at(start + 5012 + BEATS + 100) + 3 * lane, lane, LANE_COUNT_LOW)
+    finish(case, start)
+    return case
+
+
+def case_reset_ring(seed):
+    case = Case("reset_ring", seed)
+    rng = case.random
+    startup(case)
+    lines = Lines(case, row_base=400, drift=Drift(rng))
+    trials = 36
+    count = 12 + 2 * trials + 6 + 8
+    for number in range(count):
+        lines.add(number, FIRST_LINE + number * LINE_PERIOD, defects=random_defects(
+            rng, strength=(24, 70), count=(2, 4)))
+    cycle = case.settings(40, thresholds=[0x40, 0x18, 0x40, 0x18])
+
+    # Reset swept over the transfer of one lane write
+    for trial in range(trials):
+        base = FIRST_LINE + (10 + 2 * trial) * LINE_PERIOD + 40
+        lane = 3
+        write_cycle = ring_at(base)
+        reach = ring_to_clk(write_cycle + 2 + lane)
+        reset_start = reach + trial - 4
+        frame_reach = ring_to_clk(write_cycle + 3 + lane)
+        case.write(write_cycle, lane, LANE_THRESHOLD, 0x30 + trial, mode=RING_UNCHECKED,
+                   lands=frame_reach < reset_start)
+        release = case.reset("ring", reset_start)
+        dropped = first_ring_cycle_after(release)
+        case.write(dropped, 0, LANE_THRESHOLD, 0x5A, mode=RING_DROPPED, lands=False)
+        cycle = ring_at(release + 2 * LOADED_SETTLE)
+        case.read(cycle, lane, LANE_THRESHOLD)
+        case.read(cycle + 3, lane, LANE_PENALTY)
+        case.read(cycle + 6, 0, LANE_THRESHOLD)
+        case.read(cycle + 9, lane, LANE_COUNT_HIGH)
+        cycle = quiet_commit(case, cycle + 12)
+        case.commit(cycle)
+        values = [rng.choice((0x10, 0x18, 0x40, 0x48)) for _ in range(LANES)]
+        after = ring_at(base + LINE_PERIOD + 60)
+        case.settings(after, thresholds=values, commit=False)
+        case.commit(quiet_commit(case, after + 12))
+
+    # Ring reset held for 1,000 cycles while lines run
+    held = FIRST_LINE + (12 + 2 * trials) * LINE_PERIOD + 100
+    release = case.reset("ring", held, 1000)
+    cycle = ring_at(release + 2 * LOADED_SETTLE)
+    for lane in range(LANES):
+        case.read(cycle + 3 * lane, lane, LANE_THRESHOLD)
+    case.commit(quiet_commit(case, cycle + 12))
+    finish(case, FIRST_LINE + (count - 1) * LINE_PERIOD)
+    return case
+
+
+def case_reset(seed):
+    case = Case("reset", seed)
+    rng = case.random
+    release = startup(case)
+    case.settings(40, thresholds=[0x40, 0x18, 0x30, 0x24], penalties=[4, 8, 2, 4], commit=False)
+    trials = 8
+    start = FIRST_LINE
+    epoch = 0
+    lines = Lines(case, row_base=500, drift=Drift(rng))
+    number = 0
+    for trial in range(trials + 1):
+        stop = start + 8 * LINE_PERIOD + 5012 + BEATS + 520 + rng.randint(0, 600)
+        if trial == trials:
+            while start < stop:
+                lines.add(number, start, defects=random_defects(rng, strength=(24, 70)))
+                number += 1
+                start += LINE_PERIOD
+            break
+
+        # Write swept against the reset, lines running
+        lane = trial % LANES
+        write_cycle = ring_at(stop)
+        value = 0x18 + 5 * trial
+        frame = case.write(write_cycle, lane, LANE_THRESHOLD, value, mode=RING_UNCHECKED)
+        reset_start = frame.reach() + 4 + 5 * trial
+        kind = ("main", "both")[trial % 2]
+        while start < reset_start:
+            lines.add(number, start, defects=random_defects(rng, strength=(24, 70)))
+            number += 1
+            start += LINE_PERIOD
+        cut_streams(case, reset_start, reset_start + 16)
+        release = case.reset(kind, reset_start)
+        first_cycle_access(case, release)
+        dropped = first_ring_cycle_after(release)
+        case.write(dropped, (lane + 1) % LANES, LANE_THRESHOLD, 0x77, mode=RING_DROPPED,
+                   lands=False)
+
+        # Outcome read back before traffic resumes
+        cycle = ring_at(release + READY_CYCLES + 40)
+        case.read(cycle, lane, LANE_THRESHOLD)
+        case.read(cycle + 3, (lane + 1) % LANES, LANE_THRESHOLD)
+        case.read(cycle + 6, TOP_NODE, TOP_REJECTED)
+        case.read(cycle + 9, TOP_NODE, TOP_CONTROL)
+        case.read(cycle + 12, lane, LANE_COUNT_HIGH)
+        start = ring_to_clk(cycle + 20)
+        epoch += 1
+        lines = Lines(case, row_base=500 + 100 * epoch, drift=Drift(rng))
+        number = 0
+        case.read(ring_at(start + 30), TOP_NODE, TOP_LINE_LOW)
+    finish(case, start - LINE_PERIOD)
+    return case
+
+
+def case_commit(seed):
+    case = Case("commit", seed)
+    case.purpose = purpose_commit
+    rng = case.random
+    startup(case)
+    lines = Lines(case, row_base=700, drift=Drift(rng))
+    offsets = list(range(-52, -24))
+    total = 12 + sum(2 + index % 2 for index in range(len(offsets))) + 10
+    for number in range(total):
+        lines.add(number, FIRST_LINE + number * LINE_PERIOD,
+                  defects=random_defects(rng, strength=(20, 80), count=(2, 4)))
+    line = 10
+    for index, offset in enumerate(offsets):
+        target = FIRST_LINE + line * LINE_PERIOD
+        values = [rng.choice((0x14, 0x20, 0x2C, 0x38, 0x44)) for _ in range(LANES)]
+        commit_cycle = ring_at(target + offset)
+        case.settings(commit_cycle - 12, thresholds=values, commit=False)
+        case.commit(commit_cycle, tag=True)
+        line += 2 + index % 2
+    finish(case, FIRST_LINE + (total - 1) * LINE_PERIOD)
+    return case
+
+
+def case_settings(seed):
+    # The penalty that makes a traceback revise a line five periods back
+    # depends on the image, so the first set that does it is taken.
+    for step in range(0, 120, 8):
+        penalties = [max(1, 255 - step - 24 * lane) for lane in range(LANES)]
+        case = settings_with(seed, penalties)
+        try:
+            case.coverage = purpose_settings(case, *case.outcomes())
+        except ValueError:
+            continue
+        return case
+    raise ValueError("settings: no penalty revises an offset during its compare")
+
+
+def settings_with(seed, penalties):
+    case = Case("settings", seed, Print(seed=seed, row_mask=7))
+    case.purpose = purpose_settings
+    rng = case.random
+    startup(case)
+    start = FIRST_LINE
+    values = {}
+    lines = Lines(case, row_base=800, drift=lambda number: values.get(number, 0))
+
+    # Thresholds staged lane 3 last, commit at once, full rate
+    for number in range(14):
+        lines.add(number, start, defects=random_defects(rng, strength=(20, 80), count=(2, 4)))
+        start += LINE_PERIOD
+    case.settings(ring_at(FIRST_LINE + 9 * LINE_PERIOD + 100),
+                  thresholds=[0x30, 0x2C, 0x28, 0x24])
+
+    # Lines 890 apart, offsets revised during a compare
+    case.settings(ring_at(start - 300), penalties=penalties)
+    pattern = [0, 0] + [1] * 9 + [0] * 6
+    for index, offset in enumerate(pattern):
+        number = 14 + index
+        values[number] = offset
+        lines.add(number, start, defects=random_defects(rng))
+        start += 890
+
+    # Lines 900 apart, threshold applied in the middle of a compare
+    for index in range(12):
+        number = 14 + len(pattern) + index
+        lines.add(number, start, defects=random_defects(rng, strength=(20, 80), count=(2, 4)))
+        if index == 7:
+            case.settings(ring_at(start - 400), thresholds=[0x18, 0x40, 0x1C, 0x3C])
+        start += 900
+    finish(case, start - 900)
+    return case
+
+
+def case_ring(seed):
+    case = Case("ring", seed)
+    rng = case.random
+    startup(case)
+    lines = Lines(case, row_base=900, drift=Drift(rng))
+    count = 20
+    for number in range(count):
+        start = FIRST_LINE + number * LINE_PERIOD
+        lines.add(number, start, defects=random_defects(rng))
+
+    # Rejected line starts between lines, 260 of them saturate REJECTED
+    rejected = 0
+    for number in range(2, 6):
+        base = FIRST_LINE + number * LINE_PERIOD + BEATS + 5
+        for index in range(0, 105):
+            if rejected == 260:
+                break
+            case.traffic.capture(base + index, 0, beats=1)
+            rejected += 1
+    case.traffic.capture(FIRST_LINE + 8 * LINE_PERIOD + 600, 0, beats=20)
+
+    # Every node and address, read
+    cycle = 40
+    for node in range(8):
+        for address in range(16):
+            case.read(cycle, node, address)
+            cycle += 3
+
+    # Writes, then reads straight after
+    for node in range(8):
+        for address in (0, 1, 5, 9, 15) if node < LANES else (4, 7, 15):
+            case.write(cycle, node, address, rng.randrange(256))
+            case.read(cycle + 3, node, address)
+            cycle += 6
+    case.settings(cycle, thresholds=[0x20] * 4, penalties=[4] * 4, commit=False)
+    cycle = quiet_commit(case, cycle + 24)
+    case.commit(cycle)
+
+    # Status while lines run
+    cycle = ring_at(FIRST_LINE + 3 * LINE_PERIOD)
+    for repeat in range(6):
+        cycle = ring_at(FIRST_LINE + (3 + 3 * repeat) * LINE_PERIOD + 300)
+        for node in range(5):
+            for address in range(5):
+                case.read(cycle, node, address)
+                cycle += 3
+    finish(case, FIRST_LINE + (count - 1) * LINE_PERIOD)
+    return case
+
+
+CASES = {
+    "workload": lambda: case_workload(1),
+    "seams": lambda: case_seams(2),
+    "reference": lambda: case_reference(3),
+    "drain": lambda: case_drain(4),
+    "reset_ring": lambda: case_reset_ring(5),
+    "reset": lambda: case_reset(6),
+    "commit": lambda: case_commit(8),
+    "settings": lambda: case_settings(9),
+    "ring": lambda: case_ring(10),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases.")
+    parser.add_argument("names", nargs="*", default=sorted(CASES))
+    parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
+    parser.add_argument("--check", action="store_true",
+                        help="compare with the files in --out instead of writing them")
+    arguments = parser.parse_args()
+    stale = []
+    with tempfile.TemporaryDirectory() as scratch:
+        directory = scratch if arguments.check else arguments.out
+        Path(directory).mkdir(parents=True, exist_ok=True)
+        for name in arguments.names:
+            case = CASES[name]()
+            path, outcome = case.write_file(directory)
+            valid = sum(1 for line in outcome.lines if any(lane.valid for lane in line.lanes))
+            print(f"{name:12s} {len(outcome.lines):4d} lines {valid:4d} valid "
+                  f"{case.end:8d} cycles {path.stat().st_size:8d} bytes  {case.coverage}")
+            committed = Path(arguments.out) / path.name
+            if arguments.check and (not committed.exists() or
+                                    committed.read_bytes() != path.read_bytes()):
+                stale.append(path.name)
+    if stale:
+        print(f"out of date: {' '.join(stale)}")
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
