@@ -49,9 +49,11 @@ Port                  Width   Direction Side  Function
 ``sum_sol``           1       out       south first word of a summary record
 ===================== ======= ========= ===== ==========================================
 
-Scan ports exist in the RTL so that the RTL and the layout agree. In the
-RTL ``scan_out`` is driven low, and the chains are stitched during layout
-(section 9).
+Scan ports exist in the RTL so that the RTL and the layout agree. The
+chains are stitched during layout (section 9). In the RTL ``scan_in`` enters
+lane 0, and ``scan_out[i]`` is the end of chain i through the four lanes
+(``scan_out[i]`` of lane 3). Every lane drives its ``scan_out`` low in the
+RTL, so ``scan_out`` of the top is low as well.
 
 1.1 South-edge pin order
 ------------------------
@@ -106,16 +108,30 @@ valid capture beats that follow from its first beat, the first beat
 included, and later beats are ignored until the next accepted line start.
 A rejected ``cap_sol`` beat is treated as an ordinary beat of the line in
 progress. If fewer than 512 valid beats arrive before the next accepted
-line start, the line is short.
+line start, the line is short. For WINDOW 5 and 7 the line is also short if
+its 512th beat comes after the scoring event of its period (section 3.5).
+Within the contract this never happens, because the reference line cannot
+complete before the capture line does.
 
 A reference line starts with a beat with ``ref_valid`` and ``ref_sol`` high
 and takes the next 512 valid reference beats. A new ``ref_sol`` restarts it,
-and so does an accepted capture line start. The reference line of period n
-(line n+3) is complete if its 512th beat comes before the next accepted
-line start. It is in the window if in addition that line start comes at
-least 64 cycles after the 512th beat. Only a reference line in the window is
-written. A missing, short, restarted or late reference line leaves its slot
-unwritten.
+and so does an accepted capture line start. A ``ref_sol`` beat in the same
+cycle as an accepted line start begins the reference line of the new
+period. Reference beats that come before the first accepted line start
+after a main reset are ignored.
+
+The reference line of period n (line n+3) is complete if its 512th beat
+comes before the next accepted line start. A 512th beat in the same cycle
+as that line start does not count, and the line is then incomplete. The
+line is in the window if in addition the next accepted line start, if there
+is one, comes at least 64 cycles after the 512th beat. Only a reference
+line in the window is written. A missing, short, restarted or late
+reference line leaves its slot unwritten.
+
+Gaps inside a capture line (``cap_valid`` low between its first and 512th
+beat) are outside the contract. Such a line is still taken and compared as
+described, but the costs of its scoring are not defined, and neither are
+the offsets that depend on them.
 
 2.4 Defect map stream
 ---------------------
@@ -168,7 +184,7 @@ that is not valid for the line reports offset 0 and count 0.
 Each lane processes its own tap. Its results depend only on its own tap's
 pixels, on the edge reference pixels of its neighbours (section 3.4), on the
 line timing and on its settings. All arithmetic below is exact integer
-arithmetic. W is the parameter WINDOW (5, 7 or 9, default 7), H = (W-1)/2,
+arithmetic. W is the parameter WINDOW (5, 7 or 9, default 5), H = (W-1)/2,
 LAG = 1 for W = 9 and 0 otherwise, and the depth D is 6 for W = 9 and 8
 otherwise.
 
@@ -183,13 +199,13 @@ Bin j (0 to 63) of a tap line is the sum of its pixels 16j to 16j+15, a
 
 Capture line n is scored against the W candidate reference lines n+k for
 offsets k = -H to +H. The cost of candidate k is the sum of absolute
-differences of the 64 bins,
+differences of the 64 bins, an 18-bit value::
 
-  cost(k) = sum over j of | capbin(n, j) - refbin(n+k, j) |,
+  cost(k) = sum over j of | capbin(n, j) - refbin(n+k, j) |
 
-an 18-bit value. A candidate counts as unwritten, and its cost is then
-262,143 (the 18-bit maximum), if its reference line is not written at the
-scoring event (section 3.5). If capture line n is short, every cost is
+A candidate counts as unwritten, and its cost is then 262,143 (the 18-bit
+maximum), if its reference line is not written at the scoring event
+(section 3.5). If capture line n is short, every cost is
 262,143. Capture line n is fully scored if it is not short and all W
 candidates are written.
 
@@ -255,13 +271,17 @@ registers. All lanes see every event in the same cycle.
 * Scoring event of period p: the 512th beat of the reference line of period
   p if it is complete, and otherwise the next accepted line start. At this
   event line n = p - LAG is scored, and its traceback result is available
-  40 cycles later.
+  from 40 cycles later until the next result. For W = 9 the first period
+  after a main reset (p = 0) has no scoring event.
 * Compare start S of line m: 5,000 cycles after its line start (4,375 for W
   = 9). The prefetch point is S - 24.
-* The offset of line m is taken from the most recent traceback whose result
-  was available at or before the prefetch point and that covers line m. If
-  that traceback does not cover line m, line m has no offset. The offset is
-  then held for the whole line.
+* The offset of line m is taken at the prefetch point from the most recent
+  traceback whose result is available then. If that traceback does not
+  cover line m, or covers it but marks it as not fully scored, line m has
+  no offset. The offset is then held for the whole line.
+* For W = 9 this leaves the last line of a run without an offset, because
+  it is never scored. A line whose next line start comes more than 3,800
+  cycles after its own is never scored in time, and has no offset either.
 * A reference line is written from 64 cycles after its 512th beat, if it is
   in the window. It stays written until the line start of the period that
   receives the line 16 later (which reuses its slot). The newest candidate
@@ -295,10 +315,11 @@ as follows.
 Commit frames pass all four lanes before they reach the top (section 7.1).
 A lane starts the transfer of a write at most two ``ring_clk`` cycles after
 its data byte reaches the lane's stop, and the ``clk`` side holds it four
-``clk`` cycles later. A commit frame's data byte reaches the top's stop at
-least four ``ring_clk`` cycles after the data byte of any earlier frame left
-lane 3. A commit written after the settings therefore always finds them
-staged in every lane.
+``clk`` cycles later. Every transfer carries both THRESHOLD and PENALTY as
+they are in the ring registers when it starts. A commit frame's data byte
+reaches the top's stop at least four ``ring_clk`` cycles after the data
+byte of any earlier frame left lane 3. A commit written after the settings
+therefore always finds them staged in every lane.
 
 5. Resets and their outcome
 ===========================
@@ -338,6 +359,12 @@ running. A ring frame is dropped if its header reaches ``ring_in`` before
 the third rising ``ring_clk`` edge after ``ring_rst_n`` or ``rst_n`` rises.
 One edge of uncertainty applies to each of these counts, because the
 release is asynchronous.
+
+A main reset alone does not drop a frame whose header has already left the
+top's ring input register (section 7.1). The frame goes on through every
+stop and is handled as usual, except that a commit which it carries is
+acknowledged but lost if its data byte reaches node 4 before the third
+rising ``ring_clk`` edge after ``rst_n`` rises.
 
 6. Line timer
 =============
@@ -425,6 +452,24 @@ Address Name        Access Reset   Content
 
 LINE_LOW and LINE_HIGH are sampled separately and can come from different
 lines. REJECTED is cleared by a main reset.
+
+RESULT, COUNT_LOW and COUNT_HIGH show the values that the lane drives on
+``out_res_line_valid``, ``out_res_offset``, ``out_res_count`` and
+``out_res_ready`` (section 8.1). For these and the top's status registers
+the Reset column gives the value read after a main reset. A ring reset
+alone returns the status registers of a lane to that value until the first
+status transfer after it, which a read in the first frames after the reset
+can still see. After a ring reset the top's status registers are refreshed
+before any frame can reach node 4.
+
+Bit 0 of CONTROL (commit pending) reads 1 while a commit waits for or is in
+its transfer to the ``clk`` domain, and while the status sample of section
+7.2 shows the apply bit still waiting for a line start. The sample can be
+older than the end of the transfer, so bit 0 can read 0 for a few
+``ring_clk`` cycles after the transfer although the apply bit has not been
+sent. In a read whose data byte reaches node 4 at least 20 ``ring_clk``
+cycles after the data byte of the commit, bit 0 reads 0 only if the apply
+bit of that commit has been sent.
 
 7.4 Crossings
 -------------
@@ -531,16 +576,20 @@ Cycle numbers here are the cycles in which a value is in the lane's input
 or output registers.
 
 * ``in_line_start`` arrives with the first capture beat of the line
-  (``in_cap_sol`` is then high too). A capture beat with ``in_cap_sol`` high
-  and ``in_line_start`` low was rejected by the line timer. It starts no
-  line and counts as an ordinary beat of the line in progress.
+  (``in_cap_sol`` is then high too). The lane takes line starts only from
+  ``in_line_start`` and does not use ``in_cap_sol``. A capture beat with
+  ``in_cap_sol`` high and ``in_line_start`` low was rejected by the line
+  timer, and it counts as an ordinary beat of the line in progress.
 * ``in_line_compare`` arrives 32 cycles before the compare start S of line
   ``in_line_compare_number``, that is 4,968 cycles after its line start
-  (4,343 for W = 9).
+  (4,343 for W = 9). The lane keeps no timer of its own for the compare and
+  takes S as exactly 32 cycles after ``in_line_compare``.
 * Defect-map beat b of line m is in the lane's output registers in cycle
   S + 7 + b.
 * ``out_res_valid`` is high for one cycle, the cycle after the last beat of
-  the line, with the line's offset, count and validity.
+  the line. ``out_res_line_valid``, ``out_res_offset`` and ``out_res_count``
+  take the line's validity, offset and count in the same cycle and hold
+  them until the next result. A main reset clears them.
 * ``out_res_ready`` is high while the lane's settings are loaded (section 5).
 * ``in_ref_prev`` and ``in_ref_next`` are sampled with the 512th reference
   beat. The top drives ``in_ref_prev`` of lane t (t > 0) with the high byte
@@ -548,6 +597,11 @@ or output registers.
   low byte of tap t+1 held from that line's ``ref_sol`` beat. Lane 0's
   ``in_ref_prev`` is its own low byte held from the ``ref_sol`` beat, and lane
   3's ``in_ref_next`` is its own high byte of the same beat.
+* Of the ring outputs only ``ring_out_frame`` is reset. ``ring_out_data``
+  passes the ring bytes on from the first ``ring_clk`` edge, in reset as
+  well.
+* The pass registers have no reset. ``thru_fwd_out`` and ``thru_ret_out``
+  follow their inputs one cycle late in reset as well.
 
 8.2 Port-to-lane pipeline
 -------------------------

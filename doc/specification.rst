@@ -26,11 +26,11 @@ Each lane bins every captured line into 64 sums of 16 pixels and scores it
 against W candidate reference lines by the sum of absolute differences
 (SAD). A dynamic-programming lattice over the candidates absorbs web
 stretch and encoder slip, and a traceback D lines deep fixes the reference
-offset of each line. The planned window is W = 7 with D = 8. Eight line
-periods after capture the line is read back from the capture buffer and
-compared pixel by pixel against the minimum and maximum of a 3x3 window of
-the chosen reference line, then thresholded into a flag and a 7-bit
-magnitude.
+offset of each line. The design is built with W = 5 and D = 8 (section
+4). Eight line periods after capture the line is read back from the capture
+buffer and compared pixel by pixel against the minimum and maximum of a
+3x3 window of the chosen reference line, then thresholded into a flag and
+a 7-bit magnitude.
 
 Everything seen at the ports is defined in the Hebei-TWC Interface Manual:
 the ports and streams, the registers and ring protocol, the line timing,
@@ -67,7 +67,7 @@ Module               Function
 ``top_merge``        defect map merge from the four lanes
 ``top_summary``      per-line summary record
 ``top_ring_stop``    top registers, commit, crossing to ``clk``
-``top_reset``        reset synchronizers of the top
+``top_reset``        four reset synchronizers of the top
 ``twc_sram_1024x64`` wrapper of RM_IHPSG13_1P_1024x64_c2_bm_bist
 ``twc_sram_256x48``  wrapper of RM_IHPSG13_1P_256x48_c2_bm_bist
 ``twc_clock_gate``   sg13g2_slgcp_1 with SCE on ``scan_en``
@@ -79,43 +79,110 @@ Module               Function
 ================
 
 Each lane repeats the same schedule in every line period. The table below
-gives the work done in the period of capture line n for W = 7 and D = 8.
-Cycle 0 is the line start at the lane's input register, and S is the
-compare start of line n-8, which is cycle 0 at the full line rate.
+gives the work done in the period of capture line n for the built window
+W = 5 with D = 8. Cycle 0 is the line start at the lane's input register,
+and S is the compare start of line n-8, which is cycle 0 at the full line
+rate.
 
 ==================================================== ======================== ==================
 Work                                                 Cycles                   Memory
 ==================================================== ======================== ==================
-Pack capture line n into slot n mod 8                0 to 515                 capture buffer
+Pack capture line n into slot n mod 8                with the capture beats   capture buffer
 Pack reference line n+3 into ring slot (n+3) mod 16  with the reference beats reference ring
 Bin capture line n and reference line n+3            with the beats           signature store
-SAD of line n against candidates n-3 to n+2          as capture bins complete signature store
-SAD against candidate n+3                            with the reference bins  none
-Lattice update and traceback of line n               40 cycles after the      lattice flops
+SAD of line n against candidates n-2 to n+2          32 to 543, frames 1 to   signature store
+                                                     16 of 32 cycles
+Scoring event of line n                              512th reference beat     none
+Lattice update and traceback of line n               the 40 cycles after the  lattice flops
                                                      scoring event
-Latch the offset of line n-8 and prefetch            S-24 to S                capture buffer,
+Set the written flag of line n+3                     64 cycles after the      none
+                                                     512th reference beat
+Look up the offset of line n-8 and prefetch          S-24 to S                capture buffer,
                                                                               reference ring
 Compare line n-8 against rows r-1, r and r+1         S to S+511, then the     capture buffer,
                                                      lane pipeline            reference ring
 ==================================================== ======================== ==================
 
-The candidates n-3 to n+2 were binned in earlier periods and are read from
-the signature store as each word of four capture bins completes. Candidate
-n+3 is the reference line arriving in the same period and is scored as its
-bins complete, so the scoring of line n ends with the 512th reference beat.
-The scoring event, the traceback publication and the prefetch point are
-defined in the Hebei-TWC Interface Manual, section 3.5.
+All five candidates were binned in earlier periods, so the signature store
+is read W times per word. The pass over the store runs on a fixed frame of
+32 cycles that restarts at every line start. In frame f (1 to 16) the four
+capture bins of word f-1, which are complete by the end of frame f-1, are
+latched in phase 1, and each candidate is read in turn from phase 2. The
+held signature word of the reference line is written in phase 16, so reads
+and writes never meet. The frame does not follow the capture beats. Gaps
+inside a capture line, which the stream contract excludes, make the pass
+latch bins that are not yet complete, and the costs are then wrong.
 
-At W = 5 the lane scores line n against candidates n-2 to n+2, all of them
-already in the signature store. The newest reference line is not a
-candidate, so the store is read five times per word instead of W-1 times.
-The rest of the schedule is unchanged.
+The scoring event is the 512th reference beat, or the next accepted line
+start if the reference line is incomplete. At W = 5 and 7 the captured line
+counts as short if its 512th beat has not arrived by the scoring event. The
+lattice latches PENALTY one cycle after the event, so that an apply bit
+that comes with a line-start event counts for it. Its pass starts 16 cycles
+after the event, when the last reads of the store have been accumulated,
+and its result is loaded at a fixed step. The published traceback holds
+from 40 cycles after the event until the next one.
+
+The lane takes line starts only from ``in_line_start`` and ignores
+``in_cap_sol``. A ``cap_sol`` beat that the line timer rejected inside an
+accepted line is therefore an ordinary beat. An accepted line start ends
+the reference line in flight, and a beat in the same cycle is not taken,
+so a 512th reference beat that coincides with a line start leaves its line
+incomplete. A ``ref_sol`` beat in that cycle begins the reference line of
+the new period. Reference beats before the first line start after a reset
+are ignored, because no period is open to hold them.
+
+At W = 7 the lane scores line n against candidates n-3 to n+3. Candidate
+n+3 is the reference line arriving in the same period. It is scored
+straight from the binner as its bins complete, so the store is read W-1
+times per word and the scoring of line n ends with the 512th reference
+beat.
 
 At W = 9 the newest candidate of line n, line n+4, arrives only in period
 n+1. Scoring therefore runs one line late. In period p the lane scores line
 p-1 against candidates p-5 to p+3, and the capture bins of line p-1 are
 held through period p in a second set of bin flops. The compare moves one
-period earlier and D drops to 6 (section 4).
+period earlier and D drops to 6 (section 4). The first period after a reset
+has no line to score and scores nothing. The last line of a run is never
+scored, and the line before a pause longer than 4,375 cycles is not scored
+before its compare, so both are reported invalid. More generally, line m is
+scored at the earliest 511 cycles after line start m+1, and its traceback
+must be published 64 cycles before its compare start. Line m therefore has
+no offset when line m+1 starts more than 4,375 - 64 - 511 = 3,800 cycles
+after it.
+
+2.1 Line timer
+--------------
+
+Once it is running, the line timer in the top accepts a line start on its
+spacing alone, and it numbers the lines (Hebei-TWC Interface Manual,
+sections 2.3 and 6). Each of its eight start-time slots is loaded at an
+accepted line start with the start time plus 4,966 (4,341 at W = 9) and
+compared with a free-running 13-bit timestamp. The match and the
+announcement are each registered, so the announcement leaves the timer
+4,968 cycles after the line start (4,343 at W = 9). Accepted line starts
+are at least 625 cycles apart, so at most eight announcements are
+outstanding and the slots fire in order.
+
+The announcement reaches every lane through the stations, with the line
+number and the line-valid bit, in the same cycle. The lane takes its
+compare start S exactly 32 cycles after ``in_line_compare`` and keeps no
+compare timer of its own. The timer holds the announced line number and
+line-valid bit until its next announcement, at least 625 cycles later.
+
+2.2 Results at the top
+----------------------
+
+The merged defect map takes ``dm_valid`` and ``dm_sol`` from lane 0. All
+lanes act on the same line timing and frame their lines in the same cycle,
+so the framing bits of lanes 1 to 3 are identical and left unused.
+
+The summary record counts its 516 cycles from the merged ``dm_sol``. Its
+line number and line-valid bit come from the timer's last announcement,
+which is still held when the record leaves. Each lane's result is latched
+when its ``out_res_valid`` arrives. The offsets and counts are passed on
+without masking, because a lane that is not valid for a line reports
+offset 0 and count 0. The total count is summed over two register stages
+and is ready before word 3 is sent.
 
 3. Memories
 ===========
@@ -132,8 +199,9 @@ ring bank 0      RM_IHPSG13_1P_1024x64_c2_bm_bist R0       even ring slots,     
                                                            8 x 128 words            per 4 cycles
 ring bank 1      RM_IHPSG13_1P_1024x64_c2_bm_bist MX       odd ring slots,          at most 2 reads and 1 write
                                                            8 x 128 words            per 4 cycles
-signature store  RM_IHPSG13_1P_256x48_c2_bm_bist  R0       16 lines x 16 words      W-1 reads (5 at W = 5) and
-                                                           of 4 bins                1 write per 32 cycles
+signature store  RM_IHPSG13_1P_256x48_c2_bm_bist  R0       16 lines x 16 words      W reads at W = 5, W-1 reads
+                                                           of 4 bins                otherwise, and 1 write per 32
+                                                                                    cycles
 ================ ================================ ======== ======================== ==================================
 
 A capture or reference word holds 8 pixels, which arrive in 4 beats, so
@@ -146,12 +214,16 @@ two of the reads and the other bank one. A signature word holds 4 bins of
 3.1 Access frames
 -----------------
 
-The frames of the capture buffer and both ring banks restart on every
-compare start. A free-running frame would drift against the compare start,
-because 625 is not a multiple of 4, and would delay the first reads of a
-compare by up to three cycles (section 11). Reads come first in the frame.
-Line m and line m+8 share a capture slot, and the comparator must read each
-word of line m before the packer overwrites it.
+The capture buffer and both ring banks have a frame of four cycles.
+Phases 0 and 1 carry the comparator reads and phase 2 the queued write, so
+reads come first. The frames restart at the prefetch point S - 24, which is
+a multiple of four cycles before the compare start, so S always falls on
+phase 0 and the first reads of a compare are never delayed by the frame. A
+free-running frame would drift against the compare start, because 625 is
+not a multiple of 4, and would delay the first reads of a compare by up to
+three cycles (section 11). Line m and line m+8 share a capture slot, and
+the comparator must read each word of line m before the packer overwrites
+it.
 
 A restart can fall on a write slot, which is then lost. The gap between two
 write slots then grows to at most 7 cycles, in which two packed words can
@@ -160,16 +232,27 @@ are at least 625 cycles apart and a line's words span 516 cycles, so at
 most one restart falls inside a line and the queue drains before the next
 line begins.
 
+The signature store has its own frame of 32 cycles from the line start
+(section 2), with its reads from phase 2 and its write in phase 16.
+
 3.2 Written flags
 -----------------
 
-Every capture, ring and signature slot has a written flag that carries the
-number of the line written into it as a tag. A slot counts as written for a
-line only when its flag is set and its tag equals that line. The flag is
-cleared at the start of the period that writes the slot. It is set only
-after the queue has written the last word of a complete line, and for a
-reference line only once the line is known to be in the window (Hebei-TWC
-Interface Manual, sections 2.3 and 3.5). A main reset clears every flag.
+Every capture slot has a written flag. Every ring slot has one flag that
+covers both the ring slot and the signature slot of the same index,
+because both memories hold the same reference line there. Every flag
+carries the number of the line written into it as a tag, and a slot counts
+as written for a line only when its flag is set and its tag equals that
+line. A flag is cleared at the line start of the period that writes its
+slot, and a main reset clears every flag.
+
+A capture flag is set when the queue has written the last word of a
+complete line. A ring flag is set 64 cycles after the 512th reference beat,
+unless an accepted line start comes in between. By then the last signature
+word has been written, and the line is known to be in the window
+(Hebei-TWC Interface Manual, sections 2.3 and 3.5). At W = 7 and 9 the
+newest candidate is scored from the binner and counts as written at its
+scoring event if its line is complete.
 
 The tag is needed because a slot is only cleared when the period that
 reuses it begins. At the end of a run, or when line starts are more than
@@ -190,6 +273,10 @@ a 10 ns cycle. Every read data bit therefore goes straight into a register
 placed at the macro pins. The macro's data input hold is about 1 ns at the
 slow corner, so its input paths get hold delay cells at the pins, or the
 macro clock is made to lead its registers.
+
+Every read register loads only in the cycle after a read, through a clock
+gate, and holds its word until the next read of that macro. In scan shift
+the macros are held idle.
 
 The BIST pins are tied off, the bit masks are tied to all ones, and A_DLY
 is tied high. The tie cells are placed in the pair channels next to the
@@ -232,24 +319,39 @@ Pointer bits, 2 per offset for D lines   80         112        108
 Capture bin sets of 768 bits             1          1          2
 ======================================== ========== ========== ==========
 
-The estimates are about 13,000 cells per lane and 9,000 at the top, about
-61,000 cells in all with the 16 SRAMs. The first synthesis is run at W = 7,
-and its cells are counted as sign-off's logic-cell figure counts them, with
-buffers and ties aside. W is then set to the value whose lane comes nearest
-13,000 logic cells. The planned sizes in the sign-off limits are 26,000
-cells per lane and 18,000 at the top, twice the estimates. Sign-off's size
-check allows 1.5 times the planned size in logic cells.
+The first estimates were about 13,000 cells per lane and 9,000 at the top,
+about 61,000 cells in all with the 16 SRAMs. The rule was to count the
+cells of the first synthesis as sign-off's logic-cell figure counts them,
+with buffers and ties aside, and to set W to the value whose lane comes
+nearest 13,000 logic cells. The counts are listed below. The quick count
+is a yosys synthesis against the slow library without layout, and the top
+is counted without its lanes.
 
-The measured count and the chosen W go in the table below. The count is not
-yet measured, and W stays at 7 until it is.
+=================== ====== ====== =================================================
+Synthesis           Level  W      Logic cells
+=================== ====== ====== =================================================
+quick count         lane   5      12,645
+quick count         lane   7      14,083
+quick count         lane   9      15,575
+ORFS synthesis      lane   7      18,267 (19,770 cells with buffers)
+ORFS synthesis      lane   5      not yet measured
+quick count         top    5      1,724 (877 flip-flops, 13 clock gates)
+=================== ====== ====== =================================================
 
-=========================================== ======================
-Item                                        Value
-=========================================== ======================
-Logic cells per lane at W = 7               not yet measured
-Logic cells at the top                      not yet measured
-Chosen ``WINDOW``                           7 (planned)
-=========================================== ======================
+W = 5 comes nearest 13,000 logic cells, so ``twc_pkg::WINDOW`` is 5. By the
+quick count the four lanes and the top come to about 52,300 logic cells
+with the 16 SRAMs.
+
+The first estimate for the top assumed more station and timer logic than
+the design needs. The planned size of the top is therefore corrected to
+about 1,700 logic cells, the measured count. The top has been neither
+padded nor cut to meet the first estimate.
+
+The locked cell figures of the sign-off limits (26,000 per lane and 18,000
+at the top) are planned sizes, set at twice the first estimates, and
+sign-off's size check allows 1.5 times them in logic cells. Synthesis
+removes the assertions of the RTL before mapping (``chformal -remove`` in
+yosys), since they have no standard-cell equivalent.
 
 5. Clocks, modes and crossings
 ==============================
@@ -266,7 +368,9 @@ Clock        Port         Period    Modes         Relation
 
 The clock root is placed in the south band, and the clocks reach the lanes
 through the central channel. Clock gating is done only through
-``twc_clock_gate``.
+``twc_clock_gate``. The top has 13 clock gates, eight on the start-time
+slots of the line timer, four on the result latches of the summary and one
+on the held edge pixels.
 
 The timing targets are listed below. Setup and hold are closed in every
 mode at both corners, with extracted parasitics.
@@ -307,27 +411,41 @@ Both are qualified crossings. The transferred data is held stable for at
 least the two synchronizer stages of the receiving side, so its path is
 bounded by a ``set_max_delay`` of one ``clk`` period (10 ns).
 
-Lane settings are staged when they cross and applied together. A commit
-written to the top raises an apply bit that the line timer sends to every
-lane with a line start through the stations, so all lanes change on the
-same line. The top's stop is the last on the ring, so a commit frame passes
-all four lanes before it reaches the top. Each lane finishes its transfer
-into ``clk`` within a bound that is shorter than the commit's ring delay
-(Hebei-TWC Interface Manual, section 4). THRESHOLD is taken by the
-comparator only at a compare start, and PENALTY by the lattice only at a
-scoring event, so neither changes in the middle of a line at any line rate.
+Lane settings are staged when they cross and applied together. A lane's
+ring stop starts a transfer one ring cycle after a write, and every
+transfer carries both registers. A write that comes during a transfer is
+sent in the next one. A commit written to the top raises an apply bit that
+the line timer sends to every lane with a line start through the stations,
+so all lanes change on the same line. The top's stop is the last on the
+ring, so a commit frame passes all four lanes before it reaches the top.
+Each lane finishes its transfer into ``clk`` within a bound that is shorter
+than the commit's ring delay (Hebei-TWC Interface Manual, section 4).
+
+THRESHOLD is latched by the comparator at the compare start. PENALTY is
+latched by the lattice one cycle after the scoring event, so that an apply
+bit that comes with a line-start event counts for it. Neither changes in
+the middle of a line at any line rate.
+
+The commit-pending bit of CONTROL is set while a commit waits or crosses in
+the ring domain, or while the status copy shows the apply bit held on the
+``clk`` side. That copy can be up to 16 ring cycles old, so the bit can
+read 0 for a short time after the crossing while the apply bit is still
+held. The apply bit is set within three ring cycles of the commit's data
+byte at node 4, even behind an earlier commit. A read 20 ring cycles after
+the commit therefore sees it, with one cycle to spare for synchronizer
+uncertainty (Hebei-TWC Interface Manual, section 7.3).
 
 6. Resets
 =========
 
-Each level synchronizes ``rst_n`` and ``ring_rst_n`` itself. Both are
-asserted asynchronously and released through a two-stage ``twc_reset_sync``
-in each clock domain they reach, bypassed when ``test_mode`` = 1. The
-toggle, acknowledge and transfer flops on both sides of each crossing are
-cleared by either reset, which is synchronized into the other domain for
-them. Lanes act only on line starts from the top's line timer, so a
-difference of one cycle in reset release between lanes cannot change the
-outputs.
+Each level synchronizes ``rst_n`` and ``ring_rst_n`` itself with four
+``twc_reset_sync`` instances, one for each reset in each clock domain. Both
+resets are asserted asynchronously and released through two stages,
+bypassed when ``test_mode`` = 1. The handshake reset of each domain is the
+AND of its two synchronized resets, so the toggle, acknowledge and transfer
+flops on both sides of each crossing are cleared by either reset. Lanes act
+only on line starts from the top's line timer, so a difference of one cycle
+in reset release between lanes cannot change the outputs.
 
 The action of each reset is given below. The outcome seen at the ports is
 specified in the Hebei-TWC Interface Manual, section 5.
@@ -335,18 +453,19 @@ specified in the Hebei-TWC Interface Manual, section 5.
 ===================== =============================== ===============================
 Reset                 Cleared                         Afterwards
 ===================== =============================== ===============================
-``rst_n`` alone       all ``clk`` logic (line timer,  The ``clk`` side of every lane
-                      lattice, written flags),        reloads both staged and applied
-                      pending commit, both            settings from the ring
-                      handshakes                      registers. The line timer
-                                                      accepts no line start until
+``rst_n`` alone       all ``clk`` logic with a reset  The ``clk`` side of every lane
+                      (line timer, lattice, written   reloads both staged and applied
+                      flags, lane results), the ring  settings from the ring
+                      input frame bit, the commit     registers. The line timer
+                      request, both handshakes        accepts no line start until
                                                       every lane has reloaded.
-``ring_rst_n`` alone  ring registers, ring frames,    Lines go on with the applied
-                      pending commit, both            settings. Every lane reloads
-                      handshakes                      its staged values (the
-                                                      defaults), and the apply is
-                                                      withheld until every lane has
-                                                      reloaded.
+``ring_rst_n`` alone  ring registers, frame state of  Lines go on with the applied
+                      every stop, ``ring_out_frame``  settings. Every lane reloads
+                      of every stop and               its staged values (the
+                      ``ring_out_data`` of node 4,    defaults), and the apply is
+                      the ring input frame bit, the   withheld until every lane has
+                      commit request, both            reloaded.
+                      handshakes
 both                  all of the above                As ``rst_n`` alone, with the
                                                       defaults loaded.
 ===================== =============================== ===============================
@@ -354,17 +473,33 @@ both                  all of the above                As ``rst_n`` alone, with t
 No port accepts a transfer while the logic behind it is in reset. The edge
 registers drop capture and reference beats until the ``clk`` side is
 released, the line timer rejects line starts until it runs, and the ring
-input drops frames until the ring side is released. The exact edge counts
-are in the Hebei-TWC Interface Manual, section 5.
+input register drops frames until both resets are released in the ring
+domain. The exact edge counts are in the Hebei-TWC Interface Manual,
+section 5.
+
+A main reset alone does not drop frames that are already past the ring
+input register, because the lane stops and the frame state of node 4 are
+cleared only by a ring reset. Such frames are handled as usual, except
+that a commit which reaches node 4 while the commit request is held in
+reset is lost. The top's copies of LINE_LOW, LINE_HIGH and REJECTED are
+never reset. After a ring reset the first status transfer completes before
+any frame can reach node 4, so a read never sees them uninitialized. A
+main reset alone leaves them as they were until the first transfer after
+it. In a lane
+stop only the frame position and ``ring_out_frame`` are reset, and
+``ring_out_data`` is not, because no stop acts on a byte until a frame bit
+has marked its frame.
 
 6.1 Minimum reset length
 ------------------------
 
 Each reset must be held low for at least 160 ns with both clocks running.
-The synchronizer stages inside the handshakes and the pipeline registers
-of the stations, pass registers and comparator datapath carry no reset.
-They are flushed by their clocks while the reset holds the registers that
-feed them. The reset must last long enough for each item below.
+Some registers carry no reset and are flushed by their clocks while the
+reset holds the registers that feed them. These are the synchronizer stages
+inside the handshakes, the lane's pass registers and the data bits of the
+stations and datapaths. The stations reset their valid and start bits. The
+pass registers need no reset, because their inputs are reset and they
+clear one cycle later. The reset must last long enough for each item below.
 
 ====================================== ================================ =========
 Item                                   Edges                            Time
@@ -472,6 +607,13 @@ of 0.863 mm2 + A / 0.52. The SRAM column fixes the height, so the change
 goes into the width of the inner column, and the die is then set to keep
 its ratio of 1.5.
 
+The ORFS synthesis at W = 7 gave 0.345 mm2 of standard cells, more than the
+estimate of 0.27 mm2. At 52% that area would need a core of 1.526 mm2, a
+lane about 1,106 um wide and an inner column about 106 um wider than
+planned. The outline at RTL freeze will therefore need more inner-column
+width than the 215 um of section 7.1. The cell area at W = 5 is not yet
+measured.
+
 8. Power
 ========
 
@@ -555,10 +697,12 @@ last eight lines. Neither a pause nor the end of a run can delay it, so the
 latency does not depend on the line spacing. Every lane sees the compare
 start in the same cycle, so the latency is the same on every lane.
 
-The offset of a line is latched at the prefetch point, 24 cycles before
-the compare start, from the last traceback published by then. A traceback
-is published exactly 40 cycles after its scoring event. At the full line
-rate the scoring event of the period before the compare is the 512th
+The offset of a line is looked up at the prefetch point, 24 cycles before
+the compare start, in the last traceback published by then. A traceback is
+published exactly 40 cycles after its scoring event and holds until the
+next one. The line is valid only if that traceback covers it and marks it
+fully scored, and the offset is then held for the whole line. At the full
+line rate the scoring event of the period before the compare is the 512th
 reference beat, which comes at least 64 cycles before the next line start,
 and that line start is the compare start. The traceback is therefore
 published at least 24 cycles before the compare start, in time for the
@@ -587,7 +731,8 @@ Frame drift           1 cycle    625 = 4 x 156 + 1, so a free-running frame
                       per line   drifts one phase per line. In its worst
                                  phase the first window completes three
                                  cycles late, c = 8 and the latency would be
-                                 5,013. Frames restart on the compare start.
+                                 5,013. Frames restart at the prefetch point
+                                 S - 24, a multiple of 4 before S.
 Capture slots         8          At the full rate the compare of line m
                                  starts 8 periods after its line start, when
                                  line m+8 is written into the same slot.
@@ -614,6 +759,9 @@ Cumulative cost width 21 bits    After normalization C(k) is at most
                                  act there.
 Reference margin      64 cycles  40 cycles of traceback and 24 of prefetch
                                  (section 10).
+Timestamp width       13 bits    A slot holds a time at most 4,966 cycles
+                                 ahead, and 8,192 is more than that, so the
+                                 match is exact when the timestamp wraps.
 ===================== ========== =============================================
 
 12. Targets and status
@@ -629,13 +777,19 @@ Figure                          Limit             Measured
 ``bench_cycles_per_line``       at most 625       not yet measured
 ``bench_latency_cycles``        at most 5,012     not yet measured
 ``bench_latency_spread_cycles`` 0                 not yet measured
+Lane logic cells                at most 39,000    18,267 at W = 7
+                                                  (ORFS), W = 5 not
+                                                  yet measured
+Top logic cells                 at most 27,000    1,724 (quick count)
 Lane static IR drop             2.0%              not yet measured
 Top static IR drop              1.0%              not yet measured
 Lane utilization, plan basis    52%               not yet measured
 =============================== ================= ==================
 
-No figure in this document is measured yet. The sizes are derived from the
-requirements and from the LEF and Liberty views of the PDK's SRAM macros
-and standard cells. Synthesis, placement, flat timing and the testbench have
-not been run. The faults found in the plan and their fixes are listed in
-the Hebei-TWC Design Review.
+The cell limits are 1.5 times the locked planned sizes (section 4). The
+cell counts and the lane's cell area at W = 7 come from synthesis, without
+layout. The ORFS synthesis at W = 5 has not been run yet. Every other size
+is derived from the requirements and from the LEF and Liberty views of the
+PDK's SRAM macros and standard cells. Placement, flat timing and the
+testbench have not been run. The faults found in the plan and their fixes
+are listed in the Hebei-TWC Design Review.
