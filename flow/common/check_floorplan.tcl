@@ -1,0 +1,293 @@
+# ===========================================================================
+# check_floorplan.tcl    Placed lane against its floorplan and scan rules
+# ===========================================================================
+# Usage: run_stage.sh BUILD_DIR NAME check_floorplan.tcl DATABASE
+
+source [file join $::env(PROJECT_ROOT) flow/lane/lane.tcl]
+source [file join $::env(PROJECT_ROOT) flow/common/scan_stitch.tcl]
+read_db [file join $project_root $::env(STAGE_INPUT)]
+
+set block  [ord::get_db_block]
+set dbu    [expr {double([$block getDbUnitsPerMicron])}]
+set die    [$block getDieArea]
+set core   [$block getCoreArea]
+set errors {}
+
+proc fail {message} {
+    global errors
+    lappend errors $message
+    puts "FAIL $message"
+}
+
+proc um {value} {
+    global dbu
+    return [expr {$value / $dbu}]
+}
+
+# ---------------------------------------------------------------------------
+# Utilization
+# ---------------------------------------------------------------------------
+# The plan counts standard cells over the core less the macros. Sign-off
+# counts the macros as used area.
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area   [expr {[um [$core dx]] * [um [$core dy]]}]
+set plan_util   [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+set signoff_util [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set util_target 52.0
+set util_window 8.0
+
+puts [format "%-34s %10.0f um2" "standard cell area" $cell_area]
+puts [format "%-34s %10.0f um2" "macro area" $macro_area]
+puts [format "%-34s %10.0f um2" "core area" $core_area]
+puts [format "%-34s %10.1f %%  (target %.0f %%)" "utilization, cells over free core" $plan_util $util_target]
+puts [format "%-34s %10.1f %%" "utilization, sign-off basis" $signoff_util]
+if {abs($plan_util - $util_target) > $util_window} {
+    fail [format "utilization %.1f %% is more than %.0f points from %.0f %%" $plan_util $util_window $util_target]
+}
+
+# ---------------------------------------------------------------------------
+# SRAM column and keep-outs
+# ---------------------------------------------------------------------------
+
+set previous_top -1
+foreach {inst orientation} [lane_sram_column] {
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne $orientation} {
+        fail "[$inst getName] is [$inst getOrient], planned $orientation"
+    }
+    if {[$box xMin] - [$core xMin] > 0.5 * $dbu} {
+        fail "[$inst getName] is not against the west edge of the core"
+    }
+    if {[$box yMin] < $previous_top} {
+        fail "[$inst getName] is out of column order"
+    }
+    set previous_top [$box yMax]
+}
+
+set halo [expr {int(3.0 * $dbu)}]
+set intruders 0
+set macros [lane_macros]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set cell [$inst getBBox]
+    foreach macro $macros {
+        set box [$macro getBBox]
+        if {[$cell xMin] < [$box xMax] + $halo && [$cell xMax] > [$box xMin] - $halo &&
+            [$cell yMin] < [$box yMax] + $halo && [$cell yMax] > [$box yMin] - $halo} {
+            incr intruders
+        }
+    }
+}
+puts "cells inside a macro keep-out: $intruders"
+if {$intruders > 0} {
+    fail "$intruders cells inside the 3 um keep-out of a macro"
+}
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+proc pin_box {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        fail "pin $name is missing"
+        return {}
+    }
+    set pins [$bterm getBPins]
+    if {[llength $pins] == 0} {
+        fail "pin $name has no shape"
+        return {}
+    }
+    return [lindex [[lindex $pins 0] getBoxes] 0]
+}
+
+proc pin_side {box} {
+    global die
+    if {[$box yMin] == [$die yMin]} { return south }
+    if {[$box yMax] == [$die yMax]} { return north }
+    if {[$box xMax] == [$die xMax]} { return east }
+    if {[$box xMin] == [$die xMin]} { return west }
+    return inner
+}
+
+proc pin_layer {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    return [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+}
+
+lassign [lane_pin_groups] own_inputs own_outputs forward_in forward_out return_in return_out east_order
+
+set south_order [concat $return_out $own_outputs $own_inputs $forward_in]
+set last_x -1
+foreach name $south_order {
+    set box [pin_box $name]
+    if {$box eq ""} continue
+    if {[pin_side $box] ne "south"} {
+        fail "$name is on the [pin_side $box] side, planned south"
+    }
+    if {[$box xMin] <= $last_x} {
+        fail "$name is out of order on the south edge"
+    }
+    set last_x [$box xMin]
+}
+
+foreach inner [concat $own_inputs $own_outputs] outer [concat $forward_out $return_in] {
+    set inner_box [pin_box $inner]
+    set outer_box [pin_box $outer]
+    if {$inner_box eq "" || $outer_box eq ""} continue
+    if {[pin_side $outer_box] ne "north"} {
+        fail "$outer is on the [pin_side $outer_box] side, planned north"
+    }
+    if {[$outer_box xMin] != [$inner_box xMin]} {
+        fail "$outer is not at the x of $inner"
+    }
+}
+
+set last_y -1
+foreach name $east_order {
+    set box [pin_box $name]
+    if {$box eq ""} continue
+    if {[pin_side $box] ne "east"} {
+        fail "$name is on the [pin_side $box] side, planned east"
+    }
+    if {[$box yMin] <= $last_y} {
+        fail "$name is out of order on the east edge"
+    }
+    set last_y [$box yMin]
+}
+
+# ---------------------------------------------------------------------------
+# Routing layers
+# ---------------------------------------------------------------------------
+
+set signal_layers {Metal2 Metal3 Metal4 Metal5}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ne "TopMetal1"} {
+                    fail "supply pin $name has a shape on [[$box getTechLayer] getName]"
+                }
+            }
+        }
+    } elseif {[pin_layer $name] ni $signal_layers} {
+        fail "signal pin $name is on [pin_layer $name]"
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [$wire getShapes] {
+        if {[$shape isVia]} continue
+        if {[[$shape getTechLayer] getName] ni [concat Metal1 $signal_layers]} {
+            fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+            break
+        }
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+# Each chain is traced from its scan_in port through SCD and Q to its
+# scan_out port.
+
+set chain_domains {0 clk 1 clk 2 clk 3 ring_clk}
+set domain_of {}
+set flops 0
+foreach inst [$block getInsts] {
+    if {[scan_is_flop $inst]} {
+        dict set domain_of [$inst getName] [scan_clock_root [[$inst findITerm CLK] getNet]]
+        incr flops
+    }
+}
+
+# Repair may have put buffers on a chain net, so the search follows them.
+proc scan_next {net port depth} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} {
+            return [list port $bterm]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD" && [scan_is_flop [$iterm getInst]]} {
+            return [list flop [$iterm getInst]]
+        }
+    }
+    if {$depth > 8} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+            set found [scan_next [[$inst findITerm X] getNet] $port [expr {$depth + 1}]]
+            if {[llength $found] > 0} {
+                return $found
+            }
+        }
+    }
+    return {}
+}
+
+set traced 0
+set lengths {}
+dict for {number domain} $chain_domains {
+    set net    [[$block findBTerm "scan_in\[$number\]"] getNet]
+    set port   "scan_out\[$number\]"
+    set length 0
+    set last   ""
+    set ended  0
+    while {$net ne "NULL" && $length <= $flops} {
+        lassign [scan_next $net $port 0] kind object
+        if {$kind eq "port"} {
+            set ended 1
+            break
+        }
+        if {$kind ne "flop"} break
+        if {[dict get $domain_of [$object getName]] ne $domain} {
+            fail "chain $number holds [$object getName] of [dict get $domain_of [$object getName]]"
+        }
+        incr length
+        set last $object
+        set net [[$object findITerm Q] getNet]
+    }
+    if {!$ended || $length == 0} {
+        fail "chain $number does not reach $port"
+    } elseif {[scan_first_stage $last $domain_of]} {
+        fail "chain $number ends on the synchronizer first stage [$last getName]"
+    }
+    puts [format "chain %d %-9s %5d flops" $number $domain $length]
+    dict set lengths $number $length
+    incr traced $length
+}
+
+if {$traced != $flops} {
+    fail "chains hold $traced of $flops scan flops"
+}
+set main [list [dict get $lengths 0] [dict get $lengths 1] [dict get $lengths 2]]
+if {[tcl::mathfunc::max {*}$main] - [tcl::mathfunc::min {*}$main] > 1} {
+    fail "main clock chains are unbalanced: $main"
+}
+
+# ---------------------------------------------------------------------------
+# Verdict
+# ---------------------------------------------------------------------------
+
+if {[llength $errors] > 0} {
+    puts "check_floorplan: [llength $errors] failures"
+    exit 1
+}
+puts "check_floorplan: pass"

@@ -1,0 +1,186 @@
+# ===========================================================================
+# scan_stitch.tcl    Scan chains stitched by location
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Clock domain of a flop
+# ---------------------------------------------------------------------------
+# Follows the clock net back through clock gates and buffers to the port.
+
+proc scan_clock_root {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_*lgcp* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[string match sg13g2_buf* $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc scan_is_flop {inst} {
+    return [string match sg13g2_sdf* [[$inst getMaster] getName]]
+}
+
+# ---------------------------------------------------------------------------
+# Synchronizer first stages
+# ---------------------------------------------------------------------------
+# A flop whose D comes from a flop of another domain, or from a tie cell (a
+# reset synchronizer), is a first stage and may not end a chain.
+
+proc scan_first_stage {inst domain_of} {
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set source [$iterm getInst]
+        set master [[$source getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            return 1
+        }
+        if {[scan_is_flop $source] && [dict exists $domain_of [$source getName]] &&
+            [dict get $domain_of [$source getName]] ne [dict get $domain_of [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# ---------------------------------------------------------------------------
+# Order by location
+# ---------------------------------------------------------------------------
+# Bands of band_height run south to north, and the chain turns at each end,
+# so neighbours in the chain are neighbours on the die.
+
+proc scan_serpentine {insts band_height} {
+    set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+    set band [expr {int($band_height * $dbu)}]
+    set keyed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set row [expr {$y / $band}]
+        set key [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $key $inst]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered [lindex $item 2]
+    }
+    return $ordered
+}
+
+proc scan_port_net {block name} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "scan port $name is missing"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "${name}_net"]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc scan_output_net {block inst} {
+    set pin [$inst findITerm Q]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
+        $pin connect $net
+    }
+    return $net
+}
+
+# ---------------------------------------------------------------------------
+# Stitch
+# ---------------------------------------------------------------------------
+# chains: a dict from clock port to the list of chain numbers it fills.
+
+proc stitch_scan_chains {chains report} {
+    set block [ord::get_db_block]
+
+    set domain_of {}
+    set members {}
+    foreach inst [$block getInsts] {
+        if {![scan_is_flop $inst]} continue
+        set root [scan_clock_root [[$inst findITerm CLK] getNet]]
+        if {![dict exists $chains $root]} {
+            error "scan flop [$inst getName] is clocked from '$root', which has no chain"
+        }
+        dict set domain_of [$inst getName] $root
+        dict lappend members $root $inst
+    }
+
+    set out [open $report w]
+    dict for {root numbers} $chains {
+        set ordered [scan_serpentine [dict get $members $root] 40.0]
+        set count   [llength $numbers]
+        set total   [llength $ordered]
+        set start   0
+        foreach number $numbers {
+            set length [expr {($total - $start) / $count}]
+            set chain  [lrange $ordered $start [expr {$start + $length - 1}]]
+            set start  [expr {$start + $length}]
+            incr count -1
+
+            # Move the last flop that is no first stage to the end.
+            for {set k [expr {[llength $chain] - 1}]} {$k >= 0} {incr k -1} {
+                if {![scan_first_stage [lindex $chain $k] $domain_of]} break
+            }
+            if {$k < 0} {
+                error "chain $number holds only synchronizer first stages"
+            }
+            set last  [lindex $chain $k]
+            set chain [concat [lreplace $chain $k $k] [list $last]]
+
+            set previous [scan_port_net $block "scan_in\[$number\]"]
+            foreach inst $chain {
+                set pin [$inst findITerm SCD]
+                $pin disconnect
+                $pin connect $previous
+                set previous [scan_output_net $block $inst]
+            }
+
+            # The RTL ties scan_out low; the tie goes once the port is driven.
+            set port [$block findBTerm "scan_out\[$number\]"]
+            set old  [$port getNet]
+            $port disconnect
+            $port connect $previous
+            if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+                set loads 0
+                foreach iterm [$old getITerms] {
+                    if {![$iterm isOutputSignal]} { incr loads }
+                }
+                if {$loads == 0} {
+                    foreach iterm [$old getITerms] {
+                        odb::dbInst_destroy [$iterm getInst]
+                    }
+                    odb::dbNet_destroy $old
+                }
+            }
+
+            puts $out [format "chain %d %-10s %5d flops  first %s  last %s" \
+                $number $root [llength $chain] [[lindex $chain 0] getName] [$last getName]]
+        }
+    }
+    close $out
+}

@@ -1,0 +1,137 @@
+# ===========================================================================
+# lane.tcl    Libraries, corners and settings for the lane stages
+# ===========================================================================
+
+set project_root $::env(PROJECT_ROOT)
+set build_dir    [file join $project_root $::env(BUILD_DIR)]
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set lane_srams   {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+
+source [file join $project_root flow/common/flow_checks.tcl]
+
+# ---------------------------------------------------------------------------
+# Libraries
+# ---------------------------------------------------------------------------
+
+proc read_lane_lefs {} {
+    global platform_dir sram_dir lane_srams
+    read_lef $platform_dir/lef/sg13g2_tech.lef
+    read_lef $platform_dir/lef/sg13g2_stdcell.lef
+    foreach sram $lane_srams {
+        read_lef $sram_dir/lef/$sram.lef
+    }
+}
+
+proc read_lane_libs {} {
+    global platform_dir sram_dir lane_srams
+    define_corners slow fast
+    read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    foreach sram $lane_srams {
+        read_liberty -corner slow $sram_dir/lib/${sram}_slow_1p08V_125C.lib
+        read_liberty -corner fast $sram_dir/lib/${sram}_fast_1p32V_m55C.lib
+    }
+}
+
+# The platform's dont-use list, applied once a design is linked.
+proc set_lane_dont_use {} {
+    set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+}
+
+# Each stage starts from the database of the one before.
+proc load_lane_stage {stage} {
+    global build_dir
+    read_lane_libs
+    read_db [file join $build_dir $stage.odb]
+    set_lane_dont_use
+    read_lane_sdc flow
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+proc read_lane_sdc {mode} {
+    global project_root
+    read_sdc_strict [file join $project_root constraints/twc_lane.$mode.sdc]
+}
+
+proc save_lane_stage {stage} {
+    global build_dir
+    write_db [file join $build_dir $stage.odb]
+}
+
+# ---------------------------------------------------------------------------
+# SRAM column
+# ---------------------------------------------------------------------------
+# The macros are found by master and instance name. The column is returned
+# from south to north, each macro with its orientation.
+
+proc find_macros {master_pattern name_pattern} {
+    set found {}
+    foreach inst [lane_macros] {
+        if {[string match $master_pattern [[$inst getMaster] getName]] &&
+            [regexp -nocase $name_pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc lane_sram_column {} {
+    set capture   [find_macros RM_IHPSG13_1P_1024x64* {capture}]
+    set reference [find_macros RM_IHPSG13_1P_1024x64* {ring_bank|reference}]
+    set signature [find_macros RM_IHPSG13_1P_256x48*  {signature}]
+    if {[llength $capture] != 1 || [llength $reference] != 2 || [llength $signature] != 1} {
+        error "SRAM query found [llength $capture] capture, [llength $reference] reference and [llength $signature] signature macros"
+    }
+    lassign $reference bank0 bank1
+    return [list $capture MX $bank0 R0 $bank1 MX $signature R0]
+}
+
+# ---------------------------------------------------------------------------
+# Pin groups
+# ---------------------------------------------------------------------------
+# Bit k of thru_fwd carries the k-th own input listed here and bit k of
+# thru_ret the k-th own output. The east group is listed from south to north.
+
+proc bus_bits {name width} {
+    set bits {}
+    for {set i 0} {$i < $width} {incr i} {
+        lappend bits "$name\[$i\]"
+    }
+    return $bits
+}
+
+proc lane_pin_groups {} {
+    set own_inputs [concat \
+        [bus_bits in_cap_data 16] in_cap_valid in_cap_sol \
+        [bus_bits in_ref_data 16] in_ref_valid in_ref_sol \
+        [bus_bits in_ref_prev 8] [bus_bits in_ref_next 8] \
+        in_line_start [bus_bits in_line_number 8] in_line_apply in_line_compare \
+        [bus_bits in_line_compare_number 8] in_line_compare_valid]
+    set own_outputs [concat \
+        [bus_bits out_dm_data 16] out_dm_valid out_dm_sol \
+        out_res_valid out_res_line_valid [bus_bits out_res_offset 4] \
+        [bus_bits out_res_count 11] out_res_ready]
+    set east [concat \
+        test_mode scan_en [bus_bits scan_in 4] [bus_bits scan_out 4] \
+        rst_n clk ring_clk ring_rst_n \
+        ring_in_frame [bus_bits ring_in_data 8] ring_out_frame [bus_bits ring_out_data 8]]
+    return [list $own_inputs $own_outputs \
+        [bus_bits thru_fwd_in 72] [bus_bits thru_fwd_out 72] \
+        [bus_bits thru_ret_in 36] [bus_bits thru_ret_out 36] $east]
+}
+
+# ---------------------------------------------------------------------------
+# Settings by stage
+# ---------------------------------------------------------------------------
+
+# floorplan
+set lane_die          {0 0 1126.56 1561.14}
+set lane_core_margin  1.92
+
+# pins
+set lane_pin_pitch    0.96
+
+# placement
+set place_density     0.62
+set setup_margin      0.0

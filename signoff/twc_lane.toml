@@ -1,0 +1,151 @@
+# ===========================================================================
+# twc_lane.toml    Sign-off configuration of the lane
+# ===========================================================================
+
+include = "signoff/twc_lane.limits.toml"
+design  = "designs/twc_lane.json"
+
+[files]
+synth = "build/twc_lane/1_synth.v"
+odb   = "build/twc_lane/final.odb"
+gds   = "build/twc_lane/final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/twc_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/twc_lane.shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Memories
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after global placement; the RTL ties scan_out low"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n", "ring_rst_n"]
+reason = "in shift mode test_mode bypasses every reset synchronizer, so both resets reach the flops straight from the pins"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n", "ring_rst_n"]
+reason = "asserted asynchronously and released through twc_reset_sync in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_stop.request_toggle", "u_ring_stop.acknowledge_toggle",
+          "u_ring_stop.status_toggle", "u_ring_stop.status_acknowledge"]
+reason = "toggles of the settings and status handshakes, each through twc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_stop.transfer", "u_ring_stop.status_hold"]
+reason = "held words, loaded on the far side only after the synchronized toggle arrives"
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+# Main clock pins give 5.0 ns of the 10 ns to the outside and ring pins
+# 24 ns of the 40 ns. Scan pins give half of their clock's period, so the
+# main clock's 5.0 ns is the binding figure.
+
+[[timing.port]]
+name     = "in_*"
+input_ns = [0.1, 5.0]
+driver   = "sg13g2_buf_4"
+
+[[timing.port]]
+name     = "thru_fwd_in*"
+input_ns = [0.1, 5.0]
+driver   = "sg13g2_buf_4"
+
+[[timing.port]]
+name     = "thru_ret_in*"
+input_ns = [0.1, 5.0]
+driver   = "sg13g2_buf_4"
+
+[[timing.port]]
+name      = "out_*"
+output_ns = [0.0, 5.0]
+load_ff   = 20
+
+[[timing.port]]
+name      = "thru_fwd_out*"
+output_ns = [0.0, 5.0]
+load_ff   = 20
+
+[[timing.port]]
+name      = "thru_ret_out*"
+output_ns = [0.0, 5.0]
+load_ff   = 20
+
+[[timing.port]]
+name     = "ring_in_*"
+input_ns = [0.1, 24.0]
+driver   = "sg13g2_buf_4"
+
+[[timing.port]]
+name      = "ring_out_*"
+output_ns = [0.0, 24.0]
+load_ff   = 20
+
+[[timing.port]]
+name     = "scan_in*"
+input_ns = [0.1, 5.0]
+driver   = "sg13g2_buf_4"
+
+[[timing.port]]
+name      = "scan_out*"
+output_ns = [0.0, 5.0]
+load_ff   = 20
+
+[[timing.port]]
+name   = "clk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name   = "ring_clk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name   = "rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "ring_rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "test_mode"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "scan_en"
+driver = "sg13g2_buf_4"
