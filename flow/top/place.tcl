@@ -1,0 +1,74 @@
+# ============================================================================
+# place.tcl    Placement and timing repair of twc_top
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/chains.tcl
+
+load_stage scan
+
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+# The platform's dont-use list only reaches ORFS stages, so it is repeated
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+# Synthesis leaves one tie cell per constant, which drives every flop
+# without a reset and every unused pass input of the far lanes. Each load
+# gets its own tie cell beside it.
+repair_tie_fanout -separation 2.0 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 2.0 sg13g2_tielo/L_LO
+
+# ----------------------------------------------------------------------------
+# Scan order by position
+# ----------------------------------------------------------------------------
+stitch_chains
+
+# ----------------------------------------------------------------------------
+# Port buffers and electrical repair
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# ----------------------------------------------------------------------------
+# Timing repair at the slow corner
+# ----------------------------------------------------------------------------
+repair_timing -setup -setup_margin 0.10 -sequence "unbuffer,sizeup,swap,buffer"
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+# The far lanes' north pass inputs have no rows beside them, so their tie
+# cells move up to about 400 um into the top of the central channel.
+detailed_placement -max_displacement {1000 100}
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+    > $top_build/place_paths.rpt
+report_design_area
+
+check_macros
+check_supplies
+check_constrained
+
+save_stage placed
+# Supply straps and rails are hidden so that the cells show
+save_image -resolution 2.0 \
+    -display_option {Layers/TopMetal2 false} -display_option {Layers/TopVia2 false} \
+    -display_option {Layers/TopMetal1 false} -display_option {Layers/TopVia1 false} \
+    -display_option {Layers/Metal1 false} \
+    $top_build/placed.png
