@@ -10,25 +10,58 @@ FLOW_HOME    ?= /opt/orfs/flow
 
 export PROJECT_ROOT NUM_CORES
 
-.PHONY: ci lane-synth lane-floorplan lane-place lane-early lane-check lane-size \
-        lane-check-bad lane-ci lane-clean
+.PHONY: ci lane-synth lane-floorplan lane-place lane-views lane-views-check-bad lane-early \
+        lane-check lane-size lane-check-bad lane-ci lane-clean FORCE
+
+# A recipe that fails leaves no half-written target behind.
+.DELETE_ON_ERROR:
 
 ci: lane-ci
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+# A stage's output depends on a stamp file instead of its sources. The stamp
+# rule lists the stage's inputs, the previous stage's stamp among them, and
+# FORCE, so it runs on every call. $(call content_stamp,SETTINGS) rewrites
+# the stamp only when a hash or a setting word differs, and only then is the
+# stage run again. Sources with new dates and old contents rebuild nothing.
+# The stamp line is marked + so that make -n shows the stages that would
+# really run. The top can use it the same way:
+#
+#   build/x/stamps/grid.sha256: build/x/stamps/pins.sha256 flow/x/grid.tcl FORCE
+#   	+@$(call content_stamp,$(TOOL_VERSIONS))
+#
+#   build/x/grid.odb: build/x/stamps/grid.sha256 | build/x/pins.odb
+#   	openroad ... flow/x/grid.tcl
+
+TOOL_VERSIONS := openroad=$(strip $(shell $(OPENROAD) -version)) yosys=$(word 2,$(shell yosys -V))
+content_stamp  = STAMP_SETTINGS="$(1)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
+
+FORCE:
 
 # ---------------------------------------------------------------------------
 # Lane
 # ---------------------------------------------------------------------------
 
 LANE_BUILD   := build/twc_lane
+LANE_STAMPS  := $(LANE_BUILD)/stamps
 LANE_ORFS    := $(LANE_BUILD)/orfs/results/ihp-sg13g2/twc_lane/base
 LANE_VERILOG ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/twc_lane.json"))["files"]))')
-LANE_SDC     := constraints/twc_lane.common.sdc constraints/twc_lane.func.sdc \
-                constraints/twc_lane.shift.sdc constraints/twc_lane.flow.sdc
 LANE_STAGE   := flow/common/run_stage.sh
+LANE_TCL     := flow/lane/lane.tcl flow/common/flow_checks.tcl $(LANE_STAGE)
+
+# The constraints source the sign-off command's clock arrival helper.
+LANE_SDC     := constraints/twc_lane.common.sdc constraints/twc_lane.func.sdc \
+                constraints/twc_lane.shift.sdc constraints/twc_lane.flow.sdc \
+                /opt/signoff/sdc.tcl
 
 lane-synth: $(LANE_BUILD)/1_synth.v
 
-$(LANE_BUILD)/1_synth.v: $(LANE_VERILOG) flow/lane/config.mk
+$(LANE_STAMPS)/synth.sha256: $(LANE_VERILOG) flow/lane/config.mk FORCE
+	+@$(call content_stamp,$(TOOL_VERSIONS) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT))
+
+$(LANE_BUILD)/1_synth.v: $(LANE_STAMPS)/synth.sha256
 	mkdir -p $(LANE_BUILD)/logs
 	$(MAKE) -C $(FLOW_HOME) \
 	    DESIGN_CONFIG=$(PROJECT_ROOT)/flow/lane/config.mk \
@@ -39,28 +72,104 @@ $(LANE_BUILD)/1_synth.v: $(LANE_VERILOG) flow/lane/config.mk
 
 lane-floorplan: $(LANE_BUILD)/2_floorplan.odb
 
-$(LANE_BUILD)/2_floorplan.odb: $(LANE_BUILD)/1_synth.v flow/lane/floorplan.tcl flow/lane/lane.tcl flow/common/flow_checks.tcl $(LANE_SDC)
+$(LANE_STAMPS)/floorplan.sha256: $(LANE_STAMPS)/synth.sha256 flow/lane/floorplan.tcl $(LANE_TCL) $(LANE_SDC) FORCE
+	+@$(call content_stamp,$(TOOL_VERSIONS))
+
+$(LANE_BUILD)/2_floorplan.odb: $(LANE_STAMPS)/floorplan.sha256 | $(LANE_BUILD)/1_synth.v
 	$(LANE_STAGE) $(LANE_BUILD) floorplan flow/lane/floorplan.tcl
 
-$(LANE_BUILD)/3_pins.odb: $(LANE_BUILD)/2_floorplan.odb flow/lane/pins.tcl
+$(LANE_STAMPS)/pins.sha256: $(LANE_STAMPS)/floorplan.sha256 flow/lane/pins.tcl $(LANE_TCL) $(LANE_SDC) FORCE
+	+@$(call content_stamp,$(TOOL_VERSIONS))
+
+$(LANE_BUILD)/3_pins.odb: $(LANE_STAMPS)/pins.sha256 | $(LANE_BUILD)/2_floorplan.odb
 	$(LANE_STAGE) $(LANE_BUILD) pins flow/lane/pins.tcl
 
-$(LANE_BUILD)/4_scan.odb: $(LANE_BUILD)/3_pins.odb flow/common/scan_replace.tcl
+$(LANE_STAMPS)/scan.sha256: $(LANE_STAMPS)/pins.sha256 flow/common/scan_replace.tcl $(LANE_TCL) $(LANE_SDC) FORCE
+	+@$(call content_stamp,$(TOOL_VERSIONS))
+
+$(LANE_BUILD)/4_scan.odb: $(LANE_STAMPS)/scan.sha256 | $(LANE_BUILD)/3_pins.odb
 	$(LANE_STAGE) $(LANE_BUILD) scan flow/common/scan_replace.tcl
 
-$(LANE_BUILD)/5_pdn.odb: $(LANE_BUILD)/4_scan.odb flow/lane/pdn.tcl
+$(LANE_STAMPS)/pdn.sha256: $(LANE_STAMPS)/scan.sha256 flow/lane/pdn.tcl $(LANE_TCL) $(LANE_SDC) FORCE
+	+@$(call content_stamp,$(TOOL_VERSIONS))
+
+$(LANE_BUILD)/5_pdn.odb: $(LANE_STAMPS)/pdn.sha256 | $(LANE_BUILD)/4_scan.odb
 	$(LANE_STAGE) $(LANE_BUILD) pdn flow/lane/pdn.tcl
 
-$(LANE_BUILD)/6_global_place.odb: $(LANE_BUILD)/5_pdn.odb flow/lane/global_place.tcl flow/common/scan_stitch.tcl
+$(LANE_STAMPS)/global_place.sha256: $(LANE_STAMPS)/pdn.sha256 flow/lane/global_place.tcl \
+        flow/common/scan_stitch.tcl $(LANE_TCL) $(LANE_SDC) FORCE
+	+@$(call content_stamp,$(TOOL_VERSIONS))
+
+$(LANE_BUILD)/6_global_place.odb: $(LANE_STAMPS)/global_place.sha256 | $(LANE_BUILD)/5_pdn.odb
 	$(LANE_STAGE) $(LANE_BUILD) global_place flow/lane/global_place.tcl
 
-$(LANE_BUILD)/7_place.odb: $(LANE_BUILD)/6_global_place.odb flow/lane/place.tcl
+$(LANE_STAMPS)/place.sha256: $(LANE_STAMPS)/global_place.sha256 flow/lane/place.tcl $(LANE_TCL) $(LANE_SDC) FORCE
+	+@$(call content_stamp,$(TOOL_VERSIONS))
+
+$(LANE_BUILD)/7_place.odb: $(LANE_STAMPS)/place.sha256 | $(LANE_BUILD)/6_global_place.odb
 	$(LANE_STAGE) $(LANE_BUILD) place flow/lane/place.tcl
 
 lane-place: $(LANE_BUILD)/7_place.png
 
-$(LANE_BUILD)/7_place.png: $(LANE_BUILD)/7_place.odb flow/common/save_picture.tcl
-	QT_QPA_PLATFORM=offscreen $(LANE_STAGE) $(LANE_BUILD) picture flow/common/save_picture.tcl $<
+$(LANE_STAMPS)/picture.sha256: $(LANE_STAMPS)/place.sha256 flow/common/save_picture.tcl $(LANE_STAGE) FORCE
+	+@$(call content_stamp,$(TOOL_VERSIONS))
+
+$(LANE_BUILD)/7_place.png: $(LANE_STAMPS)/picture.sha256 | $(LANE_BUILD)/7_place.odb
+	QT_QPA_PLATFORM=offscreen $(LANE_STAGE) $(LANE_BUILD) picture flow/common/save_picture.tcl $(LANE_BUILD)/7_place.odb
+
+# ---------------------------------------------------------------------------
+# Lane views for the top
+# ---------------------------------------------------------------------------
+# These are the paths that flow/top/top.mk reads. Each corner is written in
+# a session of its own, and the views are checked before the top sees them.
+
+LANE_VIEW_FILES := $(LANE_BUILD)/twc_lane.lef $(LANE_BUILD)/twc_lane_slow.lib \
+                   $(LANE_BUILD)/twc_lane_typ.lib $(LANE_BUILD)/twc_lane_fast.lib
+LANE_VIEW_CHECK  = sta -no_init -no_splash -exit flow/lane/check_views.tcl
+
+lane-views: $(LANE_VIEW_FILES)
+
+$(LANE_STAMPS)/views.sha256: $(LANE_STAMPS)/place.sha256 flow/lane/abstract.tcl flow/lane/timing_view.tcl \
+        flow/lane/check_abstract.tcl flow/lane/check_views.tcl $(LANE_TCL) $(LANE_SDC) FORCE
+	+@$(call content_stamp,$(TOOL_VERSIONS))
+
+$(LANE_VIEW_FILES) &: $(LANE_STAMPS)/views.sha256 | $(LANE_BUILD)/7_place.odb
+	$(LANE_STAGE) $(LANE_BUILD) abstract flow/lane/abstract.tcl
+	for corner in slow typ fast; do \
+	    LANE_VIEW_CORNER=$$corner $(LANE_STAGE) $(LANE_BUILD) view_$$corner flow/lane/timing_view.tcl || exit 1; \
+	done
+	$(LANE_STAGE) $(LANE_BUILD) check_abstract flow/lane/check_abstract.tcl $(LANE_BUILD)/twc_lane.lef
+	LANE_VIEWS_DIR=$(LANE_BUILD) $(LANE_VIEW_CHECK) > $(LANE_BUILD)/logs/check_views.log 2>&1 \
+	    || { cat $(LANE_BUILD)/logs/check_views.log; exit 1; }
+	grep -hv '^\[INFO' $(LANE_BUILD)/logs/check_abstract.log $(LANE_BUILD)/logs/check_views.log \
+	    > $(LANE_BUILD)/reports/views.rpt
+	cat $(LANE_BUILD)/reports/views.rpt
+
+# Both checks must fail on views known to be wrong: a LEF without its clk
+# pin and a row short, and a fast view that holds the slow corner's tables
+# under the fast corner's name and operating point.
+lane-views-check-bad: $(LANE_VIEW_FILES)
+	rm -rf $(LANE_BUILD)/bad_views
+	mkdir -p $(LANE_BUILD)/bad_views
+	sed -e '/^  PIN clk$$/,/^  END clk$$/d' -e 's/^  SIZE .*/  SIZE 1126.56 BY 1557.36 ;/' \
+	    $(LANE_BUILD)/twc_lane.lef > $(LANE_BUILD)/bad_views/twc_lane.lef
+	cp $(LANE_BUILD)/twc_lane_slow.lib $(LANE_BUILD)/twc_lane_typ.lib $(LANE_BUILD)/bad_views/
+	sed -e 's/^library (twc_lane_slow)/library (twc_lane_fast)/' \
+	    -e 's/nom_temperature  *: 125.0/nom_temperature : -40.0/' -e 's/nom_voltage  *: 1.08/nom_voltage : 1.32/' \
+	    $(LANE_BUILD)/twc_lane_slow.lib > $(LANE_BUILD)/bad_views/twc_lane_fast.lib
+	if $(LANE_STAGE) $(LANE_BUILD) check_abstract_bad flow/lane/check_abstract.tcl $(LANE_BUILD)/bad_views/twc_lane.lef; then \
+	    echo "check_abstract passed a bad LEF"; exit 1; \
+	fi
+	grep FAIL $(LANE_BUILD)/logs/check_abstract_bad.log
+	if LANE_VIEWS_DIR=$(LANE_BUILD)/bad_views $(LANE_VIEW_CHECK) > $(LANE_BUILD)/logs/check_views_bad.log 2>&1; then \
+	    echo "check_views passed bad views"; exit 1; \
+	fi
+	grep FAIL $(LANE_BUILD)/logs/check_views_bad.log
+	echo "both view checks failed the bad views as expected"
+
+# ---------------------------------------------------------------------------
+# Lane checks
+# ---------------------------------------------------------------------------
 
 lane-check: $(LANE_BUILD)/7_place.odb flow/common/check_floorplan.tcl
 	$(LANE_STAGE) $(LANE_BUILD) check flow/common/check_floorplan.tcl $(LANE_BUILD)/7_place.odb
