@@ -10,13 +10,31 @@ FLOW_HOME    ?= /opt/orfs/flow
 
 export PROJECT_ROOT NUM_CORES
 
-.PHONY: ci lane-synth lane-floorplan lane-place lane-views lane-views-check-bad lane-early \
+.PHONY: ci ci-function ci-flow lane-synth lane-floorplan lane-place lane-views lane-views-check-bad lane-early \
         lane-check lane-size lane-check-bad lane-ci lane-clean FORCE
 
 # A recipe that fails leaves no half-written target behind.
 .DELETE_ON_ERROR:
 
-ci: lane-ci
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+# The README's test command. Model and cases first, then the bench and its
+# mutants on the RTL of both levels, then the lane through global placement
+# with its floorplan check, the top placed from the lane's views, and the
+# early sign-off run of each level.
+
+CI_OUT := build/ci
+
+ci: ci-function ci-flow
+
+ci-function:
+	$(PYTHON) -m unittest discover -s model
+	$(PYTHON) tests/generate_cases.py --check
+	signoff run signoff/twc_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_function
+	signoff run signoff/twc_lane.toml --only lock,design,bench --out $(CI_OUT)/lane_function
+
+ci-flow: lane-ci lane-check-bad top-ci
 
 # ---------------------------------------------------------------------------
 # Content stamps
