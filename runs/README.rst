@@ -1,0 +1,27 @@
+.. ===========================================================================
+.. README.rst    Table of implementation runs
+.. ===========================================================================
+
+===================
+Hebei-TWC Run Table
+===================
+
+Each row below is one run of a level's flow that decided something. The
+commit is the one whose sources the run used. Slack is at the slow corner
+(1.08 V, 125 C) with 5% OCV and 0.3 ns setup uncertainty, in functional
+mode with the sign-off SDC unless stated. Hold is at placement with ideal
+clocks, before any clock tree or hold repair, so it is not a sign-off
+figure. No run has reached global routing yet, so overflow and DRC counts
+are not available (n/a).
+
+=============== ========= ======= ============== ======== ======= ======== ========= ===== ==========================
+Run             Level     Commit  Stage reached  WNS ns   TNS ns  Hold ns  Overflow  DRC   Cell area um2
+=============== ========= ======= ============== ======== ======= ======== ========= ===== ==========================
+lane_outline    twc_lane  53bb7ba global place   n/a      n/a     n/a      n/a       n/a   stopped, GPL-0301
+lane_place_1    twc_lane  d80aebd placement      +0.064   0       -0.738   n/a       n/a   447,088 (core 1,744,235)
+top_place_1     twc_top   258cdf8 placement      +2.75    0       +0.11    n/a       n/a   3,581 cells, lanes as macros
+=============== ========= ======= ============== ======== ======= ======== ========= ===== ==========================
+
+The records of these runs are ``lane_outline.rst``, ``lane_place.rst`` and
+``top_place.rst``. The pictures ``lane_place.png`` and ``top_place.png`` are
+the placed layouts, scaled down.
