@@ -334,18 +334,24 @@ quick count         lane   5      12,645
 quick count         lane   7      14,083
 quick count         lane   9      15,575
 ORFS synthesis      lane   7      18,267 (19,770 cells with buffers)
-ORFS synthesis      lane   5      not yet measured
+ORFS synthesis      lane   5      15,726 (17,003 cells with buffers and ties)
 quick count         top    5      1,724 (877 flip-flops, 13 clock gates)
+ORFS synthesis      top    5      1,963 (901 registers)
 =================== ====== ====== =================================================
 
 W = 5 comes nearest 13,000 logic cells, so ``twc_pkg::WINDOW`` is 5. By the
 quick count the four lanes and the top come to about 52,300 logic cells
 with the 16 SRAMs.
 
-The first estimate for the top assumed more station and timer logic than
-the design needs. The planned size of the top is therefore corrected to
-about 1,700 logic cells, the measured count. The top has been neither
-padded nor cut to meet the first estimate.
+The ORFS counts are sign-off's own figures for the synthesized netlists
+of the lane placement and the top placement in the run table. With W set,
+the lane still comes out 21% above the estimate, because its bins, window
+rows, edge-pixel store and write queues hold about 4,500 registers and the
+kit has no flop without a reset pin. The planned size of the lane is
+therefore corrected to about 15,700 logic cells. The first estimate for
+the top assumed more station and timer logic than the design needs, and
+its planned size is corrected to about 2,000 logic cells. Neither level
+has been padded or cut to meet the first estimates.
 
 The locked cell figures of the sign-off limits (26,000 per lane and 18,000
 at the top) are planned sizes, set at twice the first estimates, and
@@ -768,28 +774,29 @@ Timestamp width       13 bits    A slot holds a time at most 4,966 cycles
 ======================
 
 The targets that verification measures are listed below with their
-status. The first three figures are printed by the top's testbench in its
-workload run.
+status and the run that gave each figure. The first three figures are
+printed by the top's testbench in its workload run.
 
-=============================== ================= ==================
-Figure                          Limit             Measured
-=============================== ================= ==================
-``bench_cycles_per_line``       at most 625       not yet measured
-``bench_latency_cycles``        at most 5,012     not yet measured
-``bench_latency_spread_cycles`` 0                 not yet measured
-Lane logic cells                at most 39,000    18,267 at W = 7
-                                                  (ORFS), W = 5 not
-                                                  yet measured
-Top logic cells                 at most 27,000    1,724 (quick count)
+=============================== ================= ====================== ==========================
+Figure                          Limit             Measured               Run
+=============================== ================= ====================== ==========================
+``bench_cycles_per_line``       at most 625       625                    bench, RTL
+``bench_latency_cycles``        at most 5,012     5,012                  bench, RTL
+``bench_latency_spread_cycles`` 0                 0                      bench, RTL
+Lane logic cells                at most 39,000    15,726 at W = 5        sign-off size check,
+                                                                         lane_place_1
+Top logic cells                 at most 27,000    1,963                  sign-off count,
+                                                                         top_place_1
+Lane utilization, plan basis    52%               50.7%                  lane_place_1
+Lane setup WNS at placement     -0.5 ns or better +0.064 ns              lane_place_1
+Top setup WNS at placement      -0.5 ns or better +2.75 ns               top_place_1
 Lane static IR drop             2.0%              not yet measured
 Top static IR drop              1.0%              not yet measured
-Lane utilization, plan basis    52%               not yet measured
-=============================== ================= ==================
+=============================== ================= ====================== ==========================
 
 The cell limits are 1.5 times the locked planned sizes (section 4). The
-cell counts and the lane's cell area at W = 7 come from synthesis, without
-layout. The ORFS synthesis at W = 5 has not been run yet. Every other size
-is derived from the requirements and from the LEF and Liberty views of the
-PDK's SRAM macros and standard cells. Placement, flat timing and the
-testbench have not been run. The faults found in the plan and their fixes
-are listed in the Hebei-TWC Design Review.
+placement figures use ideal clocks and placement parasitics, and the top's
+rest on lane views from the placed lane without a clock tree, so they are
+estimates. The runs are recorded in the project's run table. Clock trees,
+routing, flat timing and IR drop have not been run. The faults found in
+the plan and their fixes are listed in the Hebei-TWC Design Review.

@@ -171,6 +171,33 @@ class Timing(unittest.TestCase):
         last = outcome.lines[-1]
         self.assertEqual(last.lanes[0].reason, "row 29 unwritten")
 
+    def test_stale_row_at_window_five(self):
+        # Lines 5,100 apart: the compare runs inside the line's own period, and a
+        # reference line sent late there is not yet written at the prefetch point
+        for delay, reason in ((20, ""), (4413, "row 17 unwritten")):
+            traffic = Traffic(5)
+            traffic.reset("both", 0)
+            traffic.steady(500, 14, 625, drift=lambda n: 2 if n >= 10 else 0)
+            start = 500 + 14 * 625 + 5100
+            traffic.capture(start, 16)
+            traffic.reference(start + delay, 17)
+            outcome = simulate(traffic.stimulus)
+            last = outcome.lines[-1]
+            self.assertEqual(last.number, 14)
+            self.assertEqual(last.lanes[0].reason, reason)
+            if not reason:
+                self.assertEqual(last.lanes[0].offset, 2)
+
+    def test_missing_reference_at_window_five(self):
+        traffic = steady(window=5)
+        missing = [burst for burst in traffic.stimulus.reference if burst.start == 500 + 10 * 625 + 20]
+        traffic.stimulus.reference.remove(missing[0])
+        outcome = simulate(traffic.stimulus)
+        reasons = [line.lanes[0].reason for line in outcome.lines]
+        self.assertEqual(reasons[11:16], ["not fully scored"] * 5)
+        self.assertNotEqual(reasons[10], "not fully scored")
+        self.assertNotEqual(reasons[16], "not fully scored")
+
     def test_short_capture(self):
         traffic = steady()
         traffic.stimulus.capture[12].beats = 300

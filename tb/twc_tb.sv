@@ -398,6 +398,8 @@ module twc_tb;
     load_case();
     $display("case %s (seed %0d): window %0d, %0d lines, %0d ring frames, %0d resets, %0d cycles",
              test_name, case_seed, window, group_count, frame_count, reset_count, end_cycle);
+    if (window != twc_pkg::WINDOW)
+      fail($sformatf("case is made for WINDOW %0d, the design has %0d", window, twc_pkg::WINDOW));
   end
 
   // --------------------------------------------------------------------------
@@ -662,6 +664,15 @@ module twc_tb;
 
     // End of the case
     if (int'(cycle) == int'(end_cycle)) finish_case();
+  end
+
+  // The reset clears the output registers asynchronously, so they are
+  // checked a quarter period after it falls, before the next clk edge.
+  always @(negedge rst_n) begin
+    #(period_ns / 4.0);
+    if (judged && (dm_valid || dm_sol || sum_valid || sum_sol))
+      fail($sformatf("outputs not cleared by rst_n: dm_valid %0b dm_sol %0b sum_valid %0b sum_sol %0b",
+                     dm_valid, dm_sol, sum_valid, sum_sol));
   end
 
   // --------------------------------------------------------------------------

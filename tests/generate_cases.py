@@ -5,6 +5,7 @@
 
 import argparse
 import random
+import re
 import sys
 import tempfile
 import zlib
@@ -16,9 +17,22 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 from twc_image import Print  # noqa: E402
-from twc_model import (BEATS, LANES, LINE_PERIOD, PREFETCH_LEAD, READY_CYCLES,  # noqa: E402
-                       TAP_PIXELS, TRACEBACK_DELAY, Registers, compare, simulate)
+from twc_model import (BEATS, BIN_PIXELS, BINS, FIRST_INVALID, LANES, LINE_PERIOD,  # noqa: E402
+                       PIXELS, PREFETCH_LEAD, READY_CYCLES, REFERENCE_MARGIN, TAP_PIXELS,
+                       TRACEBACK_DELAY, Registers, compare, geometry, simulate)
 from twc_traffic import Traffic  # noqa: E402
+
+PACKAGE = ROOT / "rtl" / "twc_pkg.sv"
+
+
+def design_window(path=PACKAGE):
+    found = re.findall(r"localparam\s+int\s+WINDOW\s*=\s*(\d+)\s*;", path.read_text())
+    if len(found) != 1:
+        raise ValueError(f"{path}: expected one WINDOW localparam, found {len(found)}")
+    return int(found[0])
+
+
+WINDOW = design_window()
 
 # -----------------------------------------------------------------------------
 # Record codes
@@ -98,7 +112,7 @@ class Frame:
 # -----------------------------------------------------------------------------
 
 class Case:
-    def __init__(self, name, seed, image=None, window=7):
+    def __init__(self, name, seed, image=None, window=WINDOW):
         self.name = name
         self.seed = seed
         self.random = random.Random(seed)
@@ -406,6 +420,25 @@ def first_double_flag(stream, lane):
 
 FIRST_LINE = 1000
 REFERENCE_DELAY = 20
+LATENCY = geometry(WINDOW).latency
+SUMMARY_GAP = 516
+
+# Scoring case: first row of the second pass, and its level per pixel
+SCORING_SECOND = FIRST_INVALID + BINS + 2
+SCORING_LEVEL = 8
+
+# Reference case: last full-rate lines, then slow lines as (offset, late reference)
+RUN_END_FIRST = 32
+SLOW_FIRST = RUN_END_FIRST + 4
+SLOW_SPACING = 5100
+SLOW_LINES = ((3, True), (1, True), (0, True), (3, False))
+FAST_LINES = 12
+
+# A late reference line is written after the prefetch point of its own period's
+# compare, while the traceback of that period is already published. The delay
+# sits midway between the two limits, 12 cycles from each.
+SLOW_LATE_DELAY = (geometry(WINDOW).compare_delay - PREFETCH_LEAD - (BEATS - 1)
+                   - (REFERENCE_MARGIN + TRACEBACK_DELAY) // 2)
 
 
 def ring_at(clk_cycle):
@@ -452,21 +485,24 @@ class Drift:
 class Lines:
     """Capture lines numbered within an epoch, each carrying reference line n+3."""
 
-    def __init__(self, case, row_base=0, drift=None, noise=2):
+    def __init__(self, case, row_base=0, drift=None, noise=2, row_defects=None):
         self.case = case
         self.row_base = row_base
         self.drift = drift or (lambda number: 0)
         self.noise = noise
+        self.row_defects = row_defects or (lambda row: [])
         self.starts = {}
 
     def add(self, number, start, shift=0, defects=(), beats=BEATS, reference_delay=REFERENCE_DELAY,
             reference_beats=BEATS, reference=True, offset=None):
         traffic = self.case.traffic
         drift = self.drift(number) if offset is None else offset
-        traffic.capture(start, self.row_base + number + drift, shift, self.noise, defects, beats)
+        row = self.row_base + number + drift
+        traffic.capture(start, row, shift, self.noise, self.row_defects(row) + list(defects), beats)
         if reference:
-            traffic.reference(start + reference_delay, self.row_base + number + 3,
-                              reference_beats)
+            row = self.row_base + number + 3
+            traffic.reference(start + reference_delay, row, reference_beats,
+                              self.row_defects(row))
         self.starts[number] = start
         return start
 
@@ -532,41 +568,117 @@ def purpose_seams(case, base, variants):
 
 
 def purpose_reference(case, base, variants):
-    reasons = {line.number: line.lanes[0].reason for line in base.lines}
-    wanted = {11: "not fully scored", 15: "not fully scored", 19: "not fully scored"}
-    for number, reason in wanted.items():
-        if reasons[number] != reason:
-            raise ValueError(f"reference: line {number} is '{reasons[number]}', not '{reason}'")
-    stale = [number for number, reason in reasons.items() if reason.startswith("row") and
-             number >= 26]
-    slow_valid = [number for number in range(30, 35) if reasons[number] == ""]
-    fast_valid = [number for number in range(37, 49) if reasons.get(number) == ""]
-    if not stale or not slow_valid or len(fast_valid) < 8:
-        raise ValueError(f"reference: stale {stale}, slow {slow_valid}, 702 {fast_valid}")
-    return f"unwritten rows in lines {stale}, {len(fast_valid)} valid at 702 cycles"
+    half = (case.traffic.stimulus.window - 1) // 2
+    lines = {line.number: line for line in base.lines}
+    reasons = {number: line.lanes[0].reason for number, line in lines.items()}
+
+    # Each faulty row alone among the candidates of one line
+    wanted = {12: "missing", 17: "short", 21: "late", 30 + half: "missing after a cut"}
+    for number, fault in wanted.items():
+        if reasons[number] != "not fully scored":
+            raise ValueError(f"reference: line {number} with a {fault} row is '{reasons[number]}'")
+    if reasons[25] == "not fully scored":
+        raise ValueError("reference: line 25 with a just-in-time row is not fully scored")
+
+    # Last line before the stop, offset +H: its top row arrives in its own
+    # period only when H + 1 <= 3
+    last = RUN_END_FIRST + 3
+    top = last + half + 1
+    if any(lane.offset != half for lane in lines[last].lanes if lane.valid):
+        raise ValueError(f"reference: line {last} does not take offset {half}")
+    if top <= last + 3 and reasons[last] != "":
+        raise ValueError(f"reference: line {last} is '{reasons[last]}', not valid")
+    if top > last + 3 and reasons[last] != f"row {top} unwritten":
+        raise ValueError(f"reference: line {last} is '{reasons[last]}', not 'row {top} unwritten'")
+
+    # Slow lines: a late reference row is missing from the compare that needs it
+    slow = range(SLOW_FIRST, SLOW_FIRST + len(SLOW_LINES))
+    stale = [number for number in slow if reasons[number].startswith("row")]
+    late_valid = [number for number in slow
+                  if SLOW_LINES[number - SLOW_FIRST][1] and reasons[number] == ""]
+    for number in stale:
+        row = int(reasons[number].split()[1])
+        late = SLOW_LINES[number - SLOW_FIRST][1]
+        if row != number + half + 1 and not (late and row == number + 3):
+            raise ValueError(f"reference: line {number} misses row {row}")
+    fast = range(slow.stop + 2, slow.stop + FAST_LINES)
+    fast_valid = [number for number in fast if reasons.get(number) == ""]
+    if not stale or not late_valid or len(fast_valid) < 8:
+        raise ValueError(f"reference: stale {stale}, late and valid {late_valid}, "
+                         f"702 {fast_valid}")
+    return (f"line {last} '{reasons[last] or 'valid'}', unwritten rows in lines {stale}, "
+            f"{len(fast_valid)} valid at 702 cycles")
+
+
+def line_map(case, line, offsets, thresholds):
+    """Defect map of one line of a single-epoch case, for given offsets and thresholds."""
+    references = sorted(case.traffic.stimulus.reference, key=lambda burst: burst.start)
+    captures = {burst.start: burst for burst in case.traffic.stimulus.capture}
+    result = np.zeros(LANES * TAP_PIXELS, dtype=np.uint8)
+    for lane in range(LANES):
+        row = line.number + offsets[lane]
+        rows = np.stack([references[number - 3].pixels for number in (row - 1, row, row + 1)])
+        part = slice(lane * TAP_PIXELS, (lane + 1) * TAP_PIXELS)
+        result[part] = compare(captures[line.start].pixels, rows, thresholds)[part]
+    return result
 
 
 def purpose_settings(case, base, variants):
+    # A revised offset or a mid-line apply counts only if using it would change the map
     revised = []
     for line in base.lines:
         if line.number < 14 or line.number >= 31 or not line.lanes[0].valid:
             continue
         compare_start = line.start + base.geometry.compare_delay
+        held = [lane.offset for lane in line.lanes]
+        thresholds = [lane.threshold for lane in line.lanes]
         for epoch, event, scored, offsets in base.tracebacks:
             available = event + TRACEBACK_DELAY
-            if compare_start - PREFETCH_LEAD < available <= compare_start + BEATS:
-                if any(line.number in offsets[lane] and
-                       offsets[lane][line.number] != line.lanes[lane].offset for lane in range(LANES)):
-                    revised.append(line.number)
+            if not compare_start - PREFETCH_LEAD < available <= compare_start + BEATS:
+                continue
+            later = [offsets[lane].get(line.number, held[lane]) for lane in range(LANES)]
+            if later != held and np.any(line_map(case, line, later, thresholds) !=
+                                        line_map(case, line, held, thresholds)):
+                revised.append(line.number)
     applied = []
+    registers = Registers(case.traffic.stimulus.writes, case.traffic.stimulus.resets)
     for time, tag in base.applies:
+        thresholds = registers.snapshot(time)["threshold"]
         for line in base.lines:
             compare_start = line.start + base.geometry.compare_delay
-            if compare_start < time < compare_start + BEATS and line.lanes[0].valid:
+            if not (compare_start < time < compare_start + BEATS and line.lanes[0].valid):
+                continue
+            offsets = [lane.offset for lane in line.lanes]
+            held = line_map(case, line, offsets, [lane.threshold for lane in line.lanes])
+            changed = np.nonzero(line_map(case, line, offsets, thresholds) != held)[0]
+            beats = (changed % TAP_PIXELS) // 2
+            if np.any(beats > time - compare_start):
                 applied.append(line.number)
     if not revised or not applied:
         raise ValueError(f"settings: offsets revised in {revised}, applies during {applied}")
     return f"offset revised during lines {revised}, apply during line {applied}"
+
+
+def purpose_scoring(case, base, variants):
+    # Every bin of every tap is the only difference to a neighbour row, once
+    # above and once below, at both levels, in a valid line at offset 0
+    def raised(row):
+        return sum(length for start, length, delta in raised_bins(row) if length < PIXELS)
+
+    covered = set()
+    for line in base.lines:
+        if not all(lane.valid and lane.offset == 0 for lane in line.lanes):
+            continue
+        second = line.number >= SCORING_SECOND
+        for side in (-1, 1):
+            if (line.number + side >= SCORING_SECOND) != second:
+                continue
+            low, high = sorted((raised(line.number), raised(line.number + side)))
+            if high - low == LANES * BIN_PIXELS:
+                covered.add((low // (LANES * BIN_PIXELS), side, second))
+    if len(covered) != 4 * BINS:
+        raise ValueError(f"scoring: {len(covered)} of {4 * BINS} bin sides covered")
+    return f"{len(covered)} bin sides, every line at offset 0"
 
 
 def purpose_commit(case, base, variants):
@@ -618,8 +730,10 @@ def case_workload(seed):
 
 
 def case_seams(seed):
+    # Tap levels of about 45, 150, 235 and 45 put the pixels next to a seam
+    # on both sides of 128, so a wrong top bit of an edge pixel moves a window.
     image = Print(seed=seed, base=30, column_mask=15, row_mask=15,
-                  edges=[(1024, 150), (2048, -150), (3072, 150)])
+                  edges=[(1024, 105), (2048, 85), (3072, -190)])
     case = Case("seams", seed, image)
     case.purpose = purpose_seams
     rng = case.random
@@ -645,6 +759,7 @@ def case_reference(seed):
     case.purpose = purpose_reference
     rng = case.random
     startup(case)
+    half = (case.traffic.stimulus.window - 1) // 2
     values = {}
     walk = Drift(rng)
 
@@ -655,8 +770,8 @@ def case_reference(seed):
     start = FIRST_LINE
     number = 0
 
-    # Missing, short and late reference lines at the full rate
-    for number in range(30):
+    # Missing, short, late, just-in-time and cut reference lines at the full rate
+    for number in range(RUN_END_FIRST + 4):
         start = FIRST_LINE + number * LINE_PERIOD
         options = {}
         if number == 10:
@@ -664,25 +779,31 @@ def case_reference(seed):
         if number == 14:
             options["reference_beats"] = 300
         if number == 18:
-            options["reference_delay"] = LINE_PERIOD - 63 - BEATS
+            options["reference_delay"] = LINE_PERIOD - 63 - (BEATS - 1)
         if number == 22:
-            options["reference_delay"] = LINE_PERIOD - 64 - BEATS
-        if number >= 26:
-            values[number] = 3
+            options["reference_delay"] = LINE_PERIOD - 64 - (BEATS - 1)
+        if number == 26:
+            options["reference_delay"] = LINE_PERIOD - 200
+            options["reference_beats"] = BEATS + 100
+        if number == 27:
+            options["reference"] = False
+        if number >= RUN_END_FIRST:
+            values[number] = half
         lines.add(number, start, defects=random_defects(rng), **options)
 
     # Run stops, then lines 5,100 cycles apart
-    for index, offset in enumerate((3, 3, 0, 2, 3)):
-        number = 30 + index
-        values[number] = offset
-        start += 5100
-        lines.add(number, start, defects=random_defects(rng))
+    for index, (offset, late) in enumerate(SLOW_LINES):
+        number = SLOW_FIRST + index
+        values[number] = min(offset, half)
+        start += SLOW_SPACING
+        delay = SLOW_LATE_DELAY if late else REFERENCE_DELAY
+        lines.add(number, start, defects=random_defects(rng), reference_delay=delay)
 
     # Lines 702 cycles apart, compare start during reference writes
-    for index in range(14):
-        number = 35 + index
+    for index in range(FAST_LINES):
+        number = SLOW_FIRST + len(SLOW_LINES) + index
         values[number] = 0
-        start += 702 if index else 5100
+        start += 702 if index else SLOW_SPACING
         lines.add(number, start, defects=random_defects(rng), reference_delay=rng.randint(0, 60))
     finish(case, start)
     return case
@@ -771,9 +892,16 @@ def case_reset(seed):
                 start += LINE_PERIOD
             break
 
-        # Write swept against the reset, lines running
+        # Write swept against the reset, lines running. The first two resets
+        # fall on the dm_sol and the sum_sol cycle of a line.
         lane = trial % LANES
         write_cycle = ring_at(stop)
+        if trial < 2:
+            gap = 4 + 5 * trial + RING_RATIO * (lane + 3) + 1
+            target = start + LATENCY + SUMMARY_GAP * trial
+            while target < stop or (target - gap) % RING_RATIO:
+                target += LINE_PERIOD
+            write_cycle = (target - gap) // RING_RATIO
         value = 0x18 + 5 * trial
         frame = case.write(write_cycle, lane, LANE_THRESHOLD, value, mode=RING_UNCHECKED)
         reset_start = frame.reach() + 4 + 5 * trial
@@ -878,6 +1006,34 @@ def settings_with(seed, penalties):
     return case
 
 
+def raised_bins(row):
+    """Defects of row r in the scoring case: a level, and a run of raised bins."""
+    second = row >= SCORING_SECOND
+    count = row - (SCORING_SECOND + 1 if second else FIRST_INVALID)
+    count = min(max(count, 0), BINS)
+    defects = [(0, PIXELS, SCORING_LEVEL)] if second else []
+    if count:
+        defects += [(tap_start(lane), count * BIN_PIXELS, 1) for lane in range(LANES)]
+    return defects
+
+
+def case_scoring(seed):
+    # Rows that differ from their neighbours in a single bin by 16, with a
+    # penalty of 0, so that any capture bin read 16 or more off moves an
+    # offset. The second pass raises every bin by 128 to invert bit 7.
+    image = Print(seed=seed, base=64, column_mask=63, row_mask=0)
+    case = Case("scoring", seed, image)
+    case.purpose = purpose_scoring
+    startup(case)
+    case.settings(40, penalties=[0] * LANES)
+    lines = Lines(case, noise=0, row_defects=raised_bins)
+    count = SCORING_SECOND + BINS + 2
+    for number in range(count):
+        lines.add(number, FIRST_LINE + number * LINE_PERIOD)
+    finish(case, FIRST_LINE + (count - 1) * LINE_PERIOD)
+    return case
+
+
 def case_ring(seed):
     case = Case("ring", seed)
     rng = case.random
@@ -938,6 +1094,7 @@ CASES = {
     "commit": lambda: case_commit(8),
     "settings": lambda: case_settings(9),
     "ring": lambda: case_ring(10),
+    "scoring": lambda: case_scoring(11),
 }
 
 
