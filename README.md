@@ -24,9 +24,9 @@ sign-off figures.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput | 625 cycles per line | 625 | bench `workload` | see below |
-| End-to-end latency | at most 5,012 cycles | 5,012 | bench `workload` | see below |
-| Latency spread over lanes | 0 | 0 | bench `workload` | see below |
+| Throughput | 625 cycles per line | 625 | bench `workload` | c889140 |
+| End-to-end latency | at most 5,012 cycles | 5,012 | bench `workload` | c889140 |
+| Latency spread over lanes | 0 | 0 | bench `workload` | c889140 |
 | Lane size | about 13,000 logic cells, WINDOW nearest it | 15,726 at WINDOW 5 (12,645 quick count) | `lane_place_1`, sign-off size check | d80aebd |
 | Top size | about 9,000 logic cells (estimate) | 1,963 | `top_place_1`, sign-off count | 258cdf8 |
 | Lane setup at the slow corner | WNS no worse than -0.5 ns at placement | +0.064 ns, TNS 0 | `lane_place_1` | d80aebd |
@@ -36,13 +36,15 @@ sign-off figures.
 | Channels between lanes | at most 30 um | 29.76 and 26.46 um | `top_place_1` | 258cdf8 |
 | Pass pins across the channel | aligned | 0.000 um worst offset | `top_place_1` | 258cdf8 |
 | Scan chains | per clock domain, balanced | lane 1,487 x 3 (`clk`), 75 (`ring_clk`) | scan shift simulation | f110705 |
-| Mutants | 85% of 30, 70% of 20 in control | passed | `signoff --only mutants` | see below |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | `signoff --only mutants` in CI | c889140 |
 | Setup and hold, routed, both corners | no negative slack | not yet run | | |
 | Static IR drop | 2.0% lane, 1.0% top | not yet run | | |
 | DRC, LVS, antennas | clean | not yet run | | |
 
-The bench figures come from `signoff run signoff/twc_top.toml --only
-design,bench` on the commit that carries this README.
+The bench and mutant figures come from `make ci` on a clean checkout of
+commit c889140 with an empty build folder, which passed in 9 minutes. The
+same run rebuilt both levels through placement and gave the same slacks
+as the recorded runs; its report lines are in `runs/place_excerpts.txt`.
 
 ## What is closed and what is open
 
@@ -67,6 +69,18 @@ Open:
   1,380 um because the cell area is 0.447 mm2 against the planned 0.27 mm2;
   it is fixed again at RTL freeze.
 - Flat timing, the bus plan with slacks, and IR drop are not yet done.
+- The mutant score over all modules meets its bar exactly (26 of 30), so
+  one more survivor in another draw would fail it. The nine survivors and
+  why no port shows them are listed in `tests/README.rst`.
+- The testbench sweeps the main reset over 8 points of a settings transfer,
+  not every cycle (the ring reset is swept over 36 cycles), and at WINDOW
+  5 the stale ring slot of review case C1 cannot be reached from the ports,
+  so the nearest reachable case is tested.
+- The lane carries 4,624 tie cells on the reset pins of flops without a
+  reset, because the kit has no flop without a reset pin, and its power
+  grid has Metal5 straps over the SRAMs only (the plan's Metal5 straps over
+  the logic stopped the grid generator with PDN-0179).
+- Coverage is not yet measured and not yet in CI.
 
 ## Using it
 
