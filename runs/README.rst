@@ -22,6 +22,7 @@ lane_place_1    twc_lane  d80aebd placement      +0.064   0       -0.738   n/a  
 top_place_1     twc_top   258cdf8 placement      +2.75    0       +0.11    n/a       n/a   3,581 cells, lanes as macros
 =============== ========= ======= ============== ======== ======= ======== ========= ===== ==========================
 
-The records of these runs are ``lane_outline.rst``, ``lane_place.rst`` and
-``top_place.rst``. The pictures ``lane_place.png`` and ``top_place.png`` are
-the placed layouts, scaled down.
+Each run has a record of its own in this folder, titled with the run's
+name, and the placed layouts of the two placement runs are kept beside
+them as scaled-down pictures. The report lines of a clean rebuild of both
+levels are kept with them too.

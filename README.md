@@ -37,6 +37,7 @@ sign-off figures.
 | Pass pins across the channel | aligned | 0.000 um worst offset | `top_place_1` | 258cdf8 |
 | Scan chains | per clock domain, balanced | lane 1,487 x 3 (`clk`), 75 (`ring_clk`) | scan shift simulation | f110705 |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | `signoff --only mutants` in CI | c889140 |
+| Line and branch coverage | 90% each | 100% lines, 99.4% branches | `signoff --only coverage` | 855fdbd |
 | Setup and hold, routed, both corners | no negative slack | not yet run | | |
 | Static IR drop | 2.0% lane, 1.0% top | not yet run | | |
 | DRC, LVS, antennas | clean | not yet run | | |
@@ -44,12 +45,15 @@ sign-off figures.
 The bench and mutant figures come from `make ci` on a clean checkout of
 commit c889140 with an empty build folder, which passed in 9 minutes. The
 same run rebuilt both levels through placement and gave the same slacks
-as the recorded runs; its report lines are in `runs/place_excerpts.txt`.
+as the recorded runs. Its report lines are in `runs/place_excerpts.txt`.
+Coverage was measured on commit 855fdbd and is part of CI from the next
+commit. The two branches not reached are the cost clamp of the lattice
+and the scan-test bypass of the reset synchronizer.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/specification.rst`), the interface manual
-(`doc/interface.rst`) and the review table (`doc/design_review.rst`); the
+Closed: the Hebei-TWC Specification, the Hebei-TWC Interface Manual and
+the Hebei-TWC Design Review (all in `doc/`); the
 reference model at WINDOW 5, 7 and 9 with its cases; the full-size RTL of
 both levels at WINDOW 5; the testbench, which passes on the RTL with
 mutants above the bars; constraints by mode for both levels; the flow of
@@ -71,7 +75,7 @@ Open:
 - Flat timing, the bus plan with slacks, and IR drop are not yet done.
 - The mutant score over all modules meets its bar exactly (26 of 30), so
   one more survivor in another draw would fail it. The nine survivors and
-  why no port shows them are listed in `tests/README.rst`.
+  why no port shows them are listed in the Hebei-TWC Bench Cases, section 4.
 - The testbench sweeps the main reset over 8 points of a settings transfer,
   not every cycle (the ring reset is swept over 36 cycles), and at WINDOW
   5 the stale ring slot of review case C1 cannot be reached from the ports,
@@ -80,7 +84,6 @@ Open:
   reset, because the kit has no flop without a reset pin, and its power
   grid has Metal5 straps over the SRAMs only (the plan's Metal5 straps over
   the logic stopped the grid generator with PDN-0179).
-- Coverage is not yet measured and not yet in CI.
 
 ## Using it
 
@@ -90,8 +93,8 @@ with the ihp-sg13g2 platform, the IHP SG13G2 kit in `$PDK_ROOT`, Yosys with
 read_slang, OpenROAD, Verilator, Icarus Verilog and Python 3 with NumPy.
 
 The test command is `.ci/run`, which runs `make ci`: the model's
-self-test, the check that the cases match their generator, the bench and
-mutants on both levels, the lane through global placement with its
+self-test, the check that the cases match their generator, the bench on both
+levels with coverage and mutants on the top, the lane through global placement with its
 floorplan check, and the top placed from the lane's views, each level with
 its early sign-off run. Other targets:
 
