@@ -10,7 +10,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 
 export PROJECT_ROOT NUM_CORES
 
-.PHONY: ci ci-function ci-flow lane-synth lane-floorplan lane-place lane-views lane-views-check-bad lane-early \
+.PHONY: ci ci-function ci-flow lane-synth lane-floorplan lane-place lane-cts lane-global-route lane-views lane-views-check-bad lane-early \
         lane-check lane-size lane-check-bad lane-ci lane-clean FORCE
 
 # A recipe that fails leaves no half-written target behind.
@@ -31,7 +31,7 @@ ci: ci-function ci-flow
 ci-function:
 	$(PYTHON) -m unittest discover -s model
 	$(PYTHON) tests/generate_cases.py --check
-	signoff run signoff/twc_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_function
+	signoff run signoff/twc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
 	signoff run signoff/twc_lane.toml --only lock,design,bench --out $(CI_OUT)/lane_function
 
 ci-flow: lane-ci lane-check-bad top-ci
@@ -134,6 +134,28 @@ $(LANE_STAMPS)/picture.sha256: $(LANE_STAMPS)/place.sha256 flow/common/save_pict
 
 $(LANE_BUILD)/7_place.png: $(LANE_STAMPS)/picture.sha256 | $(LANE_BUILD)/7_place.odb
 	QT_QPA_PLATFORM=offscreen $(LANE_STAGE) $(LANE_BUILD) picture flow/common/save_picture.tcl $(LANE_BUILD)/7_place.odb
+
+# ---------------------------------------------------------------------------
+# Lane clock tree and routing
+# ---------------------------------------------------------------------------
+
+lane-cts: $(LANE_BUILD)/8_cts.odb
+
+$(LANE_STAMPS)/cts.sha256: $(LANE_STAMPS)/place.sha256 flow/lane/cts.tcl $(LANE_TCL) $(LANE_SDC) FORCE
+	+@$(call content_stamp,$(TOOL_VERSIONS))
+
+$(LANE_BUILD)/8_cts.odb: $(LANE_STAMPS)/cts.sha256 | $(LANE_BUILD)/7_place.odb
+	$(LANE_STAGE) $(LANE_BUILD) cts flow/lane/cts.tcl
+
+lane-global-route: $(LANE_BUILD)/9_global_route.odb
+
+$(LANE_STAMPS)/global_route.sha256: $(LANE_STAMPS)/cts.sha256 flow/lane/global_route.tcl $(LANE_TCL) $(LANE_SDC) FORCE
+	+@$(call content_stamp,$(TOOL_VERSIONS))
+
+# The stage also draws the congestion map, so it runs with an offscreen
+# display.
+$(LANE_BUILD)/9_global_route.odb: $(LANE_STAMPS)/global_route.sha256 | $(LANE_BUILD)/8_cts.odb
+	QT_QPA_PLATFORM=offscreen $(LANE_STAGE) $(LANE_BUILD) global_route flow/lane/global_route.tcl
 
 # ---------------------------------------------------------------------------
 # Lane views for the top

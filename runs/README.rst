@@ -11,8 +11,8 @@ commit is the one whose sources the run used. Slack is at the slow corner
 (1.08 V, 125 C) with 5% OCV and 0.3 ns setup uncertainty, in functional
 mode with the sign-off SDC unless stated. Hold is at placement with ideal
 clocks, before any clock tree or hold repair, so it is not a sign-off
-figure. No run has reached global routing yet, so overflow and DRC counts
-are not available (n/a).
+figure. Hold after the clock tree is repaired at both corners. No run has
+finished global routing, so DRC counts are not available (n/a).
 
 =============== ========= ======= ============== ======== ======= ======== ========= ===== ==========================
 Run             Level     Commit  Stage reached  WNS ns   TNS ns  Hold ns  Overflow  DRC   Cell area um2
@@ -20,6 +20,8 @@ Run             Level     Commit  Stage reached  WNS ns   TNS ns  Hold ns  Overf
 lane_outline    twc_lane  53bb7ba global place   n/a      n/a     n/a      n/a       n/a   stopped, GPL-0301
 lane_place_1    twc_lane  d80aebd placement      +0.064   0       -0.738   n/a       n/a   447,088 (core 1,744,235)
 top_place_1     twc_top   258cdf8 placement      +2.75    0       +0.11    n/a       n/a   3,581 cells, lanes as macros
+lane_cts_1      twc_lane  5ebea1b clock tree     +0.009   0       +0.050   n/a       n/a   1,418 clock buffers
+lane_route_1    twc_lane  5ebea1b global route   -0.933   n/a     -0.439   6,643     n/a   stopped in antenna repair
 =============== ========= ======= ============== ======== ======= ======== ========= ===== ==========================
 
 Each run has a record of its own in this folder, titled with the run's

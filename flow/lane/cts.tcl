@@ -1,0 +1,154 @@
+# ===========================================================================
+# cts.tcl    Clock trees, SRAM clocks and post-tree repair
+# ===========================================================================
+
+source [file join $::env(PROJECT_ROOT) flow/lane/lane.tcl]
+load_lane_stage 7_place
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+estimate_parasitics -placement
+
+set report_dir [file join $build_dir reports]
+set block      [ord::get_db_block]
+set dbu        [$block getDbUnitsPerMicron]
+set cells_before [llength [$block getInsts]]
+
+# ---------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ---------------------------------------------------------------------------
+# The tree builder would balance the macros against the registers. They are
+# taken off the clk net here and fed ahead of the tree below, so that each
+# macro clock leads the registers that drive its inputs (about 1 ns of input
+# hold at the slow corner) and is never late against its read registers
+# (7.3 ns clock-to-output at the slow corner).
+
+set sram_clock_pins {}
+foreach {macro orientation} [lane_sram_column] {
+    set pin [$macro findITerm A_CLK]
+    if {[[$pin getNet] getName] ne "clk"} {
+        error "[$macro getName]/A_CLK is on [[$pin getNet] getName], not on clk"
+    }
+    $pin disconnect
+    lappend sram_clock_pins $pin
+}
+
+# ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters and
+# the clusters of clock gates stay at 8 sinks. Insertion delay is left on
+# because the 148 gated branches sit about 0.8 ns deeper than the free
+# registers, and without it the two groups were 1.5 ns apart.
+
+repair_clock_inverters
+clock_tree_synthesis \
+    -sink_clustering_enable \
+    -sink_clustering_size 8 \
+    -macro_clustering_size 8 \
+    -distance_between_buffers 200 \
+    -repair_clock_nets
+
+# ---------------------------------------------------------------------------
+# SRAM clocks
+# ---------------------------------------------------------------------------
+# One buffer for each macro pair, placed between the pair's clock pins in
+# its channel and driven from the clk port net ahead of the register tree.
+
+set clock_port_net [[$block findBTerm clk] getNet]
+set clock_buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set pair_index 0
+foreach {lower upper} $sram_clock_pins {
+    set net [odb::dbNet_create $block sram_clock_$pair_index]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $clock_buffer_master sram_clock_buffer_$pair_index]
+    [$buffer findITerm A] connect $clock_port_net
+    [$buffer findITerm X] connect $net
+    $lower connect $net
+    $upper connect $net
+    set x [expr {([[$lower getBBox] xCenter] + [[$upper getBBox] xCenter]) / 2}]
+    set y [expr {([[$lower getBBox] yCenter] + [[$upper getBBox] yCenter]) / 2}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "sram_clock_buffer_%d at %.2f %.2f" $pair_index [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr pair_index
+}
+global_connect
+
+# The port net now runs to both channels as well as to the tree root.
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Port budgets from the built tree
+# ---------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_lane_sdc flow
+
+# The flow SDC gives scan_en a plain -clock reference, which after the tree
+# reads as a 2 ns hold miss on every SE pin. It is moved to the mean tree
+# arrival like the other main clock inputs, to avoid padding the scan_en
+# net for a launch that the top will also clock through its tree.
+set main_edge [at_mean_arrival clk]
+set_input_delay {*}$main_edge -max 5.0 [get_ports scan_en]
+set_input_delay {*}$main_edge -min 0.1 [get_ports scan_en]
+estimate_parasitics -placement
+
+puts "clock tree before repair"
+report_clock_latency -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# ---------------------------------------------------------------------------
+# Setup and hold repair at both corners
+# ---------------------------------------------------------------------------
+
+set hold_margin 0.05
+
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+# ---------------------------------------------------------------------------
+# Legal placement
+# ---------------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Checks and reports
+# ---------------------------------------------------------------------------
+
+check_macros
+check_supplies
+check_constrained
+
+proc report_corner {corner} {
+    puts [format "%-5s setup WNS %7.3f TNS %9.3f   hold WNS %7.3f TNS %9.3f" $corner \
+        [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+        [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+}
+
+report_corner slow
+report_corner fast
+report_clock_latency -digits 3
+report_clock_skew -digits 3
+puts "cells added: [expr {[llength [$block getInsts]] - $cells_before}]"
+report_cell_usage
+
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > [file join $report_dir cts_setup.rpt]
+report_checks -path_delay min -group_path_count 10 -corner fast -format full_clock_expanded \
+    -digits 3 > [file join $report_dir cts_hold_fast.rpt]
+report_checks -path_delay min -group_path_count 10 -corner slow -format full_clock_expanded \
+    -digits 3 > [file join $report_dir cts_hold_slow.rpt]
+set sram_macros [get_cells u_memory.*.u_macro]
+report_checks -path_delay max -from $sram_macros -group_path_count 4 -format full_clock_expanded \
+    -digits 3 > [file join $report_dir cts_sram.rpt]
+report_checks -path_delay min -to $sram_macros -group_path_count 4 -corner slow -format full_clock_expanded \
+    -digits 3 >> [file join $report_dir cts_sram.rpt]
+
+save_lane_stage 8_cts

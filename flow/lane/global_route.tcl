@@ -1,0 +1,107 @@
+# ===========================================================================
+# global_route.tcl    Global routing, antenna repair and timing
+# ===========================================================================
+
+source [file join $::env(PROJECT_ROOT) flow/lane/lane.tcl]
+set ::clock_tree_built 1
+load_lane_stage 8_cts
+
+# Same scan_en reference as in the clock tree stage.
+set main_edge [at_mean_arrival clk]
+set_input_delay {*}$main_edge -max 5.0 [get_ports scan_en]
+set_input_delay {*}$main_edge -min 0.1 [get_ports scan_en]
+
+set report_dir [file join $build_dir reports]
+set hold_margin 0.05
+
+proc report_corner {corner} {
+    puts [format "%-5s setup WNS %7.3f TNS %9.3f   hold WNS %7.3f TNS %9.3f" $corner \
+        [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+        [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+}
+
+# ---------------------------------------------------------------------------
+# Layers and capacity
+# ---------------------------------------------------------------------------
+# Signals stay on Metal2 to Metal5, TopMetal1 carries the lane supply. The
+# floorplan already put the tracks on the cell grid. North-south wiring has
+# only the inner column, because the SRAM column blocks Metal2 and Metal4,
+# so Metal2 keeps the kit's 0.3 adjustment instead of a heavier one.
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.30
+set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+
+# Overflow that is left after ten rounds sits over the SRAM column, where
+# no track runs north-south, and further rounds did not move it.
+pin_access
+global_route -allow_congestion -congestion_iterations 10 -verbose \
+    -congestion_report_file [file join $report_dir global_route_congestion.rpt]
+
+estimate_parasitics -global_routing
+puts "timing at global route, before repair"
+report_corner slow
+report_corner fast
+
+# ---------------------------------------------------------------------------
+# Timing repair on global-route parasitics
+# ---------------------------------------------------------------------------
+
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_iterations 10 \
+    -congestion_report_file [file join $report_dir global_route_congestion_repair.rpt]
+
+# ---------------------------------------------------------------------------
+# Antennas
+# ---------------------------------------------------------------------------
+
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file [file join $report_dir global_route_antennas.rpt]
+global_connect
+
+# ---------------------------------------------------------------------------
+# Checks and reports
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+check_supplies
+check_constrained
+
+puts "timing at global route, after repair"
+report_corner slow
+report_corner fast
+report_clock_skew -digits 3
+report_design_area
+
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > [file join $report_dir global_route_setup.rpt]
+report_checks -path_delay min -group_path_count 10 -corner fast -format full_clock_expanded \
+    -digits 3 > [file join $report_dir global_route_hold_fast.rpt]
+report_checks -path_delay min -group_path_count 10 -corner slow -format full_clock_expanded \
+    -digits 3 > [file join $report_dir global_route_hold_slow.rpt]
+
+write_guides [file join $build_dir 9_global_route.guide]
+save_lane_stage 9_global_route
+
+# ---------------------------------------------------------------------------
+# Congestion map
+# ---------------------------------------------------------------------------
+# Drawn here because the router's congestion data lives only in this session.
+
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/Block" visible true
+gui::set_display_controls "Instances/StdCells/*" visible true
+gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+save_image -resolution 1.0 [file join $build_dir 9_global_route_congestion.png]

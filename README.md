@@ -62,9 +62,13 @@ four-state simulations on the placed netlists; CI.
 
 Open:
 
-- Clock trees, hold repair, routing, GDS, parasitic extraction and every
-  sign-off check that needs them, at both levels. No full `signoff run`
-  has been made, so the design is not signed off.
+- Routing, GDS, parasitic extraction and every sign-off check that needs
+  them, at both levels. The lane's clock tree meets setup (+0.009 ns) and
+  hold (+0.050 ns) at both corners with the tree built, but its global
+  route overflows by 6,643 in the SRAM column because logic that serves
+  both SRAM pairs was placed in both pair channels (run `lane_route_1`).
+  The top has no clock tree yet. No full `signoff run` has been made, so
+  the design is not signed off.
 - The lane views used by the top come from the placed lane without a
   clock tree, so the top's figures are estimates.
 - The lane's worst path (scoring event to the scored-line register) has
