@@ -20,8 +20,8 @@ Run             Level     Commit  Stage reached  WNS ns   TNS ns  Hold ns  Overf
 lane_outline    twc_lane  53bb7ba global place   n/a      n/a     n/a      n/a       n/a   stopped, GPL-0301
 lane_place_1    twc_lane  d80aebd placement      +0.064   0       -0.738   n/a       n/a   447,088 (core 1,744,235)
 top_place_1     twc_top   258cdf8 placement      +2.75    0       +0.11    n/a       n/a   3,581 cells, lanes as macros
-lane_cts_1      twc_lane  5ebea1b clock tree     +0.009   0       +0.050   n/a       n/a   1,418 clock buffers
-lane_route_1    twc_lane  5ebea1b global route   -0.933   n/a     -0.439   6,643     n/a   stopped in antenna repair
+lane_cts_1      twc_lane  334d931 clock tree     +0.009   0       +0.050   n/a       n/a   1,418 clock buffers
+lane_route_1    twc_lane  334d931 global route   -0.933   n/a     -0.439   6,643     n/a   stopped in antenna repair
 =============== ========= ======= ============== ======== ======= ======== ========= ===== ==========================
 
 Each run has a record of its own in this folder, titled with the run's

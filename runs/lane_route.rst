@@ -7,8 +7,8 @@ Runs lane_cts_1 and lane_route_1
 ===============================
 
 The placed lane of lane_place_1 was taken through a clock tree and into
-global routing with the clock-tree and global-route stages that were
-committed right after 5ebea1b, on the sources of 5ebea1b. The clock
+global routing with the clock-tree and global-route stages of commit
+334d931. The clock
 tree met setup and hold at both corners. Global routing overflowed in the
 SRAM column and was stopped after 48 minutes, so no global-route database
 exists and detailed routing was not started.
