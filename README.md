@@ -46,8 +46,10 @@ The bench and mutant figures come from `make ci` on a clean checkout of
 commit c889140 with an empty build folder, which passed in 9 minutes. The
 same run rebuilt both levels through placement and gave the same slacks
 as the recorded runs. Its report lines are in `runs/place_excerpts.txt`.
-Coverage was measured on commit 855fdbd and is part of CI from the next
-commit. The two branches not reached are the cost clamp of the lattice
+Coverage was measured on commit 855fdbd and is part of CI from commit
+334d931. `make ci` with coverage passed again on a clean checkout of
+commit 93f575c, in 9 minutes, with the same bench, coverage and mutant
+results. The two branches not reached are the cost clamp of the lattice
 and the scan-test bypass of the reset synchronizer.
 
 ## What is closed and what is open
