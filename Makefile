@@ -11,7 +11,8 @@ FLOW_HOME    ?= /opt/orfs/flow
 export PROJECT_ROOT NUM_CORES
 
 .PHONY: ci ci-function ci-flow lane-synth lane-floorplan lane-place lane-cts lane-global-route lane-views lane-views-check-bad lane-early \
-        lane-check lane-size lane-check-bad lane-ci lane-clean FORCE
+        lane-check lane-size lane-check-bad lane-ci lane-clean \
+        lane-detail-route lane-final lane-gds FORCE
 
 # A recipe that fails leaves no half-written target behind.
 .DELETE_ON_ERROR:
@@ -34,7 +35,9 @@ ci-function:
 	signoff run signoff/twc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
 	signoff run signoff/twc_lane.toml --only lock,design,bench --out $(CI_OUT)/lane_function
 
-ci-flow: lane-ci lane-check-bad top-ci
+# CI stops the lane at placement, so the top reads views of the placed lane.
+ci-flow: lane-ci lane-check-bad
+	$(MAKE) top-ci LANE_VIEW_STAGE=7_place
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -114,7 +117,7 @@ $(LANE_STAMPS)/pdn.sha256: $(LANE_STAMPS)/scan.sha256 flow/lane/pdn.tcl $(LANE_T
 $(LANE_BUILD)/5_pdn.odb: $(LANE_STAMPS)/pdn.sha256 | $(LANE_BUILD)/4_scan.odb
 	$(LANE_STAGE) $(LANE_BUILD) pdn flow/lane/pdn.tcl
 
-$(LANE_STAMPS)/global_place.sha256: $(LANE_STAMPS)/pdn.sha256 flow/lane/global_place.tcl \
+$(LANE_STAMPS)/global_place.sha256: $(LANE_STAMPS)/pdn.sha256 flow/lane/global_place.tcl flow/lane/channels.tcl \
         flow/common/scan_stitch.tcl $(LANE_TCL) $(LANE_SDC) FORCE
 	+@$(call content_stamp,$(TOOL_VERSIONS))
 
@@ -141,7 +144,7 @@ $(LANE_BUILD)/7_place.png: $(LANE_STAMPS)/picture.sha256 | $(LANE_BUILD)/7_place
 
 lane-cts: $(LANE_BUILD)/8_cts.odb
 
-$(LANE_STAMPS)/cts.sha256: $(LANE_STAMPS)/place.sha256 flow/lane/cts.tcl $(LANE_TCL) $(LANE_SDC) FORCE
+$(LANE_STAMPS)/cts.sha256: $(LANE_STAMPS)/place.sha256 flow/lane/cts.tcl flow/lane/channels.tcl $(LANE_TCL) $(LANE_SDC) FORCE
 	+@$(call content_stamp,$(TOOL_VERSIONS))
 
 $(LANE_BUILD)/8_cts.odb: $(LANE_STAMPS)/cts.sha256 | $(LANE_BUILD)/7_place.odb
@@ -149,13 +152,51 @@ $(LANE_BUILD)/8_cts.odb: $(LANE_STAMPS)/cts.sha256 | $(LANE_BUILD)/7_place.odb
 
 lane-global-route: $(LANE_BUILD)/9_global_route.odb
 
-$(LANE_STAMPS)/global_route.sha256: $(LANE_STAMPS)/cts.sha256 flow/lane/global_route.tcl $(LANE_TCL) $(LANE_SDC) FORCE
+$(LANE_STAMPS)/global_route.sha256: $(LANE_STAMPS)/cts.sha256 flow/lane/global_route.tcl flow/lane/channels.tcl $(LANE_TCL) $(LANE_SDC) FORCE
 	+@$(call content_stamp,$(TOOL_VERSIONS))
 
 # The stage also draws the congestion map, so it runs with an offscreen
 # display.
 $(LANE_BUILD)/9_global_route.odb: $(LANE_STAMPS)/global_route.sha256 | $(LANE_BUILD)/8_cts.odb
 	QT_QPA_PLATFORM=offscreen $(LANE_STAGE) $(LANE_BUILD) global_route flow/lane/global_route.tcl
+
+lane-detail-route: $(LANE_BUILD)/10_detail_route.odb
+
+$(LANE_STAMPS)/detail_route.sha256: $(LANE_STAMPS)/global_route.sha256 flow/lane/detail_route.tcl $(LANE_TCL) $(LANE_SDC) FORCE
+	+@$(call content_stamp,$(TOOL_VERSIONS))
+
+$(LANE_BUILD)/10_detail_route.odb: $(LANE_STAMPS)/detail_route.sha256 | $(LANE_BUILD)/9_global_route.odb
+	$(LANE_STAGE) $(LANE_BUILD) detail_route flow/lane/detail_route.tcl
+
+# ---------------------------------------------------------------------------
+# Lane hand-off files
+# ---------------------------------------------------------------------------
+
+LANE_FINAL := $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.v $(LANE_BUILD)/final_pg.v \
+              $(LANE_BUILD)/final.def $(LANE_BUILD)/final.spef
+
+lane-final: $(LANE_FINAL)
+
+$(LANE_STAMPS)/final.sha256: $(LANE_STAMPS)/detail_route.sha256 flow/lane/finish.tcl $(LANE_TCL) $(LANE_SDC) FORCE
+	+@$(call content_stamp,$(TOOL_VERSIONS))
+
+$(LANE_FINAL) &: $(LANE_STAMPS)/final.sha256 | $(LANE_BUILD)/10_detail_route.odb
+	$(LANE_STAGE) $(LANE_BUILD) finish flow/lane/finish.tcl
+
+LANE_GDS_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+                 $(foreach m,$(LANE_SRAM_NAMES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
+LANE_GDS_CELLS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+                  $(foreach m,$(LANE_SRAM_NAMES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(m).gds)
+LANE_SRAM_NAMES := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+
+lane-gds: $(LANE_BUILD)/final.gds
+
+$(LANE_STAMPS)/gds.sha256: $(LANE_STAMPS)/final.sha256 flow/common/stream_gds.sh FORCE
+	+@$(call content_stamp,$(TOOL_VERSIONS) klayout=$(word 2,$(shell klayout -v)))
+
+$(LANE_BUILD)/final.gds: $(LANE_STAMPS)/gds.sha256 | $(LANE_BUILD)/final.def
+	flow/common/stream_gds.sh twc_lane $(LANE_BUILD)/final.def $@ "$(LANE_GDS_LEFS)" "$(LANE_GDS_CELLS)" \
+	    > $(LANE_BUILD)/logs/gds.log 2>&1 || { tail -30 $(LANE_BUILD)/logs/gds.log; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Lane views for the top
@@ -167,16 +208,21 @@ LANE_VIEW_FILES := $(LANE_BUILD)/twc_lane.lef $(LANE_BUILD)/twc_lane_slow.lib \
                    $(LANE_BUILD)/twc_lane_typ.lib $(LANE_BUILD)/twc_lane_fast.lib
 LANE_VIEW_CHECK  = sta -no_init -no_splash -exit flow/lane/check_views.tcl
 
+# The hand-off views come from the routed lane. LANE_VIEW_STAGE=7_place
+# writes views of the placed lane, from which the top can start early.
+LANE_VIEW_STAGE ?= final
+LANE_VIEW_STAMP := $(if $(filter final,$(LANE_VIEW_STAGE)),final,place)
+
 lane-views: $(LANE_VIEW_FILES)
 
-$(LANE_STAMPS)/views.sha256: $(LANE_STAMPS)/place.sha256 flow/lane/abstract.tcl flow/lane/timing_view.tcl \
+$(LANE_STAMPS)/views.sha256: $(LANE_STAMPS)/$(LANE_VIEW_STAMP).sha256 flow/lane/abstract.tcl flow/lane/timing_view.tcl \
         flow/lane/check_abstract.tcl flow/lane/check_views.tcl $(LANE_TCL) $(LANE_SDC) FORCE
-	+@$(call content_stamp,$(TOOL_VERSIONS))
+	+@$(call content_stamp,$(TOOL_VERSIONS) LANE_VIEW_STAGE=$(LANE_VIEW_STAGE))
 
-$(LANE_VIEW_FILES) &: $(LANE_STAMPS)/views.sha256 | $(LANE_BUILD)/7_place.odb
-	$(LANE_STAGE) $(LANE_BUILD) abstract flow/lane/abstract.tcl
+$(LANE_VIEW_FILES) &: $(LANE_STAMPS)/views.sha256 | $(LANE_BUILD)/$(LANE_VIEW_STAGE).odb
+	LANE_VIEW_STAGE=$(LANE_VIEW_STAGE) $(LANE_STAGE) $(LANE_BUILD) abstract flow/lane/abstract.tcl
 	for corner in slow typ fast; do \
-	    LANE_VIEW_CORNER=$$corner $(LANE_STAGE) $(LANE_BUILD) view_$$corner flow/lane/timing_view.tcl || exit 1; \
+	    LANE_VIEW_STAGE=$(LANE_VIEW_STAGE) LANE_VIEW_CORNER=$$corner $(LANE_STAGE) $(LANE_BUILD) view_$$corner flow/lane/timing_view.tcl || exit 1; \
 	done
 	$(LANE_STAGE) $(LANE_BUILD) check_abstract flow/lane/check_abstract.tcl $(LANE_BUILD)/twc_lane.lef
 	LANE_VIEWS_DIR=$(LANE_BUILD) $(LANE_VIEW_CHECK) > $(LANE_BUILD)/logs/check_views.log 2>&1 \

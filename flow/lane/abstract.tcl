@@ -1,9 +1,9 @@
 # ===========================================================================
-# abstract.tcl    Abstract LEF of the placed lane
+# abstract.tcl    Abstract LEF of the lane
 # ===========================================================================
 
 source [file join $::env(PROJECT_ROOT) flow/lane/lane.tcl]
-read_db [file join $build_dir 7_place.odb]
+read_db [file join $build_dir $::env(LANE_VIEW_STAGE).odb]
 
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]

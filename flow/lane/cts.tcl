@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source [file join $::env(PROJECT_ROOT) flow/lane/lane.tcl]
+source [file join $::env(PROJECT_ROOT) flow/lane/channels.tcl]
 load_lane_stage 7_place
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 estimate_parasitics -placement
@@ -71,6 +72,62 @@ foreach {lower upper} $sram_clock_pins {
     puts [format "sram_clock_buffer_%d at %.2f %.2f" $pair_index [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     incr pair_index
 }
+
+# ---------------------------------------------------------------------------
+# Branches into the pair channels
+# ---------------------------------------------------------------------------
+
+set channel_boxes [lane_channel_boxes]
+split_clock_nets $channel_boxes [lane_channel_mouths $channel_boxes] [[ord::get_db] findMaster sg13g2_buf_8]
+
+# ---------------------------------------------------------------------------
+# Clock buffers beside their sinks
+# ---------------------------------------------------------------------------
+# The tree builder moves a buffer whose branch point falls on a macro to
+# the nearest free rows, which can be the other pair channel, so that the
+# branch crosses the SRAM column. Each clock buffer more than 40 um
+# outside the box of its loads is moved to their centre, leaves first.
+
+proc load_box {inst} {
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+        set net [[$inst findITerm Y] getNet]
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set box [$iterm getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+    }
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+                 [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+set clock_buffers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(clkbuf|clkinv|delaybuf)_} [$inst getName]]} {
+        lappend clock_buffers $inst
+    }
+}
+set reach [expr {40 * $dbu}]
+set moved 0
+for {set round 0} {$round < 4} {incr round} {
+    foreach inst $clock_buffers {
+        lassign [load_box $inst] x0 y0 x1 y1
+        lassign [$inst getLocation] x y
+        if {$x < $x0 - $reach || $x > $x1 + $reach || $y < $y0 - $reach || $y > $y1 + $reach} {
+            $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+            incr moved
+        }
+    }
+}
+puts "clock buffers moved beside their sinks: $moved"
+
+
 global_connect
 
 # The port net now runs to both channels as well as to the tree root.

@@ -27,22 +27,49 @@ proc report_corner {corner} {
 # floorplan already put the tracks on the cell grid. North-south wiring has
 # only the inner column, because the SRAM column blocks Metal2 and Metal4,
 # so Metal2 keeps the kit's 0.3 adjustment instead of a heavier one.
+# Metal5 is the widest way east out of the pair channels and carries little
+# else, so it keeps nearly all its tracks.
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.30
 set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.05
 
 # ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
 
-# Overflow that is left after ten rounds sits over the SRAM column, where
-# no track runs north-south, and further rounds did not move it.
+# Overflow that is left after a few rounds does not move in further ones,
+# so the stage draws the congestion map and stops there.
+proc overflow_count {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set file [open $report]
+    set count [regexp -all {violation type:} [read $file]]
+    close $file
+    return $count
+}
+
+proc draw_congestion {image} {
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Instances/Block" visible true
+    gui::set_display_controls "Instances/StdCells/*" visible true
+    gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+    save_image -resolution 1.0 $image
+}
+
 pin_access
-global_route -allow_congestion -congestion_iterations 10 -verbose \
-    -congestion_report_file [file join $report_dir global_route_congestion.rpt]
+set congestion_report [file join $report_dir global_route_congestion.rpt]
+file delete $congestion_report
+global_route -allow_congestion -congestion_iterations 5 -verbose \
+    -congestion_report_file $congestion_report
+set overflow [overflow_count $congestion_report]
+if {$overflow > 0} {
+    draw_congestion [file join $build_dir 9_global_route_congestion.png]
+    error "global route left $overflow congested grid cells, see $congestion_report"
+}
 
 estimate_parasitics -global_routing
 puts "timing at global route, before repair"
@@ -59,8 +86,14 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_iterations 10 \
-    -congestion_report_file [file join $report_dir global_route_congestion_repair.rpt]
+set repair_report [file join $report_dir global_route_congestion_repair.rpt]
+file delete $repair_report
+global_route -end_incremental -allow_congestion -congestion_iterations 5 \
+    -congestion_report_file $repair_report
+if {[overflow_count $repair_report] > 0} {
+    draw_congestion [file join $build_dir 9_global_route_congestion.png]
+    error "global route after repair left [overflow_count $repair_report] congested grid cells"
+}
 
 # ---------------------------------------------------------------------------
 # Antennas
@@ -100,8 +133,4 @@ save_lane_stage 9_global_route
 # ---------------------------------------------------------------------------
 # Drawn here because the router's congestion data lives only in this session.
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Instances/Block" visible true
-gui::set_display_controls "Instances/StdCells/*" visible true
-gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-save_image -resolution 1.0 [file join $build_dir 9_global_route_congestion.png]
+draw_congestion [file join $build_dir 9_global_route_congestion.png]

@@ -126,7 +126,7 @@ proc lane_pin_groups {} {
 # ---------------------------------------------------------------------------
 
 # floorplan
-set lane_die          {0 0 1126.56 1561.14}
+set lane_die          {0 0 1170.24 1629.18}
 set lane_core_margin  1.92
 
 # pins

@@ -13,6 +13,9 @@ set report_dir [file join $build_dir reports]
 # Electrical repair
 # ---------------------------------------------------------------------------
 
+# Every port gets its own buffer, so that the wire to the pin and the
+# outside load never sit on an internal net.
+buffer_ports -inputs -outputs
 repair_design -slew_margin 20 -cap_margin 20
 
 # ---------------------------------------------------------------------------

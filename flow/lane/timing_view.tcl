@@ -1,5 +1,5 @@
 # ===========================================================================
-# timing_view.tcl    Liberty view of the placed lane at one corner
+# timing_view.tcl    Liberty view of the lane at one corner
 # ===========================================================================
 
 source [file join $::env(PROJECT_ROOT) flow/lane/lane.tcl]
@@ -25,7 +25,14 @@ read_liberty $platform_dir/lib/$cell_lib.lib
 foreach sram $lane_srams {
     read_liberty $sram_dir/lib/${sram}_$sram_suffix.lib
 }
-read_db [file join $build_dir 7_place.odb]
+# Views are written from the routed lane with its extracted parasitics, or
+# from the placed lane while the top starts ahead of routing.
+set stage $::env(LANE_VIEW_STAGE)
+set routed [expr {$stage eq "final"}]
+if {$routed} {
+    set ::clock_tree_built 1
+}
+read_db [file join $build_dir $stage.odb]
 set_lane_dont_use
 
 # ---------------------------------------------------------------------------
@@ -58,9 +65,13 @@ rename sdc_set_driving_cell set_driving_cell
 # Parasitics
 # ---------------------------------------------------------------------------
 
-source $platform_dir/setRC.tcl
-set_routing_layers -signal Metal2-Metal5
-estimate_parasitics -placement
+if {$routed} {
+    read_spef [file join $build_dir final.spef]
+} else {
+    source $platform_dir/setRC.tcl
+    set_routing_layers -signal Metal2-Metal5
+    estimate_parasitics -placement
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -71,11 +82,16 @@ report_worst_slack -min -digits 3
 set view [file join $build_dir twc_lane_$corner.lib]
 write_timing_model -library_name twc_lane_$corner -cell_name twc_lane $view
 
+puts "timing_view: $view from $stage"
+if {$routed} {
+    return
+}
+
 # The placed lane has no clock tree, and write_timing_model reports the
 # clock gates' delay into their unbuffered loads (2.4 ns at slow) as the
 # lane's insertion delay. OpenSTA subtracts that from every clock-to-output
 # arc under an ideal clock, although the port registers sit on the ungated
-# clock. The insertion is set to zero until the lane has its tree.
+# clock. The insertion is set to zero in views of the placed lane.
 set file [open $view]
 set text [read $file]
 close $file
@@ -87,4 +103,4 @@ if {$zeroed != 2 * [llength [all_clocks]]} {
 set file [open $view w]
 puts -nonewline $file $text
 close $file
-puts "timing_view: $view, $zeroed clock tree paths set to zero"
+puts "timing_view: $zeroed clock tree paths set to zero"

@@ -1,0 +1,65 @@
+# ===========================================================================
+# detail_route.tcl    Filler cells, detailed routing and antennas
+# ===========================================================================
+
+source [file join $::env(PROJECT_ROOT) flow/lane/lane.tcl]
+set ::clock_tree_built 1
+load_lane_stage 9_global_route
+
+set main_edge [at_mean_arrival clk]
+set_input_delay {*}$main_edge -max 5.0 [get_ports scan_en]
+set_input_delay {*}$main_edge -min 0.1 [get_ports scan_en]
+
+set report_dir [file join $build_dir reports]
+
+# ---------------------------------------------------------------------------
+# Filler cells
+# ---------------------------------------------------------------------------
+# Plain fillers only. Placed ahead of routing they add no Metal1 shapes
+# that the router must avoid later.
+
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+global_connect
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+
+set_thread_count $::env(NUM_CORES)
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set route_args [list \
+    -output_drc           [file join $report_dir route_drc.rpt] \
+    -droute_end_iter      64 \
+    -or_seed              1 \
+    -verbose              1]
+detailed_route {*}$route_args
+
+# ---------------------------------------------------------------------------
+# Antennas
+# ---------------------------------------------------------------------------
+# Two rounds at most. Each round reruns the router's first passes.
+
+for {set round 0} {$round < 2} {incr round} {
+    set violations [check_antennas -report_file [file join $report_dir route_antennas_$round.rpt]]
+    puts "antenna round $round: $violations nets"
+    if {$violations == 0} {
+        break
+    }
+    repair_antennas -iterations 3 -ratio_margin 10
+    global_connect
+    detailed_route {*}$route_args
+}
+check_antennas -report_file [file join $report_dir route_antennas.rpt]
+
+# ---------------------------------------------------------------------------
+# Checks and reports
+# ---------------------------------------------------------------------------
+
+if {![design_is_routed]} {
+    error "the lane has unrouted nets"
+}
+check_placement -verbose
+check_supplies
+report_design_area
+save_lane_stage 10_detail_route

@@ -1,0 +1,57 @@
+# ===========================================================================
+# finish.tcl    Extraction, final timing and hand-off files
+# ===========================================================================
+
+source [file join $::env(PROJECT_ROOT) flow/lane/lane.tcl]
+set ::clock_tree_built 1
+load_lane_stage 10_detail_route
+
+set main_edge [at_mean_arrival clk]
+set_input_delay {*}$main_edge -max 5.0 [get_ports scan_en]
+set_input_delay {*}$main_edge -min 0.1 [get_ports scan_en]
+
+set report_dir [file join $build_dir reports]
+
+# ---------------------------------------------------------------------------
+# Extraction
+# ---------------------------------------------------------------------------
+# The kit gives one set of extraction rules, so both corners read the same
+# SPEF.
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef [file join $build_dir final.spef]
+read_spef -corner slow [file join $build_dir final.spef]
+read_spef -corner fast [file join $build_dir final.spef]
+
+# ---------------------------------------------------------------------------
+# Final timing
+# ---------------------------------------------------------------------------
+
+proc report_corner {corner} {
+    puts [format "%-5s setup WNS %7.3f TNS %9.3f   hold WNS %7.3f TNS %9.3f" $corner \
+        [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+        [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+}
+
+puts "timing with extracted parasitics, flow constraints"
+report_corner slow
+report_corner fast
+report_clock_skew -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > [file join $report_dir final_setup.rpt]
+report_checks -path_delay min -group_path_count 10 -corner fast -format full_clock_expanded \
+    -digits 3 > [file join $report_dir final_hold_fast.rpt]
+report_checks -path_delay min -group_path_count 10 -corner slow -format full_clock_expanded \
+    -digits 3 > [file join $report_dir final_hold_slow.rpt]
+report_design_area
+
+# ---------------------------------------------------------------------------
+# Hand-off files
+# ---------------------------------------------------------------------------
+
+write_verilog [file join $build_dir final.v]
+write_verilog -include_pwr_gnd [file join $build_dir final_pg.v]
+write_def [file join $build_dir final.def]
+save_lane_stage final
