@@ -10,9 +10,9 @@ FLOW_HOME    ?= /opt/orfs/flow
 
 export PROJECT_ROOT NUM_CORES
 
-.PHONY: ci ci-function ci-flow lane-synth lane-floorplan lane-place lane-cts lane-global-route lane-views lane-views-check-bad lane-early \
+.PHONY: ci ci-function ci-flow signoff lane-build lane-signoff lane-utilization top-build top-signoff gate-signoff-final lane-synth lane-floorplan lane-place lane-cts lane-global-route lane-views lane-views-check-bad lane-early \
         lane-check lane-size lane-check-bad lane-ci lane-clean \
-        lane-detail-route lane-final lane-gds FORCE
+        lane-detail-route lane-antennas lane-final lane-gds FORCE
 
 # A recipe that fails leaves no half-written target behind.
 .DELETE_ON_ERROR:
@@ -38,6 +38,41 @@ ci-function:
 # CI stops the lane at placement, so the top reads views of the placed lane.
 ci-flow: lane-ci lane-check-bad
 	$(MAKE) top-ci LANE_VIEW_STAGE=7_place
+
+# ---------------------------------------------------------------------------
+# Full sign-off
+# ---------------------------------------------------------------------------
+# Every level from its sources to GDS, then the sign-off command on each
+# level and the project's own netlist, flat timing and floorplan checks.
+# A failing step does not stop the rest; the target fails at the end if
+# any step failed, and build/signoff_summary.txt names each step's result.
+
+SIGNOFF_STEPS := lane-build lane-signoff lane-utilization top-build top-signoff gate-signoff-final flat-timing
+
+signoff:
+	@rm -f build/signoff_summary.txt
+	@for step in $(SIGNOFF_STEPS); do \
+	    if $(MAKE) $$step > build/signoff_$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
+	    echo "$$step $$result" | tee -a build/signoff_summary.txt; \
+	done
+	@! grep -q FAIL build/signoff_summary.txt
+
+lane-build: lane-gds lane-views
+
+lane-signoff: lane-build
+	signoff run signoff/twc_lane.toml
+
+lane-utilization: $(LANE_BUILD)/final.odb
+	$(LANE_STAGE) $(LANE_BUILD) check_final flow/common/check_floorplan.tcl $(LANE_BUILD)/final.odb
+
+top-build: lane-build
+	$(MAKE) top-all
+
+top-signoff: top-build
+	signoff run signoff/twc_top.toml
+
+gate-signoff-final: lane-build top-build
+	$(MAKE) gate-signoff GATE_LANE_DB=$(LANE_BUILD)/final.odb GATE_TOP_DB=build/twc_top/final.odb
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -168,6 +203,14 @@ $(LANE_STAMPS)/detail_route.sha256: $(LANE_STAMPS)/global_route.sha256 flow/lane
 $(LANE_BUILD)/10_detail_route.odb: $(LANE_STAMPS)/detail_route.sha256 | $(LANE_BUILD)/9_global_route.odb
 	$(LANE_STAGE) $(LANE_BUILD) detail_route flow/lane/detail_route.tcl
 
+lane-antennas: $(LANE_BUILD)/11_antennas.odb
+
+$(LANE_STAMPS)/antennas.sha256: $(LANE_STAMPS)/detail_route.sha256 flow/lane/antennas.tcl $(LANE_TCL) $(LANE_SDC) FORCE
+	+@$(call content_stamp,$(TOOL_VERSIONS))
+
+$(LANE_BUILD)/11_antennas.odb: $(LANE_STAMPS)/antennas.sha256 | $(LANE_BUILD)/10_detail_route.odb
+	$(LANE_STAGE) $(LANE_BUILD) antennas flow/lane/antennas.tcl
+
 # ---------------------------------------------------------------------------
 # Lane hand-off files
 # ---------------------------------------------------------------------------
@@ -177,17 +220,17 @@ LANE_FINAL := $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.v $(LANE_BUILD)/final_
 
 lane-final: $(LANE_FINAL)
 
-$(LANE_STAMPS)/final.sha256: $(LANE_STAMPS)/detail_route.sha256 flow/lane/finish.tcl $(LANE_TCL) $(LANE_SDC) FORCE
+$(LANE_STAMPS)/final.sha256: $(LANE_STAMPS)/antennas.sha256 flow/lane/finish.tcl $(LANE_TCL) $(LANE_SDC) FORCE
 	+@$(call content_stamp,$(TOOL_VERSIONS))
 
-$(LANE_FINAL) &: $(LANE_STAMPS)/final.sha256 | $(LANE_BUILD)/10_detail_route.odb
+$(LANE_FINAL) &: $(LANE_STAMPS)/final.sha256 | $(LANE_BUILD)/11_antennas.odb
 	$(LANE_STAGE) $(LANE_BUILD) finish flow/lane/finish.tcl
 
+LANE_SRAM_NAMES := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 LANE_GDS_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
                  $(foreach m,$(LANE_SRAM_NAMES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
 LANE_GDS_CELLS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
                   $(foreach m,$(LANE_SRAM_NAMES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(m).gds)
-LANE_SRAM_NAMES := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 
 lane-gds: $(LANE_BUILD)/final.gds
 
@@ -206,7 +249,7 @@ $(LANE_BUILD)/final.gds: $(LANE_STAMPS)/gds.sha256 | $(LANE_BUILD)/final.def
 
 LANE_VIEW_FILES := $(LANE_BUILD)/twc_lane.lef $(LANE_BUILD)/twc_lane_slow.lib \
                    $(LANE_BUILD)/twc_lane_typ.lib $(LANE_BUILD)/twc_lane_fast.lib
-LANE_VIEW_CHECK  = sta -no_init -no_splash -exit flow/lane/check_views.tcl
+LANE_VIEW_CHECK  = LANE_VIEWS_ROUTED=$(if $(filter final,$(LANE_VIEW_STAGE)),1,0) sta -no_init -no_splash -exit flow/lane/check_views.tcl
 
 # The hand-off views come from the routed lane. LANE_VIEW_STAGE=7_place
 # writes views of the placed lane, from which the top can start early.
@@ -295,3 +338,9 @@ lane-clean:
 # ---------------------------------------------------------------------------
 
 include tests/gate/gate.mk
+
+# ---------------------------------------------------------------------------
+# Flat timing across the top and the four lanes
+# ---------------------------------------------------------------------------
+
+include flow/flat/flat.mk

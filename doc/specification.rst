@@ -527,50 +527,59 @@ not be longer than 16 ``clk`` stages.
 7. Floorplan
 ============
 
-The die is a rectangle 1.5 times as tall as wide, about 2,080 by 3,120 um.
-Its regions are listed below from south to north.
+The die is a rectangle 1.5 times as tall as wide, 2,420.16 by 3,630.24 um
+(8.786 mm2), fixed at RTL freeze from the lane outline of section 7.1. Its
+regions are listed below from south to north.
 
 ============== ============== =================================================
 Region         Height         Contents
 ============== ============== =================================================
-South band     about 300 um   edge registers at the south pins, near-lane
+South band     313.74 um      edge registers at the south pins, near-lane
                               stations, line timer, merge, summary, ring stop,
                               reset, clock root
-Near row       1,380 um       ``u_lane0`` (west, R0) and ``u_lane1`` (east, MY)
-Row channel    at most 30 um  top-level wiring, power straps, ties for the far
+Near row       1,629.18 um    ``u_lane0`` (west, R0) and ``u_lane1`` (east, MY)
+Row channel    26.46 um       top-level wiring, power straps, ties for the far
                               lanes' unused pass inputs
-Far row        1,380 um       ``u_lane2`` (R0, above ``u_lane0``) and
+Far row        1,629.18 um    ``u_lane2`` (R0, above ``u_lane0``) and
                               ``u_lane3`` (MY, above ``u_lane1``)
+North margin   31.68 um       die edge
 ============== ============== =================================================
 
 West lanes are R0 and east lanes MY, so each lane's inner side faces the
-central channel, which is also at most 30 um wide. Channels hold only
-top-level wiring, power straps and tie cells. The width is two lanes and
-the central channel (2,030 um) with 25 um margins. The height is the south
-band, two rows and the row channel (3,090 um) with a margin of 30 um.
+central channel of 29.76 um. Channels hold only top-level wiring, power
+straps and tie cells. The width is two lanes and the central channel
+(2,370.24 um) with margins of 24.96 um. The height follows from the ratio
+of 1.5, and the south band takes what the two rows, the row channel and
+the north margin leave.
 
 7.1 Lane
 --------
 
-A lane is about 1,000 by 1,380 um. Its four SRAMs stand in a column against
-the outer edge, and the rest of the logic is placed in an inner column of
-about 215 um. The column is listed below from south to north.
+The lane outline is 1,170.24 x 1,629.18 um. Its four SRAMs stand in a
+column against the outer edge, and the rest of the logic is placed in an
+inner column about 372 um wide. The column is listed below from south to
+north.
 
 ==================== ==================== ===============================
 Row                  Height               Contents
 ==================== ==================== ===============================
+south band           136 um               kept free of logic
 capture buffer       336.46 um            macro, MX, pins north
-pair channel A       about 100 um         its packers, read registers,
-                                          hold cells and ties
+pair channel A       about 100 um         its queues, read registers,
+                                          address muxes and ties
 ring bank 0          336.46 um            macro, R0, pins south
 ring bank 1          336.46 um            macro, MX, pins north
 pair channel B       about 100 um         as channel A
 signature store      118.78 um            macro, R0, pins south
+north band           145 um               kept free of logic
 ==================== ==================== ===============================
 
-The column is 784.48 um wide and 1,328 um tall. With a margin at each end
-it sets the lane height of 1,380 um, and the inner column brings the width
-to 1,000 um. Macros are placed in R0 or MX only.
+The column is 784.48 um wide and 1,328 um tall and is centred in height.
+Macros are placed in R0 or MX only. The bands south and north of the
+column, west of the channel mouths, are dead ends, because a wire from
+them reaches the rest of the lane only round the macros. They are kept
+free while the lane is placed, and only repair and legalization may use
+them.
 
 7.2 Pair channels
 -----------------
@@ -582,6 +591,15 @@ along its channel on the horizontal layers Metal3 and Metal5. At a pitch of
 needs 284 nets (64 data in, 64 data out, 10 address and 4 control per
 macro) and pair B needs 250. The logic that serves a pair is placed in its
 channel, so that only packed words cross to the inner column.
+
+A pair's logic is found from the netlist. Its registers (write queues,
+read registers and signature staging) are named by the memory unit, and
+every cell whose loads are all such registers or the pair's macros joins
+them. These cells are packed into the channel's rows beside the macro
+pins that they serve, before the rest of the lane is placed. A net that
+has loads in a channel that its driver is not in gets a buffer for those
+loads at that channel's mouth, and so does a clock branch that feeds both
+channels. No net then needs a path over the column from north to south.
 
 The inner column holds the rest of the lane logic and the north-south pass
 corridor on Metal2 and Metal4. The 108 pass wires (72 forward, 36 return)

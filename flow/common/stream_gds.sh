@@ -31,7 +31,9 @@ for file in $gds_files; do
     [ -f "$file" ] || { echo "stream_gds: missing $file"; exit 1; }
 done
 
-klayout -zz -rd design_name="$design" \
+# The SRAM layouts of the kit hold empty bit-cell kit cells of their own,
+# which the merge would report as cells without a layout.
+GDS_ALLOW_EMPTY="RM_IHPSG13_1P_BITKIT_.*" klayout -zz -rd design_name="$design" \
     -rd in_def="$def" \
     -rd in_files="$gds_files" \
     -rd seal_file="" \

@@ -5,6 +5,8 @@
 
 set views_dir [file join $::env(PROJECT_ROOT) $::env(LANE_VIEWS_DIR)]
 set corners   {slow typ fast}
+set routed    [expr {[info exists ::env(LANE_VIEWS_ROUTED)] && $::env(LANE_VIEWS_ROUTED)}]
+set insertion [dict create]
 set errors    {}
 
 proc fail {message} {
@@ -49,11 +51,23 @@ foreach corner $corners {
     if {[llength $tree_paths] == 0} {
         fail "$path has no clock tree path"
     }
+    # Views of the placed lane carry no insertion delay, and views of the
+    # routed lane carry the tree's, which must order like the corners.
+    set longest 0.0
     foreach {match value} $tree_paths {
-        if {$value != 0.0} {
+        if {!$routed && $value != 0.0} {
             fail "$path has a clock tree path of $value ns"
         }
+        set longest [expr {max($longest, $value)}]
     }
+    dict set insertion $corner $longest
+    if {$routed && $longest <= 0.0} {
+        fail "$path of the routed lane has no clock insertion delay"
+    }
+}
+if {$routed && !([dict get $insertion slow] > [dict get $insertion typ] &&
+                 [dict get $insertion typ] > [dict get $insertion fast])} {
+    fail "clock insertion is not ordered slow > typ > fast: $insertion"
 }
 
 # ---------------------------------------------------------------------------
@@ -153,7 +167,12 @@ foreach pin $inputs {
     puts [format "%-20s %-9s %8.3f %8.3f %8.3f %8.3f" $pin $clock \
         [expr {$period - $setup_slow}] [expr {$period - $setup_fast}] \
         [expr {-$hold_slow}] [expr {-$hold_fast}]]
-    if {!([expr {$period - $setup_slow}] > [expr {$period - $setup_fast}])} {
+    # The routed lane's setup arcs are net of its insertion delay, which
+    # grows faster with the corner than the short input paths do, so the
+    # data path is compared with the insertion added back.
+    set data_slow [expr {$period - $setup_slow + ($routed ? [dict get $insertion slow] : 0.0)}]
+    set data_fast [expr {$period - $setup_fast + ($routed ? [dict get $insertion fast] : 0.0)}]
+    if {!($data_slow > $data_fast)} {
         fail "$pin setup is not greater at slow than at fast"
     }
 }

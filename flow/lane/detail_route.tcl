@@ -1,5 +1,5 @@
 # ===========================================================================
-# detail_route.tcl    Filler cells, detailed routing and antennas
+# detail_route.tcl    Filler cells and detailed routing
 # ===========================================================================
 
 source [file join $::env(PROJECT_ROOT) flow/lane/lane.tcl]
@@ -36,30 +36,14 @@ set route_args [list \
 detailed_route {*}$route_args
 
 # ---------------------------------------------------------------------------
-# Antennas
-# ---------------------------------------------------------------------------
-# Two rounds at most. Each round reruns the router's first passes.
-
-for {set round 0} {$round < 2} {incr round} {
-    set violations [check_antennas -report_file [file join $report_dir route_antennas_$round.rpt]]
-    puts "antenna round $round: $violations nets"
-    if {$violations == 0} {
-        break
-    }
-    repair_antennas -iterations 3 -ratio_margin 10
-    global_connect
-    detailed_route {*}$route_args
-}
-check_antennas -report_file [file join $report_dir route_antennas.rpt]
-
-# ---------------------------------------------------------------------------
 # Checks and reports
 # ---------------------------------------------------------------------------
 
+save_lane_stage 10_detail_route
+check_antennas -report_file [file join $report_dir route_antennas.rpt]
 if {![design_is_routed]} {
     error "the lane has unrouted nets"
 }
 check_placement -verbose
 check_supplies
 report_design_area
-save_lane_stage 10_detail_route

@@ -4,7 +4,7 @@
 
 source [file join $::env(PROJECT_ROOT) flow/lane/lane.tcl]
 set ::clock_tree_built 1
-load_lane_stage 10_detail_route
+load_lane_stage 11_antennas
 
 set main_edge [at_mean_arrival clk]
 set_input_delay {*}$main_edge -max 5.0 [get_ports scan_en]

@@ -83,24 +83,23 @@ set view [file join $build_dir twc_lane_$corner.lib]
 write_timing_model -library_name twc_lane_$corner -cell_name twc_lane $view
 
 puts "timing_view: $view from $stage"
-if {$routed} {
-    return
-}
 
 # The placed lane has no clock tree, and write_timing_model reports the
 # clock gates' delay into their unbuffered loads (2.4 ns at slow) as the
 # lane's insertion delay. OpenSTA subtracts that from every clock-to-output
 # arc under an ideal clock, although the port registers sit on the ungated
 # clock. The insertion is set to zero in views of the placed lane.
-set file [open $view]
-set text [read $file]
-close $file
-set tree_path {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[-0-9.]+("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[-0-9.]+}
-set zeroed [regsub -all $tree_path $text "\\10.00000\\20.00000" text]
-if {$zeroed != 2 * [llength [all_clocks]]} {
-    error "found $zeroed clock tree path groups for [llength [all_clocks]] clocks"
+if {!$routed} {
+    set file [open $view]
+    set text [read $file]
+    close $file
+    set tree_path {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[-0-9.]+("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[-0-9.]+}
+    set zeroed [regsub -all $tree_path $text "\\10.00000\\20.00000" text]
+    if {$zeroed != 2 * [llength [all_clocks]]} {
+        error "found $zeroed clock tree path groups for [llength [all_clocks]] clocks"
+    }
+    set file [open $view w]
+    puts -nonewline $file $text
+    close $file
+    puts "timing_view: $zeroed clock tree paths set to zero"
 }
-set file [open $view w]
-puts -nonewline $file $text
-close $file
-puts "timing_view: $zeroed clock tree paths set to zero"
