@@ -43,6 +43,15 @@ stage  = "layout"
 reason = "the chains are stitched after global placement; the RTL ties scan_out low"
 
 # ---------------------------------------------------------------------------
+# Unread inputs
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["in_cap_sol"]
+reason = "the lane starts a line on in_line_start from the top's line timer, which has already qualified cap_sol; the pin stays in the own-input group so that thru_fwd carries the same bits at the same places"
+
+# ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
 

@@ -1,15 +1,20 @@
 # ===========================================================================
-# gate.mk    Scan shift and four-state simulation targets
+# gate.mk    Gate-level simulation targets
 # ===========================================================================
 
 PYTHON       ?= python3
 GATE_BUILD   := build/gate
 GATE_SCRIPTS := tests/gate
-GATE_LANE_DB ?= build/twc_lane/7_place.odb
-GATE_TOP_DB  ?= build/twc_top/placed.odb
 GATE_CHAINS  ?= build/twc_lane/reports/scan_chains.txt
 
-.PHONY: scan-shift-lane scan-shift-top scan-shift-bad four-state four-state-bad gate-checks
+# The newest database of each level, unless given. make signoff names the
+# final ones, so that a missing one fails instead of falling back.
+GATE_LANE_DB ?= $(firstword $(wildcard build/twc_lane/final.odb build/twc_lane/8_cts.odb) \
+                            build/twc_lane/7_place.odb)
+GATE_TOP_DB  ?= $(firstword $(wildcard build/twc_top/final.odb) build/twc_top/placed.odb)
+
+.PHONY: scan-shift-lane scan-shift-top scan-shift-bad four-state four-state-bad \
+        latency latency-bad latency-bound-bad gate-checks gate-signoff
 
 # ---------------------------------------------------------------------------
 # Scan shift
@@ -63,4 +68,70 @@ four-state-bad:
 	grep -q "^FOUR-STATE FAIL sum_valid is x" $(GATE_BAD_STATE)
 	@echo "four-state-bad: the unreset valid failed as expected"
 
+# ---------------------------------------------------------------------------
+# Latency on the netlists
+# ---------------------------------------------------------------------------
+
+GATE_LATENCY := $(PYTHON) $(GATE_SCRIPTS)/latency.py \
+                --lane-database $(GATE_LANE_DB) --top-database $(GATE_TOP_DB)
+
+latency:
+	$(GATE_LATENCY) --out $(GATE_BUILD)/latency
+
+# Lane 2 with its defect-map output registers bypassed sends its part of
+# the map one cycle early, which must fail.
+GATE_BAD_EGRESS := $(GATE_BUILD)/latency_bad.txt
+
+latency-bad:
+	mkdir -p $(GATE_BUILD)
+	if $(GATE_LATENCY) --bypass 2:u_egress.out_dm_ --starts 1 --out $(GATE_BUILD)/latency_bad \
+	        > $(GATE_BAD_EGRESS); then \
+	    cat $(GATE_BAD_EGRESS); echo "latency-bad: a lane with a bypassed egress passed"; exit 1; \
+	fi
+	cat $(GATE_BAD_EGRESS)
+	grep -q "^LATENCY FAIL start 1: the bench failed: BENCH FAIL" $(GATE_BAD_EGRESS)
+	@echo "latency-bad: the bypassed egress failed as expected"
+
+# The same netlists against a bound one cycle under the specification's
+# 5,012 must fail on the bound.
+GATE_BAD_BOUND := $(GATE_BUILD)/latency_bound_bad.txt
+
+latency-bound-bad:
+	mkdir -p $(GATE_BUILD)
+	if $(GATE_LATENCY) --bound 5011 --starts 1 --out $(GATE_BUILD)/latency_bound_bad \
+	        > $(GATE_BAD_BOUND); then \
+	    cat $(GATE_BAD_BOUND); echo "latency-bound-bad: a latency over the bound passed"; exit 1; \
+	fi
+	cat $(GATE_BAD_BOUND)
+	grep -q "^LATENCY FAIL start 1: lane 0 takes [0-9]* cycles, over the bound of 5011" $(GATE_BAD_BOUND)
+	@echo "latency-bound-bad: the lowered bound failed as expected"
+
+# ---------------------------------------------------------------------------
+# Groups
+# ---------------------------------------------------------------------------
+
 gate-checks: scan-shift-lane scan-shift-top scan-shift-bad four-state four-state-bad
+
+# Every check runs even after one fails, so that a long make signoff
+# reports all of them. Each log is kept in build/gate/signoff.
+GATE_SIGNOFF_RUNS := scan-shift-lane scan-shift-top scan-shift-bad four-state four-state-bad \
+                     latency latency-bad latency-bound-bad
+GATE_SIGNOFF_LOGS := $(GATE_BUILD)/signoff
+
+gate-signoff:
+	rm -rf $(GATE_SIGNOFF_LOGS)
+	mkdir -p $(GATE_SIGNOFF_LOGS)
+	@echo "gate-signoff: lane $(GATE_LANE_DB), top $(GATE_TOP_DB)"
+	@failed=""; \
+	for run in $(GATE_SIGNOFF_RUNS); do \
+	    log=$(GATE_SIGNOFF_LOGS)/$$run.log; \
+	    if $(MAKE) --no-print-directory $$run GATE_LANE_DB=$(GATE_LANE_DB) \
+	            GATE_TOP_DB=$(GATE_TOP_DB) GATE_CHAINS=$(GATE_CHAINS) > $$log 2>&1; then \
+	        verdict=pass; \
+	    else \
+	        verdict=FAIL; failed="$$failed $$run"; \
+	    fi; \
+	    printf '%-18s %-5s %s\n' $$run $$verdict "$$(grep -E ' (PASS|FAIL) |as expected|passed$$' $$log | tail -1)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "gate-signoff FAIL:$$failed"; exit 1; fi; \
+	echo "gate-signoff PASS"

@@ -3,6 +3,7 @@
 # ===========================================================================
 
 import os
+import shutil
 import subprocess
 import sys
 import time
@@ -26,6 +27,9 @@ def pdk_path(relative):
     if not path.exists():
         raise GateFailure(f"{path} is missing")
     return path
+
+
+LIBERTY = "libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 
 
 def sram_models():
@@ -98,3 +102,38 @@ def verdict(name, body):
         sys.exit(1)
     print(f"{name} PASS {message}")
     sys.exit(0)
+
+
+# ---------------------------------------------------------------------------
+# Models and netlists
+# ---------------------------------------------------------------------------
+
+def cell_models(folder):
+    """Functional cell models from the PDK's Liberty, and the clock gate."""
+    folder = Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    cells = folder / "sg13g2_cells.v"
+    run(["yosys", "-q", "-p",
+         f"read_liberty -ignore_miss_func {pdk_path(LIBERTY)}; write_verilog -noattr {cells}"],
+        folder / "yosys.log", 300)
+    return [cells, write_clock_gate_model(folder)]
+
+
+def write_netlist(database, folder, name):
+    """Copy a database and write the netlist of the copy."""
+    folder = Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    database = ROOT / database
+    if not database.exists():
+        raise GateFailure(f"{database} is missing")
+    copy    = folder / f"{name}.odb"
+    netlist = folder / f"{name}.v"
+    shutil.copyfile(database, copy)
+    netlist.unlink(missing_ok=True)
+    env = dict(os.environ, GATE_DB=str(copy), GATE_NETLIST=str(netlist))
+    run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1",
+         Path(__file__).resolve().parent / "write_netlist.tcl"], folder / f"{name}_netlist.log",
+        600, env)
+    if not netlist.exists():
+        raise GateFailure(f"no netlist was written from {database}")
+    return netlist

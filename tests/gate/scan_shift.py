@@ -9,14 +9,12 @@ import re
 import shutil
 from pathlib import Path
 
-from gate_tools import (ROOT, GateFailure, pdk_path, run, sram_models, verdict,
-                        write_clock_gate_model)
+from gate_tools import ROOT, GateFailure, cell_models, run, sram_models, verdict
 
 CHAINS     = 4
 RING_CHAIN = 3
 MARGIN     = 16
 GATE       = Path(__file__).resolve().parent
-LIBERTY    = "libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 
 
 # ---------------------------------------------------------------------------
@@ -125,15 +123,6 @@ def skip_flop(netlist, chains, chain, position):
 # ---------------------------------------------------------------------------
 # Simulation
 # ---------------------------------------------------------------------------
-
-def cell_models(folder):
-    folder.mkdir(parents=True, exist_ok=True)
-    cells = folder / "sg13g2_cells.v"
-    run(["yosys", "-q", "-p",
-         f"read_liberty -ignore_miss_func {pdk_path(LIBERTY)}; write_verilog -noattr {cells}"],
-        folder / "yosys.log", 300)
-    return [cells, write_clock_gate_model(folder)]
-
 
 def simulate(folder, level, simulator, netlists, chains):
     sources = [GATE / "scan_shift_tb.sv", *netlists, *cell_models(folder / "models"),
