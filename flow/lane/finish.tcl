@@ -13,6 +13,17 @@ set_input_delay {*}$main_edge -min 0.1 [get_ports scan_en]
 set report_dir [file join $build_dir reports]
 
 # ---------------------------------------------------------------------------
+# Hand-off files
+# ---------------------------------------------------------------------------
+# Written ahead of extraction, which drops the router's minimum-area
+# patches from the database.
+
+write_verilog [file join $build_dir final.v]
+write_verilog -include_pwr_gnd [file join $build_dir final_pg.v]
+write_def [file join $build_dir final.def]
+save_lane_stage final
+
+# ---------------------------------------------------------------------------
 # Extraction
 # ---------------------------------------------------------------------------
 # The kit gives one set of extraction rules, so both corners read the same
@@ -47,11 +58,3 @@ report_checks -path_delay min -group_path_count 10 -corner slow -format full_clo
     -digits 3 > [file join $report_dir final_hold_slow.rpt]
 report_design_area
 
-# ---------------------------------------------------------------------------
-# Hand-off files
-# ---------------------------------------------------------------------------
-
-write_verilog [file join $build_dir final.v]
-write_verilog -include_pwr_gnd [file join $build_dir final_pg.v]
-write_def [file join $build_dir final.def]
-save_lane_stage final
