@@ -612,31 +612,25 @@ SRAM column north-south.
 
 Lane utilization is the standard-cell area over the core area less the
 macro area, with a target of 52%. Sign-off's own utilization figure counts
-the macros with the cells over the whole core. Both figures for the planned
-lane are derived below, and reports give both with their bases.
+the macros with the cells over the whole core. The planned lane and the lane at RTL freeze are compared below.
 
-===================================================== ==========
-Item                                                  Value
-===================================================== ==========
-Lane core, 1,000 x 1,380 um                           1.380 mm2
-Macros, 3 x 784.48 x 336.46 um + 596.48 x 118.78 um   0.863 mm2
-Free area, core less macros                           0.517 mm2
-Placed cells (estimate)                               0.27 mm2
-Utilization, cells over free area                     52%
-Sign-off's figure, cells and macros over core         82%
-===================================================== ==========
+===================================================== ========== ==========
+Item                                                  Planned    Frozen
+===================================================== ========== ==========
+Lane core                                             1.380 mm2  1.891 mm2
+Macros, 3 x 784.48 x 336.46 um + 596.48 x 118.78 um   0.863 mm2  0.863 mm2
+Free area, core less macros                           0.517 mm2  1.029 mm2
+Placed cells                                          0.27 mm2   0.522 mm2
+Utilization, cells over free area                     52%        50.8%
+Sign-off's figure, cells and macros over core         82%        73%
+===================================================== ========== ==========
 
 The outline is fixed at RTL freeze from the measured cell area A, as a core
-of 0.863 mm2 + A / 0.52. The SRAM column fixes the height, so the change
-goes into the width of the inner column, and the die is then set to keep
-its ratio of 1.5.
-
-The ORFS synthesis at W = 7 gave 0.345 mm2 of standard cells, more than the
-estimate of 0.27 mm2. At 52% that area would need a core of 1.526 mm2, a
-lane about 1,106 um wide and an inner column about 106 um wider than
-planned. The outline at RTL freeze will therefore need more inner-column
-width than the 215 um of section 7.1. The cell area at W = 5 is not yet
-measured.
+of 0.863 mm2 + A / 0.52. It was sized from the cell area after the clock
+tree, 0.525 mm2, before the lane was routed. Both the inner column and the
+height grew, so that the die keeps its ratio of 1.5 with a south band of
+about 300 um. The routed lane has 0.522 mm2 of standard cells, so a core
+1.2% smaller would give 52%.
 
 8. Power
 ========
@@ -791,6 +785,10 @@ Timestamp width       13 bits    A slot holds a time at most 4,966 cycles
 12. Targets and status
 ======================
 
+The RTL is frozen at commit c889140. Later RTL changes need a reason from
+a report, a review or a failing test. The die is 2,420.16 x 3,630.24 um
+and the lane 1,170.24 x 1,629.18 um (section 7).
+
 The targets that verification measures are listed below with their
 status and the run that gave each figure. The first three figures are
 printed by the top's testbench in its workload run.
@@ -805,16 +803,15 @@ Lane logic cells                at most 39,000    15,726 at W = 5        sign-of
                                                                          lane_place_1
 Top logic cells                 at most 27,000    1,963                  sign-off count,
                                                                          top_place_1
-Lane utilization, plan basis    52%               50.7%                  lane_place_1
-Lane setup WNS at placement     -0.5 ns or better +0.064 ns              lane_place_1
-Top setup WNS at placement      -0.5 ns or better +2.75 ns               top_place_1
-Lane static IR drop             2.0%              not yet measured
+Lane utilization, plan basis    52%               50.8% routed           lane_route_2
+Lane setup WNS, sign-off        0 or better       -0.792 ns              lane sign-off run
+Lane hold WNS, sign-off         0 or better       -0.055 ns              lane sign-off run
+Top setup WNS, routed           0 or better       +0.597 ns (estimate)   top_route_1
+Lane static IR drop             2.0%              passed                 lane sign-off run
 Top static IR drop              1.0%              not yet measured
 =============================== ================= ====================== ==========================
 
 The cell limits are 1.5 times the locked planned sizes (section 4). The
-placement figures use ideal clocks and placement parasitics, and the top's
-rest on lane views from the placed lane without a clock tree, so they are
-estimates. The runs are recorded in the project's run table. Clock trees,
-routing, flat timing and IR drop have not been run. The faults found in
+top's routed figure rests on views of the placed lane, so it is an
+estimate. The runs are recorded in the project's run table. The faults found in
 the plan and their fixes are listed in the Hebei-TWC Design Review.

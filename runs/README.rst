@@ -22,6 +22,10 @@ lane_place_1    twc_lane  d80aebd placement      +0.064   0       -0.738   n/a  
 top_place_1     twc_top   258cdf8 placement      +2.75    0       +0.11    n/a       n/a   3,581 cells, lanes as macros
 lane_cts_1      twc_lane  334d931 clock tree     +0.009   0       +0.050   n/a       n/a   1,418 clock buffers
 lane_route_1    twc_lane  334d931 global route   -0.933   n/a     -0.439   6,643     n/a   stopped in antenna repair
+lane_route_2    twc_lane  1e4b63a GDS            -0.326   -0.422  -0.047   0         0     522,462, 50.8% plan basis
+lane_signoff_1  twc_lane  1e4b63a sign-off       -0.792   -3.053  -0.055   0         see    sign-off run, slow/fast
+top_route_1     twc_top   cae6806 routed         +0.597   0       +0.023   0         0     5,151 cells, placed-lane views
+flat_routed_1   both      cae6806 flat timing    -0.310   n/a     -0.044   n/a       n/a   flow SPEFs, one RC model
 =============== ========= ======= ============== ======== ======= ======== ========= ===== ==========================
 
 Each run has a record of its own in this folder, titled with the run's

@@ -9,87 +9,83 @@ returns a defect map and a per-line summary. Each tap is processed by one
 hardened lane (`twc_lane`, four SRAMs), placed four times under the top
 level (`twc_top`).
 
-The design is at the trial-netlist stage: both levels are written at full
-size, pass the testbench, and are placed. It is not routed and not signed
-off.
+The RTL is frozen at commit c889140, the last commit that changed `rtl/` or
+`tb/`. Both levels are routed. The lane is routed to GDS on its frozen
+outline of 1,170.24 x 1,629.18 um and has had one whole `signoff run`; the
+top is routed on lane views of the placed lane. The design is not signed
+off: the misses stand in `signoff/pending` and below.
 
-![Placed lane, SRAM column on the west, logic column on the east](runs/lane_place.png)
+![Routed lane: SRAM column on the west with its two pair channels, logic column on the east](runs/lane_route.png)
 
 ## Targets and results
 
 The table gives each target of the specification against what was
-measured, with the run and the commit behind each figure. Figures at
-placement use ideal clocks and placement parasitics, so they are not
-sign-off figures.
+measured, with the run and the commit of the sources behind each figure.
+The run records are in `runs/`.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Throughput | 625 cycles per line | 625 | bench `workload` | c889140 |
-| End-to-end latency | at most 5,012 cycles | 5,012 | bench `workload` | c889140 |
-| Latency spread over lanes | 0 | 0 | bench `workload` | c889140 |
-| Lane size | about 13,000 logic cells, WINDOW nearest it | 15,726 at WINDOW 5 (12,645 quick count) | `lane_place_1`, sign-off size check | d80aebd |
-| Top size | about 9,000 logic cells (estimate) | 1,963 | `top_place_1`, sign-off count | 258cdf8 |
-| Lane setup at the slow corner | WNS no worse than -0.5 ns at placement | +0.064 ns, TNS 0 | `lane_place_1` | d80aebd |
-| Top setup at the slow corner | WNS no worse than -0.5 ns at placement | +2.75 ns, TNS 0 | `top_place_1` | 258cdf8 |
-| Lane utilization, plan's basis | 52% | 50.7% (sign-off's basis 75.1%) | `lane_place_1` | d80aebd |
-| Outline ratio | 1.5 | 1.5000 (2,332.80 x 3,499.20 um) | `top_place_1` | 258cdf8 |
-| Channels between lanes | at most 30 um | 29.76 and 26.46 um | `top_place_1` | 258cdf8 |
-| Pass pins across the channel | aligned | 0.000 um worst offset | `top_place_1` | 258cdf8 |
-| Scan chains | per clock domain, balanced | lane 1,487 x 3 (`clk`), 75 (`ring_clk`) | scan shift simulation | f110705 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | `signoff --only mutants` in CI | c889140 |
-| Line and branch coverage | 90% each | 100% lines, 99.4% branches | `signoff --only coverage` | 855fdbd |
-| Setup and hold, routed, both corners | no negative slack | not yet run | | |
-| Static IR drop | 2.0% lane, 1.0% top | not yet run | | |
-| DRC, LVS, antennas | clean | not yet run | | |
+| End-to-end latency, RTL | at most 5,012 cycles, same on every lane | 5,012 on every lane, spread 0 | bench `workload` | c889140 |
+| End-to-end latency, netlists | as above | 5,012 on every lane from four start states (top placed, lanes with clock tree) | `make latency` | ce34f3e |
+| Lane size | about 13,000 logic cells, WINDOW nearest it | 15,726 at WINDOW 5 | sign-off size check | d80aebd |
+| Top size | about 9,000 logic cells (estimate) | 1,963 | sign-off count | 258cdf8 |
+| Lane utilization, plan's basis | 52% | 50.8% routed (73% on sign-off's basis) | `lane_route_2` | cae6806 |
+| Die outline | ratio 1.5 | 2,420.16 x 3,630.24 um, 1.5000 | `top_route_1` | cae6806 |
+| Channels between lanes | at most 30 um | 29.76 and 26.46 um | `top_route_1` | cae6806 |
+| Lane global route | no overflow | 0 (was 6,643) | `lane_route_2` | 49c865f |
+| Lane setup, slow corner, sign-off | no negative slack | -0.792 ns, 14 endpoints | `signoff run` lane | 1e4b63a |
+| Lane hold, fast corner, sign-off | no negative slack | -0.055 ns, 5 endpoints | `signoff run` lane | 1e4b63a |
+| Lane routing, LVS, IR drop, equivalence, gate-level bench | pass | pass (IR drop with the lane fed over its TopMetal1 pins) | `signoff run` lane | 1e4b63a |
+| Lane antennas | none | 2 nets | `signoff run` lane | 1e4b63a |
+| Lane electrical | within limits | 5 fanout, 4 slew and 6 capacitance misses | `signoff run` lane | 1e4b63a |
+| Lane mutants | 26 of 30 | 24 of 30 | `signoff run` lane | 1e4b63a |
+| Top setup and hold, routed, flow constraints | no negative slack | +0.597 ns setup slow, +0.023 ns hold fast, on views of the placed lane | `top_route_1` | see the record |
+| Flat timing, routed, func | no negative slack | setup -0.310 ns slow and hold -0.044 ns fast, both inside lane 1; worst bus hold -0.004 ns | `flat_routed_1` | cae6806 |
+| Scan chains | per clock domain, balanced | lane 1,487 x 3 (`clk`), 75 (`ring_clk`); top 6,226, 6,226, 6,230, 363 | scan shift simulation | ce34f3e |
+| Top mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | `signoff --only mutants` in CI | c889140 |
+| Line and branch coverage | 90% each | 100% lines, 99.4% branches | `signoff --only coverage` in CI | 855fdbd |
+| Top DRC, LVS, IR drop, sign-off | pass | not run on the routed lane's views and GDS | | |
 
-The bench and mutant figures come from `make ci` on a clean checkout of
-commit c889140 with an empty build folder, which passed in 9 minutes. The
-same run rebuilt both levels through placement and gave the same slacks
-as the recorded runs. Its report lines are in `runs/place_excerpts.txt`.
-Coverage was measured on commit 855fdbd and is part of CI from commit
-334d931. `make ci` with coverage passed again on a clean checkout of
-commit 93f575c, in 9 minutes, with the same bench, coverage and mutant
-results. The two branches not reached are the cost clamp of the lattice
-and the scan-test bypass of the reset synchronizer.
+Flat timing used the flow's own extraction (one nominal model for both
+corners), not sign-off's, so its fast-corner hold figures are optimistic
+where wires matter.
 
 ## What is closed and what is open
 
-Closed: the Hebei-TWC Specification, the Hebei-TWC Interface Manual and
-the Hebei-TWC Design Review (all in `doc/`); the
-reference model at WINDOW 5, 7 and 9 with its cases; the full-size RTL of
-both levels at WINDOW 5; the testbench, which passes on the RTL with
-mutants above the bars; constraints by mode for both levels; the flow of
-both levels through placement on the designed floorplan; the scan shift and
-four-state simulations on the placed netlists; CI.
+Closed: the specification, interface manual and design review (in
+`doc/`); the reference model and its cases; the frozen RTL of both levels
+at WINDOW 5; the testbench; constraints by mode; the lane from synthesis
+to GDS on its frozen outline, with its hand-off netlist, SPEF, abstract
+LEF and a Liberty view per corner, each written in a session of its own;
+the top through routing; flat timing and the bus plan
+(`doc/bus_plan.rst`); the scan shift, four-state and netlist latency
+simulations; CI with coverage.
 
-Open:
+Open, with the first fix for each:
 
-- Routing, GDS, parasitic extraction and every sign-off check that needs
-  them, at both levels. The lane's clock tree meets setup (+0.009 ns) and
-  hold (+0.050 ns) at both corners with the tree built, but its global
-  route overflows by 6,643 in the SRAM column because logic that serves
-  both SRAM pairs was placed in both pair channels (run `lane_route_1`).
-  The top has no clock tree yet. No full `signoff run` has been made, so
-  the design is not signed off.
-- The lane views used by the top come from the placed lane without a
-  clock tree, so the top's figures are estimates.
-- The lane's worst path (scoring event to the scored-line register) has
-  only 0.064 ns of slack at placement.
-- The lane outline (1,126.56 x 1,561.14 um) replaces the plan's 1,000 x
-  1,380 um because the cell area is 0.447 mm2 against the planned 0.27 mm2;
-  it is fixed again at RTL freeze.
-- Flat timing, the bus plan with slacks, and IR drop are not yet done.
-- The mutant score over all modules meets its bar exactly (26 of 30), so
-  one more survivor in another draw would fail it. The nine survivors and
-  why no port shows them are listed in the Hebei-TWC Bench Cases, section 4.
-- The testbench sweeps the main reset over 8 points of a settings transfer,
-  not every cycle (the ring reset is swept over 36 cycles), and at WINDOW
-  5 the stale ring slot of review case C1 cannot be reached from the ports,
-  so the nearest reachable case is tested.
-- The lane carries 4,624 tie cells on the reset pins of flops without a
-  reset, because the kit has no flop without a reset pin, and its power
-  grid has Metal5 straps over the SRAMs only (the plan's Metal5 straps over
-  the logic stopped the grid generator with PDN-0179).
+- Lane timing and electrical misses (table above). The routed lane has had
+  no ECO yet. A scripted ECO on the routed database (timing and fanout
+  repair with sign-off's parasitics, then an incremental route) is next.
+- Lane antennas: 2 nets over the ratio after one repair round.
+- Lane mutants: 24 of 30 in the lane's own draw against the bar of 26.
+  Survivors need sharper checks in the testbench.
+- The top is routed on views of the placed lane. It has to be rebuilt on
+  the routed lane's views, streamed out with the lane's GDS, and signed
+  off whole in both modes. No `signoff run` of the top has run whole.
+- The lane's port budgets derived in the bus plan (minimum input delays
+  down to -0.5 ns) are not yet applied, because the lane constraints and
+  `signoff/twc_lane.toml` must change together and the lane be rebuilt.
+- The routed cell area gives 50.8% on the plan's basis instead of 52%; a
+  core 1.2% smaller would meet it. The outline was not rebuilt again.
+- The lane's IR-drop figure feeds it over its whole TopMetal1 stripes; the
+  top's TopMetal2 straps join them every 60 um, so the lane figure is
+  slightly optimistic and the top's own run must add its share.
+- Known weaknesses carried over: the main reset is swept over 8 points of
+  a settings transfer, not every cycle; the stale ring slot of review case
+  C1 cannot be reached from the ports at WINDOW 5; the lane carries 4,624
+  tie cells because every flop of the kit has a reset pin; Metal5 straps
+  stand over the SRAMs only (PDN-0179 over the logic).
 
 ## Using it
 
@@ -107,7 +103,12 @@ its early sign-off run. Other targets:
 | Target | Result |
 |---|---|
 | `make lane-place` | the lane through placement, `build/twc_lane/7_place.odb` |
-| `make lane-views` | the lane's abstract LEF and Liberty views for the top |
+| `make lane-gds` | the lane routed to `build/twc_lane/final.gds`, with `final.odb`, `final.v`, `final.def` and `final.spef` |
+| `make lane-views` | the lane's abstract LEF and Liberty views from the routed lane (`LANE_VIEW_STAGE=7_place` for the placed lane) |
+| `make top-all` | the top routed, streamed out and its views written |
+| `make flat-timing` | flat timing of the top with four lane netlists and their SPEFs |
+| `make gate-signoff` | scan shift, four-state and netlist latency runs with their bad-input checks |
+| `make signoff` | every level rebuilt to GDS, `signoff run` on both, and the project's own checks |
 | `make top-place` | the top through placement, `build/twc_top/placed.odb` |
 | `make lane-check`, `make top-check` | the floorplan and scan targets |
 | `make gate-checks` | the scan shift and four-state simulations |
