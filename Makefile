@@ -62,8 +62,8 @@ lane-build: lane-gds lane-views
 lane-signoff: lane-build
 	signoff run signoff/twc_lane.toml
 
-lane-utilization: $(LANE_BUILD)/final.odb
-	$(LANE_STAGE) $(LANE_BUILD) check_final flow/common/check_floorplan.tcl $(LANE_BUILD)/final.odb
+lane-utilization: build/twc_lane/final.odb
+	flow/common/run_stage.sh build/twc_lane check_final flow/common/check_floorplan.tcl build/twc_lane/final.odb
 
 top-build: lane-build
 	$(MAKE) top-all
@@ -72,7 +72,7 @@ top-signoff: top-build
 	signoff run signoff/twc_top.toml
 
 gate-signoff-final: lane-build top-build
-	$(MAKE) gate-signoff GATE_LANE_DB=$(LANE_BUILD)/final.odb GATE_TOP_DB=build/twc_top/final.odb
+	$(MAKE) gate-signoff GATE_LANE_DB=build/twc_lane/final.odb GATE_TOP_DB=build/twc_top/final.odb
 
 # ---------------------------------------------------------------------------
 # Content stamps

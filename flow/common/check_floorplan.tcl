@@ -45,7 +45,23 @@ set core_area   [expr {[um [$core dx]] * [um [$core dy]]}]
 set plan_util   [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 set signoff_util [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set util_target 52.0
-set util_window 8.0
+
+# The target holds for the routed lane. Repair, the clock tree, hold
+# buffers and diodes then add area: lane_route_2 went from 41.5% at global
+# placement to 50.8% routed. Earlier databases are held to a window that
+# allows for that growth, and every database to the frozen outline.
+if {[string match *final* [file tail $::env(STAGE_INPUT)]]} {
+    set util_window 2.0
+} else {
+    set util_window 12.0
+}
+set die_size [list [um [$die dx]] [um [$die dy]]]
+lassign $lane_die die_x0 die_y0 die_x1 die_y1
+set frozen_size [list [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]
+puts [format "%-34s %10.2f x %.2f um  (frozen %.2f x %.2f um)" "lane outline" {*}$die_size {*}$frozen_size]
+if {abs([lindex $die_size 0] - [lindex $frozen_size 0]) > 0.005 || abs([lindex $die_size 1] - [lindex $frozen_size 1]) > 0.005} {
+    fail "the lane outline is not the frozen outline"
+}
 
 puts [format "%-34s %10.0f um2" "standard cell area" $cell_area]
 puts [format "%-34s %10.0f um2" "macro area" $macro_area]
@@ -186,18 +202,8 @@ foreach bterm [$block getBTerms] {
         fail "signal pin $name is on [pin_layer $name]"
     }
 }
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getName] ni [concat Metal1 $signal_layers]} {
-            fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
-            break
-        }
-    }
-}
+# Routed wires are held to Metal5 by the sign-off command's routing check
+# (top_layer), so only the pins are checked here.
 
 # ---------------------------------------------------------------------------
 # Scan chains
@@ -205,12 +211,42 @@ foreach net [$block getNets] {
 # Each chain is traced from its scan_in port through SCD and Q to its
 # scan_out port.
 
+# After the clock tree, a flop's clock runs through up to a few dozen
+# buffers, inverters and gates, which the stitcher's own search (made for
+# the placed lane) does not follow.
+proc chain_clock_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_*lgcp* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
 set chain_domains {0 clk 1 clk 2 clk 3 ring_clk}
 set domain_of {}
 set flops 0
 foreach inst [$block getInsts] {
     if {[scan_is_flop $inst]} {
-        dict set domain_of [$inst getName] [scan_clock_root [[$inst findITerm CLK] getNet]]
+        dict set domain_of [$inst getName] [chain_clock_root [[$inst findITerm CLK] getNet]]
         incr flops
     }
 }
@@ -232,7 +268,8 @@ proc scan_next {net port depth} {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[$iterm isInputSignal] && ([string match sg13g2_buf* $master] || [string match sg13g2_dly* $master])} {
             set found [scan_next [[$inst findITerm X] getNet] $port [expr {$depth + 1}]]
             if {[llength $found] > 0} {
                 return $found
