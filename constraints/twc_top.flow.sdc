@@ -14,3 +14,12 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 set test_controls [get_ports {test_mode scan_en}]
 set_input_delay {*}$clk_arrival -max 2.0 $test_controls
 set_input_delay {*}$clk_arrival -min 0.0 $test_controls
+
+# ----------------------------------------------------------------------------
+# Transition limit for repair
+# ----------------------------------------------------------------------------
+# Lane outputs that drive another lane (scan and ring hops) run over a
+# millimetre with only the lane's own output stage. The lane's Liberty view
+# sets no limit on its inputs, and repair ignores the antenna diodes beside
+# them, so a design-wide limit below the kit's makes repair buffer them.
+set_max_transition 1.5 [current_design]

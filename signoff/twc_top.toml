@@ -117,7 +117,7 @@ load_ff   = 20
 [[macro]]
 name = "twc_lane"
 lef  = "$lane/twc_lane.lef"
-gds  = "$lane/twc_lane.gds"
+gds  = "$lane/final.gds"
 lib  = { slow = "$lane/twc_lane_slow.lib", typical = "$lane/twc_lane_typ.lib", fast = "$lane/twc_lane_fast.lib" }
 
 [[macro]]

@@ -49,6 +49,9 @@ proc check_constrained {} {
     foreach pin [sta::endpoints] {
         # Unloaded outputs of the far lanes' pass registers end nothing
         if {[$pin is_driver]} continue
+        # Antenna diodes have an input pin and no timing
+        if {![$pin is_top_level_port]
+            && [[[sta::sta_to_db_inst [$pin instance]] getMaster] getType] eq "CORE_ANTENNACELL"} continue
         set vertex [lindex [$pin vertices] 0]
 
         # A block input that its view times against no clock is unused

@@ -68,10 +68,12 @@ make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 # ----------------------------------------------------------------------------
 # Lane placement
 # ----------------------------------------------------------------------------
-# The far row sits against the north margin and the near row one channel
-# below it, so the south band takes what is left of the height.
+# The far row sits one strip below the north margin and the near row one
+# channel below it, so the south band takes what is left of the height.
+# The strip holds rows for the diodes and tie cells of the far lanes'
+# north pins, under a TopMetal2 pair of its own.
 set core_top   [expr {$die_height - $core_margin_y}]
-set far_y      [expr {$core_top - ceil(($lane_height + 5.0) / $row_height) * $row_height}]
+set far_y      [expr {$core_top - ceil(($lane_height + 17.0) / $row_height) * $row_height}]
 set far_y      [expr {$core_margin_y + floor(($far_y - $core_margin_y) / $row_height + 1e-6) * $row_height}]
 set near_y     [expr {$far_y - $row_channel - $lane_height}]
 set near_y     [expr {$core_margin_y + floor(($near_y - $core_margin_y) / $row_height + 1e-6) * $row_height}]
@@ -97,18 +99,9 @@ puts [format "die %.2f x %.2f um, south band %.2f um" $die_width $die_height $ne
 # Rows around the lanes
 # ----------------------------------------------------------------------------
 # Rows under the lanes are cut with a one-site halo so that no cell abuts a
-# lane edge.
-cut_rows -halo_width_x 0.96 -halo_width_y 0.0
-
-# The strip above the far row is too thin for a supply pair, so it gets no
-# rows. The ties of the far lanes' north pass inputs go in the channels.
-set far_top [[dict get $lanes u_lane2] getBBox]
-set far_top [$far_top yMax]
-foreach row [$block getRows] {
-    if {[[$row getBBox] yMin] >= $far_top} {
-        odb::dbRow_destroy $row
-    }
-}
+# lane edge. The row that touches a lane's south or north edge goes too,
+# because its Metal1 rail would overlap the lane's Metal1 obstruction.
+cut_rows -halo_width_x 0.96 -halo_width_y 0.42
 
 check_macros
 save_stage floorplan

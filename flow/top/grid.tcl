@@ -42,6 +42,13 @@ add_pdn_stripe -grid top -layer TopMetal1 -width 2.20 -spacing 2.00 \
     -pitch $stripe_pitch -offset $stripe_offset
 add_pdn_stripe -grid top -layer TopMetal2 -width 6.00 -spacing 4.00 \
     -pitch 60.00 -offset 10.00 -extend_to_boundary
+
+# The rows above the far lanes are cut off from the regular straps, so one
+# more TopMetal2 pair runs along that strip.
+set far_top [expr {[[[$block findInst u_lane2] getBBox] yMax] / $dbu}]
+add_pdn_stripe -grid top -layer TopMetal2 -width 6.00 -spacing 4.00 \
+    -pitch 60.00 -offset [expr {$far_top + 1.0 - [$core yMin] / $dbu}] \
+    -number_of_straps 1 -extend_to_boundary
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 

@@ -9,9 +9,6 @@ load_stage scan
 
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
-# The platform's dont-use list only reaches ORFS stages, so it is repeated
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
@@ -46,9 +43,7 @@ repair_timing -setup -setup_margin 0.10 -sequence "unbuffer,sizeup,swap,buffer"
 # ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------
-# The far lanes' north pass inputs have no rows beside them, so their tie
-# cells move up to about 400 um into the top of the central channel.
-detailed_placement -max_displacement {1000 100}
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -32,10 +32,13 @@ proc read_views {} {
 # ----------------------------------------------------------------------------
 # Stage I/O
 # ----------------------------------------------------------------------------
+# The platform's dont-use list only reaches ORFS stages, so every stage
+# repeats it.
 proc load_stage {name} {
     global top_build
     read_db $top_build/$name.odb
     read_constraints flow
+    set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 }
 
 proc save_stage {name} {
@@ -49,4 +52,10 @@ proc read_constraints {mode} {
     global project
     checked_read_sdc $project/constraints/twc_top.$mode.sdc
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+proc report_corner {corner} {
+    puts [format "%-5s setup WNS %7.3f TNS %9.3f   hold WNS %7.3f TNS %9.3f" $corner \
+        [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+        [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
 }

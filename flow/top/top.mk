@@ -4,6 +4,7 @@
 
 TOP_BUILD   := build/twc_top
 TOP_LOGS    := $(TOP_BUILD)/logs
+TOP_STAMPS  := $(TOP_BUILD)/stamps
 TOP_ORFS    := $(TOP_BUILD)/orfs
 TOP_THREADS ?= 4
 
@@ -15,11 +16,15 @@ TOP_RTL ?= $(shell python3 -c 'import json, re; \
     print(" ".join(f for f in json.load(open("designs/twc_top.json"))["files"] \
                    if not re.search(r"/(lane_|twc_lane|twc_sram_)", f)))')
 
+# LANE_VIEWS may point at a copy of the lane's views, taken while the lane
+# is being rebuilt.
 LANE_VIEWS    ?= build/twc_lane
 LANE_LEF      ?= $(LANE_VIEWS)/twc_lane.lef
 LANE_LIB_SLOW ?= $(LANE_VIEWS)/twc_lane_slow.lib
 LANE_LIB_TYP  ?= $(LANE_VIEWS)/twc_lane_typ.lib
 LANE_LIB_FAST ?= $(LANE_VIEWS)/twc_lane_fast.lib
+LANE_GDS      ?= $(LANE_VIEWS)/final.gds
+LANE_FILES    := $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_TYP) $(LANE_LIB_FAST)
 
 TOP_ENV = TOP_BUILD=$(abspath $(TOP_BUILD)) FLOW_HOME=$(FLOW_HOME) \
           LANE_LEF=$(abspath $(LANE_LEF)) \
@@ -30,26 +35,34 @@ TOP_ENV = TOP_BUILD=$(abspath $(TOP_BUILD)) FLOW_HOME=$(FLOW_HOME) \
 
 TOP_OPENROAD = $(TOP_ENV) openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
 
+# The stream-out needs a Python with the klayout module.
+TOP_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 TOP_SYNTH := $(TOP_ORFS)/results/ihp-sg13g2/twc_top/base/1_2_yosys.v
 
-$(TOP_SYNTH): $(TOP_RTL) constraints/twc_top.func.sdc flow/top/config.mk $(LANE_LIB_TYP)
+$(TOP_STAMPS)/synth.sha256: $(TOP_RTL) constraints/twc_top.func.sdc flow/top/config.mk $(LANE_LIB_TYP) FORCE
+	+@$(call content_stamp,$(TOOL_VERSIONS) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT))
+
+$(TOP_BUILD)/synth.v: $(TOP_STAMPS)/synth.sha256
 	mkdir -p $(TOP_LOGS)
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/top/config.mk) \
 	    WORK_HOME=$(abspath $(TOP_ORFS)) NUM_CORES=$(TOP_THREADS) \
 	    TOP_RTL="$(TOP_RTL)" LANE_LEF=$(abspath $(LANE_LEF)) \
 	    LANE_LIB_SLOW=$(abspath $(LANE_LIB_SLOW)) LANE_LIB_TYP=$(abspath $(LANE_LIB_TYP)) \
 	    LANE_LIB_FAST=$(abspath $(LANE_LIB_FAST)) synth
-
-$(TOP_BUILD)/synth.v: $(TOP_SYNTH)
-	cp $< $@
+	cp $(TOP_SYNTH) $@
 
 # ----------------------------------------------------------------------------
 # Physical stages
 # ----------------------------------------------------------------------------
-TOP_SCRIPTS := flow/top/setup.tcl flow/top/checks.tcl constraints/twc_top.func.sdc constraints/twc_top.flow.sdc
+# Each stage's database depends on a content stamp of its inputs (see the
+# Makefile), so new dates on old contents rebuild nothing. Every stage
+# reads the lane's LEF and Liberty views.
+TOP_SCRIPTS := flow/top/setup.tcl flow/top/checks.tcl constraints/twc_top.func.sdc \
+               constraints/twc_top.flow.sdc /opt/signoff/sdc.tcl $(LANE_FILES)
 
 # A stage that fails leaves no database behind.
 define top_stage
@@ -58,30 +71,106 @@ define top_stage
 	    || { tail -40 $(TOP_LOGS)/$(1).log; rm -f $@; exit 1; }
 endef
 
-$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v flow/top/floorplan.tcl $(TOP_SCRIPTS) $(LANE_LEF)
+$(TOP_STAMPS)/floorplan.sha256: $(TOP_STAMPS)/synth.sha256 flow/top/floorplan.tcl $(TOP_SCRIPTS) FORCE
+	+@$(call content_stamp,$(TOOL_VERSIONS))
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_STAMPS)/floorplan.sha256 | $(TOP_BUILD)/synth.v
 	$(call top_stage,floorplan)
 
-$(TOP_BUILD)/pins.odb: $(TOP_BUILD)/floorplan.odb flow/top/pins.tcl $(TOP_SCRIPTS)
+$(TOP_STAMPS)/pins.sha256: $(TOP_STAMPS)/floorplan.sha256 flow/top/pins.tcl $(TOP_SCRIPTS) FORCE
+	+@$(call content_stamp,$(TOOL_VERSIONS))
+
+$(TOP_BUILD)/pins.odb: $(TOP_STAMPS)/pins.sha256 | $(TOP_BUILD)/floorplan.odb
 	$(call top_stage,pins)
 
-$(TOP_BUILD)/grid.odb: $(TOP_BUILD)/pins.odb flow/top/grid.tcl $(TOP_SCRIPTS)
+$(TOP_STAMPS)/grid.sha256: $(TOP_STAMPS)/pins.sha256 flow/top/grid.tcl $(TOP_SCRIPTS) FORCE
+	+@$(call content_stamp,$(TOOL_VERSIONS))
+
+$(TOP_BUILD)/grid.odb: $(TOP_STAMPS)/grid.sha256 | $(TOP_BUILD)/pins.odb
 	$(call top_stage,grid)
 
-$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/grid.odb flow/top/scan.tcl flow/top/chains.tcl $(TOP_SCRIPTS)
+$(TOP_STAMPS)/scan.sha256: $(TOP_STAMPS)/grid.sha256 flow/top/scan.tcl flow/top/chains.tcl $(TOP_SCRIPTS) FORCE
+	+@$(call content_stamp,$(TOOL_VERSIONS))
+
+$(TOP_BUILD)/scan.odb: $(TOP_STAMPS)/scan.sha256 | $(TOP_BUILD)/grid.odb
 	$(call top_stage,scan)
 
-$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/scan.odb flow/top/place.tcl flow/top/chains.tcl $(TOP_SCRIPTS)
+$(TOP_STAMPS)/place.sha256: $(TOP_STAMPS)/scan.sha256 flow/top/place.tcl flow/top/chains.tcl $(TOP_SCRIPTS) FORCE
+	+@$(call content_stamp,$(TOOL_VERSIONS))
+
+$(TOP_BUILD)/placed.odb: $(TOP_STAMPS)/place.sha256 | $(TOP_BUILD)/scan.odb
 	$(call top_stage,place)
 
+$(TOP_STAMPS)/cts.sha256: $(TOP_STAMPS)/place.sha256 flow/top/cts.tcl flow/top/clocks.tcl $(TOP_SCRIPTS) FORCE
+	+@$(call content_stamp,$(TOOL_VERSIONS))
+
+$(TOP_BUILD)/cts.odb: $(TOP_STAMPS)/cts.sha256 | $(TOP_BUILD)/placed.odb
+	$(call top_stage,cts)
+
+$(TOP_STAMPS)/global_route.sha256: $(TOP_STAMPS)/cts.sha256 flow/top/global_route.tcl $(TOP_SCRIPTS) FORCE
+	+@$(call content_stamp,$(TOOL_VERSIONS))
+
+$(TOP_BUILD)/global_route.odb: $(TOP_STAMPS)/global_route.sha256 | $(TOP_BUILD)/cts.odb
+	$(call top_stage,global_route)
+
+$(TOP_STAMPS)/route.sha256: $(TOP_STAMPS)/global_route.sha256 flow/top/route.tcl $(TOP_SCRIPTS) FORCE
+	+@$(call content_stamp,$(TOOL_VERSIONS))
+
+# The stage also writes the DEF that the stream-out reads.
+$(TOP_BUILD)/final.odb: $(TOP_STAMPS)/route.sha256 | $(TOP_BUILD)/global_route.odb
+	$(call top_stage,route)
+
 # ----------------------------------------------------------------------------
-# Checks
+# Hand-off views
 # ----------------------------------------------------------------------------
-.PHONY: top-synth top-floorplan top-place top-check top-check-bad top-early top-ci
+TOP_VIEW_FILES := $(TOP_BUILD)/final.v $(TOP_BUILD)/final_slow.spef $(TOP_BUILD)/final_fast.spef \
+                  $(TOP_BUILD)/twc_top.func.sdc $(TOP_BUILD)/twc_top.shift.sdc
+
+$(TOP_STAMPS)/views.sha256: $(TOP_STAMPS)/route.sha256 flow/top/views.tcl constraints/twc_top.shift.sdc \
+        $(TOP_SCRIPTS) FORCE
+	+@$(call content_stamp,$(TOOL_VERSIONS))
+
+$(TOP_VIEW_FILES) &: $(TOP_STAMPS)/views.sha256 | $(TOP_BUILD)/final.odb
+	$(call top_stage,views)
+	cp constraints/twc_top.func.sdc constraints/twc_top.shift.sdc $(TOP_BUILD)/
+
+# The lane GDS is hashed when it exists. When it does not, the merge stops
+# and names it.
+TOP_CELL_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
+TOP_LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
+$(TOP_STAMPS)/gds.sha256: $(TOP_STAMPS)/route.sha256 flow/top/merge_gds.py $(wildcard $(LANE_GDS)) \
+        $(LANE_LEF) FORCE
+	+@$(call content_stamp,$(TOOL_VERSIONS) LANE_GDS=$(LANE_GDS))
+
+$(TOP_BUILD)/final.gds: $(TOP_STAMPS)/gds.sha256 | $(TOP_BUILD)/final.odb
+	$(TOP_PYTHON) flow/top/merge_gds.py $(TOP_BUILD)/final.def $@.tmp $(LANE_GDS) $(LANE_LEF) \
+	    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    $(TOP_CELL_GDS) $(TOP_LAYER_MAP) > $(TOP_LOGS)/gds.log 2>&1 \
+	    || { cat $(TOP_LOGS)/gds.log; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $(TOP_LOGS)/gds.log
+
+# ----------------------------------------------------------------------------
+# Stage targets
+# ----------------------------------------------------------------------------
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-views top-gds top-all \
+        top-check top-check-bad top-gds-check-bad top-early top-ci
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/pins.odb
 top-place: $(TOP_BUILD)/placed.odb
+top-cts: $(TOP_BUILD)/cts.odb
+top-global-route: $(TOP_BUILD)/global_route.odb
+top-route: $(TOP_BUILD)/final.odb
+top-views: $(TOP_VIEW_FILES)
+top-gds: $(TOP_BUILD)/final.gds
+top-all: top-gds top-views
 
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
 top-check: $(TOP_BUILD)/placed.odb flow/top/check_floorplan.tcl
 	$(TOP_OPENROAD) flow/top/check_floorplan.tcl > $(TOP_LOGS)/check_floorplan.log 2>&1 \
 	    || { tail -40 $(TOP_LOGS)/check_floorplan.log; exit 1; }
@@ -96,6 +185,27 @@ top-check-bad: $(TOP_BUILD)/placed.odb flow/top/check_floorplan.tcl flow/top/mak
 	else \
 	    grep FAIL $(TOP_LOGS)/check_bad_floorplan.log; \
 	fi
+
+# The stream-out must stop on a missing lane GDS and on one whose outline
+# does not match the lane's LEF.
+top-gds-check-bad: $(TOP_BUILD)/final.odb flow/top/merge_gds.py
+	rm -rf $(TOP_BUILD)/bad_gds
+	mkdir -p $(TOP_BUILD)/bad_gds
+	for case in missing outline; do \
+	    lane_gds=$(TOP_BUILD)/bad_gds/none.gds; \
+	    if [ $$case = outline ]; then \
+	        lane_gds=$(TOP_BUILD)/bad_gds/twc_lane.gds; \
+	        $(TOP_PYTHON) -c "import klayout.db as db; l = db.Layout(); c = l.create_cell('twc_lane'); \
+	            c.shapes(l.layer(126, 0)).insert(db.Box(0, 0, 1000000, 1000000)); l.write('$$lane_gds')"; \
+	    fi; \
+	    if $(TOP_PYTHON) flow/top/merge_gds.py $(TOP_BUILD)/final.def $(TOP_BUILD)/bad_gds/out.gds $$lane_gds \
+	            $(LANE_LEF) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	            $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(TOP_CELL_GDS) $(TOP_LAYER_MAP) \
+	            > $(TOP_LOGS)/gds_bad_$$case.log 2>&1; then \
+	        echo "the stream-out passed a bad lane GDS ($$case)"; exit 1; \
+	    fi; \
+	    cat $(TOP_LOGS)/gds_bad_$$case.log; \
+	done
 
 top-early: $(TOP_BUILD)/placed.odb
 	signoff run signoff/twc_top.toml --early $(TOP_BUILD)/placed.odb --out $(TOP_BUILD)/early \

@@ -1,0 +1,80 @@
+# ============================================================================
+# route.tcl    Detailed routing, fill and final checks of twc_top
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+set ::clock_tree_built 1
+load_stage global_route
+read_guides $top_build/global_route.guide
+file mkdir $top_build/reports
+
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+set drc_report $top_build/reports/route_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -verbose 1
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# Wires that the router moved can break the rule again, so diodes are
+# added and the touched nets routed again until the check is clean.
+set round 0
+while {[check_antennas] && $round < 3} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    detailed_route -output_drc $drc_report -verbose 1
+    incr round
+}
+set antenna_nets [check_antennas -report_file $top_build/reports/route_antennas.rpt]
+puts "antenna repair rounds after detailed route: $round"
+
+# ----------------------------------------------------------------------------
+# Router markers
+# ----------------------------------------------------------------------------
+# The router writes one entry per marker, and an empty file when none is
+# left.
+if {![file exists $drc_report]} {
+    error "the router wrote no report $drc_report"
+}
+set markers 0
+set file [open $drc_report]
+foreach line [split [read $file] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+    }
+}
+close $file
+puts "router DRC markers: $markers, antenna nets: $antenna_nets"
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Filler only, since the kit's decap cells break Metal1 spacing once the
+# wires are in.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+check_macros
+check_supplies
+check_constrained
+report_design_area
+report_cell_usage
+
+save_stage final
+write_def $top_build/final.def
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+# The supply straps are hidden so that the signal wiring shows.
+save_image -resolution 2.0 \
+    -display_option {Layers/TopMetal2 false} -display_option {Layers/TopVia2 false} \
+    $top_build/final.png

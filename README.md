@@ -10,9 +10,11 @@ hardened lane (`twc_lane`, four SRAMs), placed four times under the top
 level (`twc_top`).
 
 The RTL is frozen at commit c889140, the last commit that changed `rtl/` or
-`tb/`. Both levels are routed. The lane is routed to GDS on its frozen
-outline of 1,170.24 x 1,629.18 um and has had one whole `signoff run`; the
-top is routed on lane views of the placed lane. The design is not signed
+`tb/`. Both levels are routed to GDS. The lane is routed on its frozen outline of
+1,170.24 x 1,629.18 um and has had one whole `signoff run`. The top was
+routed first on views of the placed lane (run `top_route_1`), then rebuilt,
+routed and streamed out on the routed lane's views and GDS (run
+`top_route_2`, whose figures are not yet recorded). The design is not signed
 off: the misses stand in `signoff/pending` and below.
 
 ![Routed lane: SRAM column on the west with its two pair channels, logic column on the east](runs/lane_route.png)
@@ -45,7 +47,8 @@ The run records are in `runs/`.
 | Scan chains | per clock domain, balanced | lane 1,487 x 3 (`clk`), 75 (`ring_clk`); top 6,226, 6,226, 6,230, 363 | scan shift simulation | ce34f3e |
 | Top mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | `signoff --only mutants` in CI | c889140 |
 | Line and branch coverage | 90% each | 100% lines, 99.4% branches | `signoff --only coverage` in CI | 855fdbd |
-| Top DRC, LVS, IR drop, sign-off | pass | not run on the routed lane's views and GDS | | |
+| Top setup and hold after the tree, on the routed lane's views | no negative slack | +0.127 ns setup slow, +0.050 ns hold fast | `top_route_2` | 035e5eb |
+| Top DRC, LVS, IR drop, sign-off | pass | not run whole | | |
 
 Flat timing used the flow's own extraction (one nominal model for both
 corners), not sign-off's, so its fast-corner hold figures are optimistic
@@ -70,9 +73,11 @@ Open, with the first fix for each:
 - Lane antennas: 2 nets over the ratio after one repair round.
 - Lane mutants: 24 of 30 in the lane's own draw against the bar of 26.
   Survivors need sharper checks in the testbench.
-- The top is routed on views of the placed lane. It has to be rebuilt on
-  the routed lane's views, streamed out with the lane's GDS, and signed
-  off whole in both modes. No `signoff run` of the top has run whole.
+- The top has been routed and streamed out on the routed lane's views and
+  GDS, but no `signoff run` of the top has run whole, so its DRC, LVS, IR
+  drop (1.0% share) and routed slack are not measured. The lane's DRC
+  result of its sign-off run was still being computed when this was
+  written.
 - The lane's port budgets derived in the bus plan (minimum input delays
   down to -0.5 ns) are not yet applied, because the lane constraints and
   `signoff/twc_lane.toml` must change together and the lane be rebuilt.
