@@ -35,9 +35,11 @@ The result lines of the run are given below.
    PASS  ir           VDD and VSS fed over their TopMetal1 pin shapes
    PASS  lvs          the SRAMs are the kit's black boxes
 
-The DRC check had not finished when this record was written; its result
-is in the README if it came in before the pass landed, and otherwise is
-open.
+DRC passed with no marker after 2,858 s (density not checked, SRAMs as
+the kit's black boxes). The static IR drop was 0.093% (1.1 mV) at 24.4 mW,
+with the lane fed over its TopMetal1 pin shapes. The verdict was SIGNOFF
+FAIL: mutants, antenna, slack and electrical, and record, because the run
+was made without --record and runs/signoff.csv has no row for the lane.
 
 The setup miss is the signature macro's enable, a path from the ingress in
 the inner column to the north channel. The flow, with nominal extraction,

@@ -38,7 +38,8 @@ The run records are in `runs/`.
 | Lane global route | no overflow | 0 (was 6,643) | `lane_route_2` | 49c865f |
 | Lane setup, slow corner, sign-off | no negative slack | -0.792 ns, 14 endpoints | `signoff run` lane | 1e4b63a |
 | Lane hold, fast corner, sign-off | no negative slack | -0.055 ns, 5 endpoints | `signoff run` lane | 1e4b63a |
-| Lane routing, LVS, IR drop, equivalence, gate-level bench | pass | pass (IR drop with the lane fed over its TopMetal1 pins) | `signoff run` lane | 1e4b63a |
+| Lane routing, DRC, LVS, equivalence, gate-level bench | pass | pass (0 DRC markers; SRAMs as the kit's black boxes) | `signoff run` lane | 1e4b63a |
+| Lane static IR drop | at most 2.0% | 0.093% (1.1 mV) at 24.4 mW, fed over its TopMetal1 pins | `signoff run` lane | 1e4b63a |
 | Lane antennas | none | 2 nets | `signoff run` lane | 1e4b63a |
 | Lane electrical | within limits | 5 fanout, 4 slew and 6 capacitance misses | `signoff run` lane | 1e4b63a |
 | Lane mutants | 26 of 30 | 24 of 30 | `signoff run` lane | 1e4b63a |
@@ -75,9 +76,10 @@ Open, with the first fix for each:
   Survivors need sharper checks in the testbench.
 - The top has been routed and streamed out on the routed lane's views and
   GDS, but no `signoff run` of the top has run whole, so its DRC, LVS, IR
-  drop (1.0% share) and routed slack are not measured. The lane's DRC
-  result of its sign-off run was still being computed when this was
-  written.
+  drop (1.0% share) and routed slack are not measured.
+- The lane's sign-off run ended SIGNOFF FAIL: mutants, antenna, slack and
+  electrical as above, and `record`, because `runs/signoff.csv` has no row
+  yet (the next whole run must use `--record`).
 - The lane's port budgets derived in the bus plan (minimum input delays
   down to -0.5 ns) are not yet applied, because the lane constraints and
   `signoff/twc_lane.toml` must change together and the lane be rebuilt.
