@@ -2,15 +2,17 @@
 .. top_route.rst    Clock tree, routing and stream-out of the top
 .. ===========================================================================
 
-================
-Run top_route_1
-================
+=================================
+Runs top_route_1 and top_route_2
+=================================
 
-The top was rebuilt from its floorplan on the lane views written from the
-placed lane of 1,170.24 x 1,629.18 um, still without the lane's clock tree,
-and taken through the clock tree, global and detailed routing, fill and the
-hand-off views. The stream-out was not run, because the lane's GDS does not
-exist yet. The sources are those of the commit that adds this record.
+Both runs rebuilt the top from its floorplan and took it through the clock
+tree, global and detailed routing, fill and the hand-off views. Run
+top_route_1 used the lane views written from the placed lane of
+1,170.24 x 1,629.18 um, which had no clock tree (clock pin 4.57 pF, no
+insertion delay). Run top_route_2 used the views and the GDS of the routed
+lane of the same outline, and was streamed out. The sources are those of
+the commit that adds this record.
 
 1. Floorplan
 ============
@@ -47,26 +49,31 @@ gives the lanes a branch of their own. It runs from the port east along
 the south band, up the central channel to a tap halfway between the two
 pairs of lane pins, and to one buffer per lane pin. Buffers are then added
 ahead of the top's tree root until the top's flops at the lane hops meet
-the lanes' registers on average over both corners. A buffer chain speeds
-up more from slow to fast than the lane's tree, so the two corners end
-about 0.4 ns apart. A first branch ran straight from the port to the tap,
-and the long-wire buffers that landed over the lanes were legalized
-hundreds of microns away, which cost 1 ns at the fast corner.
+the lanes' registers on average over both corners. The lane's registers
+are taken at the view's max clock tree path, since its min path is the
+early SRAM clock. A buffer chain speeds up more from slow to fast than the
+lane's tree, so the two corners end 0.4 to 0.5 ns apart. A first branch
+ran straight from the port to the tap, and the long-wire buffers that
+landed over the lanes were legalized hundreds of microns away, which cost
+1 ns at the fast corner.
 
-The arrivals after repair are listed below, late at the slow corner and
-early at the fast corner. The lanes' registers are the pin arrival plus
-the view's insertion delay, which is zero in these views.
+The arrivals of top_route_2 after repair are listed below, late at the
+slow corner and early at the fast corner. A lane's registers see the pin
+arrival plus the view's insertion delay (clk 2.186 and 0.999 ns, ring_clk
+0.724 and 0.384 ns).
 
 ============================== =============== ===============
 Clock pins                     Late ns         Early ns
 ============================== =============== ===============
-``u_lane0..3/clk``             3.528 to 3.546  1.700 to 1.718
-top flops at lane hops, clk    3.809 to 3.947  1.563 to 1.615
-``u_lane0..3/ring_clk``        2.192 to 2.194  1.089 to 1.091
-top flops at lane hops, ring   2.325 to 2.354  0.957 to 0.966
+``u_lane0..3/clk``             2.204 to 2.205  1.092 to 1.093
+lane registers, clk            4.390 to 4.391  2.091
+top flops at lane hops, clk    4.597 to 4.787  1.877 to 1.986
+``u_lane0..3/ring_clk``        2.179 to 2.180  1.082 to 1.083
+lane registers, ring_clk       2.903 to 2.904  1.466 to 1.467
+top flops at lane hops, ring   3.264 to 3.291  1.315 to 1.322
 ============================== =============== ===============
 
-The clk tree took 17 delay buffers and the ring_clk tree 10. The setup
+The clk tree took 23 delay buffers and the ring_clk tree 17. The setup
 misses before repair were the flow constraints' ``scan_en`` paths into the
 ring stop's scan enables.
 
@@ -75,54 +82,77 @@ ring stop's scan enables.
 
 A diode is placed beside every lane input pin (788) and beside every gate
 that a lane output drives (238). The worst move by the legalizer was
-46.5 um. The first try placed them with no rows above the far lanes, and
+37.9 um. The first try placed them with no rows above the far lanes, and
 the 72 diodes of the far lanes' north pins could not be legalized
 (DPL-0036). Those rows are kept now, under a TopMetal2 pair of their own,
 since without one pdngen stops on them (PDN-0179).
 
 Global routing uses Metal2 to TopMetal1 and ended with no overflow after
-four extra rounds. Its antenna repair used 36 jumpers and 6 diodes.
-Detailed routing took 1.1 minutes per pass on four threads and ended with
-no marker, and three rounds of antenna repair after it left no violation.
+four extra rounds. Its antenna repair used 42 jumpers and 5 diodes.
+Detailed routing ended with no marker, and three rounds of antenna repair
+after it left no violation.
 
-The first routed database failed sign-off's routing check with eight
-shorts between the Metal1 rails of the rows that touch a lane's south or
-north edge and the lane's Metal1 obstruction. Those rows are now cut. The
-first SPEF also lost the parasitics of 104 nets, because nets and buffers
-of the lane branch and the delay chain shared names, which SPEF cannot
-tell apart.
+Several faults were found on the way, each in a partial sign-off run or
+in the routed timing:
 
-The table below gives the figures of the stages before and after repair.
-Timing is in the flow constraints unless marked func.
+* Eight shorts between the Metal1 rails of the rows that touch a lane's
+  south or north edge and the lane's Metal1 obstruction. Those rows are
+  now cut.
+* Lane outputs that drive another lane (scan and ring hops) reached a
+  slew of 2.65 ns at a diode pin, because repair ignores the diodes and
+  the lane view sets no limit. The flow constraints now set a 1.5 ns limit.
+* The SPEF lost the parasitics of 104 nets where a net and a buffer of the
+  lane branch or the delay chain shared a name.
+* The hold repair left lane input pins short of hold (RSZ-0064), and
+  extraction then took up to 0.12 ns more. Remaining pins now get a delay
+  cell of their own, and the global-route repair works to 0.2 ns of
+  margin. A first version of that loop also put delay cells on the lanes'
+  clock pins, which cost 0.2 ns of hold at the fast corner.
+
+The table below gives the figures of top_route_2 by stage. Timing is in the
+flow constraints unless marked func, and routed timing is on parasitics
+extracted with the flow's rules, whose one nominal model serves both
+corners.
 
 =========================== ========= ========= ========= =========
 Figure                      CTS, pre  CTS       GRT       routed
 =========================== ========= ========= ========= =========
-Setup WNS slow, ns          -2.876    +0.151    +0.104    +0.597
-Setup WNS slow, func, ns                                  +2.868
-Hold WNS fast, ns           -0.051    +0.050    +0.038    +0.023
-Hold WNS fast, func, ns                                   +0.031
-Hold WNS slow, ns           +0.014    +0.169    +0.194    +0.147
+Setup WNS slow, ns          -3.760    +0.127    +0.160    +0.648
+Setup WNS slow, func, ns                                  +2.369
+Hold WNS fast, ns           -0.118    +0.050    +0.184    +0.065
+Hold WNS slow, ns           -0.196    +0.051    +0.032    +0.027
 Overflow                                        0
 Router markers                                            0
 Antenna nets                                    0         0
 =========================== ========= ========= ========= =========
 
-The routed top holds 5,151 cells besides fill (901 flops, 1,044 diodes,
-275 clock buffers and inverters, 912 repair buffers) and the four lanes.
-Routed timing is on extracted parasitics from the flow's rules, whose one
-nominal model is used for both corners.
+The table below compares the two runs after routing.
+
+=========================== ============= =============
+Figure                      top_route_1   top_route_2
+=========================== ============= =============
+Lane views                  placed lane   routed lane
+Setup WNS slow, func, ns    +2.868        +2.369
+Hold WNS fast, func, ns     +0.031        +0.065
+Cells besides fill          5,151         5,596
+Repair buffers              912           1,323
+Wire length, um             540,640       550,929
+=========================== ============= =============
+
+The routed top of top_route_2 holds 901 flops, 1,044 diodes and 309 clock
+buffers and inverters, with the four lanes. The stream-out merged the
+routed DEF with the kit's cell GDS and the lane's GDS into 277 cells. The
+stage times were 40 s to placement, 1 minute for the clock tree, 3 to 7
+minutes for global routing and 7 to 10 minutes for detailed routing, on
+four threads beside other runs.
 
 4. Not done or unchecked
 ========================
 
-* The stream-out stops with ``the lane GDS ... is missing``. It was tried
-  on a stand-in lane layout and on two bad ones (missing, wrong outline),
-  which it rejected.
-* These views give the lane's clock pin 4.57 pF and no insertion delay,
-  since the lane had no tree. The buffer at each lane pin then drives
-  4.9 to 5.3 pF at the typical and fast corners, over the kit's 4.8 pF,
-  which sign-off's electrical check reports. All other timing checks of a
-  partial sign-off run passed (setup +2.56 ns, hold +0.018 ns).
-* The kit's stricter antenna deck was not run, since it needs the merged
-  GDS.
+* Run top_route_1 could not be streamed out, since no lane GDS existed.
+  The stream-out then stopped with ``the lane GDS ... is missing``, and it
+  rejects a lane layout whose outline differs from the lane's LEF.
+* In top_route_1 the buffer at each lane clock pin drove 4.9 to 5.3 pF at
+  the typical and fast corners, over the kit's 4.8 pF. That came from the
+  placed lane's 4.57 pF clock pin and is gone with the routed lane.
+* The kit's stricter antenna deck was not completed on the merged GDS.

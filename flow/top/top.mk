@@ -26,6 +26,12 @@ LANE_LIB_FAST ?= $(LANE_VIEWS)/twc_lane_fast.lib
 LANE_GDS      ?= $(LANE_VIEWS)/final.gds
 LANE_FILES    := $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_TYP) $(LANE_LIB_FAST)
 
+# The stamps take the lane views by content alone, so that a copy of the
+# views in another folder rebuilds nothing.
+LANE_VIEWS_SHA := $(shell cat $(LANE_FILES) 2>/dev/null | sha256sum | cut -c1-16)
+LANE_GDS_SHA   := $(shell cat $(LANE_GDS) 2>/dev/null | sha256sum | cut -c1-16)
+TOP_STAMP_SETTINGS = $(TOOL_VERSIONS) lane_views=$(LANE_VIEWS_SHA)
+
 TOP_ENV = TOP_BUILD=$(abspath $(TOP_BUILD)) FLOW_HOME=$(FLOW_HOME) \
           LANE_LEF=$(abspath $(LANE_LEF)) \
           LANE_LIB_SLOW=$(abspath $(LANE_LIB_SLOW)) \
@@ -43,8 +49,8 @@ TOP_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # ----------------------------------------------------------------------------
 TOP_SYNTH := $(TOP_ORFS)/results/ihp-sg13g2/twc_top/base/1_2_yosys.v
 
-$(TOP_STAMPS)/synth.sha256: $(TOP_RTL) constraints/twc_top.func.sdc flow/top/config.mk $(LANE_LIB_TYP) FORCE
-	+@$(call content_stamp,$(TOOL_VERSIONS) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT))
+$(TOP_STAMPS)/synth.sha256: $(TOP_RTL) constraints/twc_top.func.sdc flow/top/config.mk FORCE
+	+@$(call content_stamp,$(TOP_STAMP_SETTINGS) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT))
 
 $(TOP_BUILD)/synth.v: $(TOP_STAMPS)/synth.sha256
 	mkdir -p $(TOP_LOGS)
@@ -60,9 +66,9 @@ $(TOP_BUILD)/synth.v: $(TOP_STAMPS)/synth.sha256
 # ----------------------------------------------------------------------------
 # Each stage's database depends on a content stamp of its inputs (see the
 # Makefile), so new dates on old contents rebuild nothing. Every stage
-# reads the lane's LEF and Liberty views.
+# reads the lane's LEF and Liberty views, which enter as a setting.
 TOP_SCRIPTS := flow/top/setup.tcl flow/top/checks.tcl constraints/twc_top.func.sdc \
-               constraints/twc_top.flow.sdc /opt/signoff/sdc.tcl $(LANE_FILES)
+               constraints/twc_top.flow.sdc /opt/signoff/sdc.tcl
 
 # A stage that fails leaves no database behind.
 define top_stage
@@ -72,49 +78,49 @@ define top_stage
 endef
 
 $(TOP_STAMPS)/floorplan.sha256: $(TOP_STAMPS)/synth.sha256 flow/top/floorplan.tcl $(TOP_SCRIPTS) FORCE
-	+@$(call content_stamp,$(TOOL_VERSIONS))
+	+@$(call content_stamp,$(TOP_STAMP_SETTINGS))
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_STAMPS)/floorplan.sha256 | $(TOP_BUILD)/synth.v
 	$(call top_stage,floorplan)
 
 $(TOP_STAMPS)/pins.sha256: $(TOP_STAMPS)/floorplan.sha256 flow/top/pins.tcl $(TOP_SCRIPTS) FORCE
-	+@$(call content_stamp,$(TOOL_VERSIONS))
+	+@$(call content_stamp,$(TOP_STAMP_SETTINGS))
 
 $(TOP_BUILD)/pins.odb: $(TOP_STAMPS)/pins.sha256 | $(TOP_BUILD)/floorplan.odb
 	$(call top_stage,pins)
 
 $(TOP_STAMPS)/grid.sha256: $(TOP_STAMPS)/pins.sha256 flow/top/grid.tcl $(TOP_SCRIPTS) FORCE
-	+@$(call content_stamp,$(TOOL_VERSIONS))
+	+@$(call content_stamp,$(TOP_STAMP_SETTINGS))
 
 $(TOP_BUILD)/grid.odb: $(TOP_STAMPS)/grid.sha256 | $(TOP_BUILD)/pins.odb
 	$(call top_stage,grid)
 
 $(TOP_STAMPS)/scan.sha256: $(TOP_STAMPS)/grid.sha256 flow/top/scan.tcl flow/top/chains.tcl $(TOP_SCRIPTS) FORCE
-	+@$(call content_stamp,$(TOOL_VERSIONS))
+	+@$(call content_stamp,$(TOP_STAMP_SETTINGS))
 
 $(TOP_BUILD)/scan.odb: $(TOP_STAMPS)/scan.sha256 | $(TOP_BUILD)/grid.odb
 	$(call top_stage,scan)
 
 $(TOP_STAMPS)/place.sha256: $(TOP_STAMPS)/scan.sha256 flow/top/place.tcl flow/top/chains.tcl $(TOP_SCRIPTS) FORCE
-	+@$(call content_stamp,$(TOOL_VERSIONS))
+	+@$(call content_stamp,$(TOP_STAMP_SETTINGS))
 
 $(TOP_BUILD)/placed.odb: $(TOP_STAMPS)/place.sha256 | $(TOP_BUILD)/scan.odb
 	$(call top_stage,place)
 
 $(TOP_STAMPS)/cts.sha256: $(TOP_STAMPS)/place.sha256 flow/top/cts.tcl flow/top/clocks.tcl $(TOP_SCRIPTS) FORCE
-	+@$(call content_stamp,$(TOOL_VERSIONS))
+	+@$(call content_stamp,$(TOP_STAMP_SETTINGS))
 
 $(TOP_BUILD)/cts.odb: $(TOP_STAMPS)/cts.sha256 | $(TOP_BUILD)/placed.odb
 	$(call top_stage,cts)
 
 $(TOP_STAMPS)/global_route.sha256: $(TOP_STAMPS)/cts.sha256 flow/top/global_route.tcl $(TOP_SCRIPTS) FORCE
-	+@$(call content_stamp,$(TOOL_VERSIONS))
+	+@$(call content_stamp,$(TOP_STAMP_SETTINGS))
 
 $(TOP_BUILD)/global_route.odb: $(TOP_STAMPS)/global_route.sha256 | $(TOP_BUILD)/cts.odb
 	$(call top_stage,global_route)
 
 $(TOP_STAMPS)/route.sha256: $(TOP_STAMPS)/global_route.sha256 flow/top/route.tcl $(TOP_SCRIPTS) FORCE
-	+@$(call content_stamp,$(TOOL_VERSIONS))
+	+@$(call content_stamp,$(TOP_STAMP_SETTINGS))
 
 # The stage also writes the DEF that the stream-out reads.
 $(TOP_BUILD)/final.odb: $(TOP_STAMPS)/route.sha256 | $(TOP_BUILD)/global_route.odb
@@ -128,20 +134,19 @@ TOP_VIEW_FILES := $(TOP_BUILD)/final.v $(TOP_BUILD)/final_slow.spef $(TOP_BUILD)
 
 $(TOP_STAMPS)/views.sha256: $(TOP_STAMPS)/route.sha256 flow/top/views.tcl constraints/twc_top.shift.sdc \
         $(TOP_SCRIPTS) FORCE
-	+@$(call content_stamp,$(TOOL_VERSIONS))
+	+@$(call content_stamp,$(TOP_STAMP_SETTINGS))
 
 $(TOP_VIEW_FILES) &: $(TOP_STAMPS)/views.sha256 | $(TOP_BUILD)/final.odb
 	$(call top_stage,views)
 	cp constraints/twc_top.func.sdc constraints/twc_top.shift.sdc $(TOP_BUILD)/
 
-# The lane GDS is hashed when it exists. When it does not, the merge stops
-# and names it.
+# A missing lane GDS hashes as empty, and the merge then stops and names
+# it.
 TOP_CELL_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
 TOP_LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
-$(TOP_STAMPS)/gds.sha256: $(TOP_STAMPS)/route.sha256 flow/top/merge_gds.py $(wildcard $(LANE_GDS)) \
-        $(LANE_LEF) FORCE
-	+@$(call content_stamp,$(TOOL_VERSIONS) LANE_GDS=$(LANE_GDS))
+$(TOP_STAMPS)/gds.sha256: $(TOP_STAMPS)/route.sha256 flow/top/merge_gds.py FORCE
+	+@$(call content_stamp,$(TOP_STAMP_SETTINGS) lane_gds=$(LANE_GDS_SHA))
 
 $(TOP_BUILD)/final.gds: $(TOP_STAMPS)/gds.sha256 | $(TOP_BUILD)/final.odb
 	$(TOP_PYTHON) flow/top/merge_gds.py $(TOP_BUILD)/final.def $@.tmp $(LANE_GDS) $(LANE_LEF) \
