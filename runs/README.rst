@@ -24,6 +24,7 @@ lane_cts_1      twc_lane  334d931 clock tree     +0.009   0       +0.050   n/a  
 lane_route_1    twc_lane  334d931 global route   -0.933   n/a     -0.439   6,643     n/a   stopped in antenna repair
 lane_route_2    twc_lane  1e4b63a GDS            -0.326   -0.422  -0.047   0         0     522,462, 50.8% plan basis
 lane_signoff_1  twc_lane  1e4b63a sign-off       -0.792   -3.053  -0.055   0         see    sign-off run, slow/fast
+top_route_2     twc_top   4a5ce97 GDS            +2.369   0       +0.065   0         0     5,596 cells, routed-lane views
 top_route_1     twc_top   cae6806 routed         +0.597   0       +0.023   0         0     5,151 cells, placed-lane views
 flat_routed_1   both      cae6806 flat timing    -0.310   n/a     -0.044   n/a       n/a   flow SPEFs, one RC model
 =============== ========= ======= ============== ======== ======= ======== ========= ===== ==========================

@@ -146,7 +146,26 @@ stage times were 40 s to placement, 1 minute for the clock tree, 3 to 7
 minutes for global routing and 7 to 10 minutes for detailed routing, on
 four threads beside other runs.
 
-4. Not done or unchecked
+4. Sign-off run
+===============
+
+A whole sign-off run of top_route_2 on the copied lane views and GDS ended
+in SIGNOFF FAIL, with 27 checks passed. Timing, electrical, routing, DRC,
+LVS, IR drop and power passed (setup +2.340 ns, hold +0.046 ns, clock skew
+0.178 ns, port skew 0.111 ns, 105.7 mW). The failing checks are listed
+below.
+
+========= ========================================================================
+Check     Figure and cause
+========= ========================================================================
+equiv     4 of 804 macro inputs differ: ``u_lane0/scan_in[0..3]``, which take the
+          ends of the top's scan chains where the RTL has the ``scan_in`` ports
+rtl       the same four pins against the RTL
+levels    the lane's own sign-off report says FAIL
+record    ``runs/signoff.csv`` has no row for twc_top yet
+========= ========================================================================
+
+5. Not done or unchecked
 ========================
 
 * Run top_route_1 could not be streamed out, since no lane GDS existed.
@@ -155,4 +174,9 @@ four threads beside other runs.
 * In top_route_1 the buffer at each lane clock pin drove 4.9 to 5.3 pF at
   the typical and fast corners, over the kit's 4.8 pF. That came from the
   placed lane's 4.57 pF clock pin and is gone with the routed lane.
-* The kit's stricter antenna deck was not completed on the merged GDS.
+* The kit's antenna deck, made stricter so that a driver joined only on a
+  higher metal does not count, ran on the merged GDS in 16 minutes. It
+  found nothing in the top's own wiring. Its only markers lie inside
+  ``twc_lane`` at two gates (lane coordinates 290.3, 1350.1 and 807.2,
+  1328.9 um), in the cumulative rule from Metal3 or Metal4 up. They are
+  the lane's to clear.

@@ -133,7 +133,7 @@ repair_timing -hold -hold_margin 0.20 -setup_margin 0.10
 
 # The repair leaves a few lane input pins short of hold (RSZ-0064). Each
 # gets a delay cell of its own in front of it. The clock pins are left
-# alone, since the lane's view gives them a hold check of their own.
+# alone, since a delay cell there would move the whole lane clock.
 set mended 0
 foreach lane $lanes {
     foreach pin [get_pins $lane/*] {

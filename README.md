@@ -14,7 +14,7 @@ The RTL is frozen at commit c889140, the last commit that changed `rtl/` or
 1,170.24 x 1,629.18 um and has had one whole `signoff run`. The top was
 routed first on views of the placed lane (run `top_route_1`), then rebuilt,
 routed and streamed out on the routed lane's views and GDS (run
-`top_route_2`, whose figures are not yet recorded). The design is not signed
+`top_route_2`) and given one whole `signoff run`. The design is not signed
 off: the misses stand in `signoff/pending` and below.
 
 ![Routed lane: SRAM column on the west with its two pair channels, logic column on the east](runs/lane_route.png)
@@ -49,7 +49,7 @@ The run records are in `runs/`.
 | Top mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | `signoff --only mutants` in CI | c889140 |
 | Line and branch coverage | 90% each | 100% lines, 99.4% branches | `signoff --only coverage` in CI | 855fdbd |
 | Top setup and hold after the tree, on the routed lane's views | no negative slack | +0.127 ns setup slow, +0.050 ns hold fast | `top_route_2` | 035e5eb |
-| Top DRC, LVS, IR drop, sign-off | pass | not run whole | | |
+| Top sign-off, whole, on the routed lane's views and GDS | SIGNOFF PASS | FAIL on equiv, rtl, levels and record; timing, electrical, routing, DRC, LVS, IR drop and power pass (setup +2.340 ns, hold +0.046 ns, clock skew 0.178 ns) | `signoff run` top | 4a5ce97 |
 
 Flat timing used the flow's own extraction (one nominal model for both
 corners), not sign-off's, so its fast-corner hold figures are optimistic
@@ -74,9 +74,12 @@ Open, with the first fix for each:
 - Lane antennas: 2 nets over the ratio after one repair round.
 - Lane mutants: 24 of 30 in the lane's own draw against the bar of 26.
   Survivors need sharper checks in the testbench.
-- The top has been routed and streamed out on the routed lane's views and
-  GDS, but no `signoff run` of the top has run whole, so its DRC, LVS, IR
-  drop (1.0% share) and routed slack are not measured.
+- The top's whole sign-off run on the routed lane's views and GDS passed
+  timing, electrical, routing, DRC, LVS, IR drop and power, and failed on
+  four lane scan_in pins that stitching joins to the top's chain ends
+  where the RTL joins the scan_in ports (equiv and rtl), on the lane's own
+  FAIL (levels) and on the missing run record. Its hold margin is thin
+  (+0.046 ns).
 - The lane's sign-off run ended SIGNOFF FAIL: mutants, antenna, slack and
   electrical as above, and `record`, because `runs/signoff.csv` has no row
   yet (the next whole run must use `--record`).
