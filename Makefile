@@ -37,7 +37,7 @@ ci-function:
 
 # CI stops the lane at placement, so the top reads views of the placed lane.
 ci-flow: lane-ci lane-check-bad
-	$(MAKE) top-ci LANE_VIEW_STAGE=7_place
+	$(MAKE) lane-views top-ci LANE_VIEW_STAGE=7_place
 
 # ---------------------------------------------------------------------------
 # Full sign-off

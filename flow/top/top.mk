@@ -49,7 +49,7 @@ TOP_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # ----------------------------------------------------------------------------
 TOP_SYNTH := $(TOP_ORFS)/results/ihp-sg13g2/twc_top/base/1_2_yosys.v
 
-$(TOP_STAMPS)/synth.sha256: $(TOP_RTL) constraints/twc_top.func.sdc flow/top/config.mk FORCE
+$(TOP_STAMPS)/synth.sha256: $(TOP_RTL) $(LANE_FILES) constraints/twc_top.func.sdc flow/top/config.mk FORCE
 	+@$(call content_stamp,$(TOP_STAMP_SETTINGS) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT))
 
 $(TOP_BUILD)/synth.v: $(TOP_STAMPS)/synth.sha256
