@@ -48,12 +48,19 @@ source /opt/signoff/sdc.tcl
 # every input and every output, so the lane keeps 4.7 ns after the 0.3 ns
 # uncertainty on each side of a hop. Two lane halves then use 9.4 ns and
 # leave 0.3 ns for the channel wire and the skew between lanes.
+#
+# The early budgets follow the flat timing of the routed top with its four
+# lanes (bus plan, section 5). Data may reach a lane input up to 0.5 ns
+# before the lane's own clock, and the lane's hold repair allows for it.
 
 set main_edge [at_mean_arrival $main_clock]
 set_input_delay  {*}$main_edge -max 5.0 $main_inputs
-set_input_delay  {*}$main_edge -min 0.1 $main_inputs
+set_input_delay  {*}$main_edge -min -0.5 [get_ports {in_*}]
+set_input_delay  {*}$main_edge -min -0.4 [get_ports {thru_fwd_in*}]
+set_input_delay  {*}$main_edge -min -0.2 [get_ports {thru_ret_in*}]
 set_output_delay {*}$main_edge -max 5.0 $main_outputs
-set_output_delay {*}$main_edge -min 0.0 $main_outputs
+set_output_delay {*}$main_edge -min -0.1 [get_ports {out_* thru_fwd_out*}]
+set_output_delay {*}$main_edge -min -0.2 [get_ports {thru_ret_out*}]
 
 # ---------------------------------------------------------------------------
 # Ring clock interface
@@ -64,7 +71,7 @@ set_output_delay {*}$main_edge -min 0.0 $main_outputs
 
 set ring_edge [at_mean_arrival ring_clk]
 set_input_delay  {*}$ring_edge -max 24.0 $ring_inputs
-set_input_delay  {*}$ring_edge -min 0.1  $ring_inputs
+set_input_delay  {*}$ring_edge -min -0.2 $ring_inputs
 set_output_delay {*}$ring_edge -max 24.0 $ring_outputs
 set_output_delay {*}$ring_edge -min 0.0  $ring_outputs
 
@@ -72,18 +79,19 @@ set_output_delay {*}$ring_edge -min 0.0  $ring_outputs
 # Scan interface
 # ---------------------------------------------------------------------------
 # Chains 0 to 2 run on the main clock and chain 3 on ring_clk. Each scan pin
-# gives half its clock period to the outside.
+# gives half its clock period to the outside. One early budget covers the
+# four bits of each direction, set by the worse chain.
 
 set main_half [expr {[get_property [get_clocks $main_clock] period] / 2.0}]
 set_input_delay  {*}$main_edge -max $main_half $main_scan_in
-set_input_delay  {*}$main_edge -min 0.1        $main_scan_in
+set_input_delay  {*}$main_edge -min -0.4       $main_scan_in
 set_output_delay {*}$main_edge -max $main_half $main_scan_out
-set_output_delay {*}$main_edge -min 0.0        $main_scan_out
+set_output_delay {*}$main_edge -min -0.1       $main_scan_out
 
 set_input_delay  {*}$ring_edge -max 20.0 $ring_scan_in
-set_input_delay  {*}$ring_edge -min 0.1  $ring_scan_in
+set_input_delay  {*}$ring_edge -min -0.4 $ring_scan_in
 set_output_delay {*}$ring_edge -max 20.0 $ring_scan_out
-set_output_delay {*}$ring_edge -min 0.0  $ring_scan_out
+set_output_delay {*}$ring_edge -min -0.1 $ring_scan_out
 
 # ---------------------------------------------------------------------------
 # Asynchronous resets

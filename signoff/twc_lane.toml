@@ -83,41 +83,42 @@ reason = "held words, loaded on the far side only after the synchronized toggle 
 # ---------------------------------------------------------------------------
 # Main clock pins give 5.0 ns of the 10 ns to the outside and ring pins
 # 24 ns of the 40 ns. Scan pins give half of their clock's period, so the
-# main clock's 5.0 ns is the binding figure.
+# main clock's 5.0 ns is the binding figure. The early figures come from
+# the flat timing of the routed top (bus plan, section 5).
 
 [[timing.port]]
 name     = "in_*"
-input_ns = [0.1, 5.0]
+input_ns = [-0.5, 5.0]
 driver   = "sg13g2_buf_4"
 
 [[timing.port]]
 name     = "thru_fwd_in*"
-input_ns = [0.1, 5.0]
+input_ns = [-0.4, 5.0]
 driver   = "sg13g2_buf_4"
 
 [[timing.port]]
 name     = "thru_ret_in*"
-input_ns = [0.1, 5.0]
+input_ns = [-0.2, 5.0]
 driver   = "sg13g2_buf_4"
 
 [[timing.port]]
 name      = "out_*"
-output_ns = [0.0, 5.0]
+output_ns = [-0.1, 5.0]
 load_ff   = 20
 
 [[timing.port]]
 name      = "thru_fwd_out*"
-output_ns = [0.0, 5.0]
+output_ns = [-0.1, 5.0]
 load_ff   = 20
 
 [[timing.port]]
 name      = "thru_ret_out*"
-output_ns = [0.0, 5.0]
+output_ns = [-0.2, 5.0]
 load_ff   = 20
 
 [[timing.port]]
 name     = "ring_in_*"
-input_ns = [0.1, 24.0]
+input_ns = [-0.2, 24.0]
 driver   = "sg13g2_buf_4"
 
 [[timing.port]]
@@ -127,12 +128,12 @@ load_ff   = 20
 
 [[timing.port]]
 name     = "scan_in*"
-input_ns = [0.1, 5.0]
+input_ns = [-0.4, 5.0]
 driver   = "sg13g2_buf_4"
 
 [[timing.port]]
 name      = "scan_out*"
-output_ns = [0.0, 5.0]
+output_ns = [-0.1, 5.0]
 load_ff   = 20
 
 [[timing.port]]

@@ -127,6 +127,72 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "clock buffers moved beside their sinks: $moved"
 
+# ---------------------------------------------------------------------------
+# Clock fanout
+# ---------------------------------------------------------------------------
+# Where few sinks remain, the tree builder gives the level above the leaves
+# 16 loads, twice the kit's fanout limit. Such a net keeps its first eight
+# loads in order along its longer side, and each further eight get a copy
+# of the driver, fed from the driver's input and placed at their centre.
+
+proc split_wide_clock_nets {limit} {
+    set block [ord::get_db_block]
+    set copies 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                set output_pin [[$iterm getMTerm] getName]
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [llength $loads] <= $limit} continue
+        set inputs [lmap iterm [$driver getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : [continue]}
+        }]
+        if {[llength $inputs] != 1} {
+            puts "not split: [$net getName], its driver [$driver getName] is no buffer"
+            continue
+        }
+        set input_pin [[[lindex $inputs 0] getMTerm] getName]
+        set input_net [[lindex $inputs 0] getNet]
+        lassign [load_box $driver] x0 y0 x1 y1
+        set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 0 : 1}]
+        set keyed [lmap iterm $loads {
+            set box [$iterm getBBox]
+            list [expr {$axis ? [$box yCenter] : [$box xCenter]}] $iterm
+        }]
+        set ordered [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+        for {set first $limit} {$first < [llength $ordered]} {incr first $limit} {
+            set group [lrange $ordered $first [expr {$first + $limit - 1}]]
+            set name "clock_fanout_split_$copies"
+            set copy [odb::dbInst_create $block [$driver getMaster] $name]
+            set copy_net [odb::dbNet_create $block "${name}_net"]
+            $copy_net setSigType CLOCK
+            [$copy findITerm $input_pin] connect $input_net
+            [$copy findITerm $output_pin] connect $copy_net
+            set xs {}
+            set ys {}
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $copy_net
+                lappend xs [[$iterm getBBox] xCenter]
+                lappend ys [[$iterm getBBox] yCenter]
+            }
+            $copy setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+                              [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+            $copy setPlacementStatus PLACED
+            incr copies
+        }
+    }
+    puts "clock nets split for fanout: $copies copies of their drivers"
+}
+
+split_wide_clock_nets 8
 
 global_connect
 

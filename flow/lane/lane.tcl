@@ -46,7 +46,28 @@ proc load_lane_stage {stage} {
     read_db [file join $build_dir $stage.odb]
     set_lane_dont_use
     read_lane_sdc flow
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    read_lane_rc
+}
+
+# The platform's wire RC is nominal. Sign-off takes the extraction rules'
+# capacitance times 1.12 at the slow corner and 0.88 at the fast one, so
+# each corner's estimate is scaled the same way.
+set corner_cap_factors {slow 1.12 fast 0.88}
+
+proc read_lane_rc {} {
+    global corner_cap_factors
+    set rc_file [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
+    set lines [split [read $rc_file] "\n"]
+    close $rc_file
+    foreach {corner factor} $corner_cap_factors {
+        foreach line $lines {
+            if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} continue
+            if {[regexp {^(.*-capacitance\s+)(\S+)(.*)$} $line - head cap tail]} {
+                set line "$head[expr {$cap * $factor}]$tail"
+            }
+            eval "$line -corner $corner"
+        }
+    }
 }
 
 proc read_lane_sdc {mode} {
@@ -126,7 +147,7 @@ proc lane_pin_groups {} {
 # ---------------------------------------------------------------------------
 
 # floorplan
-set lane_die          {0 0 1170.24 1629.18}
+set lane_die          {0 0 1170.24 1610.28}
 set lane_core_margin  1.92
 
 # pins
