@@ -12,7 +12,7 @@ export PROJECT_ROOT NUM_CORES
 
 .PHONY: ci ci-function ci-flow signoff lane-build lane-signoff lane-utilization top-build top-signoff gate-signoff-final lane-synth lane-floorplan lane-place lane-cts lane-global-route lane-views lane-views-check-bad lane-early \
         lane-check lane-size lane-check-bad lane-ci lane-clean \
-        lane-detail-route lane-antennas lane-final lane-gds FORCE
+        lane-detail-route lane-antennas lane-eco lane-final lane-gds FORCE
 
 # A recipe that fails leaves no half-written target behind.
 .DELETE_ON_ERROR:
@@ -211,19 +211,30 @@ $(LANE_STAMPS)/antennas.sha256: $(LANE_STAMPS)/detail_route.sha256 flow/lane/ant
 $(LANE_BUILD)/11_antennas.odb: $(LANE_STAMPS)/antennas.sha256 | $(LANE_BUILD)/10_detail_route.odb
 	$(LANE_STAGE) $(LANE_BUILD) antennas flow/lane/antennas.tcl
 
+# The ECO stage repairs timing and electrical misses on the routed lane
+# with extracted parasitics, and routes only what it changed.
+lane-eco: $(LANE_BUILD)/12_eco.odb
+
+$(LANE_STAMPS)/eco.sha256: $(LANE_STAMPS)/antennas.sha256 flow/lane/eco.tcl flow/lane/parasitics.tcl $(LANE_TCL) $(LANE_SDC) FORCE
+	+@$(call content_stamp,$(TOOL_VERSIONS))
+
+$(LANE_BUILD)/12_eco.odb: $(LANE_STAMPS)/eco.sha256 | $(LANE_BUILD)/11_antennas.odb
+	$(LANE_STAGE) $(LANE_BUILD) eco flow/lane/eco.tcl
+
 # ---------------------------------------------------------------------------
 # Lane hand-off files
 # ---------------------------------------------------------------------------
 
 LANE_FINAL := $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.v $(LANE_BUILD)/final_pg.v \
-              $(LANE_BUILD)/final.def $(LANE_BUILD)/final.spef
+              $(LANE_BUILD)/final.def $(LANE_BUILD)/final.spef \
+              $(LANE_BUILD)/final_slow.spef $(LANE_BUILD)/final_fast.spef
 
 lane-final: $(LANE_FINAL)
 
-$(LANE_STAMPS)/final.sha256: $(LANE_STAMPS)/antennas.sha256 flow/lane/finish.tcl $(LANE_TCL) $(LANE_SDC) FORCE
+$(LANE_STAMPS)/final.sha256: $(LANE_STAMPS)/eco.sha256 flow/lane/finish.tcl flow/lane/parasitics.tcl $(LANE_TCL) $(LANE_SDC) FORCE
 	+@$(call content_stamp,$(TOOL_VERSIONS))
 
-$(LANE_FINAL) &: $(LANE_STAMPS)/final.sha256 | $(LANE_BUILD)/11_antennas.odb
+$(LANE_FINAL) &: $(LANE_STAMPS)/final.sha256 | $(LANE_BUILD)/12_eco.odb
 	$(LANE_STAGE) $(LANE_BUILD) finish flow/lane/finish.tcl
 
 LANE_SRAM_NAMES := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist

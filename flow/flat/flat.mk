@@ -17,7 +17,7 @@ FLAT_COMMIT   = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD
 # signoff: the netlists and extracted parasitics that a whole sign-off run
 # of each level writes. flow: the netlists and parasitics that the project's
 # flow writes beside each level's final database, extracted with the flow's
-# nominal rules for both corners. database: netlists and parasitics written
+# rules and scaled for each corner. database: netlists and parasitics written
 # here from any database of each level, estimated from placement or, with
 # FLAT_LANE_EXTRACT or FLAT_TOP_EXTRACT = 1 on a routed one, extracted with
 # the flow's rules, for use before a level has final views.
@@ -34,11 +34,11 @@ FLAT_LANE_SPEF_fast ?= $(call flat_spef,$(FLAT_LANE_OUT),fast)
 FLAT_TOP_SPEF_slow  ?= $(call flat_spef,$(FLAT_TOP_OUT),slow)
 FLAT_TOP_SPEF_fast  ?= $(call flat_spef,$(FLAT_TOP_OUT),fast)
 else ifeq ($(FLAT_SOURCE),flow)
-FLAT_BASIS        := routed, the flow's own extraction for both corners
+FLAT_BASIS        := routed, the flow's own extraction scaled for each corner
 FLAT_LANE_NETLIST ?= build/twc_lane/final.v
 FLAT_TOP_NETLIST  ?= build/twc_top/final.v
-FLAT_LANE_SPEF_slow ?= build/twc_lane/final.spef
-FLAT_LANE_SPEF_fast ?= build/twc_lane/final.spef
+FLAT_LANE_SPEF_slow ?= build/twc_lane/final_slow.spef
+FLAT_LANE_SPEF_fast ?= build/twc_lane/final_fast.spef
 FLAT_TOP_SPEF_slow  ?= build/twc_top/final_slow.spef
 FLAT_TOP_SPEF_fast  ?= build/twc_top/final_fast.spef
 else ifeq ($(FLAT_SOURCE),database)

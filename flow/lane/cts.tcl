@@ -74,13 +74,6 @@ foreach {lower upper} $sram_clock_pins {
 }
 
 # ---------------------------------------------------------------------------
-# Branches into the pair channels
-# ---------------------------------------------------------------------------
-
-set channel_boxes [lane_channel_boxes]
-split_clock_nets $channel_boxes [lane_channel_mouths $channel_boxes] [[ord::get_db] findMaster sg13g2_buf_8]
-
-# ---------------------------------------------------------------------------
 # Clock buffers beside their sinks
 # ---------------------------------------------------------------------------
 # The tree builder moves a buffer whose branch point falls on a macro to
@@ -126,6 +119,16 @@ for {set round 0} {$round < 4} {incr round} {
     }
 }
 puts "clock buffers moved beside their sinks: $moved"
+
+# ---------------------------------------------------------------------------
+# Branches into the pair channels
+# ---------------------------------------------------------------------------
+# The tree builder also moves clock gates, some onto a macro, so the nets
+# are split only once every cell is legal again.
+
+detailed_placement
+set channel_boxes [lane_channel_boxes]
+split_clock_nets $channel_boxes [lane_channel_mouths $channel_boxes] [[ord::get_db] findMaster sg13g2_buf_8]
 
 # ---------------------------------------------------------------------------
 # Clock fanout

@@ -3,8 +3,9 @@
 # ===========================================================================
 
 source [file join $::env(PROJECT_ROOT) flow/lane/lane.tcl]
+source [file join $::env(PROJECT_ROOT) flow/lane/parasitics.tcl]
 set ::clock_tree_built 1
-load_lane_stage 11_antennas
+load_lane_stage 12_eco
 
 set main_edge [at_mean_arrival clk]
 set_input_delay {*}$main_edge -max 5.0 [get_ports scan_en]
@@ -26,26 +27,14 @@ save_lane_stage final
 # ---------------------------------------------------------------------------
 # Extraction
 # ---------------------------------------------------------------------------
-# The kit gives one set of extraction rules, so both corners read the same
-# SPEF.
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef [file join $build_dir final.spef]
-read_spef -corner slow [file join $build_dir final.spef]
-read_spef -corner fast [file join $build_dir final.spef]
+extract_lane_parasitics [file join $build_dir final]
 
 # ---------------------------------------------------------------------------
 # Final timing
 # ---------------------------------------------------------------------------
 
-proc report_corner {corner} {
-    puts [format "%-5s setup WNS %7.3f TNS %9.3f   hold WNS %7.3f TNS %9.3f" $corner \
-        [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
-        [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
-}
-
-puts "timing with extracted parasitics, flow constraints"
+puts "timing with extracted parasitics scaled per corner, flow constraints"
 report_corner slow
 report_corner fast
 report_clock_skew -digits 3

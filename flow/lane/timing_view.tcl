@@ -66,7 +66,8 @@ rename sdc_set_driving_cell set_driving_cell
 # ---------------------------------------------------------------------------
 
 if {$routed} {
-    read_spef [file join $build_dir final.spef]
+    set spef [dict get {slow final_slow.spef typ final.spef fast final_fast.spef} $corner]
+    read_spef [file join $build_dir $spef]
 } else {
     source $platform_dir/setRC.tcl
     set_routing_layers -signal Metal2-Metal5
