@@ -99,8 +99,8 @@ Clocks          West pins, clock root and delay chain in      none
                 and ``ring_clk`` pins
 Resets          West pins straight to every lane, and to      synchronizers in each level
                 the top's own ``top_reset``
-Scan            West pins, the top's segment, lanes 0 to      none, shift at 25 MHz
-                3 on their inner sides, west pins
+Scan            West pins, lanes 0 to 3 on their inner        none, shift at 25 MHz
+                sides, the top's segment, west pins
 =============== ============================================= ===============================
 
 3.2 Repeaters and lengths

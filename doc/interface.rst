@@ -620,7 +620,8 @@ registers drive the capture beat, so every lane sees both together.
 In shift mode (``test_mode`` = 1, ``scan_en`` = 1) ``scan_clk`` is applied on
 the ``clk`` pin at 25 MHz and ``ring_clk`` shifts the ring domain. Chains 0
 to 2 hold ``clk`` registers and chain 3 holds ``ring_clk`` registers. Each
-top chain runs from ``scan_in[i]`` through the top's own segment and then
-through chain i of lanes 0, 1, 2 and 3 to ``scan_out[i]``. No chain ends on a
+top chain runs from ``scan_in[i]`` through chain i of lanes 0, 1, 2 and 3 and
+then through the top's own segment to ``scan_out[i]``, so every lane's scan
+pins keep the connections that the RTL gives them. No chain ends on a
 synchronizer's first stage. Clock gates pass the clock while ``scan_en`` is
 high.

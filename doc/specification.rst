@@ -404,8 +404,7 @@ func    0             0           ``clk``, ``ring_clk``
 shift   1             1           ``scan_clk`` on ``clk``, ``ring_clk``
 ======= ============= =========== ==========================================
 
-Scan chains do not mix clock domains. The chain layout is given in the
-Hebei-TWC Interface Manual, section 9.
+Scan chains do not mix clock domains (section 5.2).
 
 5.1 Crossings and settings
 --------------------------
@@ -440,6 +439,51 @@ held. The apply bit is set within three ring cycles of the commit's data
 byte at node 4, even behind an earlier commit. A read 20 ring cycles after
 the commit therefore sees it, with one cycle to spare for synchronizer
 uncertainty (Hebei-TWC Interface Manual, section 7.3).
+
+5.2 Scan chains
+---------------
+
+Each level has four scan chains. Chains 0 to 2 hold ``clk`` registers and
+shift on ``scan_clk``. Chain 3 holds ``ring_clk`` registers and shifts on
+``ring_clk``. A lane's chain i runs from its ``scan_in[i]`` to its
+``scan_out[i]`` through the lane's own flops.
+
+The RTL of ``twc_top`` joins ``scan_in[i]`` to ``u_lane0`` and each lane to
+the next. The top's own flops become scan flops only during layout, and
+their segment of each chain is stitched behind ``u_lane3``, so that every
+lane pin keeps the connection that the RTL gives it. The links of chain i
+are listed below in shift order.
+
+===== ===============================================================
+Link  Connection
+===== ===============================================================
+1     ``scan_in[i]`` to ``u_lane0/scan_in[i]``, through buffers only
+2     ``u_lane0/scan_out[i]`` to ``u_lane1/scan_in[i]``, and so on to
+      ``u_lane3/scan_in[i]``
+3     ``u_lane3/scan_out[i]`` to the scan input of the segment's first
+      top flop
+4     the top flops of the segment, each Q to the next scan input
+5     the last top flop through the output buffer of ``scan_out[i]``
+===== ===============================================================
+
+With ``scan_en`` low every lane input of the netlist therefore equals the
+RTL. Only ``scan_out`` differs, because in the RTL it is lane 3's
+``scan_out``.
+
+The top's flops are ordered by their placed positions, in 40 um bands of
+the south band that alternate direction. The ``clk`` flops are dealt into
+chains 0 to 2 in thirds of nearly equal length, and each segment is turned
+to end at its west end, next to the ``scan_out`` pins. A synchronizer's
+first stage is always followed by its own second stage, so no chain ends on
+a first stage.
+
+The top is stitched twice. The first stitch, in name order before
+placement, leaves each segment hanging from lane 3's output net, because
+``scan_out[i]`` has no port buffer yet. The second, after global placement
+and the port buffers, orders the flops by position and closes each chain
+through the port buffer. Buffers that placement put on nets which then
+lose their last load are removed. The chain lengths are recorded with the
+scan shift results (Hebei-TWC Gate-Level Checks, section 1.2).
 
 6. Resets
 =========

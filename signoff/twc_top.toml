@@ -133,7 +133,7 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the top's flops become scan flops and its chains are stitched after floorplanning, ahead of the lanes' chains"
+reason = "the top's flops become scan flops and their segments are stitched during layout, after the lanes' chains"
 
 # ----------------------------------------------------------------------------
 # Crossings

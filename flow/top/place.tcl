@@ -24,15 +24,22 @@ repair_tie_fanout -separation 2.0 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 2.0 sg13g2_tielo/L_LO
 
 # ----------------------------------------------------------------------------
-# Scan order by position
-# ----------------------------------------------------------------------------
-stitch_chains
-
-# ----------------------------------------------------------------------------
-# Port buffers and electrical repair
+# Port buffers
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 buffer_ports
+
+# ----------------------------------------------------------------------------
+# Scan order by position
+# ----------------------------------------------------------------------------
+# Each chain closes on the input of its scan_out port buffer, so the
+# stitch follows buffer_ports.
+stitch_chains
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
 repair_design
 
 # ----------------------------------------------------------------------------

@@ -56,8 +56,9 @@ global_connect
 # Chains
 # ----------------------------------------------------------------------------
 # Chains are stitched in name order here and again by position after global
-# placement.
-stitch_chains
+# placement. They stay open at the scan_out ports until the port buffers
+# exist.
+stitch_chains -open
 
 check_constrained
 check_supplies

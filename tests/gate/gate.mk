@@ -13,7 +13,7 @@ GATE_LANE_DB ?= $(firstword $(wildcard build/twc_lane/final.odb build/twc_lane/8
                             build/twc_lane/7_place.odb)
 GATE_TOP_DB  ?= $(firstword $(wildcard build/twc_top/final.odb) build/twc_top/placed.odb)
 
-.PHONY: scan-shift-lane scan-shift-top scan-shift-bad four-state four-state-bad \
+.PHONY: scan-shift-lane scan-shift-top scan-shift-bad scan-shift-top-bad four-state four-state-bad \
         latency latency-bad latency-bound-bad gate-checks gate-signoff
 
 # ---------------------------------------------------------------------------
@@ -43,6 +43,21 @@ scan-shift-bad:
 	cat $(GATE_BAD_SHIFT)
 	grep -q "^SCAN-SHIFT FAIL chain 1 is [0-9]* long, expected" $(GATE_BAD_SHIFT)
 	@echo "scan-shift-bad: the broken chain failed as expected"
+
+# The same at the top, with one of the top's own flops bypassed behind the
+# four lanes of chain 0.
+GATE_BAD_TOP_SHIFT := $(GATE_BUILD)/scan_shift_top_bad.txt
+
+scan-shift-top-bad:
+	mkdir -p $(GATE_BUILD)
+	if $(PYTHON) $(GATE_SCRIPTS)/scan_shift.py --level top --simulator verilator \
+	        --database $(GATE_TOP_DB) --lane-database $(GATE_LANE_DB) --skip 0:100 \
+	        --out $(GATE_BUILD)/top_bad > $(GATE_BAD_TOP_SHIFT); then \
+	    cat $(GATE_BAD_TOP_SHIFT); echo "scan-shift-top-bad: a broken chain passed"; exit 1; \
+	fi
+	cat $(GATE_BAD_TOP_SHIFT)
+	grep -q "^SCAN-SHIFT FAIL chain 0 is [0-9]* long, expected" $(GATE_BAD_TOP_SHIFT)
+	@echo "scan-shift-top-bad: the broken chain failed as expected"
 
 # ---------------------------------------------------------------------------
 # Four-state reset
@@ -110,12 +125,12 @@ latency-bound-bad:
 # Groups
 # ---------------------------------------------------------------------------
 
-gate-checks: scan-shift-lane scan-shift-top scan-shift-bad four-state four-state-bad
+gate-checks: scan-shift-lane scan-shift-top scan-shift-bad scan-shift-top-bad four-state four-state-bad
 
 # Every check runs even after one fails, so that a long make signoff
 # reports all of them. Each log is kept in build/gate/signoff.
-GATE_SIGNOFF_RUNS := scan-shift-lane scan-shift-top scan-shift-bad four-state four-state-bad \
-                     latency latency-bad latency-bound-bad
+GATE_SIGNOFF_RUNS := scan-shift-lane scan-shift-top scan-shift-bad scan-shift-top-bad four-state \
+                     four-state-bad latency latency-bad latency-bound-bad
 GATE_SIGNOFF_LOGS := $(GATE_BUILD)/signoff
 
 gate-signoff:

@@ -50,17 +50,23 @@ def trace(database, folder, level, lane_chains=None):
 
 
 def read_chains(path):
+    """Chains with their flops and, in chain order, their segments."""
     chains = {}
     unchained = None
     for line in path.read_text().splitlines():
         fields = line.split()
         if fields[:1] == ["chain"] and len(fields) == 8:
             chains[int(fields[1])] = {"length": int(fields[3]), "inverted": int(fields[5]),
-                                      "own": int(fields[7]), "flops": [], "lanes": []}
+                                      "own": int(fields[7]), "flops": [], "segments": []}
         elif fields[:1] == ["member"] and fields[2] == "flop":
-            chains[int(fields[1])]["flops"].append(fields[3])
-        elif fields[:1] == ["member"] and fields[2] == "macro":
-            chains[int(fields[1])]["lanes"].append(int(fields[4]))
+            chain = chains[int(fields[1])]
+            chain["flops"].append(fields[3])
+            if chain["segments"] and chain["segments"][-1][0] == "top":
+                chain["segments"][-1][1] += 1
+            else:
+                chain["segments"].append(["top", 1])
+        elif fields[:1] == ["member"] and fields[2] == "macro" and len(fields) == 5:
+            chains[int(fields[1])]["segments"].append([fields[3], int(fields[4])])
         elif fields[:1] == ["scan_flops"]:
             unchained = int(fields[3])
         else:
@@ -91,6 +97,19 @@ def compare_with_flow(chains, report):
         if found != (length, first, last):
             raise GateFailure(f"chain {chain} traces as {found}, the flow's report gives "
                               f"{(length, first, last)}")
+
+
+# The RTL joins scan_in[i] to lane 0 and each lane to the next, and the
+# top's own flops follow lane 3.
+TOP_ORDER = ["u_lane0", "u_lane1", "u_lane2", "u_lane3", "top"]
+
+
+def check_top_order(chains):
+    for chain, traced in chains.items():
+        order = [name for name, _ in traced["segments"]]
+        if order != TOP_ORDER:
+            raise GateFailure(f"chain {chain} runs through {', '.join(order)}, "
+                              f"expected {', '.join(TOP_ORDER)}")
 
 
 # ---------------------------------------------------------------------------
@@ -245,6 +264,8 @@ def main():
 
         chains, netlist = trace(options.database, folder, level, lane_chains)
         netlists.insert(0, netlist)
+        if options.level == "top":
+            check_top_order(chains)
         if options.report:
             compare_with_flow(chains, options.report)
         if options.skip:
@@ -257,9 +278,9 @@ def main():
         lengths = []
         for chain in range(CHAINS):
             text = str(chains[chain]["length"])
-            lanes = chains[chain]["lanes"]
-            if lanes:
-                text += f" ({chains[chain]['own']} + {' + '.join(map(str, lanes))})"
+            segments = chains[chain]["segments"]
+            if len(segments) > 1:
+                text += f" ({' + '.join(str(length) for _, length in segments)})"
             lengths.append(text)
         return (f"{level}: chains 0 to 3 return their patterns after exactly "
                 f"{', '.join(lengths)} shifts ({options.simulator}, build {build:.0f} s, "
