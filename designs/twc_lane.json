@@ -70,7 +70,8 @@
       "+test=reset_ring",
       "+test=ring",
       "+test=seams",
-      "+test=settings"
+      "+test=settings",
+      "+test=scoring"
     ]
   },
   "spec": "doc/specification.rst",

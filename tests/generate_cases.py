@@ -19,7 +19,7 @@ sys.path.insert(0, str(ROOT / "model"))
 from twc_image import Print  # noqa: E402
 from twc_model import (BEATS, BIN_PIXELS, BINS, FIRST_INVALID, LANES, LINE_PERIOD,  # noqa: E402
                        PIXELS, PREFETCH_LEAD, READY_CYCLES, REFERENCE_MARGIN, TAP_PIXELS,
-                       TRACEBACK_DELAY, Registers, compare, geometry, simulate)
+                       TRACEBACK_DELAY, Registers, bins, compare, geometry, simulate)
 from twc_traffic import Traffic  # noqa: E402
 
 PACKAGE = ROOT / "rtl" / "twc_pkg.sv"
@@ -427,6 +427,12 @@ SUMMARY_GAP = 516
 SCORING_SECOND = FIRST_INVALID + BINS + 2
 SCORING_LEVEL = 8
 
+# Scoring case, tie lines: first row, lines before each tie, and the pause
+# after a tie that lets its own traceback set its offset
+TIE_FIRST_ROW = 24
+TIE_LEAD = (8, 4)
+TIE_PAUSE = 5100
+
 # Reference case: last full-rate lines, then slow lines as (offset, late reference)
 RUN_END_FIRST = 32
 SLOW_FIRST = RUN_END_FIRST + 4
@@ -439,6 +445,26 @@ FAST_LINES = 12
 # sits midway between the two limits, 12 cycles from each.
 SLOW_LATE_DELAY = (geometry(WINDOW).compare_delay - PREFETCH_LEAD - (BEATS - 1)
                    - (REFERENCE_MARGIN + TRACEBACK_DELAY) // 2)
+
+# Reference case, slow lines whose top row is written exactly at the prefetch
+# point and one cycle after it. The slot's flag from 16 lines earlier must be
+# clear by then, or the later line reads as written once its tag arrives.
+# Full-rate lines lead up to them, and the last of these move the offset up.
+# The late row falls in ring slot 1.
+EDGE_LEAD = 9
+EDGE_RAISED = 3
+EDGE_FIRST = SLOW_FIRST + len(SLOW_LINES) + FAST_LINES + EDGE_LEAD
+EDGE_LINES = (0, 1)
+EDGE_DELAY = (geometry(WINDOW).compare_delay - PREFETCH_LEAD - REFERENCE_MARGIN
+              - (BEATS - 1))
+
+# Reference case, a full-rate run in which a traceback made at a line start
+# is the one that a compare takes. Period STALL has no reference line and
+# the next one is late, so the compare of line STALL - 6 takes the traceback
+# of period STALL. Its offset steps up from that of the line before.
+STALL_FIRST = EDGE_FIRST + len(EDGE_LINES)
+STALL = STALL_FIRST + 9
+STALL_LATE_GAP = 40
 
 
 def ring_at(clk_cycle):
@@ -606,8 +632,44 @@ def purpose_reference(case, base, variants):
     if not stale or not late_valid or len(fast_valid) < 8:
         raise ValueError(f"reference: stale {stale}, late and valid {late_valid}, "
                          f"702 {fast_valid}")
+
+    # Top row at the prefetch point is written, one cycle later it is not,
+    # and the slot held a written line 16 earlier
+    references = sorted(case.traffic.stimulus.reference, key=lambda burst: burst.start)
+    starts = sorted(burst.start for burst in case.traffic.stimulus.capture if burst.sol)
+    for index, delay in enumerate(EDGE_LINES):
+        number = EDGE_FIRST + index
+        top = number + half + 1
+        expected = f"row {top} unwritten" if delay else ""
+        offsets = {lane.offset for lane in lines[number].lanes}
+        if reasons[number] != expected or (not delay and offsets != {half}):
+            raise ValueError(f"reference: line {number} is '{reasons[number]}' at offsets "
+                             f"{sorted(offsets)}, not '{expected or 'valid'}'")
+        period = top - 16 - 3
+        earlier = [burst for burst in references
+                   if starts[period] <= burst.start < starts[period + 1]]
+        if len(earlier) != 1 or \
+                earlier[0].start + BEATS - 1 + REFERENCE_MARGIN > starts[period + 1]:
+            raise ValueError(f"reference: row {top - 16} of slot {top % 16} is not written")
+
+    # The line after the stall takes the traceback of the stall period, and
+    # its offset differs from the line before it
+    taken, before = lines[STALL - 6], lines[STALL - 7]
+    if reasons[STALL - 6] != "" or reasons[STALL - 7] != "" or \
+            any(a.offset == b.offset for a, b in zip(taken.lanes, before.lanes)):
+        raise ValueError(f"reference: lines {STALL - 7} and {STALL - 6} are "
+                         f"'{reasons[STALL - 7]}' and '{reasons[STALL - 6]}' with offsets "
+                         f"{[lane.offset for lane in before.lanes]} and "
+                         f"{[lane.offset for lane in taken.lanes]}")
+    compare = taken.start + base.geometry.compare_delay - PREFETCH_LEAD
+    used = [event for _, event, _, _ in base.tracebacks if event + TRACEBACK_DELAY <= compare]
+    if used[-1] != starts[STALL + 1]:
+        raise ValueError(f"reference: line {STALL - 6} takes the traceback of cycle "
+                         f"{used[-1]}, not of the line start at {starts[STALL + 1]}")
     return (f"line {last} '{reasons[last] or 'valid'}', unwritten rows in lines {stale}, "
-            f"{len(fast_valid)} valid at 702 cycles")
+            f"{len(fast_valid)} valid at 702 cycles, top row at the prefetch point "
+            f"in line {EDGE_FIRST}, one cycle late in line {EDGE_FIRST + 1}, "
+            f"line-start traceback in line {STALL - 6}")
 
 
 def line_map(case, line, offsets, thresholds):
@@ -667,6 +729,8 @@ def purpose_scoring(case, base, variants):
 
     covered = set()
     for line in base.lines:
+        if line.number >= SCORING_SECOND + BINS + 2:
+            continue
         if not all(lane.valid and lane.offset == 0 for lane in line.lanes):
             continue
         second = line.number >= SCORING_SECOND
@@ -678,7 +742,22 @@ def purpose_scoring(case, base, variants):
                 covered.add((low // (LANES * BIN_PIXELS), side, second))
     if len(covered) != 4 * BINS:
         raise ValueError(f"scoring: {len(covered)} of {4 * BINS} bin sides covered")
-    return f"{len(covered)} bin sides, every line at offset 0"
+
+    # Each tie line costs the same at -1 and +1, less at both than at 0, and
+    # takes -1 in every lane
+    captures = {burst.start: burst for burst in case.traffic.stimulus.capture}
+    references = sorted(case.traffic.stimulus.reference, key=lambda burst: burst.start)
+    lines = {line.number: line for line in base.lines}
+    for number in case.ties:
+        line = lines[number]
+        capture = bins(captures[line.start].pixels)
+        costs = [np.abs(capture - bins(references[number + k - 3].pixels)).sum(axis=1)
+                 for k in (-1, 0, 1)]
+        if np.any(costs[0] != costs[2]) or np.any(costs[0] >= costs[1]):
+            raise ValueError(f"scoring: tie line {number} costs {costs}")
+        if not all(lane.valid and lane.offset == -1 for lane in line.lanes):
+            raise ValueError(f"scoring: tie line {number} is not valid at offset -1")
+    return f"{len(covered)} bin sides, every line at offset 0, ties at lines {case.ties}"
 
 
 def purpose_commit(case, base, variants):
@@ -805,6 +884,28 @@ def case_reference(seed):
         values[number] = 0
         start += 702 if index else SLOW_SPACING
         lines.add(number, start, defects=random_defects(rng), reference_delay=rng.randint(0, 60))
+
+    # Top row written at the prefetch point, then one cycle after it
+    for number in range(EDGE_FIRST - EDGE_LEAD, EDGE_FIRST):
+        values[number] = half if number >= EDGE_FIRST - EDGE_RAISED else 0
+        start += LINE_PERIOD
+        lines.add(number, start, defects=random_defects(rng))
+    for index, delay in enumerate(EDGE_LINES):
+        number = EDGE_FIRST + index
+        values[number] = half
+        start += SLOW_SPACING
+        lines.add(number, start, defects=random_defects(rng), reference_delay=EDGE_DELAY + delay)
+
+    # Traceback of a line-start event taken by a compare
+    for number in range(STALL_FIRST, STALL + 3):
+        values[number] = 0 if number < STALL - 6 else 1
+        start += SLOW_SPACING if number == STALL_FIRST else LINE_PERIOD
+        options = {}
+        if number == STALL:
+            options["reference"] = False
+        if number == STALL + 1:
+            options["reference_delay"] = LINE_PERIOD - STALL_LATE_GAP - (BEATS - 1)
+        lines.add(number, start, defects=random_defects(rng), **options)
     finish(case, start)
     return case
 
@@ -1017,6 +1118,12 @@ def raised_bins(row):
     return defects
 
 
+def tie_defects(row):
+    """The bin that row r+1 raises and row r does not, in every tap."""
+    count = row - FIRST_INVALID
+    return [(tap_start(lane) + count * BIN_PIXELS, BIN_PIXELS, 1) for lane in range(LANES)]
+
+
 def case_scoring(seed):
     # Rows that differ from their neighbours in a single bin by 16, with a
     # penalty of 0, so that any capture bin read 16 or more off moves an
@@ -1029,8 +1136,30 @@ def case_scoring(seed):
     lines = Lines(case, noise=0, row_defects=raised_bins)
     count = SCORING_SECOND + BINS + 2
     for number in range(count):
-        lines.add(number, FIRST_LINE + number * LINE_PERIOD)
-    finish(case, FIRST_LINE + (count - 1) * LINE_PERIOD)
+        start = FIRST_LINE + number * LINE_PERIOD
+        lines.add(number, start)
+
+    # Tie lines. Offsets -1 and +1 cost the same and the lattice is even
+    # about offset 0, so the tie rule gives -1. An upper neighbour read even
+    # one too high gives +1. Every tie is followed by a pause or ends the
+    # run, so it takes its offset from its own traceback. A pause also keeps
+    # the passes above apart from the lines that follow.
+    ties = Lines(case, row_base=TIE_FIRST_ROW - count, noise=0, row_defects=raised_bins)
+    number = count
+    case.ties = []
+    start += TIE_PAUSE - LINE_PERIOD
+    for lead in TIE_LEAD:
+        for _ in range(lead):
+            start += LINE_PERIOD
+            ties.add(number, start)
+            number += 1
+        start += LINE_PERIOD
+        ties.add(number, start, offset=-1, defects=tie_defects(ties.row_base + number))
+        case.ties.append(number)
+        number += 1
+        if len(case.ties) < len(TIE_LEAD):
+            start += TIE_PAUSE - LINE_PERIOD
+    finish(case, start)
     return case
 
 
