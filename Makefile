@@ -12,7 +12,7 @@ export PROJECT_ROOT NUM_CORES
 
 .PHONY: ci ci-function ci-flow signoff lane-build lane-signoff lane-utilization top-build top-signoff gate-signoff-final lane-synth lane-floorplan lane-place lane-cts lane-global-route lane-views lane-views-check-bad lane-early \
         lane-check lane-size lane-check-bad lane-ci lane-clean \
-        lane-detail-route lane-antennas lane-eco lane-final lane-gds FORCE
+        lane-detail-route lane-eco lane-final lane-gds FORCE
 
 # A recipe that fails leaves no half-written target behind.
 .DELETE_ON_ERROR:
@@ -203,22 +203,18 @@ $(LANE_STAMPS)/detail_route.sha256: $(LANE_STAMPS)/global_route.sha256 flow/lane
 $(LANE_BUILD)/10_detail_route.odb: $(LANE_STAMPS)/detail_route.sha256 | $(LANE_BUILD)/9_global_route.odb
 	$(LANE_STAGE) $(LANE_BUILD) detail_route flow/lane/detail_route.tcl
 
-lane-antennas: $(LANE_BUILD)/11_antennas.odb
-
-$(LANE_STAMPS)/antennas.sha256: $(LANE_STAMPS)/detail_route.sha256 flow/lane/antennas.tcl $(LANE_TCL) $(LANE_SDC) FORCE
-	+@$(call content_stamp,$(TOOL_VERSIONS))
-
-$(LANE_BUILD)/11_antennas.odb: $(LANE_STAMPS)/antennas.sha256 | $(LANE_BUILD)/10_detail_route.odb
-	$(LANE_STAGE) $(LANE_BUILD) antennas flow/lane/antennas.tcl
-
 # The ECO stage repairs timing and electrical misses on the routed lane
-# with extracted parasitics, and routes only what it changed.
+# with extracted parasitics, routes only what it changed and repairs the
+# antennas. Its parasitics are extracted in a session of their own first.
 lane-eco: $(LANE_BUILD)/12_eco.odb
 
-$(LANE_STAMPS)/eco.sha256: $(LANE_STAMPS)/antennas.sha256 flow/lane/eco.tcl flow/lane/parasitics.tcl $(LANE_TCL) $(LANE_SDC) FORCE
+$(LANE_STAMPS)/eco.sha256: $(LANE_STAMPS)/detail_route.sha256 flow/lane/eco.tcl flow/lane/extract.tcl \
+        flow/lane/parasitics.tcl $(LANE_TCL) $(LANE_SDC) FORCE
 	+@$(call content_stamp,$(TOOL_VERSIONS))
 
-$(LANE_BUILD)/12_eco.odb: $(LANE_STAMPS)/eco.sha256 | $(LANE_BUILD)/11_antennas.odb
+$(LANE_BUILD)/12_eco.odb: $(LANE_STAMPS)/eco.sha256 | $(LANE_BUILD)/10_detail_route.odb
+	LANE_SPEF_PREFIX=$(LANE_BUILD)/eco/before $(LANE_STAGE) $(LANE_BUILD) eco_extract flow/lane/extract.tcl \
+	    $(LANE_BUILD)/10_detail_route.odb
 	$(LANE_STAGE) $(LANE_BUILD) eco flow/lane/eco.tcl
 
 # ---------------------------------------------------------------------------

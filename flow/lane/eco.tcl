@@ -1,11 +1,11 @@
 # ===========================================================================
-# eco.tcl    Timing and electrical repair on the routed lane
+# eco.tcl    Timing, electrical and antenna repair on the routed lane
 # ===========================================================================
 
 source [file join $::env(PROJECT_ROOT) flow/lane/lane.tcl]
 source [file join $::env(PROJECT_ROOT) flow/lane/parasitics.tcl]
 set ::clock_tree_built 1
-load_lane_stage 11_antennas
+load_lane_stage 10_detail_route
 
 set report_dir [file join $build_dir reports]
 set eco_dir    [file join $build_dir eco]
@@ -22,8 +22,11 @@ set_input_delay {*}$main_edge -min 0.1 [get_ports scan_en]
 # ---------------------------------------------------------------------------
 # Extracted timing before the repair
 # ---------------------------------------------------------------------------
+# The SPEFs come from extract.tcl, run on the same database just before.
 
-extract_lane_parasitics [file join $eco_dir before]
+foreach corner {slow fast} {
+    read_spef -corner $corner [file join $eco_dir before_$corner.spef]
+}
 puts "routed lane, extracted, before repair"
 report_corner slow
 report_corner fast
