@@ -12,7 +12,7 @@ export PROJECT_ROOT NUM_CORES
 
 .PHONY: ci ci-function ci-flow signoff lane-build lane-signoff lane-utilization top-build top-signoff gate-signoff-final lane-synth lane-floorplan lane-place lane-cts lane-global-route lane-views lane-views-check-bad lane-early \
         lane-check lane-size lane-check-bad lane-ci lane-clean \
-        lane-detail-route lane-eco lane-final lane-gds FORCE
+        lane-detail-route lane-eco lane-antennas lane-final lane-gds FORCE
 
 # A recipe that fails leaves no half-written target behind.
 .DELETE_ON_ERROR:
@@ -204,8 +204,9 @@ $(LANE_BUILD)/10_detail_route.odb: $(LANE_STAMPS)/detail_route.sha256 | $(LANE_B
 	$(LANE_STAGE) $(LANE_BUILD) detail_route flow/lane/detail_route.tcl
 
 # The ECO stage repairs timing and electrical misses on the routed lane
-# with extracted parasitics, routes only what it changed and repairs the
-# antennas. Its parasitics are extracted in a session of their own first.
+# with extracted parasitics and routes only what it changed. Its
+# parasitics are extracted in a session of their own first, and the
+# antenna stage follows in another.
 lane-eco: $(LANE_BUILD)/12_eco.odb
 
 $(LANE_STAMPS)/eco.sha256: $(LANE_STAMPS)/detail_route.sha256 flow/lane/eco.tcl flow/lane/extract.tcl \
@@ -217,6 +218,14 @@ $(LANE_BUILD)/12_eco.odb: $(LANE_STAMPS)/eco.sha256 | $(LANE_BUILD)/10_detail_ro
 	    $(LANE_BUILD)/10_detail_route.odb
 	$(LANE_STAGE) $(LANE_BUILD) eco flow/lane/eco.tcl
 
+lane-antennas: $(LANE_BUILD)/13_antennas.odb
+
+$(LANE_STAMPS)/antennas.sha256: $(LANE_STAMPS)/eco.sha256 flow/lane/antennas.tcl $(LANE_TCL) $(LANE_SDC) FORCE
+	+@$(call content_stamp,$(TOOL_VERSIONS))
+
+$(LANE_BUILD)/13_antennas.odb: $(LANE_STAMPS)/antennas.sha256 | $(LANE_BUILD)/12_eco.odb
+	$(LANE_STAGE) $(LANE_BUILD) antennas flow/lane/antennas.tcl
+
 # ---------------------------------------------------------------------------
 # Lane hand-off files
 # ---------------------------------------------------------------------------
@@ -227,10 +236,10 @@ LANE_FINAL := $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.v $(LANE_BUILD)/final_
 
 lane-final: $(LANE_FINAL)
 
-$(LANE_STAMPS)/final.sha256: $(LANE_STAMPS)/eco.sha256 flow/lane/finish.tcl flow/lane/parasitics.tcl $(LANE_TCL) $(LANE_SDC) FORCE
+$(LANE_STAMPS)/final.sha256: $(LANE_STAMPS)/antennas.sha256 flow/lane/finish.tcl flow/lane/parasitics.tcl $(LANE_TCL) $(LANE_SDC) FORCE
 	+@$(call content_stamp,$(TOOL_VERSIONS))
 
-$(LANE_FINAL) &: $(LANE_STAMPS)/final.sha256 | $(LANE_BUILD)/12_eco.odb
+$(LANE_FINAL) &: $(LANE_STAMPS)/final.sha256 | $(LANE_BUILD)/13_antennas.odb
 	$(LANE_STAGE) $(LANE_BUILD) finish flow/lane/finish.tcl
 
 LANE_SRAM_NAMES := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist

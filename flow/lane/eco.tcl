@@ -134,37 +134,23 @@ global_route -end_incremental -allow_congestion \
 global_connect
 
 # ---------------------------------------------------------------------------
-# Routing and antennas
+# Routing
 # ---------------------------------------------------------------------------
+# Diodes follow in a session of its own: with this session's congested
+# guides the router refuses a second run (DRT-0352).
 
-proc route_lane {round} {
-    global report_dir
-    detailed_route \
-        -output_drc [file join $report_dir eco_drc_$round.rpt] \
-        -droute_end_iter 64 \
-        -or_seed 1 \
-        -verbose 1
-}
-
-route_lane 0
-for {set round 1} {$round <= 3} {incr round} {
-    set violations [check_antennas -report_file [file join $report_dir eco_antennas_$round.rpt]]
-    puts "antenna nets before round $round: $violations"
-    if {$violations == 0} break
-    repair_antennas -iterations 3 -ratio_margin 20
-    global_connect
-    route_lane $round
-}
-
-filler_placement {sg13g2_fill_1 sg13g2_fill_2}
-global_connect
+detailed_route \
+    -output_drc [file join $report_dir eco_drc.rpt] \
+    -droute_end_iter 64 \
+    -or_seed 1 \
+    -verbose 1
 
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 
-set left [check_antennas -report_file [file join $report_dir eco_antennas_after.rpt]]
-puts "antenna nets left: $left"
+set left [check_antennas -report_file [file join $report_dir eco_antennas.rpt]]
+puts "antenna nets after the ECO route: $left"
 if {![design_is_routed]} {
     error "the lane has unrouted nets"
 }

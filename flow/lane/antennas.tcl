@@ -1,0 +1,47 @@
+# ===========================================================================
+# antennas.tcl    Diodes on the routed lane and a second route
+# ===========================================================================
+
+source [file join $::env(PROJECT_ROOT) flow/lane/lane.tcl]
+set ::clock_tree_built 1
+load_lane_stage 12_eco
+
+set report_dir [file join $build_dir reports]
+set_thread_count $::env(NUM_CORES)
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# ---------------------------------------------------------------------------
+# Diodes
+# ---------------------------------------------------------------------------
+# Each round places diodes beside the gates that the router's wires leave
+# over the ratio and routes again; only the nets with new diodes change.
+# The fillers go in once the last round is routed.
+
+for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas -report_file [file join $report_dir antennas_round_$round.rpt]]
+    puts "antenna nets before round $round: $violations"
+    if {$violations == 0} break
+    repair_antennas -iterations 1 -ratio_margin 20
+    global_connect
+    detailed_route \
+        -output_drc [file join $report_dir antennas_drc_$round.rpt] \
+        -droute_end_iter 64 \
+        -or_seed 1 \
+        -verbose 1
+}
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+global_connect
+
+# ---------------------------------------------------------------------------
+# Checks and reports
+# ---------------------------------------------------------------------------
+
+set left [check_antennas -report_file [file join $report_dir antennas_after.rpt]]
+puts "antenna nets left: $left"
+if {![design_is_routed]} {
+    error "the lane has unrouted nets"
+}
+check_placement -verbose
+check_supplies
+report_design_area
+save_lane_stage 13_antennas
