@@ -19,6 +19,26 @@ off: the misses stand in `signoff/pending` and below.
 
 ![Routed lane: SRAM column on the west with its two pair channels, logic column on the east](runs/lane_route.png)
 
+## State of the last pass
+
+The lane was rebuilt from the floorplan on a new outline of 1,170.24 x
+1,610.28 um (five rows fewer, for 52% on the plan's basis from the routed
+cell area of `lane_route_2`), with the bus plan's early port budgets in
+its SDC and `signoff/twc_lane.toml`, wire capacitance scaled per corner
+as sign-off does (1.12 slow, 0.88 fast), clock nets split to at most
+eight loads, and a scripted ECO stage after detailed routing
+(`flow/lane/extract.tcl`, `eco.tcl`, then `antennas.tcl`). Figures of
+that build (commit 377cf06, `make lane-gds lane-views`): detailed route
+0 violations after 29 passes; ECO from -0.758 to +0.105 ns setup at slow
+with 127 changed cells; antennas 54 nets to 0 after two rounds (70
+diodes); cell area 532,991 um2, 52.9% on the plan's basis (74.7% on
+sign-off's). A partial sign-off run (`--only
+parasitics,slack,electrical,antenna,corners`) then read setup -0.278 ns
+on one endpoint, hold +0.049 ns, no antenna net, and 3 SRAM address pins
+over the slew limit. The whole sign-off runs, the top on the new lane
+views, flat timing and netlist latency were not rerun on this build, so
+the table below still gives the figures of the earlier builds.
+
 ## Targets and results
 
 The table gives each target of the specification against what was
