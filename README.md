@@ -11,7 +11,7 @@ level (`twc_top`).
 
 The RTL is frozen at commit c889140, the last commit that changed `rtl/` or
 `tb/`. Both levels are routed to GDS. The lane is routed on its frozen outline of
-1,170.24 x 1,629.18 um and has had one whole `signoff run`. The top was
+1,170.24 x 1,629.18 um and has had one whole `signoff run`; it has since been rebuilt on a new outline (see the next section). The top was
 routed first on views of the placed lane (run `top_route_1`), then rebuilt,
 routed and streamed out on the routed lane's views and GDS (run
 `top_route_2`) and given one whole `signoff run`. The design is not signed
