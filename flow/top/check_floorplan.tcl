@@ -79,8 +79,10 @@ if {[$box2 xMin] != [$box0 xMin] || [$box3 xMin] != [$box1 xMin]} {
 
 set band [um [expr {min([$box0 yMin], [$box1 yMin]) - [$die yMin]}]]
 puts [format "south band      %.2f um" $band]
-if {$band < 255.0 || $band > 345.0} {
-    fault [format "south band is %.2f um, more than 15%% off 300 um" $band]
+# The band takes what the ratio of 1.5 leaves above the two lane rows, so
+# it grows as the lane shrinks: the 52% lane outline leaves about 352 um.
+if {$band < 255.0 || $band > 360.0} {
+    fault [format "south band is %.2f um, outside 255 to 360 um" $band]
 }
 
 # ----------------------------------------------------------------------------
