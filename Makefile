@@ -203,28 +203,49 @@ $(LANE_STAMPS)/detail_route.sha256: $(LANE_STAMPS)/global_route.sha256 flow/lane
 $(LANE_BUILD)/10_detail_route.odb: $(LANE_STAMPS)/detail_route.sha256 | $(LANE_BUILD)/9_global_route.odb
 	$(LANE_STAGE) $(LANE_BUILD) detail_route flow/lane/detail_route.tcl
 
-# The ECO stage repairs timing and electrical misses on the routed lane
-# with extracted parasitics and routes only what it changed. Its
-# parasitics are extracted in a session of their own first, and the
-# antenna stage follows in another.
-lane-eco: $(LANE_BUILD)/12_eco.odb
+# Two ECO rounds repair timing and electrical misses on the routed lane
+# with extracted parasitics and route only what they changed: one after
+# detailed routing, one after the first round's diodes. Each round's
+# parasitics are extracted in a session of their own first, and its
+# antenna stage follows in another. ECO_SLACK picks the paths whose slow
+# edges get repeaters; ECO_SETUP_MARGIN is the resizer's setup margin.
+LANE_ECO_SETTINGS := ECO_SLACK=0.3 ECO_SETUP_MARGIN=0.2
+
+lane-eco: $(LANE_BUILD)/12_eco.odb $(LANE_BUILD)/14_eco.odb
 
 $(LANE_STAMPS)/eco.sha256: $(LANE_STAMPS)/detail_route.sha256 flow/lane/eco.tcl flow/lane/extract.tcl \
         flow/lane/parasitics.tcl $(LANE_TCL) $(LANE_SDC) FORCE
-	+@$(call content_stamp,$(TOOL_VERSIONS))
+	+@$(call content_stamp,$(TOOL_VERSIONS) $(LANE_ECO_SETTINGS))
 
 $(LANE_BUILD)/12_eco.odb: $(LANE_STAMPS)/eco.sha256 | $(LANE_BUILD)/10_detail_route.odb
-	LANE_SPEF_PREFIX=$(LANE_BUILD)/eco/before $(LANE_STAGE) $(LANE_BUILD) eco_extract flow/lane/extract.tcl \
+	LANE_SPEF_PREFIX=$(LANE_BUILD)/eco/10_detail_route $(LANE_STAGE) $(LANE_BUILD) eco_extract flow/lane/extract.tcl \
 	    $(LANE_BUILD)/10_detail_route.odb
-	$(LANE_STAGE) $(LANE_BUILD) eco flow/lane/eco.tcl
+	$(LANE_ECO_SETTINGS) ECO_INPUT=10_detail_route ECO_OUTPUT=12_eco LANE_SPEF_PREFIX=$(LANE_BUILD)/eco/10_detail_route \
+	    $(LANE_STAGE) $(LANE_BUILD) eco flow/lane/eco.tcl
 
-lane-antennas: $(LANE_BUILD)/13_antennas.odb
+lane-antennas: $(LANE_BUILD)/13_antennas.odb $(LANE_BUILD)/15_antennas.odb
 
 $(LANE_STAMPS)/antennas.sha256: $(LANE_STAMPS)/eco.sha256 flow/lane/antennas.tcl $(LANE_TCL) $(LANE_SDC) FORCE
 	+@$(call content_stamp,$(TOOL_VERSIONS))
 
 $(LANE_BUILD)/13_antennas.odb: $(LANE_STAMPS)/antennas.sha256 | $(LANE_BUILD)/12_eco.odb
-	$(LANE_STAGE) $(LANE_BUILD) antennas flow/lane/antennas.tcl
+	ANTENNA_INPUT=12_eco ANTENNA_OUTPUT=13_antennas $(LANE_STAGE) $(LANE_BUILD) antennas flow/lane/antennas.tcl
+
+$(LANE_STAMPS)/eco2.sha256: $(LANE_STAMPS)/antennas.sha256 flow/lane/eco.tcl flow/lane/extract.tcl \
+        flow/lane/parasitics.tcl $(LANE_TCL) $(LANE_SDC) FORCE
+	+@$(call content_stamp,$(TOOL_VERSIONS) $(LANE_ECO_SETTINGS))
+
+$(LANE_BUILD)/14_eco.odb: $(LANE_STAMPS)/eco2.sha256 | $(LANE_BUILD)/13_antennas.odb
+	LANE_SPEF_PREFIX=$(LANE_BUILD)/eco/13_antennas $(LANE_STAGE) $(LANE_BUILD) eco2_extract flow/lane/extract.tcl \
+	    $(LANE_BUILD)/13_antennas.odb
+	$(LANE_ECO_SETTINGS) ECO_INPUT=13_antennas ECO_OUTPUT=14_eco LANE_SPEF_PREFIX=$(LANE_BUILD)/eco/13_antennas \
+	    $(LANE_STAGE) $(LANE_BUILD) eco2 flow/lane/eco.tcl
+
+$(LANE_STAMPS)/antennas2.sha256: $(LANE_STAMPS)/eco2.sha256 flow/lane/antennas.tcl $(LANE_TCL) $(LANE_SDC) FORCE
+	+@$(call content_stamp,$(TOOL_VERSIONS))
+
+$(LANE_BUILD)/15_antennas.odb: $(LANE_STAMPS)/antennas2.sha256 | $(LANE_BUILD)/14_eco.odb
+	ANTENNA_INPUT=14_eco ANTENNA_OUTPUT=15_antennas $(LANE_STAGE) $(LANE_BUILD) antennas2 flow/lane/antennas.tcl
 
 # ---------------------------------------------------------------------------
 # Lane hand-off files
@@ -236,10 +257,10 @@ LANE_FINAL := $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.v $(LANE_BUILD)/final_
 
 lane-final: $(LANE_FINAL)
 
-$(LANE_STAMPS)/final.sha256: $(LANE_STAMPS)/antennas.sha256 flow/lane/finish.tcl flow/lane/parasitics.tcl $(LANE_TCL) $(LANE_SDC) FORCE
+$(LANE_STAMPS)/final.sha256: $(LANE_STAMPS)/antennas2.sha256 flow/lane/finish.tcl flow/lane/parasitics.tcl $(LANE_TCL) $(LANE_SDC) FORCE
 	+@$(call content_stamp,$(TOOL_VERSIONS))
 
-$(LANE_FINAL) &: $(LANE_STAMPS)/final.sha256 | $(LANE_BUILD)/13_antennas.odb
+$(LANE_FINAL) &: $(LANE_STAMPS)/final.sha256 | $(LANE_BUILD)/15_antennas.odb
 	$(LANE_STAGE) $(LANE_BUILD) finish flow/lane/finish.tcl
 
 LANE_SRAM_NAMES := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist

@@ -2,9 +2,12 @@
 # antennas.tcl    Diodes on the routed lane and a second route
 # ===========================================================================
 
+# ANTENNA_INPUT is the stage of an ECO round, ANTENNA_OUTPUT the stage saved.
+
 source [file join $::env(PROJECT_ROOT) flow/lane/lane.tcl]
 set ::clock_tree_built 1
-load_lane_stage 12_eco
+set antenna_output $::env(ANTENNA_OUTPUT)
+load_lane_stage $::env(ANTENNA_INPUT)
 
 set report_dir [file join $build_dir reports]
 set_thread_count $::env(NUM_CORES)
@@ -18,13 +21,13 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # The fillers go in once the last round is routed.
 
 for {set round 1} {$round <= 3} {incr round} {
-    set violations [check_antennas -report_file [file join $report_dir antennas_round_$round.rpt]]
+    set violations [check_antennas -report_file [file join $report_dir ${antenna_output}_round_$round.rpt]]
     puts "antenna nets before round $round: $violations"
     if {$violations == 0} break
     repair_antennas -iterations 1 -ratio_margin 20
     global_connect
     detailed_route \
-        -output_drc [file join $report_dir antennas_drc_$round.rpt] \
+        -output_drc [file join $report_dir ${antenna_output}_drc_$round.rpt] \
         -droute_end_iter 64 \
         -or_seed 1 \
         -verbose 1
@@ -36,7 +39,7 @@ global_connect
 # Checks and reports
 # ---------------------------------------------------------------------------
 
-set left [check_antennas -report_file [file join $report_dir antennas_after.rpt]]
+set left [check_antennas -report_file [file join $report_dir ${antenna_output}_after.rpt]]
 puts "antenna nets left: $left"
 if {![design_is_routed]} {
     error "the lane has unrouted nets"
@@ -44,4 +47,4 @@ if {![design_is_routed]} {
 check_placement -verbose
 check_supplies
 report_design_area
-save_lane_stage 13_antennas
+save_lane_stage $antenna_output

@@ -1,15 +1,19 @@
 # ===========================================================================
-# eco.tcl    Timing, electrical and antenna repair on the routed lane
+# eco.tcl    Timing and electrical repair on the routed lane
 # ===========================================================================
+
+# One ECO round: ECO_INPUT is the routed stage, LANE_SPEF_PREFIX the SPEFs
+# that extract.tcl wrote from it, ECO_OUTPUT the stage saved. The lane
+# takes two rounds, one after detailed routing and one after the diodes.
 
 source [file join $::env(PROJECT_ROOT) flow/lane/lane.tcl]
 source [file join $::env(PROJECT_ROOT) flow/lane/parasitics.tcl]
 set ::clock_tree_built 1
-load_lane_stage 10_detail_route
+set eco_input  $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+load_lane_stage $eco_input
 
 set report_dir [file join $build_dir reports]
-set eco_dir    [file join $build_dir eco]
-file mkdir $eco_dir
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set_thread_count $::env(NUM_CORES)
@@ -25,14 +29,14 @@ set_input_delay {*}$main_edge -min 0.1 [get_ports scan_en]
 # The SPEFs come from extract.tcl, run on the same database just before.
 
 foreach corner {slow fast} {
-    read_spef -corner $corner [file join $eco_dir before_$corner.spef]
+    read_spef -corner $corner $::env(LANE_SPEF_PREFIX)_$corner.spef
 }
-puts "routed lane, extracted, before repair"
+puts "routed lane $eco_input, extracted, before repair"
 report_corner slow
 report_corner fast
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -corner slow -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 3 > [file join $report_dir eco_setup_before.rpt]
+    -fields {slew cap fanout} -digits 3 > [file join $report_dir ${eco_output}_setup_before.rpt]
 
 # ---------------------------------------------------------------------------
 # Snapshot
@@ -57,17 +61,76 @@ foreach net [$block getNets] {
 }
 
 # ---------------------------------------------------------------------------
-# Repair
+# Repeaters chosen from the extracted timing
 # ---------------------------------------------------------------------------
-# Unchanged nets keep their extracted parasitics. Wide clock nets and the
-# buffers of the placement repair are the main targets: long nets driven
-# by sg13g2_buf_1 carry most of the slow-corner setup misses.
+# The resizer re-estimates every net that it touches from wire-load models
+# (EST-0027), which leave out the wire. A resized driver of a long net
+# then looks fast: on the rebuilt lane an and2_2 that drives a 1 mm net of
+# 278 fF read +0.105 ns in the first round and -0.278 ns once extracted.
+# So the slow edges are chosen here from the extracted figures, before any
+# change: each cell output on a path within ECO_SLACK of failing at the
+# slow corner whose slew exceeds 0.5 ns gets a sg13g2_buf_8 beside it that
+# takes over its loads, and each SRAM input whose slew exceeds 0.45 ns
+# (its limit is 0.595 ns) gets a sg13g2_buf_4 of its own beside the pin.
 
 remove_fillers
 global_route -start_incremental
 
+set eco_slack $::env(ECO_SLACK)
+set slow_drivers {}
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 400 \
+                      -endpoint_path_count 1 -slack_max $eco_slack] {
+    foreach pin [[$path_end path] pins] {
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+        set slew [get_property $pin slew_max]
+        if {$slew > 0.5} {
+            dict set slow_drivers [get_full_name $pin] $slew
+        }
+    }
+}
+set sram_pins {}
+foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        set slew [get_property $pin slew_max]
+        if {$slew > 0.45} {
+            dict set sram_pins [get_full_name $pin] $slew
+        }
+    }
+}
+
+proc pin_location {pin_name} {
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    lassign [$iterm getAvgXY] ok x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+set repeater 0
+dict for {pin_name slew} $slow_drivers {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    puts [format "repeater after %s (slew %.3f ns), net %s" $pin_name $slew [get_full_name $net]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [pin_location $pin_name] \
+        -buffer_name ${eco_output}_repeater_$repeater -net_name ${eco_output}_repeater_net_$repeater
+    incr repeater
+}
+dict for {pin_name slew} $sram_pins {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    puts [format "repeater before %s (slew %.3f ns), net %s" $pin_name $slew [get_full_name $net]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin_name] \
+        -location [pin_location $pin_name] \
+        -buffer_name ${eco_output}_repeater_$repeater -net_name ${eco_output}_repeater_net_$repeater
+    incr repeater
+}
+puts "repeaters inserted: $repeater"
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+# Unchanged nets keep their extracted parasitics. The setup margin covers
+# part of the wire that the re-estimated nets leave out.
+
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.10 -repair_tns 100
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 
 puts "after repair, before legalization"
@@ -130,7 +193,7 @@ puts "cells new or changed: [dict size $changed_cells], nets to route again: $re
 # The incremental route counts the wires that stay as blockages, so a few
 # congested cells are left to the detailed router.
 global_route -end_incremental -allow_congestion \
-    -congestion_report_file [file join $report_dir eco_congestion.rpt]
+    -congestion_report_file [file join $report_dir ${eco_output}_congestion.rpt]
 global_connect
 
 # ---------------------------------------------------------------------------
@@ -140,7 +203,7 @@ global_connect
 # guides the router refuses a second run (DRT-0352).
 
 detailed_route \
-    -output_drc [file join $report_dir eco_drc.rpt] \
+    -output_drc [file join $report_dir ${eco_output}_drc.rpt] \
     -droute_end_iter 64 \
     -or_seed 1 \
     -verbose 1
@@ -149,7 +212,7 @@ detailed_route \
 # Checks
 # ---------------------------------------------------------------------------
 
-set left [check_antennas -report_file [file join $report_dir eco_antennas.rpt]]
+set left [check_antennas -report_file [file join $report_dir ${eco_output}_antennas.rpt]]
 puts "antenna nets after the ECO route: $left"
 if {![design_is_routed]} {
     error "the lane has unrouted nets"
@@ -157,4 +220,4 @@ if {![design_is_routed]} {
 check_placement -verbose
 check_supplies
 report_design_area
-save_lane_stage 12_eco
+save_lane_stage $eco_output
