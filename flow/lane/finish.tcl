@@ -14,6 +14,33 @@ set_input_delay {*}$main_edge -min 0.1 [get_ports scan_en]
 set report_dir [file join $build_dir reports]
 
 # ---------------------------------------------------------------------------
+# Names
+# ---------------------------------------------------------------------------
+# The ECO rounds name their repeaters after their stage (12_eco_repeater_0),
+# and write_verilog does not escape a name that starts with a digit, which
+# no Verilog reader accepts. Such instances and nets take an n_ in front.
+
+proc legal_name {name} {
+    if {[regexp {^[0-9]} $name]} {
+        return n_$name
+    }
+    return $name
+}
+set block [ord::get_db_block]
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    set legal [legal_name $name]
+    if {$legal ne $name} {
+        if {![$object rename $legal]} {
+            error "cannot rename $name to $legal"
+        }
+        incr renamed
+    }
+}
+puts "names made legal for Verilog: $renamed"
+
+# ---------------------------------------------------------------------------
 # Hand-off files
 # ---------------------------------------------------------------------------
 # Written ahead of extraction, which drops the router's minimum-area
