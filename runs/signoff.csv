@@ -1,0 +1,17 @@
+name,figure,value
+twc_lane,bench_cycles_per_line,625
+twc_lane,bench_latency_cycles,5012
+twc_lane,bench_latency_spread_cycles,0
+twc_lane,cell_area_um2,533847
+twc_lane,core_area_um2,1.86941e+06
+twc_lane,die_area_um2,1.88441e+06
+twc_lane,excepted_endpoints,910
+twc_lane,exceptions,10
+twc_lane,hold_slack_ns,0.044358
+twc_lane,max_delays_ns,10
+twc_lane,period_ns,10
+twc_lane,power_mw,24.8136
+twc_lane,setup_slack_ns,0.226083
+twc_lane,synth_cells,17003
+twc_lane,timed_endpoints,19673
+twc_lane,wire_length_um,2.01833e+06
