@@ -23,3 +23,14 @@ set_input_delay {*}$clk_arrival -min 0.0 $test_controls
 # sets no limit on its inputs, and repair ignores the antenna diodes beside
 # them, so a design-wide limit below the kit's makes repair buffer them.
 set_max_transition 1.5 [current_design]
+
+# ----------------------------------------------------------------------------
+# Hold margin on the ring inputs
+# ----------------------------------------------------------------------------
+# The func SDC times the ring inputs against the ring clock's mean register
+# arrival. Here that mean lies on the top's own registers; in flat timing
+# with the four lane netlists it lies on a lane register, 0.28 ns ahead of
+# the top's ring stop at the fast corner, and the ring_in_data paths then
+# missed hold by 0.099 ns (run flat_routed_2). The flow asks 0.25 ns more
+# hold on these paths than the func SDC; their setup slack is over 20 ns.
+set_input_delay {*}$ring_arrival -min -0.25 $ring_inputs
