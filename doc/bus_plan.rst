@@ -21,8 +21,8 @@ the pass corridor of that lane and a straight hop across the row channel.
 This document gives each bus's route, layers, stations and repeaters, its
 slack in the flat timing run of the top with the four lane netlists, and
 the lane port budgets that follow from those paths. Both levels are
-routed, but the parasitics come from the flow's nominal extraction rather
-than from sign-off's own (section 4.5).
+routed, and the parasitics are those of sign-off's own extraction
+(section 4.2).
 
 2. Floorplan of the buses
 =========================
@@ -35,12 +35,12 @@ and lane 3 are mirrored, so their pin columns mirror those of lanes 0 and
 Item                            Position
 =============================== ===================================================
 Die                             2,420.16 x 3,630.24 um
-Lane                            1,170.24 x 1,629.18 um
-South band                      y = 0 to 313.74 um
-Near row                        ``u_lane0`` (R0) and ``u_lane1`` (MY), y = 313.74 to
-                                1,942.92 um
-Row channel                     26.46 um, y = 1,942.92 to 1,969.38 um
-Far row                         ``u_lane2`` (R0) and ``u_lane3`` (MY), y = 1,969.38
+Lane                            1,170.24 x 1,610.28 um
+South band                      y = 0 to 351.54 um
+Near row                        ``u_lane0`` (R0) and ``u_lane1`` (MY), y = 351.54 to
+                                1,961.82 um
+Row channel                     26.46 um, y = 1,961.82 to 1,988.28 um
+Far row                         ``u_lane2`` (R0) and ``u_lane3`` (MY), y = 1,988.28
                                 to 3,598.56 um
 Central channel                 29.76 um, x = 1,195.20 to 1,224.96 um
 Capture pins                    x = 243 to 773 um, Metal2
@@ -49,16 +49,16 @@ Defect map pins                 x = 1,353 to 1,883 um, Metal2
 Summary pins                    x = 1,907 to 2,177 um, Metal2
 West pins                       y = 40 to 275 um, Metal3 (ring, clocks, resets,
                                 test)
-Lane south and north pins       x = 937 to 1,109 um in lanes 0 and 2 and 1,311 to
-                                1,483 um in lanes 1 and 3, alternately Metal2 and
+Lane south and north pins       x = 610 to 1,109 um in lanes 0 and 2 and 1,311 to
+                                1,810 um in lanes 1 and 3, alternately Metal2 and
                                 Metal4
-Lane inner-side pins            on the central channel, Metal3, y = 1,112 to
-                                1,150 um (near row) and 2,767 to 2,804 um (far row)
+Lane inner-side pins            on the central channel, Metal3, y = 1,103 to
+                                1,207 um (near row) and 2,740 to 2,844 um (far row)
 =============================== ===================================================
 
 The south pins follow the upstream hub's order, so each lane's bits are
-spread over the whole width of a group while its pins on the lane take
-less than 175 um. The band wiring therefore runs mostly east-west in the
+spread over the whole width of a group while all the pins on the lane's
+south edge lie within 500 um. The band wiring therefore runs mostly east-west in the
 south band and turns north only under the lane pin columns.
 
 3. Routes
@@ -107,7 +107,7 @@ Scan            West pins, lanes 0 to 3 on their inner        none, shift at 25 
 -------------------------
 
 The repeaters and delay cells on each hop were counted in the top's routed
-database by ``flow/flat/bus_survey.tcl`` (``make flat-survey``), which
+database of run top_route_3 by ``flow/flat/bus_survey.tcl`` (``make flat-survey``), which
 follows every hop from its register, lane pin or port through buffers,
 inverters and delay cells to the next. The span is the largest Manhattan
 distance between the two ends of a hop. Delay cells are hold repair, and
@@ -117,62 +117,63 @@ lanes' insertion delay.
 ========== ==================== ===== ========== =========== ========== =========
 Bus        Hop                  Ends  Repeaters  Delay cells Max in row Span um
 ========== ==================== ===== ========== =========== ========== =========
-capture    pins to edge         66    66         56          2          608
-capture    edge to station      178   17         12          2          1,195
-capture    into lane            72    0          0           0          492
-reference  pins to edge         66    66         66          2          358
-reference  edge to station      337   3          37          1          578
-reference  into lane            136   0          24          1          326
-line       timer to station     40    25         2           5          624
-line       timer to pass        40    24         4           5          638
-line       into lane            80    0          0           0          326
-map        out of lane          180   0          0           0          331
-map        station to edge      81    2          0           2          421
-map        pass to edge         136   0          0           0          620
-map        edge to pins         66    77         0           2          679
-results    out of lane          180   0          0           0          200
-results    station to summary   72    0          0           0          253
-results    summary to pins      34    38         0           2          646
-pass       band to pass         144   44         53          5          906
+capture    pins to edge         66    66         124         3          631
+capture    edge to station      177   23         2           1          953
+capture    into lane            72    0          0           0          543
+reference  pins to edge         66    66         132         3          264
+reference  edge to station      342   32         41          2          1,110
+reference  into lane            136   0          0           0          294
+line       timer to station     40    28         0           4          599
+line       timer to pass        40    29         0           4          572
+line       into lane            80    1          0           1          342
+map        out of lane          180   0          5           1          413
+map        station to edge      81    2          3           1          499
+map        pass to edge         136   13         0           1          841
+map        edge to pins         66    77         0           2          478
+results    out of lane          180   0          22          1          183
+results    station to summary   72    0          7           1          1,162
+results    summary to pins      34    39         0           2          497
+pass       band to pass         144   82         0           4          953
 pass       straight hop         288   0          0           0          29
 pass       return hop           72    0          0           0          27
-ring       pins in              9     9          0           1          863
-ring       stop to stop         36    35         0           2          1,656
-ring       lane 3 to top        57    37         0           6          3,128
-ring       pins out             9     18         0           2          975
-resets     pins to lanes        8     8          0           4          3,807
-scan       chains               16    9          0           2          1,673
-scan       pins out             4     24         0           6          3,720
-clocks     to lanes             8     38         0           13         3,818
+ring       pins in              9     9          0           1          859
+ring       stop to stop         36    35         0           2          1,637
+ring       lane 3 to top        53    36         0           6          3,225
+ring       pins out             9     19         0           3          810
+resets     pins to lanes        8     8          0           4          3,817
+scan       chains               16    12         0           2          2,075
+scan       pins out             4     5          0           2          1,161
+clocks     to lanes             8     39         0           14         3,827
 ========== ==================== ===== ========== =========== ========== =========
 
 The pins-to-edge and edge-to-pins repeaters are mostly the port buffers,
-one for each pin. The band hop to the pass registers of the far lanes is
-the longest stream hop, at 906 um with up to five cells in a row. The
-straight hops across the row channel need no repeater. The longest ring
-hop is not lane 1 to lane 2 but lane 3 back to the top's stop, at 3,128 um
-with up to six cells in a row.
+one for each pin; the delay cells on the pins-to-edge hops are hold
+repair against the fast corner's port budgets. The band hop to the pass
+registers of the far lanes is the longest stream hop, at 953 um with up to
+four cells in a row. The straight hops across the row channel need no
+repeater. The longest ring hop is not lane 1 to lane 2 but lane 3 back to
+the top's stop, at 3,225 um with up to six cells in a row.
 
 3.3 Layers
 ----------
 
-The routed length of each bus on each layer is listed below in um. It is
-measured on the wires of each hop's nets, and a net shared by two hops
-counts in both.
+The routed length of each bus on each layer is listed below in um, from
+the same survey of run top_route_3. It is measured on the wires of each
+hop's nets, and a net shared by two hops counts in both.
 
 =============== ======== ======== ======== ======== ========== =========
 Bus             Metal2   Metal3   Metal4   Metal5   TopMetal1  Total
 =============== ======== ======== ======== ======== ========== =========
-Capture in      17,709   40,171   6,451    9,395    42         73,768
-Reference in    22,869   24,186   8,756    8,290    0          64,101
-Line timing     8,427    16,026   3,121    5,655    17         33,246
-Defect map out  18,493   25,908   6,236    8,903    0          59,540
-Results out     6,075    14,086   1,549    2,339    0          24,049
-Pass registers  17,258   26,243   12,243   12,336   42         68,122
-Ring            30,928   14,874   20,057   8,925    21         74,805
-Resets          3,978    1,821    1,214    723      29         7,765
-Scan            15,701   5,682    4,431    769      0          26,583
-Clocks          6,809    2,114    47       549      0          9,519
+Capture in      20,486   40,869   5,634    8,146    0          75,135
+Reference in    26,122   26,336   7,483    3,727    0          63,668
+Line timing     7,950    20,316   2,159    1,280    0          31,705
+Defect map out  21,476   28,292   6,023    6,918    0          62,709
+Results out     5,791    13,987   1,267    2,173    0          23,218
+Pass registers  22,100   32,529   8,774    5,243    0          68,646
+Ring            31,255   16,502   17,961   5,585    436        71,739
+Resets          4,895    1,819    447      788      0          7,949
+Scan            6,603    6,776    4,057    2,164    0          19,600
+Clocks          6,793    2,036    76       661      0          9,566
 =============== ======== ======== ======== ======== ========== =========
 
 The band buses run east-west mostly on Metal3 and Metal5 and turn north on
@@ -199,7 +200,7 @@ path, an empty group, and a negative worst setup or hold slack anywhere in
 the design. ``make flat-timing`` runs the four sessions on
 the sign-off runs' netlists and parasitics and prints the table.
 ``FLAT_SOURCE=flow`` takes the netlists and parasitics that the flow writes
-beside each level's final database instead, as in this issue, and
+beside each level's final database instead, as run flat_routed_1 did, and
 ``FLAT_SOURCE=database`` writes them first from any database of each level
 (``make flat-views``). ``make flat-timing-bad`` shows that the script fails
 on a lane SPEF with every tenth net taken out, which reads without a
@@ -211,29 +212,27 @@ hop is one such query, and the group's slack is the worst of its hops.
 4.2 Run
 -------
 
-The figures below come from run flat_routed_1. Its inputs are listed
-below.
+The figures below come from run flat_routed_3, ``make flat-timing`` with
+its default inputs at commit 85de530. Its inputs are listed below.
 
 ================= ===========================================================
 Input             Source
 ================= ===========================================================
-Lane              ``build/twc_lane/final.v`` and ``final.spef`` of 04:52,
-                  routed, at commit cae6806
-Top               ``build/twc_top/final.v`` and ``final_slow.spef`` of 04:45,
-                  routed, with its clock-tree and routing stages not yet
-                  committed
-Parasitics        the flow's extraction with one nominal RC set, used at
-                  both corners
-Reports           ``build/flat/flow/``, one per mode and corner, and the
-                  bus survey
+Lane              the netlist and the per-corner SPEFs that the whole
+                  sign-off run lane_signoff_2 wrote from run lane_route_3
+Top               the netlist and the per-corner SPEFs that the whole
+                  sign-off run of the top wrote from run top_route_4
+Parasitics        sign-off's own extraction, with the capacitance scaled
+                  1.12 at the slow corner and 0.88 at the fast one
+Reports           ``build/flat/signoff/``, one per mode and corner; the
+                  table is kept as ``runs/flat_routed_3.txt``
 ================= ===========================================================
 
-All 16 SRAMs and four lanes were linked, and all 106,981 driven nets were
-fully annotated. Four sessions ran to the end. Three of them fail on a
-worst slack inside a lane (section 4.3), functional mode at the slow
-corner on setup and both modes at the fast corner on hold. Shift mode at
-the slow corner passes. Netlists and parasitics extracted afresh from the
-two final databases gave the same figures.
+All 16 SRAMs and four lanes were linked (112,157 leaf instances), and all
+109,846 driven nets with loads were fully annotated. All four sessions
+passed. The run before it, flat_routed_2 on the top of run top_route_3,
+passed everywhere except on the nine ring inputs, which missed hold by
+0.099 ns at the fast corner (section 4.3).
 
 4.3 Slack by bus
 ----------------
@@ -246,52 +245,43 @@ for every bus.
 Bus             func slow  func slow func fast  func fast shift slow  shift fast
                 setup      hold      setup      hold      hold        hold
 =============== ========== ========= ========== ========= =========== ===========
-Capture in      +3.577     +0.355    +4.718     +0.004    +0.355      +0.004
-Reference in    +2.759     +0.392    +3.782     -0.004    +0.392      -0.004
-Line timing     +4.880     +0.521    +7.855     +0.042    +0.521      +0.042
-Defect map out  +4.047     +0.322    +4.848     -0.002    +0.323      -0.002
-Results out     +4.193     +0.344    +4.908     +0.032    +0.344      +0.032
-Pass registers  +4.880     +0.357    +7.855     -0.004    +0.357      -0.004
-Ring            +22.099    +0.475    +22.954    +0.065    +0.475      +0.065
-Resets          +6.061     +0.496    +8.204     +0.174    +0.496      +0.174
-Scan            +2.946     +0.380    +5.725     +0.188    +0.380      +0.188
-Clocks          +4.880     +0.357    +7.855     -0.004    +0.357      -0.004
+Capture in      +2.485     +0.236    +4.789     +0.080    +0.236      +0.080
+Reference in    +2.905     +0.494    +3.912     +0.194    +0.494      +0.194
+Line timing     +2.485     +0.570    +7.007     +0.200    +0.570      +0.200
+Defect map out  +3.457     +0.360    +4.596     +0.079    +0.360      +0.079
+Results out     +3.617     +0.523    +4.655     +0.191    +0.524      +0.191
+Pass registers  +2.485     +0.494    +7.007     +0.131    +0.494      +0.131
+Ring            +21.689    +0.575    +22.935    +0.139    +0.575      +0.139
+Resets          +5.603     +0.568    +8.177     +0.191    +0.568      +0.191
+Scan            +3.314     +1.144    +6.203     +0.392    +1.144      +0.392
+Clocks          +2.485     +0.360    +7.007     +0.079    +0.360      +0.079
 =============== ========== ========= ========== ========= =========== ===========
 
-Setup is met on every bus with at least 2.7 ns. Hold is missed on three
-buses at the fast corner, by at most 0.004 ns.
+Setup is met on every bus with at least 2.4 ns, and hold with at least
+0.079 ns. The worst slack of the whole design is +0.250 ns setup at the
+slow corner and +0.044 ns hold at the fast corner, both inside a lane on
+no bus.
 
-* Reference edge to station and the band hop into the pass registers
-  (``thru_fwd_in``) miss hold by 0.004 ns on the same path, from
-  ``u_edge.reference_data[36]`` into the pass register of lane 0. Its
-  capture clock arrives 0.38 ns after its launch clock. The top's hold
-  repair closed this pin against the lane's timing view, not against the
-  lane's own register.
-* Edge to pins of the defect map misses by 0.002 ns. The SDC measures port
-  delays from the register nearest the mean of every register that it
-  sees, and in the flat session that mean takes in the lanes. The
-  reference sits 0.182 ns after the top's own registers for ``clk`` at the
-  fast corner, so against the top's own reference, as the top's sign-off
-  counts it, this hop has about +0.18 ns of hold.
-
-The worst setup of the whole design, -0.310 ns at the signature macro's
-``A_MEN`` in lane 1, and the worst hold, -0.044 ns at a scan input of
-``u_ingress`` in lane 1, lie inside the lane on no bus. They belong to the
-lane's own closure, but the flat run sees them with the clock that the
-top's tree delivers to the lane pins.
+In flat_routed_2 the ring inputs missed hold by 0.099 ns at the fast
+corner, at ``u_ring_stop.chain_out_data[0]``. The SDC times those ports
+against the ring clock's mean register arrival. In the top's own runs that
+mean lies on the top's registers; in the flat session it lies on a lane
+register, whose early arrival at the fast corner is 0.28 ns ahead of the
+top's ring stop. The top's flow SDC now asks 0.25 ns more hold on the ring
+inputs, and the ring's worst hold is +0.139 ns at the fast corner.
 
 4.4 Clock arrival and skew
 --------------------------
 
 The mean clock arrival at the flip-flops of each level is listed below in
 ns, as the mean of the early and late arrival. The four lanes agree within
-0.04 ns.
+0.03 ns.
 
 ============ ============= ============= ============= =============
 Clock        Top, slow     Lanes, slow   Top, fast     Lanes, fast
 ============ ============= ============= ============= =============
-``clk``      3.454         3.62 to 3.66  1.499         1.68 to 1.70
-``ring_clk`` 2.075         2.47          0.899         1.18
+``clk``      4.309         3.81 to 3.83  1.830         1.68 to 1.69
+``ring_clk`` 2.988         2.47          1.260         1.09 to 1.10
 ============ ============= ============= ============= =============
 
 The clock skew between registers that exchange data is listed below, as
@@ -300,36 +290,23 @@ the capture register's arrival less the launch register's, in ns.
 ================ ============== ==============
 Hop              Slow           Fast
 ================ ============== ==============
-Top to lane      +0.37 to +0.55 +0.21 to +0.31
-Lane to top      +0.76 to +1.27 +0.61 to +0.84
-Lane to lane     +0.37 to +0.72 +0.33 to +0.50
-Ring stops       +0.12 to +0.93 +0.11 to +0.68
+Top to lane      +1.11 to +1.36 +0.58 to +0.70
+Lane to top      +0.16 to +0.79 +0.29 to +0.58
+Lane to lane     +0.50 to +0.72 +0.39 to +0.48
+Ring stops       -0.02 to +1.14 +0.22 to +0.61
 ================ ============== ==============
 
-The lanes' registers sit 0.2 ns behind the top's on average. Every
-lane-to-top hop is captured 0.61 to 1.27 ns late, which costs setup on
-that hop and gives its hold margin. Every top-to-lane hop is captured 0.21
-to 0.55 ns late, which the hold of the lane inputs must absorb.
+The top's tree now waits for the lanes' insertion delay, so the top's
+registers sit 0.5 ns behind the lanes' at the slow corner and 0.15 ns at
+the fast one. Top-to-lane hops are captured up to 1.36 ns late, which
+costs setup on those hops and leaves the lane inputs' hold a margin.
 
 4.5 Not run or not checked
 --------------------------
 
-Both levels are routed, but their parasitics come from the flow's
-extraction rules, which hold one nominal RC set, and not from sign-off's
-own extraction, which moves RC with the corner. The fast corner's wires
-are therefore no faster than the slow corner's, so the fast hold figures
-are optimistic where a path's wire delay matters. No sign-off run of
-either level has written its netlist and parasitics yet, so
-``make flat-timing`` with its default inputs has not run. The typical
-corner was not run.
-
-Earlier runs on databases before routing (flat_estimate_1 to 3) were made
-to develop the script. In the top's routed database of 02:29 four nets
-shared a name with an instance (``lane_clk_near`` named both a clock
-buffer and its output net). The SPEF reader took those nets' inner nodes
-for pins of the instance, the top's own extracted files gave 26 reader
-warnings, and the flat run failed on them as it should. The top of 04:45
-used here has no such name, and its files read without a warning.
+The typical corner was not run. The lanes' early output figures are not
+covered by their budgets (section 5.2); no hold miss follows from them in
+this run, but the budgets were not derived again.
 
 5. Lane port budgets
 ====================
@@ -357,9 +334,18 @@ the margin is kept.
 5.2 Measured delays and proposed budgets
 ----------------------------------------
 
-The outside delays of flat_routed_1 are compared below with the budgets of
+The outside delays of flat_routed_1, the run from which the present
+budgets were derived, are compared below with the budgets that stood
+before it and with those derived and since applied in
 ``signoff/twc_lane.toml`` and ``constraints/twc_lane.common.sdc`` (input
 and output delays as -min, -max in ns).
+
+In flat_routed_3 every input group and ``thru_fwd_out*``, ``ring_out_*``
+and the scan outputs are covered by the applied budgets. The early figure
+of ``out_*`` is -0.455 ns at the slow corner and -0.147 ns at the fast
+one, against a -min of -0.1 ns, and that of ``thru_ret_out*`` is -0.453 ns
+at the slow corner against -0.2 ns. Those two budgets are not covered, and
+were not derived again in this pass.
 
 ======================== ========= ========= ========= ================ ================
 Lane pins                Clock     Late      Early     Present          Proposed

@@ -578,13 +578,13 @@ regions are listed below from south to north.
 ============== ============== =================================================
 Region         Height         Contents
 ============== ============== =================================================
-South band     313.74 um      edge registers at the south pins, near-lane
+South band     351.54 um      edge registers at the south pins, near-lane
                               stations, line timer, merge, summary, ring stop,
                               reset, clock root
-Near row       1,629.18 um    ``u_lane0`` (west, R0) and ``u_lane1`` (east, MY)
+Near row       1,610.28 um    ``u_lane0`` (west, R0) and ``u_lane1`` (east, MY)
 Row channel    26.46 um       top-level wiring, power straps, ties for the far
                               lanes' unused pass inputs
-Far row        1,629.18 um    ``u_lane2`` (R0, above ``u_lane0``) and
+Far row        1,610.28 um    ``u_lane2`` (R0, above ``u_lane0``) and
                               ``u_lane3`` (MY, above ``u_lane1``)
 North margin   31.68 um       die edge
 ============== ============== =================================================
@@ -599,7 +599,7 @@ the north margin leave.
 7.1 Lane
 --------
 
-The lane outline is 1,170.24 x 1,629.18 um. Its four SRAMs stand in a
+The lane outline is 1,170.24 x 1,610.28 um (1.884 mm2). Its four SRAMs stand in a
 column against the outer edge, and the rest of the logic is placed in an
 inner column about 372 um wide. The column is listed below from south to
 north.
@@ -607,18 +607,20 @@ north.
 ==================== ==================== ===============================
 Row                  Height               Contents
 ==================== ==================== ===============================
-south band           136 um               kept free of logic
+south band           132.30 um            kept free of logic
 capture buffer       336.46 um            macro, MX, pins north
-pair channel A       about 100 um         its queues, read registers,
+pair channel A       102.02 um            its queues, read registers,
                                           address muxes and ties
 ring bank 0          336.46 um            macro, R0, pins south
+gap                  11.30 um             between the two banks' backs
 ring bank 1          336.46 um            macro, MX, pins north
-pair channel B       about 100 um         as channel A
+pair channel B       102.02 um            as channel A
 signature store      118.78 um            macro, R0, pins south
-north band           145 um               kept free of logic
+north band           134.48 um            kept free of logic
 ==================== ==================== ===============================
 
-The column is 784.48 um wide and 1,328 um tall and is centred in height.
+The column is 784.48 um wide and 1,343.50 um tall and is centred in height
+(positions from the routed lane database).
 Macros are placed in R0 or MX only. The bands south and north of the
 column, west of the channel mouths, are dead ends, because a wire from
 them reaches the rest of the lane only round the macros. They are kept
@@ -656,25 +658,31 @@ SRAM column north-south.
 
 Lane utilization is the standard-cell area over the core area less the
 macro area, with a target of 52%. Sign-off's own utilization figure counts
-the macros with the cells over the whole core. The planned lane and the lane at RTL freeze are compared below.
+the macros with the cells over the whole core. The planned lane, the lane
+at RTL freeze and the lane rebuilt on the outline computed from it are
+compared below.
 
-===================================================== ========== ==========
-Item                                                  Planned    Frozen
-===================================================== ========== ==========
-Lane core                                             1.380 mm2  1.891 mm2
-Macros, 3 x 784.48 x 336.46 um + 596.48 x 118.78 um   0.863 mm2  0.863 mm2
-Free area, core less macros                           0.517 mm2  1.029 mm2
-Placed cells                                          0.27 mm2   0.522 mm2
-Utilization, cells over free area                     52%        50.8%
-Sign-off's figure, cells and macros over core         82%        73%
-===================================================== ========== ==========
+===================================================== ========== ========== ==========
+Item                                                  Planned    Frozen     Rebuilt
+===================================================== ========== ========== ==========
+Lane outline, um                                      n/a        1,170.24 x 1,170.24 x
+                                                                 1,629.18   1,610.28
+Lane core                                             1.380 mm2  1.891 mm2  1.869 mm2
+Macros, 3 x 784.48 x 336.46 um + 596.48 x 118.78 um   0.863 mm2  0.863 mm2  0.863 mm2
+Free area, core less macros                           0.517 mm2  1.029 mm2  1.007 mm2
+Placed cells                                          0.27 mm2   0.522 mm2  0.534 mm2
+Utilization, cells over free area                     52%        50.8%      53.0%
+Sign-off's figure, cells and macros over core         82%        73%        74.7%
+===================================================== ========== ========== ==========
 
 The outline is fixed at RTL freeze from the measured cell area A, as a core
-of 0.863 mm2 + A / 0.52. It was sized from the cell area after the clock
-tree, 0.525 mm2, before the lane was routed. Both the inner column and the
-height grew, so that the die keeps its ratio of 1.5 with a south band of
-about 300 um. The routed lane has 0.522 mm2 of standard cells, so a core
-1.2% smaller would give 52%.
+of 0.863 mm2 + A / 0.52. The frozen outline was sized from the cell area
+after the clock tree, 0.525 mm2, and its routed lane had 0.522 mm2 of
+standard cells (50.8%). The outline was then computed again from that
+routed area: five rows fewer, 1,170.24 x 1,610.28 um (1.884 mm2). The
+rebuilt lane (run lane_route_3) has 0.534 mm2 of cells after its two ECO
+rounds, 53.0% on the plan's basis. The die keeps its width and its ratio
+of 1.5, so the south band grows from 313.74 to 351.54 um.
 
 8. Power
 ========
@@ -831,7 +839,7 @@ Timestamp width       13 bits    A slot holds a time at most 4,966 cycles
 
 The RTL is frozen at commit c889140. Later RTL changes need a reason from
 a report, a review or a failing test. The die is 2,420.16 x 3,630.24 um
-and the lane 1,170.24 x 1,629.18 um (section 7).
+(8.786 mm2) and the lane 1,170.24 x 1,610.28 um (1.884 mm2, section 7).
 
 The targets that verification measures are listed below with their
 status and the run that gave each figure. The first three figures are
@@ -847,15 +855,18 @@ Lane logic cells                at most 39,000    15,726 at W = 5        sign-of
                                                                          lane_place_1
 Top logic cells                 at most 27,000    1,963                  sign-off count,
                                                                          top_place_1
-Lane utilization, plan basis    52%               50.8% routed           lane_route_2
-Lane setup WNS, sign-off        0 or better       -0.792 ns              lane sign-off run
-Lane hold WNS, sign-off         0 or better       -0.055 ns              lane sign-off run
-Top setup WNS, routed           0 or better       +0.597 ns (estimate)   top_route_1
-Lane static IR drop             2.0%              passed                 lane sign-off run
-Top static IR drop              1.0%              not yet measured
+Lane utilization, plan basis    52%               53.0% routed           lane_route_3
+Lane setup WNS, sign-off        0 or better       +0.226 ns              lane_signoff_2
+Lane hold WNS, sign-off         0 or better       +0.044 ns              lane_signoff_2
+Top setup WNS, sign-off         0 or better       +2.404 ns              top_signoff_2
+Top hold WNS, sign-off          0 or better       +0.059 ns              top_signoff_2
+Flat setup / hold WNS           0 or better       +0.250 / +0.044 ns     flat_routed_3
+Lane static IR drop             2.0%              0.110%                 lane_signoff_2
+Top static IR drop              1.0%              0.139%                 top_signoff_2
 =============================== ================= ====================== ==========================
 
 The cell limits are 1.5 times the locked planned sizes (section 4). The
-top's routed figure rests on views of the placed lane, so it is an
-estimate. The runs are recorded in the project's run table. The faults found in
+sign-off figures are those of whole sign-off runs of each level; flat
+timing links the top with the four lane netlists and reads sign-off's
+parasitics of both levels. The runs are recorded in the project's run table. The faults found in
 the plan and their fixes are listed in the Hebei-TWC Design Review.

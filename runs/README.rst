@@ -11,8 +11,9 @@ commit is the one whose sources the run used. Slack is at the slow corner
 (1.08 V, 125 C) with 5% OCV and 0.3 ns setup uncertainty, in functional
 mode with the sign-off SDC unless stated. Hold is at placement with ideal
 clocks, before any clock tree or hold repair, so it is not a sign-off
-figure. Hold after the clock tree is repaired at both corners. No run has
-finished global routing, so DRC counts are not available (n/a).
+figure. Hold after the clock tree is repaired at both corners. Rows of routed
+runs give hold at the fast corner after extraction, and sign-off rows
+give sign-off's own figures; n/a marks a figure the run does not make.
 
 =============== ========= ======= ============== ======== ======= ======== ========= ===== ==========================
 Run             Level     Commit  Stage reached  WNS ns   TNS ns  Hold ns  Overflow  DRC   Cell area um2
@@ -27,6 +28,14 @@ lane_signoff_1  twc_lane  1e4b63a sign-off       -0.792   -3.053  -0.055   0    
 top_route_2     twc_top   4a5ce97 GDS            +2.369   0       +0.065   0         0     5,596 cells, routed-lane views
 top_route_1     twc_top   cae6806 routed         +0.597   0       +0.023   0         0     5,151 cells, placed-lane views
 flat_routed_1   both      cae6806 flat timing    -0.310   n/a     -0.044   n/a       n/a   flow SPEFs, one RC model
+lane_route_3    twc_lane  6e255d6 GDS            -0.023   -0.023  +0.034   0         0     533,847; 53.0%; flow SDC
+lane_signoff_2  twc_lane  6e255d6 sign-off       +0.226   0       +0.044   0         0     SIGNOFF PASS
+top_route_3     twc_top   6e255d6 GDS            +2.427   0       +0.071   0         0     5,581 cells, rebuilt lane
+top_signoff_2   twc_top   9dc9672 sign-off       +2.404   0       +0.059   0         0     SIGNOFF PASS
+flat_routed_2   both      9dc9672 flat timing    +0.250   n/a     -0.099   n/a       n/a   sign-off SPEFs, ring inputs
+top_route_4     twc_top   85de530 GDS            +2.433   0       +0.108   0         0     ring-input hold margin
+flat_routed_3   both      85de530 flat timing    +0.250   n/a     +0.044   n/a       n/a   sign-off SPEFs, all pass
+top_signoff_3   twc_top   85de530 sign-off       +2.411   0       +0.093   0         0     SIGNOFF PASS
 =============== ========= ======= ============== ======== ======= ======== ========= ===== ==========================
 
 Each run has a record of its own in this folder, titled with the run's

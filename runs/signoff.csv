@@ -18,16 +18,16 @@ twc_lane,wire_length_um,2.01833e+06
 twc_top,bench_cycles_per_line,625
 twc_top,bench_latency_cycles,5012
 twc_top,bench_latency_spread_cycles,0
-twc_top,cell_area_um2,107200
+twc_top,cell_area_um2,107353
 twc_top,core_area_um2,8.65815e+06
 twc_top,die_area_um2,8.78576e+06
-twc_top,excepted_endpoints,580
+twc_top,excepted_endpoints,576
 twc_top,exceptions,16
-twc_top,hold_slack_ns,0.05931
+twc_top,hold_slack_ns,0.092977
 twc_top,max_delays_ns,30
 twc_top,period_ns,10
 twc_top,power_mw,107.544
-twc_top,setup_slack_ns,2.40368
+twc_top,setup_slack_ns,2.4107
 twc_top,synth_cells,2048
-twc_top,timed_endpoints,5354
-twc_top,wire_length_um,541375
+twc_top,timed_endpoints,5352
+twc_top,wire_length_um,541369

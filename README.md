@@ -10,112 +10,114 @@ hardened lane (`twc_lane`, four SRAMs), placed four times under the top
 level (`twc_top`).
 
 The RTL is frozen at commit c889140, the last commit that changed `rtl/` or
-`tb/`. Both levels are routed to GDS. The lane is routed on its frozen outline of
-1,170.24 x 1,629.18 um and has had one whole `signoff run`; it has since been rebuilt on a new outline (see the next section). The top was
-routed first on views of the placed lane (run `top_route_1`), then rebuilt,
-routed and streamed out on the routed lane's views and GDS (run
-`top_route_2`) and given one whole `signoff run`. The design is not signed
-off: the misses stand in `signoff/pending` and below.
+`tb/`. Both levels are routed to GDS on their final outlines: the lane on
+1,170.24 x 1,610.28 um (1.884 mm2), computed from the routed cell area
+for 52% on the plan's basis, and the die on 2,420.16 x 3,630.24 um
+(8.786 mm2, ratio 1.5, south band 351.54 um). The figures below come from
+the runs named in each row and the commits of their sources; the last
+figures were recorded at commit 85de530.
 
-![Routed lane: SRAM column on the west with its two pair channels, logic column on the east](runs/lane_route.png)
+![Routed lane: SRAM column on the west with its two pair channels, logic column on the east](runs/lane_route_3.png)
 
 ## State of the last pass
 
-The lane was rebuilt from the floorplan on a new outline of 1,170.24 x
-1,610.28 um (five rows fewer, for 52% on the plan's basis from the routed
-cell area of `lane_route_2`), with the bus plan's early port budgets in
-its SDC and `signoff/twc_lane.toml`, wire capacitance scaled per corner
-as sign-off does (1.12 slow, 0.88 fast), clock nets split to at most
-eight loads, and a scripted ECO stage after detailed routing
-(`flow/lane/extract.tcl`, `eco.tcl`, then `antennas.tcl`). Figures of
-that build (commit 377cf06, `make lane-gds lane-views`): detailed route
-0 violations after 29 passes; ECO from -0.758 to +0.105 ns setup at slow
-with 127 changed cells; antennas 54 nets to 0 after two rounds (70
-diodes); cell area 532,991 um2, 52.9% on the plan's basis (74.7% on
-sign-off's). A partial sign-off run (`--only
-parasitics,slack,electrical,antenna,corners`) then read setup -0.278 ns
-on one endpoint, hold +0.049 ns, no antenna net, and 3 SRAM address pins
-over the slew limit. The whole sign-off runs, the top on the new lane
-views, flat timing and netlist latency were not rerun on this build, so
-the table below still gives the figures of the earlier builds.
+The lane was rebuilt from the floorplan on its new outline (run
+`lane_route_3`) with the bus plan's port budgets, wire capacitance scaled
+per corner as sign-off scales it, and two scripted ECO rounds on the
+routed database (`flow/lane/extract.tcl`, `eco.tcl`, `antennas.tcl`), each
+choosing repeaters from extracted slews before the resizer runs. Its whole
+sign-off run (`lane_signoff_2`, `--record`) ended SIGNOFF PASS: setup
++0.226 ns at slow, hold +0.044 ns at fast, DRC, LVS, antennas and
+electrical clean, IR drop 0.110%. The top was rebuilt on the new lane's
+views and GDS (run `top_route_3`). Its whole sign-off run
+(`--record`) ended SIGNOFF PASS. Flat timing with sign-off's netlists and
+parasitics of both levels (`flat_routed_2`) then found one miss, 0.099 ns
+of hold at the fast corner on the top's nine ring inputs. The top's flow
+SDC now asks 0.25 ns more hold on them, and the top was rebuilt (run
+`top_route_4`); flat timing on it (`flat_routed_3`) passes in both modes
+at both corners. Its whole sign-off run (`top_signoff_3`, `--record`) ended SIGNOFF
+PASS as well: setup +2.411 ns at slow, hold +0.093 ns at fast.
 
 ## Targets and results
 
 The table gives each target of the specification against what was
 measured, with the run and the commit of the sources behind each figure.
-The run records are in `runs/`.
+The run records are in `runs/`; `runs/signoff.csv` holds the figures of
+the recorded sign-off runs.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput | 625 cycles per line | 625 | bench `workload` | c889140 |
+| Throughput | 625 cycles per line | 625 | bench `workload`; lane sign-off bench | c889140 |
 | End-to-end latency, RTL | at most 5,012 cycles, same on every lane | 5,012 on every lane, spread 0 | bench `workload` | c889140 |
-| End-to-end latency, netlists | as above | 5,012 on every lane from four start states (top placed, lanes with clock tree) | `make latency` | ce34f3e |
-| Lane size | about 13,000 logic cells, WINDOW nearest it | 15,726 at WINDOW 5 | sign-off size check | d80aebd |
-| Top size | about 9,000 logic cells (estimate) | 1,963 | sign-off count | 258cdf8 |
-| Lane utilization, plan's basis | 52% | 50.8% routed (73% on sign-off's basis) | `lane_route_2` | cae6806 |
-| Die outline | ratio 1.5 | 2,420.16 x 3,630.24 um, 1.5000 | `top_route_1` | cae6806 |
-| Channels between lanes | at most 30 um | 29.76 and 26.46 um | `top_route_1` | cae6806 |
-| Lane global route | no overflow | 0 (was 6,643) | `lane_route_2` | 49c865f |
-| Lane setup, slow corner, sign-off | no negative slack | -0.792 ns, 14 endpoints | `signoff run` lane | 1e4b63a |
-| Lane hold, fast corner, sign-off | no negative slack | -0.055 ns, 5 endpoints | `signoff run` lane | 1e4b63a |
-| Lane routing, DRC, LVS, equivalence, gate-level bench | pass | pass (0 DRC markers; SRAMs as the kit's black boxes) | `signoff run` lane | 1e4b63a |
-| Lane static IR drop | at most 2.0% | 0.093% (1.1 mV) at 24.4 mW, fed over its TopMetal1 pins | `signoff run` lane | 1e4b63a |
-| Lane antennas | none | 2 nets | `signoff run` lane | 1e4b63a |
-| Lane electrical | within limits | 5 fanout, 4 slew and 6 capacitance misses | `signoff run` lane | 1e4b63a |
-| Lane mutants | 26 of 30 | 24 of 30 | `signoff run` lane | 1e4b63a |
-| Top setup and hold, routed, flow constraints | no negative slack | +0.597 ns setup slow, +0.023 ns hold fast, on views of the placed lane | `top_route_1` | see the record |
-| Flat timing, routed, func | no negative slack | setup -0.310 ns slow and hold -0.044 ns fast, both inside lane 1; worst bus hold -0.004 ns | `flat_routed_1` | cae6806 |
-| Scan chains | per clock domain, balanced | lane 1,487 x 3 (`clk`), 75 (`ring_clk`); top 6,226, 6,226, 6,230, 363 | scan shift simulation | ce34f3e |
-| Top mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | `signoff --only mutants` in CI | c889140 |
-| Line and branch coverage | 90% each | 100% lines, 99.4% branches | `signoff --only coverage` in CI | 855fdbd |
-| Top setup and hold after the tree, on the routed lane's views | no negative slack | +0.127 ns setup slow, +0.050 ns hold fast | `top_route_2` | 035e5eb |
-| Top sign-off, whole, on the routed lane's views and GDS | SIGNOFF PASS | FAIL on equiv, rtl, levels and record; timing, electrical, routing, DRC, LVS, IR drop and power pass (setup +2.340 ns, hold +0.046 ns, clock skew 0.178 ns) | `signoff run` top | 4a5ce97 |
-
-Flat timing used the flow's own extraction (one nominal model for both
-corners), not sign-off's, so its fast-corner hold figures are optimistic
-where wires matter.
+| End-to-end latency, final netlists | as above | 5,012 on every lane from four start states, spread 0, 625 cycles per line | `make gate-signoff` on `lane_route_3` and `top_route_4` (`runs/gate_final_3.txt`) | 85de530 |
+| Lane size | about 13,000 logic cells, WINDOW nearest it | 15,726 at WINDOW 5 | `lane_signoff_2` | 6e255d6 |
+| Lane utilization, plan's basis | 52% | 53.0% routed (74.7% on sign-off's basis) | `lane_route_3` | 6e255d6 |
+| Lane outline | 52% on the plan's basis | 1,170.24 x 1,610.28 um, 1.884 mm2 | `lane_route_3` | 6e255d6 |
+| Die outline | ratio 1.5 | 2,420.16 x 3,630.24 um, 1.5000, 8.786 mm2 | `top_route_3`, `make top-check` | 6e255d6 |
+| Channels between lanes | at most 30 um | 29.76 and 26.46 um | `top_route_3` | 6e255d6 |
+| South band | what the rows leave under the ratio of 1.5 | 351.54 um (313.74 um on the earlier, taller lane) | `top_route_3` | 6e255d6 |
+| Lane routing | no overflow, no DRC | GR overflow 0; DR 0 after 29 passes; sign-off DRC 0 | `lane_route_3`, `lane_signoff_2` | 6e255d6 |
+| Lane setup, sign-off | no negative slack | +0.226 ns (func, slow); +3.927 ns (shift, slow) | `lane_signoff_2` | 6e255d6 |
+| Lane hold, sign-off | no negative slack | +0.044 ns (func and shift, fast) | `lane_signoff_2` | 6e255d6 |
+| Lane antennas, electrical | none | none | `lane_signoff_2` | 6e255d6 |
+| Lane static IR drop | at most 2.0% | 0.110% (1.32 mV) at 24.8 mW, fed over its TopMetal1 pins | `lane_signoff_2` | 6e255d6 |
+| Lane mutants | 26 of 30 | 27 of 30 (90%), control 90% | `lane_signoff_2` | 6e255d6 |
+| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (28 checks) | `lane_signoff_2` | 6e255d6 |
+| Top setup, sign-off | no negative slack | +2.404 ns (func, slow); +16.268 ns (shift, slow) | `top_signoff_2` on `top_route_3` | 9dc9672 |
+| Top hold, sign-off | no negative slack | +0.059 ns (func and shift, fast) | `top_signoff_2` on `top_route_3` | 9dc9672 |
+| Top routing, DRC, LVS, antennas | pass | pass (0 router markers, 0 DRC) | `top_signoff_2` on `top_route_3` | 9dc9672 |
+| Top static IR drop | at most 1.0% | 0.139% (1.67 mV) at 107.5 mW, fed over its 184 TopMetal2 pin shapes per rail with ideal supplies | `top_signoff_2` | 9dc9672 |
+| Top mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), control 75% | `top_signoff_2` | 9dc9672 |
+| Top size | about 9,000 logic cells (estimate) | 1,963 | `top_signoff_2` | 9dc9672 |
+| Top sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (30 checks) on `top_route_3`, and again on `top_route_4` (setup +2.411 ns, hold +0.093 ns) | `top_signoff_2`, `top_signoff_3` | 9dc9672, 85de530 |
+| Flat timing, routed, sign-off parasitics, both modes, both corners | no negative slack | setup +0.250 ns (slow), hold +0.044 ns (fast); every bus hold at least +0.079 ns; was -0.099 ns hold on the ring inputs before `top_route_4` | `flat_routed_3` | 85de530 |
+| Scan chains | per clock domain, balanced | lane 1,487 x 3 (`clk`), 75 (`ring_clk`); top 6,226, 6,229, 6,227 (`clk`), 363 (`ring_clk`), each lanes 0 to 3 then the top's flops | `make gate-signoff` on `lane_route_3` and `top_route_4` | 85de530 |
+| Four-state after reset | no control output unknown | none in 5,000 samples (RTL of `twc_top`, Icarus) | `make gate-signoff` | 85de530 |
+| Line and branch coverage | 90% each | 100% lines, 99.2% branches (lane run) | `lane_signoff_2`; in CI | 6e255d6 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface manual and design review (in
 `doc/`); the reference model and its cases; the frozen RTL of both levels
 at WINDOW 5; the testbench; constraints by mode; the lane from synthesis
-to GDS on its frozen outline, with its hand-off netlist, SPEF, abstract
-LEF and a Liberty view per corner, each written in a session of its own;
-the top through routing; flat timing and the bus plan
-(`doc/bus_plan.rst`); the scan shift, four-state and netlist latency
-simulations; CI with coverage.
+to GDS on its final outline of 52% on the plan's basis, with two scripted
+ECO rounds, its hand-off netlist, per-corner SPEFs, abstract LEF and a
+Liberty view per corner, each written in a session of its own; the lane's
+whole sign-off run, SIGNOFF PASS; the top from synthesis to GDS on the
+lane's views and GDS, with its whole sign-off runs SIGNOFF PASS on
+`top_route_3` and `top_route_4`; flat timing with sign-off's parasitics, passing in both
+modes at both corners; the bus plan (`doc/bus_plan.rst`); scan shift
+through every chain of both final netlists, the four-state run, and the
+netlist latency of 5,012 cycles on every lane; CI with coverage.
 
 Open, with the first fix for each:
 
-- Lane timing and electrical misses (table above). The routed lane has had
-  no ECO yet. A scripted ECO on the routed database (timing and fanout
-  repair with sign-off's parasitics, then an incremental route) is next.
-- Lane antennas: 2 nets over the ratio after one repair round.
-- Lane mutants: 24 of 30 in the lane's own draw against the bar of 26.
-  Survivors need sharper checks in the testbench.
-- The top's whole sign-off run on the routed lane's views and GDS passed
-  timing, electrical, routing, DRC, LVS, IR drop and power, and failed on
-  four lane scan_in pins that stitching joins to the top's chain ends
-  where the RTL joins the scan_in ports (equiv and rtl), on the lane's own
-  FAIL (levels) and on the missing run record. Its hold margin is thin
-  (+0.046 ns).
-- The lane's sign-off run ended SIGNOFF FAIL: mutants, antenna, slack and
-  electrical as above, and `record`, because `runs/signoff.csv` has no row
-  yet (the next whole run must use `--record`).
-- The lane's port budgets derived in the bus plan (minimum input delays
-  down to -0.5 ns) are not yet applied, because the lane constraints and
-  `signoff/twc_lane.toml` must change together and the lane be rebuilt.
-- The routed cell area gives 50.8% on the plan's basis instead of 52%; a
-  core 1.2% smaller would meet it. The outline was not rebuilt again.
-- The lane's IR-drop figure feeds it over its whole TopMetal1 stripes; the
-  top's TopMetal2 straps join them every 60 um, so the lane figure is
-  slightly optimistic and the top's own run must add its share.
+- The lanes' early output budgets are not covered in flat timing:
+  `out_*` reads -0.455 ns at the slow corner against a `-min` of -0.1 ns,
+  and `thru_ret_out*` -0.453 ns against -0.2 ns (bus plan, section 5.2).
+  No hold miss follows in this run. The budgets should be derived again
+  from `flat_routed_3` and the lane rebuilt with them.
+- The lane's equivalence check rests on 20,000 random cycles for 32 of
+  14,957 compare points (the ring tag registers), so it is not a full
+  proof there; sign-off reports it as a note and passes.
+- The lane reads 53.0% on the plan's basis after its two ECO rounds,
+  against the target of 52% that its outline was computed for; the
+  floorplan check allows it.
+- The release run, `make signoff` from a clean checkout, was not made in
+  one piece this pass: the lane's detailed route alone takes about 2.5
+  hours on 8 threads. Every stage was run through the Makefile, but the
+  lane's ECO and antenna stages ran from the detailed route of the
+  previous build, whose inputs had not changed.
+- The lane's IR-drop figure feeds it over its whole TopMetal1 stripes,
+  and the top's over its TopMetal2 pins, each with ideal supplies; no run
+  combines the two drops.
 - Known weaknesses carried over: the main reset is swept over 8 points of
   a settings transfer, not every cycle; the stale ring slot of review case
   C1 cannot be reached from the ports at WINDOW 5; the lane carries 4,624
   tie cells because every flop of the kit has a reset pin; Metal5 straps
-  stand over the SRAMs only (PDN-0179 over the logic).
+  stand over the SRAMs only (PDN-0179 over the logic); surviving mutants
+  (3 in the lane's draw, 4 in the top's) are listed in the sign-off
+  reports and need sharper checks in the testbench.
 
 ## Using it
 
@@ -134,6 +136,7 @@ its early sign-off run. Other targets:
 |---|---|
 | `make lane-place` | the lane through placement, `build/twc_lane/7_place.odb` |
 | `make lane-gds` | the lane routed to `build/twc_lane/final.gds`, with `final.odb`, `final.v`, `final.def` and `final.spef` |
+| `make lane-eco`, `make lane-antennas` | the two ECO rounds and their antenna stages on the routed lane (`12_eco` to `15_antennas`) |
 | `make lane-views` | the lane's abstract LEF and Liberty views from the routed lane (`LANE_VIEW_STAGE=7_place` for the placed lane) |
 | `make top-all` | the top routed, streamed out and its views written |
 | `make flat-timing` | flat timing of the top with four lane netlists and their SPEFs |
