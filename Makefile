@@ -43,19 +43,58 @@ ci-flow: lane-ci lane-check-bad
 # Full sign-off
 # ---------------------------------------------------------------------------
 # Every level from its sources to GDS, then the sign-off command on each
-# level and the project's own netlist, flat timing and floorplan checks.
-# A failing step does not stop the rest; the target fails at the end if
-# any step failed, and build/signoff_summary.txt names each step's result.
+# level with --record and the project's own netlist, flat timing and
+# floorplan checks. Independent steps run side by side in four phases, each
+# with its thread count pinned and the sum of a phase at most 15:
+#
+#   1  lane-build (14)
+#   2  lane-signoff (4) | top-build (8) | lane-utilization (1)
+#   3  top-signoff (4) | gate-signoff-final (4) | top-check (1)
+#   4  flat-timing (4), which reads both levels' sign-off netlists and SPEFs
+#
+# A failing step does not stop the others; the target fails at the end if
+# any step failed. build/signoff_summary.txt gives each step's result,
+# threads and wall time, and the total.
 
-SIGNOFF_STEPS := lane-build lane-signoff lane-utilization top-build top-signoff gate-signoff-final flat-timing
+SIGNOFF_LANE_THREADS := 14
+SIGNOFF_TOP_THREADS  := 8
+SIGNOFF_STEP          = flow/common/timed_step.sh
+
+.PHONY: signoff-phase-1 signoff-phase-2 signoff-phase-3 signoff-phase-4 \
+        signoff-step-lane-build signoff-step-lane-signoff signoff-step-top-build \
+        signoff-step-lane-utilization signoff-step-top-signoff signoff-step-gate-signoff-final \
+        signoff-step-top-check signoff-step-flat-timing
 
 signoff:
-	@rm -f build/signoff_summary.txt
-	@for step in $(SIGNOFF_STEPS); do \
-	    if $(MAKE) $$step > build/signoff_$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
-	    echo "$$step $$result" | tee -a build/signoff_summary.txt; \
-	done
+	@mkdir -p build && rm -f build/signoff_summary.txt && date -u +%s > build/signoff_start.txt
+	-@$(MAKE) --no-print-directory signoff-phase-1
+	-@$(MAKE) --no-print-directory -j3 signoff-phase-2
+	-@$(MAKE) --no-print-directory -j3 signoff-phase-3
+	-@$(MAKE) --no-print-directory signoff-phase-4
+	@echo "total wall $$(( $$(date -u +%s) - $$(cat build/signoff_start.txt) )) s" | tee -a build/signoff_summary.txt
 	@! grep -q FAIL build/signoff_summary.txt
+
+signoff-phase-1: signoff-step-lane-build
+signoff-phase-2: signoff-step-lane-signoff signoff-step-top-build signoff-step-lane-utilization
+signoff-phase-3: signoff-step-top-signoff signoff-step-gate-signoff-final signoff-step-top-check
+signoff-phase-4: signoff-step-flat-timing
+
+signoff-step-lane-build:
+	@$(SIGNOFF_STEP) lane-build $(SIGNOFF_LANE_THREADS) $(MAKE) lane-build NUM_CORES=$(SIGNOFF_LANE_THREADS)
+signoff-step-lane-signoff:
+	@$(SIGNOFF_STEP) lane-signoff 4 signoff run signoff/twc_lane.toml --record
+signoff-step-lane-utilization:
+	@$(SIGNOFF_STEP) lane-utilization 1 $(MAKE) lane-utilization NUM_CORES=1
+signoff-step-top-build:
+	@$(SIGNOFF_STEP) top-build $(SIGNOFF_TOP_THREADS) $(MAKE) top-all TOP_THREADS=$(SIGNOFF_TOP_THREADS)
+signoff-step-top-signoff:
+	@$(SIGNOFF_STEP) top-signoff 4 signoff run signoff/twc_top.toml --record
+signoff-step-gate-signoff-final:
+	@$(SIGNOFF_STEP) gate-signoff-final 4 $(MAKE) gate-signoff-final NUM_CORES=4 TOP_THREADS=4
+signoff-step-top-check:
+	@$(SIGNOFF_STEP) top-check 1 $(MAKE) top-check TOP_THREADS=1
+signoff-step-flat-timing:
+	@$(SIGNOFF_STEP) flat-timing 4 $(MAKE) flat-timing FLAT_THREADS=4
 
 lane-build: lane-gds lane-views
 

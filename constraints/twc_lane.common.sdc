@@ -52,6 +52,9 @@ source /opt/signoff/sdc.tcl
 # The early budgets follow the flat timing of the routed top with its four
 # lanes (bus plan, section 5). Data may reach a lane input up to 0.5 ns
 # before the lane's own clock, and the lane's hold repair allows for it.
+# The top captures out_* and thru_ret_out* up to 0.46 ns after the lane's
+# own clock at the slow corner (flat_routed_3), so those outputs must hold
+# for 0.8 ns after it: the figure with the 0.3 ns margin, rounded down.
 
 set main_edge [at_mean_arrival $main_clock]
 set_input_delay  {*}$main_edge -max 5.0 $main_inputs
@@ -59,8 +62,9 @@ set_input_delay  {*}$main_edge -min -0.5 [get_ports {in_*}]
 set_input_delay  {*}$main_edge -min -0.4 [get_ports {thru_fwd_in*}]
 set_input_delay  {*}$main_edge -min -0.2 [get_ports {thru_ret_in*}]
 set_output_delay {*}$main_edge -max 5.0 $main_outputs
-set_output_delay {*}$main_edge -min -0.1 [get_ports {out_* thru_fwd_out*}]
-set_output_delay {*}$main_edge -min -0.2 [get_ports {thru_ret_out*}]
+set_output_delay {*}$main_edge -min -0.8 [get_ports {out_*}]
+set_output_delay {*}$main_edge -min -0.1 [get_ports {thru_fwd_out*}]
+set_output_delay {*}$main_edge -min -0.8 [get_ports {thru_ret_out*}]
 
 # ---------------------------------------------------------------------------
 # Ring clock interface

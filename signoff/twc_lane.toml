@@ -103,7 +103,7 @@ driver   = "sg13g2_buf_4"
 
 [[timing.port]]
 name      = "out_*"
-output_ns = [-0.1, 5.0]
+output_ns = [-0.8, 5.0]
 load_ff   = 20
 
 [[timing.port]]
@@ -113,7 +113,7 @@ load_ff   = 20
 
 [[timing.port]]
 name      = "thru_ret_out*"
-output_ns = [-0.2, 5.0]
+output_ns = [-0.8, 5.0]
 load_ff   = 20
 
 [[timing.port]]

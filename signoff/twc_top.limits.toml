@@ -74,3 +74,7 @@ max = 5012
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 8786000

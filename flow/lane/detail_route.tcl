@@ -28,8 +28,11 @@ check_placement -verbose
 
 set_thread_count $::env(NUM_CORES)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# The router also writes its markers after every pass, so that the
+# violations that hold out longest can be read by rule, layer and place.
 set route_args [list \
     -output_drc           [file join $report_dir route_drc.rpt] \
+    -drc_report_iter_step 1 \
     -droute_end_iter      64 \
     -or_seed              1 \
     -verbose              1]
