@@ -47,7 +47,7 @@ ci-flow: lane-ci lane-check-bad
 # floorplan checks. Independent steps run side by side in four phases, each
 # with its thread count pinned and the sum of a phase at most 15:
 #
-#   1  lane-build (14)
+#   1  lane-build (12), leaving three cores for work beside it
 #   2  lane-signoff (4) | top-build (8) | lane-utilization (1)
 #   3  top-signoff (4) | gate-signoff-final (4) | top-check (1)
 #   4  flat-timing (4), which reads both levels' sign-off netlists and SPEFs
@@ -56,7 +56,7 @@ ci-flow: lane-ci lane-check-bad
 # any step failed. build/signoff_summary.txt gives each step's result,
 # threads and wall time, and the total.
 
-SIGNOFF_LANE_THREADS := 14
+SIGNOFF_LANE_THREADS := 12
 SIGNOFF_TOP_THREADS  := 8
 SIGNOFF_STEP          = flow/common/timed_step.sh
 
