@@ -58,10 +58,10 @@ R6  A write reaches the stop of lane 0 three     minor    Settings are staged an
     of lane 3. A line start in between switches           lane with a line start. C4 and C6 complete   passes
     lanes 0 and 1 on line N and lanes 2 and 3 on          the rule.
     line N+1.
-R7  Every signal pin is on Metal2 along one long serious  Pair channels of about 100 um (476 tracks).  lane global route, not
-    edge, and no layer runs north-south over a            The packers, read registers, hold cells and  yet run
-    macro. A pair needs 284 nets out of a 40 um           ties of each pair are placed in its channel.
-    channel that has 190 tracks on Metal3 and
+R7  Every signal pin is on Metal2 along one long serious  Pair channels of about 100 um (476 tracks).  lane global route,
+    edge, and no layer runs north-south over a            The packers, read registers, hold cells and  no overflow since
+    macro. A pair needs 284 nets out of a 40 um           ties of each pair are placed in its channel. ``lane_route_2``,
+    channel that has 190 tracks on Metal3 and                                                          passes
     Metal5.
 R8  The planned lane reads 52% on the plan's     minor    The specification states the basis, and      floorplan check script,
     basis and about 82% on sign-off's, which              reports give both figures.                   passes at 50.7%
@@ -124,7 +124,8 @@ C6  Below the full line rate an apply carried by minor    The comparator takes a
 
 The covering tests are the runs of the top-level testbench, which pass on
 the RTL at WINDOW 5, and the flow's checks. The testbench's case notes list
-what each run checks. R7 waits for the lane's global route. Two covers are
+what each run checks. The lane's global route has run without overflow
+since ``lane_route_2``, which closes R7. Two covers are
 weaker than the case asks: at W = 5 the stale slot of C1 with its flag
 still set cannot be reached from the ports, so the nearest reachable case
 is tested, and the main reset of R5 is swept over 8 points of a settings

@@ -739,8 +739,8 @@ same corridor, so one lane layout serves all four placements. Each
 so a far lane meets its partner in a straight hop.
 
 The full bus plan, with each bus's route, layers, stations, repeaters and
-slack, follows from the flat timing run with extracted parasitics. That
-run is not yet done.
+slack, follows from the flat timing run with extracted parasitics and is
+given in the Hebei-TWC Bus Plan.
 
 10. Latency
 ===========
