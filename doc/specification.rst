@@ -687,10 +687,13 @@ of 1.5, so the south band grows from 313.74 to 351.54 um.
 8. Power
 ========
 
-Lanes have Metal1 rails and Metal5 straps over the macros and the logic.
-Over the macros the Metal5 straps cross the macros' Metal4 supply pins and
-connect to them. The lane's supply pins are TopMetal1 stripes. Lane signals
-stay on Metal1 to Metal5.
+Lanes have Metal1 rails under the logic, joined to TopMetal1 stripes by
+stacked vias, and Metal5 straps over the macros only. Over the macros the
+Metal5 straps cross the macros' Metal4 supply pins and connect to them.
+Straps on Metal5 over the logic would take tracks from the SRAM channels,
+and with them the grid generator left Metal1 channels it could not repair.
+The lane's supply pins are the TopMetal1 stripes, which run its full
+height. Lane signals stay on Metal1 to Metal5.
 
 The top routes signals up to TopMetal1 and powers the die with TopMetal2
 straps, which join the lanes' TopMetal1 stripes. The static IR-drop target
