@@ -344,8 +344,11 @@ In flat_routed_3 every input group and ``thru_fwd_out*``, ``ring_out_*``
 and the scan outputs are covered by the applied budgets. The early figure
 of ``out_*`` is -0.455 ns at the slow corner and -0.147 ns at the fast
 one, against a -min of -0.1 ns, and that of ``thru_ret_out*`` is -0.453 ns
-at the slow corner against -0.2 ns. Those two budgets are not covered, and
-were not derived again in this pass.
+at the slow corner against -0.2 ns. The top's registers that capture
+these outputs sit up to 0.5 ns behind the lanes' at the slow corner
+(section 4.4), so the outputs must hold that much longer. Those two
+budgets were derived again by the rule above and applied to the lane's
+SDC and sign-off configuration together, as the table below gives.
 
 ======================== ========= ========= ========= ================ ================
 Lane pins                Clock     Late      Early     Present          Proposed
@@ -365,6 +368,16 @@ Lane pins                Clock     Late      Early     Present          Proposed
 ``scan_out[3]``          ring_clk  2.414     0.447     0.0, 5.0 (20.0   0.0, 5.0 (20.0
                                                        in the SDC)      in the SDC)
 ======================== ========= ========= ========= ================ ================
+
+The early output budgets derived again from flat_routed_3 are these
+(-min in ns, worst of both corners, margin 0.3 ns, rounded down to 0.1 ns).
+
+======================== ============ ========== ==========
+Lane pins                Early figure Old -min   New -min
+======================== ============ ========== ==========
+``out_*``                -0.455       -0.1       -0.8
+``thru_ret_out*``        -0.453       -0.2       -0.8
+======================== ============ ========== ==========
 
 Every present late budget covers its figure with the margin, so every -max
 is kept. The band hop to the pass registers of the near lanes comes
