@@ -142,6 +142,7 @@ its early sign-off run. Other targets:
 | `make flat-timing` | flat timing of the top with four lane netlists and their SPEFs |
 | `make gate-signoff` | scan shift, four-state and netlist latency runs with their bad-input checks |
 | `make signoff` | every level rebuilt to GDS, `signoff run` on both, and the project's own checks |
+| `make handoff HANDOFF_RUN=NAME` | the hand-off set of both levels in `build/handoff/` from their final databases: GDS, abstract LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, standalone SDC for `func` and `shift`, the lane's port budgets as CSV, and `MANIFEST.csv` with the run, source commit and SHA-256 of every file; it builds no level itself |
 | `make top-place` | the top through placement, `build/twc_top/placed.odb` |
 | `make lane-check`, `make top-check` | the floorplan and scan targets |
 | `make gate-checks` | the scan shift and four-state simulations |
