@@ -25,7 +25,8 @@ HANDOFF_ENV = PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(HANDOFF_THREADS) HANDOFF_
               HANDOFF_LANE_DB=$(HANDOFF_LANE_DB) HANDOFF_TOP_DB=$(HANDOFF_TOP_DB)
 
 .PHONY: handoff handoff-lane handoff-lane-views handoff-top handoff-top-parasitics handoff-top-views \
-        handoff-top-views-check-bad handoff-sdc-check-bad handoff-manifest-check-bad handoff-check-bad
+        handoff-top-views-check-bad handoff-sdc-check-bad handoff-spef-check-bad handoff-manifest-check-bad \
+        handoff-check-bad
 
 # ---------------------------------------------------------------------------
 # Files
@@ -38,11 +39,9 @@ HANDOFF_LANE_VIEWS := twc_lane/twc_lane.lef=build/twc_lane/twc_lane.lef \
                       twc_lane/twc_lane_typ.lib=build/twc_lane/twc_lane_typ.lib \
                       twc_lane/twc_lane_fast.lib=build/twc_lane/twc_lane_fast.lib
 HANDOFF_LANE_COPIES := twc_lane/twc_lane.gds=build/twc_lane/final.gds \
-                       twc_lane/twc_lane.v=build/twc_lane/final.v \
-                       twc_lane/twc_lane_slow.spef=build/twc_lane/final_slow.spef \
-                       twc_lane/twc_lane_typ.spef=build/twc_lane/final.spef \
-                       twc_lane/twc_lane_fast.spef=build/twc_lane/final_fast.spef
-HANDOFF_LANE_WRITTEN := twc_lane/twc_lane.func.sdc=flow/handoff/mode_sdc.tcl \
+                       twc_lane/twc_lane.v=build/twc_lane/final.v
+HANDOFF_LANE_WRITTEN := $(foreach corner,slow typ fast,twc_lane/twc_lane_$(corner).spef=flow/handoff/level_parasitics.tcl) \
+                        twc_lane/twc_lane.func.sdc=flow/handoff/mode_sdc.tcl \
                         twc_lane/twc_lane.shift.sdc=flow/handoff/mode_sdc.tcl \
                         twc_lane/twc_lane_port_budgets.csv=flow/handoff/port_budgets.py
 
@@ -50,16 +49,15 @@ HANDOFF_TOP_COPIES := twc_top/twc_top.gds=build/twc_top/final.gds \
                       twc_top/twc_top.v=build/twc_top/final.v
 HANDOFF_TOP_WRITTEN := twc_top/twc_top.lef=flow/handoff/top_abstract.tcl \
                        $(foreach corner,slow typ fast,twc_top/twc_top_$(corner).lib=flow/handoff/top_timing_view.tcl) \
-                       $(foreach corner,slow typ fast,twc_top/twc_top_$(corner).spef=flow/handoff/top_parasitics.tcl) \
+                       $(foreach corner,slow typ fast,twc_top/twc_top_$(corner).spef=flow/handoff/level_parasitics.tcl) \
                        twc_top/twc_top.func.sdc=flow/handoff/mode_sdc.tcl \
                        twc_top/twc_top.shift.sdc=flow/handoff/mode_sdc.tcl
 
 HANDOFF_FILES := $(HANDOFF_LANE_VIEWS) $(HANDOFF_LANE_COPIES) $(HANDOFF_LANE_WRITTEN) \
                  $(HANDOFF_TOP_COPIES) $(HANDOFF_TOP_WRITTEN)
 
-# A missing source stops the copy and names it. Nothing here rebuilds a
-# level, so a stale or absent final database is never replaced behind the
-# hand-off.
+# Nothing here rebuilds a level. The hand-off takes each level's final
+# files as the build left them, and a missing one stops it by name.
 define handoff_copy
 	for pair in $(1); do \
 	    source=$${pair#*=}; \
@@ -80,20 +78,40 @@ handoff:
 	rm -rf $(HANDOFF_DIR)
 	$(MAKE) --no-print-directory handoff-lane handoff-top
 	$(PYTHON) flow/handoff/manifest.py $(HANDOFF_DIR) $(HANDOFF_DIR)/MANIFEST.csv \
-	    "$(HANDOFF_LANE_RUN)" "$(HANDOFF_TOP_RUN)" $(HANDOFF_FILES)
+	    "$(HANDOFF_LANE_RUN)" "$(HANDOFF_TOP_RUN)" $(HANDOFF_LANE_DB) $(HANDOFF_TOP_DB) $(HANDOFF_FILES)
 
 # ---------------------------------------------------------------------------
 # Lane
 # ---------------------------------------------------------------------------
 # The lane's LEF and Liberty views were checked when make lane-views wrote
-# them. Its SDC per mode is written from a timing session on the final
-# database, and the port budgets take each port's clock from it.
+# them. Their Liberty check runs once more on the copies, so that views of
+# the placed lane cannot pass into a hand-off of the routed one.
+#
+# Each level's SPEFs are extracted here from its final database and scaled
+# per corner, and their scale is checked. The build's own files are not
+# copied: the top's flow writes one nominal extraction under both corner
+# names, and the lane's fast file holds 0.786 of the nominal capacitance,
+# not 0.88, because adjust_rc was given the step between two factors.
+#
+# Each mode's SDC is written from a timing session on the final database,
+# and the lane's port budgets take each port's clock from it.
+
+HANDOFF_LANE_ROUTED := $(if $(filter final,$(HANDOFF_LANE_STAGE)),1,0)
 
 handoff-lane-views:
 	$(call handoff_copy,$(HANDOFF_LANE_VIEWS))
+	rm -rf $(HANDOFF_WORK)/lane_views
+	mkdir -p $(HANDOFF_WORK)/lane_views $(HANDOFF_WORK)/logs
+	cp $(HANDOFF_DIR)/twc_lane/*.lib $(HANDOFF_WORK)/lane_views/
+	LANE_VIEWS_DIR=$(HANDOFF_WORK)/lane_views LANE_VIEWS_ROUTED=$(HANDOFF_LANE_ROUTED) \
+	    sta -no_init -no_splash -exit flow/lane/check_views.tcl > $(HANDOFF_WORK)/logs/check_lane_views.log 2>&1 \
+	    || { cat $(HANDOFF_WORK)/logs/check_lane_views.log; exit 1; }
+	tail -1 $(HANDOFF_WORK)/logs/check_lane_views.log
 
 handoff-lane: handoff-lane-views
 	$(call handoff_copy,$(HANDOFF_LANE_COPIES))
+	$(HANDOFF_ENV) HANDOFF_LEVEL=twc_lane $(HANDOFF_STAGE) $(HANDOFF_WORK) lane_parasitics flow/handoff/level_parasitics.tcl
+	$(PYTHON) flow/handoff/check_spef.py $(foreach corner,typ slow fast,$(HANDOFF_DIR)/twc_lane/twc_lane_$(corner).spef)
 	for mode in func shift; do \
 	    $(HANDOFF_ENV) HANDOFF_LEVEL=twc_lane HANDOFF_MODE=$$mode \
 	        $(HANDOFF_STAGE) $(HANDOFF_WORK) lane_$${mode}_sdc flow/handoff/mode_sdc.tcl || exit 1; \
@@ -108,14 +126,13 @@ handoff-lane: handoff-lane-views
 # ---------------------------------------------------------------------------
 # Top
 # ---------------------------------------------------------------------------
-# The top's own flow writes one nominal extraction under both corner names,
-# so the hand-off extracts it again and scales it per corner as the lane's
-# is scaled. Each corner's Liberty view is written in a session of its own
-# on that corner's parasitics, or on placement estimates before routing.
+# Each corner's Liberty view is written in a session of its own on that
+# corner's parasitics, or on placement estimates before routing.
 
 handoff-top-parasitics:
 	mkdir -p $(HANDOFF_DIR)/twc_top
-	$(HANDOFF_ENV) $(HANDOFF_STAGE) $(HANDOFF_WORK) top_parasitics flow/handoff/top_parasitics.tcl
+	$(HANDOFF_ENV) HANDOFF_LEVEL=twc_top $(HANDOFF_STAGE) $(HANDOFF_WORK) top_parasitics flow/handoff/level_parasitics.tcl
+	$(PYTHON) flow/handoff/check_spef.py $(foreach corner,typ slow fast,$(HANDOFF_DIR)/twc_top/twc_top_$(corner).spef)
 
 HANDOFF_TOP_VIEW_CHECK = PROJECT_ROOT=$(PROJECT_ROOT) HANDOFF_ROUTED=$(HANDOFF_TOP_ROUTED) \
                          sta -no_init -no_splash -exit flow/handoff/check_top_views.tcl
@@ -183,10 +200,11 @@ handoff-top-views-check-bad: handoff-top-views
 # The manifest must fail on a hand-off folder with a file missing.
 handoff-manifest-check-bad:
 	rm -rf $(HANDOFF_WORK)/bad_manifest
-	mkdir -p $(HANDOFF_WORK)/bad_manifest/twc_lane
+	mkdir -p $(HANDOFF_WORK)/bad_manifest/twc_lane $(HANDOFF_WORK)/logs
 	echo "module twc_lane (); endmodule" > $(HANDOFF_WORK)/bad_manifest/twc_lane/twc_lane.v
 	if $(PYTHON) flow/handoff/manifest.py $(HANDOFF_WORK)/bad_manifest $(HANDOFF_WORK)/bad_manifest/MANIFEST.csv \
-	        bad bad twc_lane/twc_lane.v=build/twc_lane/final.v twc_lane/twc_lane.gds=build/twc_lane/final.gds \
+	        bad bad $(HANDOFF_LANE_DB) $(HANDOFF_TOP_DB) \
+	        twc_lane/twc_lane.v=build/twc_lane/final.v twc_lane/twc_lane.gds=build/twc_lane/final.gds \
 	        > $(HANDOFF_WORK)/logs/manifest_bad.log 2>&1; then \
 	    cat $(HANDOFF_WORK)/logs/manifest_bad.log; echo "the manifest passed a missing file"; exit 1; \
 	fi
@@ -200,12 +218,28 @@ handoff-sdc-check-bad: handoff-top
 	sed 's/get_ports {cap_sol}/get_ports {cap_start}/' $(HANDOFF_DIR)/twc_top/twc_top.func.sdc \
 	    > $(HANDOFF_WORK)/renamed_port.sdc
 	! cmp -s $(HANDOFF_DIR)/twc_top/twc_top.func.sdc $(HANDOFF_WORK)/renamed_port.sdc
-	for sdc in constraints/twc_top.func.sdc $(HANDOFF_WORK)/renamed_port.sdc; do \
-	    if $(HANDOFF_ENV) HANDOFF_LEVEL=twc_top HANDOFF_NETLIST=$(HANDOFF_DIR)/twc_top/twc_top.v \
-	            $(HANDOFF_STAGE) $(HANDOFF_WORK) sdc_check_bad flow/handoff/check_sdc.tcl $$sdc; then \
-	        echo "check_sdc passed $$sdc"; exit 1; \
-	    fi; \
-	done
+	if $(HANDOFF_ENV) HANDOFF_LEVEL=twc_top HANDOFF_NETLIST=$(HANDOFF_DIR)/twc_top/twc_top.v \
+	        $(HANDOFF_STAGE) $(HANDOFF_WORK) sdc_check_bad_sourced flow/handoff/check_sdc.tcl constraints/twc_top.func.sdc; then \
+	    echo "check_sdc passed an SDC that sources the helper"; exit 1; \
+	fi
+	grep 'is not standalone' $(HANDOFF_WORK)/logs/sdc_check_bad_sourced.log
+	if $(HANDOFF_ENV) HANDOFF_LEVEL=twc_top HANDOFF_NETLIST=$(HANDOFF_DIR)/twc_top/twc_top.v \
+	        $(HANDOFF_STAGE) $(HANDOFF_WORK) sdc_check_bad_renamed flow/handoff/check_sdc.tcl $(HANDOFF_WORK)/renamed_port.sdc; then \
+	    echo "check_sdc passed an SDC with a renamed port"; exit 1; \
+	fi
+	grep 'a constraint matches nothing' $(HANDOFF_WORK)/logs/sdc_check_bad_renamed.log
 	echo "check_sdc failed both bad SDCs as expected"
 
-handoff-check-bad: handoff-top-views-check-bad handoff-sdc-check-bad handoff-manifest-check-bad
+# The scale check must fail on the top flow's own SPEFs, which hold one
+# nominal extraction under both corner names.
+handoff-spef-check-bad:
+	mkdir -p $(HANDOFF_WORK)/logs
+	if $(PYTHON) flow/handoff/check_spef.py build/twc_top/final_slow.spef build/twc_top/final_slow.spef \
+	        build/twc_top/final_fast.spef > $(HANDOFF_WORK)/logs/check_spef_bad.log 2>&1; then \
+	    cat $(HANDOFF_WORK)/logs/check_spef_bad.log; echo "check_spef passed unscaled files"; exit 1; \
+	fi
+	cat $(HANDOFF_WORK)/logs/check_spef_bad.log
+	grep -q 'FAIL the slow file is not the typical one scaled' $(HANDOFF_WORK)/logs/check_spef_bad.log
+	echo "check_spef failed the unscaled files as expected"
+
+handoff-check-bad: handoff-top-views-check-bad handoff-sdc-check-bad handoff-spef-check-bad handoff-manifest-check-bad

@@ -2,7 +2,9 @@
 # ===========================================================================
 # manifest.py    Manifest of the hand-off files with their hashes
 # ===========================================================================
-# Usage: manifest.py DIR OUT.csv LANE_RUN TOP_RUN FILE=SOURCE [FILE=SOURCE ...]
+# Usage: manifest.py DIR OUT.csv LANE_RUN TOP_RUN LANE_DB TOP_DB FILE=SOURCE [FILE=SOURCE ...]
+# A SOURCE under flow/ is the script that wrote the file from its level's
+# database, any other SOURCE the build's file that was copied.
 
 import csv
 import hashlib
@@ -34,10 +36,11 @@ def sha256(path):
 
 
 def main():
-    if len(sys.argv) < 6:
-        fail("usage: manifest.py DIR OUT.csv LANE_RUN TOP_RUN FILE=SOURCE [FILE=SOURCE ...]")
-    folder, out_path, lane_run, top_run = sys.argv[1:5]
+    if len(sys.argv) < 8:
+        fail("usage: manifest.py DIR OUT.csv LANE_RUN TOP_RUN LANE_DB TOP_DB FILE=SOURCE [FILE=SOURCE ...]")
+    folder, out_path, lane_run, top_run, lane_database, top_database = sys.argv[1:7]
     runs = {"twc_lane": lane_run, "twc_top": top_run}
+    databases = {"twc_lane": lane_database, "twc_top": top_database}
     for level, run in runs.items():
         if not run.strip():
             fail(f"no run is named for {level}")
@@ -45,7 +48,7 @@ def main():
 
     rows = []
     missing = []
-    for pair in sys.argv[5:]:
+    for pair in sys.argv[7:]:
         name, source = pair.split("=", 1)
         level = name.split("/")[0]
         if level not in runs:
@@ -54,7 +57,8 @@ def main():
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             missing.append(name)
             continue
-        rows.append({"file": name, "level": level, "source": source, "run": runs[level],
+        rows.append({"file": name, "level": level, "source": source,
+                     "database": databases[level] if source.startswith("flow/") else "", "run": runs[level],
                      "commit": commit, "bytes": os.path.getsize(path), "sha256": sha256(path)})
     if missing:
         for name in missing:
@@ -62,7 +66,7 @@ def main():
         sys.exit(1)
 
     with open(out_path, "w", newline="") as out:
-        writer = csv.DictWriter(out, fieldnames=["file", "level", "source", "run", "commit", "bytes", "sha256"])
+        writer = csv.DictWriter(out, fieldnames=["file", "level", "source", "database", "run", "commit", "bytes", "sha256"])
         writer.writeheader()
         writer.writerows(rows)
     print(f"manifest: {len(rows)} files at {commit} in {out_path}")

@@ -111,6 +111,16 @@ Open, with the first fix for each:
 - The lane's IR-drop figure feeds it over its whole TopMetal1 stripes,
   and the top's over its TopMetal2 pins, each with ideal supplies; no run
   combines the two drops.
+- The lane's fast-corner SPEF (`final_fast.spef`, and the fast files of
+  the ECO rounds) holds 0.786 of the nominal capacitance instead of 0.88,
+  because `flow/lane/parasitics.tcl` gives `adjust_rc` the step between
+  two factors while the command takes each factor against the extracted
+  values. This was measured by running that procedure on the routed top
+  (total net capacitance 67.66 pF against 86.11 pF nominal), not on a
+  lane file. The lane's fast Liberty view and flat timing with
+  `FLAT_SOURCE=flow` read that file. Sign-off extracts its own
+  parasitics. `make handoff` extracts both levels again with each factor
+  applied once and checks the ratios.
 - Known weaknesses carried over: the main reset is swept over 8 points of
   a settings transfer, not every cycle; the stale ring slot of review case
   C1 cannot be reached from the ports at WINDOW 5; the lane carries 4,624
