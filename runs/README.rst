@@ -36,6 +36,7 @@ flat_routed_2   both      9dc9672 flat timing    +0.250   n/a     -0.099   n/a  
 top_route_4     twc_top   85de530 GDS            +2.433   0       +0.108   0         0     ring-input hold margin
 flat_routed_3   both      85de530 flat timing    +0.250   n/a     +0.044   n/a       n/a   sign-off SPEFs, all pass
 top_signoff_3   twc_top   85de530 sign-off       +2.411   0       +0.093   0         0     SIGNOFF PASS
+handoff_1       twc_top   29ac02b hand-off       +2.496   0       +0.168   n/a       0     placed-lane views, test
 =============== ========= ======= ============== ======== ======= ======== ========= ===== ==========================
 
 Each run has a record of its own in this folder, titled with the run's

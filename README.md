@@ -115,10 +115,10 @@ Open, with the first fix for each:
   the ECO rounds) holds 0.786 of the nominal capacitance instead of 0.88,
   because `flow/lane/parasitics.tcl` gives `adjust_rc` the step between
   two factors while the command takes each factor against the extracted
-  values. This was measured by running that procedure on the routed top
-  (total net capacitance 67.66 pF against 86.11 pF nominal), not on a
-  lane file. The lane's fast Liberty view and flat timing with
-  `FLAT_SOURCE=flow` read that file. Sign-off extracts its own
+  values. This was measured by running that procedure on a routed top
+  (total net capacitance 67.66 pF against 86.11 pF nominal, run
+  `handoff_1`), not on a lane file. The lane's fast Liberty view and flat
+  timing with `FLAT_SOURCE=flow` read that file. Sign-off extracts its own
   parasitics. `make handoff` extracts both levels again with each factor
   applied once and checks the ratios.
 - Known weaknesses carried over: the main reset is swept over 8 points of
