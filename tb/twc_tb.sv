@@ -675,6 +675,14 @@ module twc_tb;
                      dm_valid, dm_sol, sum_valid, sum_sol));
   end
 
+  // The ring reset clears the frame bit of every stop asynchronously. Some
+  // reset_sweep points fall while a returning header is on ring_out.
+  always @(negedge ring_rst_n) begin
+    #(period_ns / 4.0);
+    if (judged && ring_out_frame)
+      fail($sformatf("ring_out_frame not cleared by ring_rst_n at ring cycle %0d", ring_cycle));
+  end
+
   // --------------------------------------------------------------------------
   // Ring: check ring_out, then drive ring_in
   // --------------------------------------------------------------------------
