@@ -67,6 +67,7 @@
       "+test=drain",
       "+test=reference",
       "+test=reset",
+      "+test=reset_sweep",
       "+test=reset_ring",
       "+test=ring",
       "+test=seams",

@@ -46,6 +46,7 @@
       "+test=drain",
       "+test=reset_ring",
       "+test=reset",
+      "+test=reset_sweep",
       "+test=commit",
       "+test=settings",
       "+test=ring",

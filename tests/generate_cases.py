@@ -1213,6 +1213,273 @@ def case_ring(seed):
     return case
 
 
+# -----------------------------------------------------------------------------
+# Reset sweeps
+# -----------------------------------------------------------------------------
+
+from twc_model import PENALTY_DEFAULT, THRESHOLD_DEFAULT  # noqa: E402
+
+# A lane starts a settings transfer at most two ring cycles after the data
+# byte of a write reaches its stop, the clk side holds it four cycles later,
+# and the acknowledge takes three ring edges back. The sweep covers that
+# bound from the ring cycle before the data byte, 29 clk cycles.
+SETTINGS_SWEEP = range(-RING_RATIO, 2 * RING_RATIO + 4 + 3 * RING_RATIO + 1)
+
+# Status is sent continuously, and one transfer is three ring edges out and
+# three clk edges back, so its period is a whole number of ring cycles up to
+# four. The handshake starts again from the first ring edge after a release,
+# so points are counted from there, and 16 consecutive clk cycles or four
+# ring cycles meet every phase. A ring point that must wait for its line
+# start moves by 48 cycles, a multiple of every such period.
+STATUS_SWEEP = range(16)
+STATUS_LEAD = 1120
+RING_STATUS_SWEEP = range(4)
+STATUS_COMMON_PERIOD = 48
+
+# Final epoch: ring resets start once lines of the epoch have been compared
+RING_POINT_FIRST_LINE = 17
+RING_POINT_LINES = 3
+
+
+class SweepCase(Case):
+    """A frame whose header passed the ring input before a main reset alone is checked."""
+
+    def check_frames(self, outcome):
+        for frame in self.frames:
+            if frame.mode != RING_CHECK:
+                continue
+            begin = ring_to_clk(frame.cycle) - RING_RATIO
+            finish = ring_to_clk(frame.cycle + 9)
+            for reset in self.traffic.stimulus.resets:
+                if reset is getattr(frame, "through", None):
+                    continue
+                if reset.start <= finish and begin <= reset.release + 16:
+                    raise ValueError(f"{self.name}: ring frame at {frame.cycle} meets a reset "
+                                     f"at {reset.start}")
+
+
+def first_ring_edge(clk_cycle):
+    """clk cycle in which the first ring edge after a release at clk_cycle falls."""
+    edge = 0
+    while RING_RATIO * edge + 1.75 <= clk_cycle:
+        edge += 1
+    return ring_to_clk(edge)
+
+
+def other_value(rng, *taken):
+    while True:
+        value = rng.randrange(256)
+        if value not in taken:
+            return value
+
+
+def lane_register(rng, lanes=range(LANES)):
+    return rng.choice(list(lanes)), rng.choice((LANE_THRESHOLD, LANE_PENALTY))
+
+
+def main_recovery(case, release, rng, reads, start=None):
+    """First-cycle accesses after a main reset, read-back, and a line start.
+
+    A line and a reference line start on the first clk cycle and a ring write
+    on the first ring cycle, and all three must be ignored. Returns the first
+    clk cycle that the next reset may take and the next free ring cycle.
+    """
+    first_cycle_access(case, release)
+    lane, address = lane_register(rng)
+    current = case.register(lane, address, release)
+    case.write(first_ring_cycle_after(release), lane, address,
+               other_value(rng, current, THRESHOLD_DEFAULT, PENALTY_DEFAULT),
+               mode=RING_DROPPED, lands=False)
+
+    # Outcome read back once the line timer runs
+    if start is None:
+        start = release + READY_CYCLES
+        case.traffic.capture(start, rng.randrange(1000), beats=16)
+    cycle = ring_at(start + STATUS_AGE + 8)
+    checks = reads + [(lane, address), (TOP_NODE, TOP_CONTROL), (TOP_NODE, TOP_REJECTED)]
+    checks += [(node, LANE_COUNT_HIGH) for node in range(LANES)]
+    for node, register in checks:
+        case.read(cycle, node, register)
+        cycle += 3
+
+    # New settings for the next point
+    for _ in range(rng.randint(1, 3)):
+        lane, address = lane_register(rng)
+        case.write(cycle, lane, address, rng.randrange(256))
+        cycle += 3
+
+    # Rejected line starts, so that REJECTED is not zero when the next reset comes
+    rejected = rng.randint(1, 3)
+    for index in range(rejected):
+        case.traffic.capture(start + BEATS + 1 + 2 * index, 0, beats=1)
+    cycle = max(cycle, ring_at(start + BEATS + 2 * rejected + STATUS_AGE + 8))
+    case.read(cycle, TOP_NODE, TOP_REJECTED)
+    case.read(cycle + 3, TOP_NODE, TOP_LINE_LOW)
+    return ring_to_clk(cycle + 3 + 9) + 1, cycle + 6
+
+
+def settings_point(case, rng, kind, offset, earliest, free):
+    """Main or combined reset at one clk cycle of a lane's settings transfer.
+
+    The lane is 1 to 3, so the write's header has left the ring input
+    register at the earliest point, and a main reset alone must pass it.
+    """
+    lane, address = lane_register(rng, range(1, LANES))
+    write_cycle = max(ring_at(earliest - offset) - 3 - lane, free)
+    reach = ring_to_clk(write_cycle + 3 + lane)
+    value = other_value(rng, case.register(lane, address, reach), THRESHOLD_DEFAULT,
+                        PENALTY_DEFAULT)
+    main = kind == "main"
+    frame = case.write(write_cycle, lane, address, value,
+                       mode=RING_CHECK if main else RING_UNCHECKED, lands=main)
+    release = case.reset(kind, reach + offset)
+    if main:
+        frame.through = case.traffic.stimulus.resets[-1]
+    return release, [(lane, address)]
+
+
+def status_point(case, rng, kind, offset, anchor, earliest):
+    """Main or combined reset at one clk cycle of the continuous status transfer."""
+    start = anchor + STATUS_LEAD + offset
+    if start < earliest:
+        raise ValueError(f"{case.name}: status point {offset} at {start} comes before {earliest}")
+    release = case.reset(kind, start)
+    return release, [lane_register(rng)]
+
+
+def ring_status_point(case, rng, lines, number, step, previous, last_start):
+    """ring_rst_n at one ring cycle of the status transfer, released on a line start.
+
+    The line start in the first clk cycle after the release is accepted, and a
+    ring write in the first ring cycle is dropped. Lines go on with the
+    applied settings, the defaults are committed, then new random settings.
+    """
+    anchor = first_ring_edge(previous)
+    start = anchor + RING_RATIO * step + 1 + rng.randrange(RING_RATIO)
+    while start + 16 < last_start + LINE_PERIOD:
+        start += STATUS_COMMON_PERIOD
+    release = case.reset("ring", start)
+    lines.add(number, release, defects=random_defects(rng, strength=(24, 70), count=(2, 4)))
+
+    lane, address = lane_register(rng)
+    case.write(first_ring_cycle_after(release), lane, address,
+               other_value(rng, THRESHOLD_DEFAULT, PENALTY_DEFAULT), mode=RING_DROPPED,
+               lands=False)
+    cycle = ring_at(release + LOADED_SETTLE + STATUS_AGE + 8)
+    status = rng.randrange(LANES)
+    checks = [(node, LANE_COUNT_HIGH) for node in range(LANES)]
+    checks += [(status, LANE_RESULT), (status, LANE_COUNT_LOW), (lane, address),
+               (rng.randrange(LANES), LANE_THRESHOLD), (rng.randrange(LANES), LANE_PENALTY),
+               (TOP_NODE, TOP_CONTROL), (TOP_NODE, TOP_LINE_LOW), (TOP_NODE, TOP_REJECTED)]
+    for node, register in checks:
+        case.read(cycle, node, register)
+        cycle += 3
+    case.commit(quiet_commit(case, cycle))
+
+    # Random settings for the next point, applied with the line after next
+    lines.add(number + 1, release + LINE_PERIOD, defects=random_defects(rng))
+    lines.add(number + 2, release + 2 * LINE_PERIOD, defects=random_defects(rng))
+    cycle = ring_at(release + LINE_PERIOD + 60)
+    thresholds = [rng.choice((0x10, 0x18, 0x28, 0x40, 0x48)) for _ in range(LANES)]
+    penalties = [rng.randint(1, 12) for _ in range(LANES)]
+    cycle = case.settings(cycle, thresholds=thresholds, penalties=penalties, commit=False)
+    case.commit(quiet_commit(case, cycle))
+    return release
+
+
+def purpose_reset_sweep(case, base, variants):
+    counts = {}
+    for kind, transfer, _, _ in case.points:
+        counts[(kind, transfer)] = counts.get((kind, transfer), 0) + 1
+    wanted = {("both", "settings"): len(SETTINGS_SWEEP), ("main", "settings"): len(SETTINGS_SWEEP),
+              ("both", "status"): len(STATUS_SWEEP), ("main", "status"): len(STATUS_SWEEP),
+              ("ring", "status"): len(RING_STATUS_SWEEP)}
+    if counts != wanted:
+        raise ValueError(f"reset_sweep: points {counts}, expected {wanted}")
+
+    # Settings reloaded by the last main reset, seen in compared lines
+    registers = Registers(case.traffic.stimulus.writes, case.traffic.stimulus.resets)
+    reloaded = registers.snapshot(case.last_main)["threshold"]
+    first_ring = min(release for kind, _, _, release in case.points if kind == "ring")
+    kept = [line.number for line in base.lines
+            if line.start + base.geometry.compare_delay <= first_ring
+            and all(lane.valid for lane in line.lanes)
+            and [lane.threshold for lane in line.lanes] == reloaded]
+    if not kept or all(value == THRESHOLD_DEFAULT for value in reloaded):
+        raise ValueError(f"reset_sweep: reloaded thresholds {reloaded} seen in lines {kept}")
+
+    # Every ring reset followed by a compared line at the defaults
+    defaults = 0
+    for kind, _, _, release in case.points:
+        if kind != "ring":
+            continue
+        if not any(line.start + base.geometry.compare_delay > release and line.lanes[0].valid
+                   and all(lane.threshold == THRESHOLD_DEFAULT for lane in line.lanes)
+                   for line in base.lines):
+            raise ValueError(f"reset_sweep: no line at the defaults after the ring reset "
+                             f"released at {release}")
+        defaults += 1
+
+    # Resets of the ring domain that fall while a frame mark is on ring_out
+    marked = 0
+    for reset in case.traffic.stimulus.resets:
+        if reset.kind == "main":
+            continue
+        if any(4 * frame.cycle + 22 <= reset.start <= 4 * frame.cycle + 25
+               for frame in case.frames):
+            marked += 1
+    if not marked:
+        raise ValueError("reset_sweep: no ring reset falls on a frame mark at ring_out")
+    return (f"{sum(counts.values())} points, reloaded thresholds in lines {kept}, "
+            f"{defaults} ring resets then defaults, {marked} on a frame mark")
+
+
+def case_reset_sweep(seed):
+    case = SweepCase("reset_sweep", seed)
+    case.purpose = purpose_reset_sweep
+    case.points = []
+    rng = case.random
+    release = startup(case)
+    earliest, free = main_recovery(case, release, rng, [])
+
+    # rst_n alone and both resets over every clk cycle of both transfers
+    sweeps = [("both", "settings"), ("both", "status"), ("main", "status"), ("main", "settings")]
+    for index, (kind, transfer) in enumerate(sweeps):
+        offsets = SETTINGS_SWEEP if transfer == "settings" else STATUS_SWEEP
+        for offset in offsets:
+            anchor = first_ring_edge(release)
+            if transfer == "settings":
+                release, reads = settings_point(case, rng, kind, offset, earliest, free)
+            else:
+                release, reads = status_point(case, rng, kind, offset, anchor, earliest)
+            case.points.append((kind, transfer, offset, release))
+            if index < len(sweeps) - 1 or offset != offsets[-1]:
+                earliest, free = main_recovery(case, release, rng, reads)
+    case.last_main = release
+
+    # Last epoch: lines run on the reloaded settings, checked in full
+    lines = Lines(case, row_base=600, drift=Drift(rng))
+    start = release + READY_CYCLES
+    lines.add(0, start, defects=random_defects(rng, strength=(24, 70), count=(2, 4)))
+    main_recovery(case, release, rng, reads, start=start)
+    number = 1
+    previous = release
+
+    # ring_rst_n alone over every ring cycle of the status transfer
+    for step in RING_STATUS_SWEEP:
+        last = RING_POINT_FIRST_LINE if step == 0 else number
+        while number < last:
+            start += LINE_PERIOD
+            lines.add(number, start, defects=random_defects(rng, strength=(24, 70), count=(2, 4)))
+            number += 1
+        previous = ring_status_point(case, rng, lines, number, step, previous, start)
+        case.points.append(("ring", "status", step, previous))
+        start = previous + (RING_POINT_LINES - 1) * LINE_PERIOD
+        number += RING_POINT_LINES
+    finish(case, start)
+    return case
+
+
 CASES = {
     "workload": lambda: case_workload(1),
     "seams": lambda: case_seams(2),
@@ -1220,6 +1487,7 @@ CASES = {
     "drain": lambda: case_drain(4),
     "reset_ring": lambda: case_reset_ring(5),
     "reset": lambda: case_reset(6),
+    "reset_sweep": lambda: case_reset_sweep(7),
     "commit": lambda: case_commit(8),
     "settings": lambda: case_settings(9),
     "ring": lambda: case_ring(10),
