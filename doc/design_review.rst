@@ -46,13 +46,17 @@ R4  A run that ends with line start 999 never    serious  The compare of line m 
     to 999 never leave. A pause of 10,000 cycles          = 9), timed by the line timer. The traceback of a run and a pause of
     after line 500 makes line 493 leave 14,375 +          covers the lines scored by then.             10,000 cycles, passes
     L cycles after capture.
-R5  After two threshold writes the request       serious  Either reset clears the handshake flops on   ``reset`` and
-    toggle is back at 0. A ring reset alone               both sides, and after either reset the       ``reset_ring``, each
-    restores the register default but leaves the          ``clk`` side reloads every shadow before it  alone and both at 160
-    toggle as it is, so the lanes keep the old            acts on a line start. The outcome of each    ns, passes; ``rst_n``
-    value while the ring reads back the default.          reset alone is given in the Hebei-TWC        swept over 8 points of a
-    A main reset during a transfer loses it in            Interface Manual, section 5.                 transfer, ``ring_rst_n``
-    the same way.                                                                                      over 36 cycles
+R5  After two threshold writes the request       serious  Either reset clears the handshake flops on   ``reset``,
+    toggle is back at 0. A ring reset alone               both sides, and after either reset the       ``reset_ring`` and
+    restores the register default but leaves the          ``clk`` side reloads every shadow before it  ``reset_sweep``, each
+    toggle as it is, so the lanes keep the old            acts on a line start. The outcome of each    alone and both at 160
+    value while the ring reads back the default.          reset alone is given in the Hebei-TWC        ns, pass. ``rst_n``
+    A main reset during a transfer loses it in            Interface Manual, section 5.                 alone and both at every
+    the same way.                                                                                      ``clk`` cycle of a
+                                                                                                       settings and a status
+                                                                                                       transfer, ``ring_rst_n``
+                                                                                                       at every ``ring_clk``
+                                                                                                       cycle of both
 R6  A write reaches the stop of lane 0 three     minor    Settings are staged and applied with an      ``commit``, 28 offsets
     ring cycles (12 ``clk`` cycles) before that           apply bit that the line timer sends to every around a line start,
     of lane 3. A line start in between switches           lane with a line start. C4 and C6 complete   passes
@@ -125,7 +129,10 @@ C6  Below the full line rate an apply carried by minor    The comparator takes a
 The covering tests are the runs of the top-level testbench, which pass on
 the RTL at WINDOW 5, and the flow's checks. The testbench's case notes list
 what each run checks. R7 waits for the lane's global route. Two covers are
-weaker than the case asks: at W = 5 the stale slot of C1 with its flag
+weaker than the case asks. At W = 5 the stale slot of C1 with its flag
 still set cannot be reached from the ports, so the nearest reachable case
-is tested, and the main reset of R5 is swept over 8 points of a settings
-transfer instead of every cycle.
+is tested. The resets of R5 are swept over every cycle of a settings and a
+status transfer, but the settings that a main reset reloads into the lanes
+are compared in output lines only after the last ``rst_n`` point of
+``reset_sweep`` and after the eight resets of ``reset``. At the other points
+they are checked at the ring registers, the loaded bits and the line timer.

@@ -111,10 +111,12 @@ Open, with the first fix for each:
 - The lane's IR-drop figure feeds it over its whole TopMetal1 stripes,
   and the top's over its TopMetal2 pins, each with ideal supplies; no run
   combines the two drops.
-- Known weaknesses carried over: the main reset is swept over 8 points of
-  a settings transfer, not every cycle; the stale ring slot of review case
-  C1 cannot be reached from the ports at WINDOW 5; the lane carries 4,624
-  tie cells because every flop of the kit has a reset pin; Metal5 straps
+- Known weaknesses carried over: after a main reset the settings that the
+  lanes reload are compared in output lines only after the last point of
+  the bench's reset sweep and the eight resets of its `reset` run; the
+  stale ring slot of review case C1 cannot be reached from the ports at
+  WINDOW 5; the lane carries 4,624 tie cells because every flop of the kit
+  has a reset pin; Metal5 straps
   stand over the SRAMs only (PDN-0179 over the logic); surviving mutants
   (3 in the lane's draw, 4 in the top's) are listed in the sign-off
   reports and need sharper checks in the testbench.
