@@ -12,11 +12,11 @@ proc extract_lane_parasitics {prefix} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $prefix.spef
-    set applied 1.0
+
+    # adjust_rc scales the extracted values, not the last adjusted ones, so
+    # each corner's factor is given whole.
     foreach {corner factor} $corner_cap_factors {
-        set step [expr {$factor / $applied}]
-        adjust_rc -cc_factor $step -gndc_factor $step
-        set applied $factor
+        adjust_rc -cc_factor $factor -gndc_factor $factor
         write_spef ${prefix}_$corner.spef
         read_spef -corner $corner ${prefix}_$corner.spef
     }
