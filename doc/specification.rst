@@ -873,3 +873,30 @@ sign-off figures are those of whole sign-off runs of each level; flat
 timing links the top with the four lane netlists and reads sign-off's
 parasitics of both levels. The runs are recorded in the project's run table. The faults found in
 the plan and their fixes are listed in the Hebei-TWC Design Review.
+
+12.1 Known weaknesses
+---------------------
+
+The weaknesses that stand at sign-off are listed below with their reason.
+
+* The lane's equivalence check against the RTL rests on random simulation
+  for 32 of its 14,957 compare points, which are the bits of the ring tags'
+  low nibble that are 0 in the tag's own slot number. A tag is loaded only
+  while ``window_slot`` equals its slot, and ``window_slot`` is loaded
+  together with ``window_line``, so these bits always take a known value.
+  The check's proof leaves them undecided at its conflict limit, and 64
+  random runs of 20,000 cycles show no difference. Synthesis merges
+  ``window_slot`` with the low nibble of ``window_line``, but a placed lane
+  synthesized with both registers kept apart left the same 32 points
+  undecided, so the merge is not the cause and the synthesis settings are
+  kept.
+* Every flop of the kit has a reset pin, so each flop without a reset in
+  the RTL takes a tie cell (4,624 in the lane).
+* The lane's Metal5 straps stand over the SRAMs only, and its logic rows
+  reach the TopMetal1 stripes through stacked vias (section 8).
+* At W = 5 the stale ring slot of review case C1 with its flag still set
+  cannot be reached from the ports, so the nearest reachable case is
+  tested.
+* After a main reset the settings that the lanes reload are compared in
+  output lines only after the last point of the bench's reset sweep and
+  the eight resets of its ``reset`` run.

@@ -1,0 +1,160 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# rc_compare.py    Estimated against extracted wires and paths
+# ===========================================================================
+"""Compare two rc_compare.tcl output folders, the estimate first.
+
+Usage: rc_compare.py ESTIMATE_DIR EXTRACTED_DIR > table.txt
+"""
+
+import re
+import statistics
+import sys
+from pathlib import Path
+
+STAGE = re.compile(r"^\s*(?:(\d+)\s+)?([-\d.]+)?\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+[\^v]\s+(\S+)\s+\((\S+)\)\s*$")
+NET = re.compile(r"^\s+(\S+) \(net\)\s*$")
+SLACK = re.compile(r"^\s+([-\d.]+)\s+slack \((MET|VIOLATED)\)")
+ENDPOINT = re.compile(r"^(\S+) \(\S+\)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \((MET|VIOLATED)\)")
+
+
+def fail(message):
+    sys.exit(f"rc_compare: {message}")
+
+
+def read_nets(folder):
+    nets = {}
+    path = folder / "nets.tsv"
+    if not path.exists():
+        fail(f"missing {path}")
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != 5:
+            fail(f"{path}:{number}: unparsed line")
+        name, driver, pins, wire, pin = fields
+        nets[name] = (driver, int(pins), float(wire), float(pin))
+    if not nets:
+        fail(f"{path} holds no nets")
+    return nets
+
+
+def read_endpoints(folder):
+    endpoints = {}
+    group = None
+    path = folder / "endpoints.rpt"
+    if not path.exists():
+        fail(f"missing {path}")
+    for line in path.read_text().splitlines():
+        if line.startswith("max_delay/setup group"):
+            group = line.split()[-1]
+            continue
+        match = ENDPOINT.match(line)
+        if match and group:
+            endpoints[(group, match.group(1))] = float(match.group(4))
+    if not endpoints:
+        fail(f"{path} holds no endpoints")
+    return endpoints
+
+
+def read_paths(folder):
+    paths = {}
+    path = folder / "paths.rpt"
+    if not path.exists():
+        fail(f"missing {path}")
+    pair = None
+    stages = []
+    last_pin = None
+    for line in path.read_text().splitlines():
+        if line.startswith("PAIR "):
+            pair = tuple(line.split()[1:3])
+            stages = []
+            paths[pair] = {"stages": stages, "slack": None}
+            continue
+        if pair is None:
+            continue
+        match = SLACK.match(line)
+        if match:
+            paths[pair]["slack"] = float(match.group(1))
+            continue
+        match = NET.match(line)
+        if match and last_pin is not None:
+            last_pin["net"] = match.group(1)
+            continue
+        match = STAGE.match(line)
+        if match and paths[pair]["slack"] is None:
+            cap, slew, delay, time, pin, cell = match.group(2, 3, 4, 5, 6, 7)
+            last_pin = {"pin": pin, "cell": cell, "cap": float(cap) if cap else None,
+                        "slew": float(slew), "delay": float(delay), "time": float(time), "net": None}
+            stages.append(last_pin)
+    for pair, entry in paths.items():
+        if entry["slack"] is None:
+            fail(f"{path}: no slack for the path {pair[0]} to {pair[1]}")
+    return paths
+
+
+def main():
+    if len(sys.argv) != 3:
+        fail("usage: rc_compare.py ESTIMATE_DIR EXTRACTED_DIR")
+    estimate_dir, extracted_dir = Path(sys.argv[1]), Path(sys.argv[2])
+
+    # Endpoint slack
+    estimated = read_endpoints(estimate_dir)
+    extracted = read_endpoints(extracted_dir)
+    common = [key for key in extracted if key in estimated and key[0] == "clk"]
+    if not common:
+        fail("no clk endpoint in both reports")
+    differences = [extracted[key] - estimated[key] for key in common]
+    worst = sorted(common, key=lambda key: extracted[key])[:15]
+    print("Endpoint slack, clk group, slow corner (ns)")
+    print(f"endpoints in both: {len(common)}, extracted less estimated: median {statistics.median(differences):+.3f}, "
+          f"worst {min(differences):+.3f}, best {max(differences):+.3f}")
+    print(f"worst estimated {min(estimated[key] for key in common):+.3f}, "
+          f"worst extracted {min(extracted[key] for key in common):+.3f}")
+    print(f"{'endpoint':70s} {'estimate':>9s} {'extracted':>9s} {'change':>8s}")
+    for key in worst:
+        print(f"{key[1][:70]:70s} {estimated[key]:+9.3f} {extracted[key]:+9.3f} {extracted[key] - estimated[key]:+8.3f}")
+
+    # Wire capacitance
+    estimated_nets = read_nets(estimate_dir)
+    extracted_nets = read_nets(extracted_dir)
+    names = [name for name in extracted_nets if name in estimated_nets]
+    buckets = [(0, 5), (5, 20), (20, 50), (50, 100), (100, 1e9)]
+    print()
+    print("Wire capacitance at the slow corner by estimated size (fF)")
+    print(f"{'estimate':>12s} {'nets':>7s} {'sum estimate':>13s} {'sum extracted':>14s} {'ratio':>6s}")
+    for low, high in buckets:
+        chosen = [name for name in names if low <= estimated_nets[name][2] < high]
+        total_estimate = sum(estimated_nets[name][2] for name in chosen)
+        total_extracted = sum(extracted_nets[name][2] for name in chosen)
+        ratio = total_extracted / total_estimate if total_estimate else float("nan")
+        label = f"{low:g}-{high:g}" if high < 1e9 else f">{low:g}"
+        print(f"{label:>12s} {len(chosen):7d} {total_estimate:13.1f} {total_extracted:14.1f} {ratio:6.2f}")
+
+    # Paths, stage by stage
+    estimated_paths = read_paths(estimate_dir)
+    extracted_paths = read_paths(extracted_dir)
+    print()
+    print("Worst extracted paths, stage delays (ns): estimate / extracted")
+    rows = []
+    for pair, entry in sorted(extracted_paths.items(), key=lambda item: item[1]["slack"])[:10]:
+        if pair not in estimated_paths:
+            continue
+        estimate_entry = estimated_paths[pair]
+        print(f"path {pair[0]} -> {pair[1]}: slack {estimate_entry['slack']:+.3f} / {entry['slack']:+.3f}")
+        estimate_stages = {stage["pin"]: stage for stage in estimate_entry["stages"]}
+        for stage in entry["stages"]:
+            other = estimate_stages.get(stage["pin"])
+            if other is None:
+                continue
+            change = stage["delay"] - other["delay"]
+            if abs(change) >= 0.03:
+                net = stage["net"] or ""
+                wire = extracted_nets.get(net, (None, 0, 0.0, 0.0))[2]
+                wire_estimate = estimated_nets.get(net, (None, 0, 0.0, 0.0))[2]
+                rows.append((change, stage["pin"], stage["cell"], net, wire_estimate, wire))
+                print(f"    {stage['pin'][:60]:60s} {stage['cell']:22s} {other['delay']:6.3f} / {stage['delay']:6.3f}"
+                      f"  slew {other['slew']:5.3f} / {stage['slew']:5.3f}  wire {wire_estimate:6.1f} / {wire:6.1f} fF")
+
+
+if __name__ == "__main__":
+    main()
