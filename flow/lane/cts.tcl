@@ -48,6 +48,19 @@ clock_tree_synthesis \
     -distance_between_buffers 200 \
     -repair_clock_nets
 
+# Only the trees of the clock ports keep the tree builder's non-default
+# rule. The gated trees' roots are short nets in the densest clusters, and
+# with double spacing they held the detailed router's last violations for
+# fifteen passes (lane_route_4).
+set ndr_cleared 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    if {[regexp {^((clknet|delaynet)_[0-9_]+)?(clk|ring_clk)(_regs)?$} [$net getName]]} continue
+    $net setNonDefaultRule NULL
+    incr ndr_cleared
+}
+puts "non-default rule cleared on $ndr_cleared gated clock nets"
+
 # ---------------------------------------------------------------------------
 # SRAM clocks
 # ---------------------------------------------------------------------------
