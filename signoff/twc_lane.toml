@@ -23,6 +23,17 @@ name = "shift"
 sdc  = ["constraints/twc_lane.shift.sdc"]
 
 # ---------------------------------------------------------------------------
+# Lane port bench
+# ---------------------------------------------------------------------------
+# The top-level bench sees the lane only through the top. This bench holds
+# the lane's own result and defect-map ports to their timing.
+
+[[extra_bench]]
+top      = "twc_lane_tb"
+files    = ["tb/twc_lane_tb.sv"]
+plusargs = ["+test=lane"]
+
+# ---------------------------------------------------------------------------
 # Memories
 # ---------------------------------------------------------------------------
 
