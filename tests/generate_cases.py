@@ -92,6 +92,7 @@ class Frame:
         self.value = value
         self.status = status
         self.mode = mode
+        self.ring_reset = None
 
     @property
     def header(self):
@@ -201,7 +202,27 @@ class Case:
         values = set()
         for outcome in outcomes:
             values |= self.status_of(outcome, node, address, earliest, latest, when)
+        if frame.ring_reset is not None:
+            values |= self.after_ring_reset(outcomes, frame)
         return sorted(values)
+
+    def after_ring_reset(self, outcomes, frame):
+        """Reset value of a lane status register read just after a ring reset.
+
+        The value sampled when the reset began must not be among the allowed
+        values, so that a status sample left over from before the reset is
+        caught.
+        """
+        start = frame.ring_reset
+        values = {0}
+        for outcome in outcomes:
+            stale = self.status_of(outcome, frame.node, frame.address, start, start, start)
+            later = self.status_of(outcome, frame.node, frame.address, frame.reach() - STATUS_AGE,
+                                   frame.reach() + STATUS_UPDATE, frame.reach())
+            if stale & (later | values):
+                raise ValueError(f"{self.name}: read at {frame.cycle} cannot tell the status at "
+                                 f"the ring reset {start} from a fresh one")
+        return values
 
     def status_of(self, outcome, node, address, earliest, latest, when):
         resets = self.traffic.stimulus.resets
@@ -371,6 +392,8 @@ class Case:
 
     def check_frames(self, outcome):
         for frame in self.frames:
+            if frame.ring_reset is not None:
+                continue
             for reset in self.traffic.stimulus.resets:
                 begin = ring_to_clk(frame.cycle) - RING_RATIO
                 finish = ring_to_clk(frame.cycle + 9)
@@ -926,6 +949,25 @@ def case_drain(seed):
     return case
 
 
+# Lines whose results are current at the start of a held ring reset, and the
+# lines between two held resets
+HELD_RESULT_LAG = 9
+HELD_SPACING = 3
+
+
+def held_defects(index):
+    """Flagged runs of a different length in each line around a held ring reset."""
+    return [(tap_start(lane) + 600, 4 + 8 * (index % HELD_SPACING), 120) for lane in range(LANES)]
+
+
+def held_status_reads(case, start, release, lane):
+    """COUNT_LOW of one lane in the first two frames that a ring reset lets through."""
+    first = first_ring_cycle_after(release)
+    for cycle in (first + 3, first + 6):
+        frame = case.read(cycle, lane, LANE_COUNT_LOW)
+        frame.ring_reset = start
+
+
 def case_reset_ring(seed):
     case = Case("reset_ring", seed)
     rng = case.random
@@ -933,9 +975,12 @@ def case_reset_ring(seed):
     lines = Lines(case, row_base=400, drift=Drift(rng))
     trials = 36
     count = 12 + 2 * trials + 6 + 8
+    held_first = 12 + 2 * trials
     for number in range(count):
-        lines.add(number, FIRST_LINE + number * LINE_PERIOD, defects=random_defects(
-            rng, strength=(24, 70), count=(2, 4)))
+        defects = random_defects(rng, strength=(24, 70), count=(2, 4))
+        if held_first - HELD_RESULT_LAG <= number < held_first - HELD_RESULT_LAG + HELD_SPACING * LANES:
+            defects += held_defects(number - held_first + HELD_RESULT_LAG)
+        lines.add(number, FIRST_LINE + number * LINE_PERIOD, defects=defects)
     cycle = case.settings(40, thresholds=[0x40, 0x18, 0x40, 0x18])
 
     # Reset swept over the transfer of one lane write
@@ -964,12 +1009,22 @@ def case_reset_ring(seed):
         case.commit(quiet_commit(case, after + 12))
 
     # Ring reset held for 1,000 cycles while lines run
-    held = FIRST_LINE + (12 + 2 * trials) * LINE_PERIOD + 100
+    held = FIRST_LINE + held_first * LINE_PERIOD + 100
     release = case.reset("ring", held, 1000)
+    held_status_reads(case, held, release, 1)
     cycle = ring_at(release + 2 * LOADED_SETTLE)
     for lane in range(LANES):
         case.read(cycle + 3 * lane, lane, LANE_THRESHOLD)
     case.commit(quiet_commit(case, cycle + 12))
+
+    # The other lanes' status in the first frames after a held ring reset.
+    # These releases come two cycles later in the ring_clk period, which
+    # brings the first frame to lane 3 while the first status transfer after
+    # the reset is still shown there.
+    for index, lane in enumerate((0, 2, 3)):
+        held = FIRST_LINE + (held_first + HELD_SPACING * (index + 1)) * LINE_PERIOD + 102
+        release = case.reset("ring", held, 1000)
+        held_status_reads(case, held, release, lane)
     finish(case, FIRST_LINE + (count - 1) * LINE_PERIOD)
     return case
 
