@@ -130,9 +130,29 @@ def main():
         label = f"{low:g}-{high:g}" if high < 1e9 else f">{low:g}"
         print(f"{label:>12s} {len(chosen):7d} {total_estimate:13.1f} {total_extracted:14.1f} {ratio:6.2f}")
 
-    # Paths, stage by stage
+    # Stage delays by estimated slew
     estimated_paths = read_paths(estimate_dir)
     extracted_paths = read_paths(extracted_dir)
+    changes = {}
+    for pair, entry in extracted_paths.items():
+        if pair not in estimated_paths:
+            continue
+        estimate_stages = {stage["pin"]: stage for stage in estimated_paths[pair]["stages"]}
+        for stage in entry["stages"]:
+            other = estimate_stages.get(stage["pin"])
+            if other is None or other["cap"] is None:
+                continue
+            changes.setdefault(min(int(other["slew"] / 0.2), 8), []).append(stage["delay"] - other["delay"])
+    print()
+    print("Stage delay change, extracted less estimated, by estimated slew (ns)")
+    print(f"{'slew':>9s} {'stages':>7s} {'mean':>7s} {'90%':>7s} {'max':>7s}")
+    for index in sorted(changes):
+        values = sorted(changes[index])
+        label = f"{index * 0.2:.1f}-{index * 0.2 + 0.2:.1f}" if index < 8 else ">1.6"
+        print(f"{label:>9s} {len(values):7d} {sum(values) / len(values):+7.3f} "
+              f"{values[int(0.9 * (len(values) - 1))]:+7.3f} {values[-1]:+7.3f}")
+
+    # Paths, stage by stage
     print()
     print("Worst extracted paths, stage delays (ns): estimate / extracted")
     rows = []
