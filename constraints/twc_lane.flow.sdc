@@ -23,13 +23,3 @@ set_input_delay -clock clk -max 5.0 [get_ports scan_en]
 set_input_delay -clock clk -min 0.1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] twc_lane.common.sdc]
-
-# ---------------------------------------------------------------------------
-# Repair limits
-# ---------------------------------------------------------------------------
-
-# Above 0.8 ns of slew a stage's extracted delay ran up to 0.65 ns over its
-# global-route estimate, because a weak driver's delay follows the wire
-# capacitance that the estimate misses on long nets (lane_route_4). Below it
-# the two agreed within about 0.1 ns, so repair holds data nets to 0.8 ns.
-set_max_transition 0.8 [current_design]

@@ -76,18 +76,6 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-set eco_slack $::env(ECO_SLACK)
-set slow_drivers {}
-foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 400 \
-                      -endpoint_path_count 1 -slack_max $eco_slack] {
-    foreach pin [[$path_end path] pins] {
-        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
-        set slew [get_property $pin slew_max]
-        if {$slew > 0.5} {
-            dict set slow_drivers [get_full_name $pin] $slew
-        }
-    }
-}
 set sram_pins {}
 foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
@@ -98,21 +86,7 @@ foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
     }
 }
 
-proc pin_location {pin_name} {
-    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
-    lassign [$iterm getAvgXY] ok x y
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-}
-
-set repeater 0
-dict for {pin_name slew} $slow_drivers {
-    set net [get_nets -of_objects [get_pins $pin_name]]
-    puts [format "repeater after %s (slew %.3f ns), net %s" $pin_name $slew [get_full_name $net]]
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [pin_location $pin_name] \
-        -buffer_name ${eco_output}_repeater_$repeater -net_name ${eco_output}_repeater_net_$repeater
-    incr repeater
-}
+set repeater [insert_repeaters_after_slow_outputs $::env(ECO_SLACK) 0.5 $eco_output]
 dict for {pin_name slew} $sram_pins {
     set net [get_nets -of_objects [get_pins $pin_name]]
     puts [format "repeater before %s (slew %.3f ns), net %s" $pin_name $slew [get_full_name $net]]

@@ -84,7 +84,18 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
+# Weak drivers of long nets
+# Above 0.8 ns of slew a stage's extracted delay ran up to 0.78 ns over its
+# estimate here, because the estimate misses about a sixth of a long net's
+# capacitance, while below 0.8 ns the two agreed within 0.1 ns. Paths that
+# read up to 0.6 ns of slack here failed once extracted (lane_route_4).
+# Every path within 1.0 ns of failing therefore gets a strong driver on
+# each such net before the router sees it.
+
 global_route -start_incremental
+set repeaters [insert_repeaters_after_slow_outputs 1.0 0.8 global_route]
+puts "repeaters after slow outputs: $repeaters"
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement
 set repair_report [file join $report_dir global_route_congestion_repair.rpt]
 file delete $repair_report

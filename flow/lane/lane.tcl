@@ -70,6 +70,40 @@ proc read_lane_rc {} {
     }
 }
 
+# A cell output on a path within SLACK_MAX of failing at the slow corner
+# whose slew exceeds SLEW_LIMIT gets a sg13g2_buf_8 beside it that takes
+# over its loads. Run inside an incremental global route, so that the new
+# nets are routed when it ends.
+proc insert_repeaters_after_slow_outputs {slack_max slew_limit prefix} {
+    set slow_drivers {}
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 400 \
+                          -endpoint_path_count 1 -slack_max $slack_max] {
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+            set slew [get_property $pin slew_max]
+            if {$slew > $slew_limit} {
+                dict set slow_drivers [get_full_name $pin] $slew
+            }
+        }
+    }
+    set count 0
+    dict for {pin_name slew} $slow_drivers {
+        set net [get_nets -of_objects [get_pins $pin_name]]
+        puts [format "repeater after %s (slew %.3f ns), net %s" $pin_name $slew [get_full_name $net]]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [pin_location $pin_name] \
+            -buffer_name ${prefix}_repeater_$count -net_name ${prefix}_repeater_net_$count
+        incr count
+    }
+    return $count
+}
+
+proc pin_location {pin_name} {
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    lassign [$iterm getAvgXY] ok x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
 proc read_lane_sdc {mode} {
     global project_root
     read_sdc_strict [file join $project_root constraints/twc_lane.$mode.sdc]
