@@ -252,39 +252,30 @@ LANE_ECO_SETTINGS := ECO_SLACK=0.3 ECO_SETUP_MARGIN=0.2
 
 lane-eco: $(LANE_BUILD)/12_eco.odb $(LANE_BUILD)/14_eco.odb
 
-$(LANE_STAMPS)/eco.sha256: $(LANE_STAMPS)/detail_route.sha256 flow/lane/eco.tcl flow/lane/extract.tcl \
+# One round: $(call eco_round,ECO_STAMP,PREVIOUS_STAMP,INPUT,ECO_STAGE,
+# ECO_OUTPUT,ANTENNA_STAMP,ANTENNA_STAGE,ANTENNA_OUTPUT).
+define eco_round
+$(LANE_STAMPS)/$(1).sha256: $(LANE_STAMPS)/$(2).sha256 flow/lane/eco.tcl flow/lane/extract.tcl \
         flow/lane/parasitics.tcl $(LANE_TCL) $(LANE_SDC) FORCE
-	+@$(call content_stamp,$(TOOL_VERSIONS) $(LANE_ECO_SETTINGS))
+	+@$$(call content_stamp,$(TOOL_VERSIONS) $(LANE_ECO_SETTINGS))
 
-$(LANE_BUILD)/12_eco.odb: $(LANE_STAMPS)/eco.sha256 | $(LANE_BUILD)/10_detail_route.odb
-	LANE_SPEF_PREFIX=$(LANE_BUILD)/eco/10_detail_route $(LANE_STAGE) $(LANE_BUILD) eco_extract flow/lane/extract.tcl \
-	    $(LANE_BUILD)/10_detail_route.odb
-	$(LANE_ECO_SETTINGS) ECO_INPUT=10_detail_route ECO_OUTPUT=12_eco LANE_SPEF_PREFIX=$(LANE_BUILD)/eco/10_detail_route \
-	    $(LANE_STAGE) $(LANE_BUILD) eco flow/lane/eco.tcl
+$(LANE_BUILD)/$(5).odb: $(LANE_STAMPS)/$(1).sha256 | $(LANE_BUILD)/$(3).odb
+	LANE_SPEF_PREFIX=$(LANE_BUILD)/eco/$(3) $(LANE_STAGE) $(LANE_BUILD) $(4)_extract flow/lane/extract.tcl \
+	    $(LANE_BUILD)/$(3).odb
+	$(LANE_ECO_SETTINGS) ECO_INPUT=$(3) ECO_OUTPUT=$(5) LANE_SPEF_PREFIX=$(LANE_BUILD)/eco/$(3) \
+	    $(LANE_STAGE) $(LANE_BUILD) $(4) flow/lane/eco.tcl
+
+$(LANE_STAMPS)/$(6).sha256: $(LANE_STAMPS)/$(1).sha256 flow/lane/antennas.tcl $(LANE_TCL) $(LANE_SDC) FORCE
+	+@$$(call content_stamp,$(TOOL_VERSIONS))
+
+$(LANE_BUILD)/$(8).odb: $(LANE_STAMPS)/$(6).sha256 | $(LANE_BUILD)/$(5).odb
+	ANTENNA_INPUT=$(5) ANTENNA_OUTPUT=$(8) $(LANE_STAGE) $(LANE_BUILD) $(7) flow/lane/antennas.tcl
+endef
+
+$(eval $(call eco_round,eco,detail_route,10_detail_route,eco,12_eco,antennas,antennas,13_antennas))
+$(eval $(call eco_round,eco2,antennas,13_antennas,eco2,14_eco,antennas2,antennas2,15_antennas))
 
 lane-antennas: $(LANE_BUILD)/13_antennas.odb $(LANE_BUILD)/15_antennas.odb
-
-$(LANE_STAMPS)/antennas.sha256: $(LANE_STAMPS)/eco.sha256 flow/lane/antennas.tcl $(LANE_TCL) $(LANE_SDC) FORCE
-	+@$(call content_stamp,$(TOOL_VERSIONS))
-
-$(LANE_BUILD)/13_antennas.odb: $(LANE_STAMPS)/antennas.sha256 | $(LANE_BUILD)/12_eco.odb
-	ANTENNA_INPUT=12_eco ANTENNA_OUTPUT=13_antennas $(LANE_STAGE) $(LANE_BUILD) antennas flow/lane/antennas.tcl
-
-$(LANE_STAMPS)/eco2.sha256: $(LANE_STAMPS)/antennas.sha256 flow/lane/eco.tcl flow/lane/extract.tcl \
-        flow/lane/parasitics.tcl $(LANE_TCL) $(LANE_SDC) FORCE
-	+@$(call content_stamp,$(TOOL_VERSIONS) $(LANE_ECO_SETTINGS))
-
-$(LANE_BUILD)/14_eco.odb: $(LANE_STAMPS)/eco2.sha256 | $(LANE_BUILD)/13_antennas.odb
-	LANE_SPEF_PREFIX=$(LANE_BUILD)/eco/13_antennas $(LANE_STAGE) $(LANE_BUILD) eco2_extract flow/lane/extract.tcl \
-	    $(LANE_BUILD)/13_antennas.odb
-	$(LANE_ECO_SETTINGS) ECO_INPUT=13_antennas ECO_OUTPUT=14_eco LANE_SPEF_PREFIX=$(LANE_BUILD)/eco/13_antennas \
-	    $(LANE_STAGE) $(LANE_BUILD) eco2 flow/lane/eco.tcl
-
-$(LANE_STAMPS)/antennas2.sha256: $(LANE_STAMPS)/eco2.sha256 flow/lane/antennas.tcl $(LANE_TCL) $(LANE_SDC) FORCE
-	+@$(call content_stamp,$(TOOL_VERSIONS))
-
-$(LANE_BUILD)/15_antennas.odb: $(LANE_STAMPS)/antennas2.sha256 | $(LANE_BUILD)/14_eco.odb
-	ANTENNA_INPUT=14_eco ANTENNA_OUTPUT=15_antennas $(LANE_STAGE) $(LANE_BUILD) antennas2 flow/lane/antennas.tcl
 
 # ---------------------------------------------------------------------------
 # Lane hand-off files
