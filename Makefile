@@ -236,11 +236,12 @@ $(LANE_BUILD)/9_global_route.odb: $(LANE_STAMPS)/global_route.sha256 | $(LANE_BU
 
 lane-detail-route: $(LANE_BUILD)/10_detail_route.odb
 
-$(LANE_STAMPS)/detail_route.sha256: $(LANE_STAMPS)/global_route.sha256 flow/lane/detail_route.tcl $(LANE_TCL) $(LANE_SDC) FORCE
+$(LANE_STAMPS)/detail_route.sha256: $(LANE_STAMPS)/global_route.sha256 flow/lane/detail_route.tcl flow/lane/drc_tail.tcl $(LANE_TCL) $(LANE_SDC) FORCE
 	+@$(call content_stamp,$(TOOL_VERSIONS))
 
 $(LANE_BUILD)/10_detail_route.odb: $(LANE_STAMPS)/detail_route.sha256 | $(LANE_BUILD)/9_global_route.odb
 	$(LANE_STAGE) $(LANE_BUILD) detail_route flow/lane/detail_route.tcl
+	$(LANE_STAGE) $(LANE_BUILD) drc_tail flow/lane/drc_tail.tcl $(LANE_BUILD)/10_detail_route.odb
 
 # Two ECO rounds repair timing and electrical misses on the routed lane
 # with extracted parasitics and route only what they changed: one after

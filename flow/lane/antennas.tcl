@@ -28,6 +28,7 @@ for {set round 1} {$round <= 3} {incr round} {
     global_connect
     detailed_route \
         -output_drc [file join $report_dir ${antenna_output}_drc_$round.rpt] \
+        -drc_report_iter_step 1 \
         -droute_end_iter 64 \
         -or_seed 1 \
         -verbose 1

@@ -3,10 +3,11 @@
 # ===========================================================================
 
 # Reads the markers that the detailed router wrote after every pass
-# (reports/route_drc.rpt-N.rpt) and sorts them by rule and layer. The
-# markers of the passes with at most DRC_TAIL_LIMIT left are also sorted by
-# what lies under them: an SRAM, a supply stripe or stack (a supply net
-# among the sources), or the logic rows.
+# (reports/DRC_TAIL_STEM-N.rpt, by default route_drc.rpt-N.rpt) and sorts
+# them by rule and layer. The markers of the passes with at most
+# DRC_TAIL_LIMIT left are also sorted by what lies under them: an SRAM, a
+# supply stripe or stack (a supply net among the sources), or the logic
+# rows.
 
 source [file join $::env(PROJECT_ROOT) flow/lane/lane.tcl]
 read_lane_lefs
@@ -67,9 +68,10 @@ proc read_markers {path} {
 # Passes
 # ---------------------------------------------------------------------------
 
+set stem [expr {[info exists ::env(DRC_TAIL_STEM)] ? $::env(DRC_TAIL_STEM) : "route_drc.rpt"}]
 set passes {}
-foreach path [glob -nocomplain [file join $report_dir route_drc.rpt-*.rpt]] {
-    if {[regexp {route_drc\.rpt-([0-9]+)\.rpt$} $path - pass]} {
+foreach path [glob -nocomplain [file join $report_dir $stem-*.rpt]] {
+    if {[regexp {\-([0-9]+)\.rpt$} $path - pass]} {
         lappend passes [list $pass $path]
     }
 }

@@ -178,6 +178,7 @@ global_connect
 
 detailed_route \
     -output_drc [file join $report_dir ${eco_output}_drc.rpt] \
+    -drc_report_iter_step 1 \
     -droute_end_iter 64 \
     -or_seed 1 \
     -verbose 1
