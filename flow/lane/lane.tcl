@@ -54,8 +54,16 @@ proc load_lane_stage {stage} {
 # each corner's estimate is scaled the same way.
 set corner_cap_factors {slow 1.12 fast 0.88}
 
+# The platform's Metal5 capacitance, 0.086 fF/um, is about 40% of what the
+# lane's own extraction gives (0.214 fF/um nominal, a least-squares fit
+# over 10,297 routed nets of lane_route_5, with Metal2 to Metal4 within 6%
+# of the platform's). Long nets leave the pair channels on Metal5, so the
+# estimates missed up to half of their capacitance (lane_route_4). Metal5
+# takes the fitted value.
+set calibrated_layer_caps {Metal5 2.14e-4}
+
 proc read_lane_rc {} {
-    global corner_cap_factors
+    global corner_cap_factors calibrated_layer_caps
     set rc_file [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
     set lines [split [read $rc_file] "\n"]
     close $rc_file
@@ -63,6 +71,9 @@ proc read_lane_rc {} {
         foreach line $lines {
             if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} continue
             if {[regexp {^(.*-capacitance\s+)(\S+)(.*)$} $line - head cap tail]} {
+                if {[regexp {\-layer\s+(\S+)} $line - layer] && [dict exists $calibrated_layer_caps $layer]} {
+                    set cap [dict get $calibrated_layer_caps $layer]
+                }
                 set line "$head[expr {$cap * $factor}]$tail"
             }
             eval "$line -corner $corner"
