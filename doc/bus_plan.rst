@@ -212,27 +212,28 @@ hop is one such query, and the group's slack is the worst of its hops.
 4.2 Run
 -------
 
-The figures below come from run flat_routed_3, ``make flat-timing`` with
-its default inputs at commit 85de530. Its inputs are listed below.
+The figures below come from run flat_routed_4, the ``flat-timing`` step of
+the clean ``make signoff`` at commit 35c2ca9 (run signoff_run_1). Its
+inputs are listed below.
 
 ================= ===========================================================
 Input             Source
 ================= ===========================================================
 Lane              the netlist and the per-corner SPEFs that the whole
-                  sign-off run lane_signoff_2 wrote from run lane_route_3
+                  sign-off run lane_signoff_3 wrote from run lane_route_4
 Top               the netlist and the per-corner SPEFs that the whole
-                  sign-off run of the top wrote from run top_route_4
+                  sign-off run top_signoff_4 wrote from run top_route_5
 Parasitics        sign-off's own extraction, with the capacitance scaled
                   1.12 at the slow corner and 0.88 at the fast one
 Reports           ``build/flat/signoff/``, one per mode and corner; the
-                  table is kept as ``runs/flat_routed_3.txt``
+                  table is kept as ``runs/flat_routed_4.txt``
 ================= ===========================================================
 
-All 16 SRAMs and four lanes were linked (112,157 leaf instances), and all
-109,846 driven nets with loads were fully annotated. All four sessions
-passed. The run before it, flat_routed_2 on the top of run top_route_3,
-passed everywhere except on the nine ring inputs, which missed hold by
-0.099 ns at the fast corner (section 4.3).
+All 16 SRAMs and four lanes were linked (113,104 leaf instances), and
+every driven net was fully annotated. All four sessions passed. The
+earlier run flat_routed_2 passed everywhere except on the nine ring inputs,
+which missed hold by 0.099 ns at the fast corner (section 4.3), and
+flat_routed_3 passed with two lane output budgets uncovered (section 5.2).
 
 4.3 Slack by bus
 ----------------
@@ -245,22 +246,24 @@ for every bus.
 Bus             func slow  func slow func fast  func fast shift slow  shift fast
                 setup      hold      setup      hold      hold        hold
 =============== ========== ========= ========== ========= =========== ===========
-Capture in      +2.485     +0.236    +4.789     +0.080    +0.236      +0.080
-Reference in    +2.905     +0.494    +3.912     +0.194    +0.494      +0.194
-Line timing     +2.485     +0.570    +7.007     +0.200    +0.570      +0.200
-Defect map out  +3.457     +0.360    +4.596     +0.079    +0.360      +0.079
-Results out     +3.617     +0.523    +4.655     +0.191    +0.524      +0.191
-Pass registers  +2.485     +0.494    +7.007     +0.131    +0.494      +0.131
-Ring            +21.689    +0.575    +22.935    +0.139    +0.575      +0.139
-Resets          +5.603     +0.568    +8.177     +0.191    +0.568      +0.191
-Scan            +3.314     +1.144    +6.203     +0.392    +1.144      +0.392
-Clocks          +2.485     +0.360    +7.007     +0.079    +0.360      +0.079
+Capture in      +2.644     +0.185    +4.852     +0.069    +0.185      +0.069
+Reference in    +2.848     +0.529    +3.905     +0.186    +0.529      +0.186
+Line timing     +2.644     +0.583    +7.098     +0.200    +0.583      +0.200
+Defect map out  +3.435     +0.531    +4.588     +0.175    +0.531      +0.175
+Results out     +3.560     +0.544    +4.630     +0.191    +0.544      +0.191
+Pass registers  +2.644     +1.979    +7.098     +0.775    +1.979      +0.775
+Ring            +21.767    +0.493    +22.931    +0.137    +0.493      +0.137
+Resets          +5.427     +0.648    +8.099     +0.215    +0.648      +0.215
+Scan            +3.526     +1.132    +6.200     +0.387    +1.132      +0.387
+Clocks          +2.644     +1.979    +7.098     +0.735    +1.979      +0.735
 =============== ========== ========= ========== ========= =========== ===========
 
-Setup is met on every bus with at least 2.4 ns, and hold with at least
-0.079 ns. The worst slack of the whole design is +0.250 ns setup at the
-slow corner and +0.044 ns hold at the fast corner, both inside a lane on
-no bus.
+Setup is met on every bus with at least 2.6 ns, and hold with at least
+0.069 ns. The worst slack of the whole design is +0.355 ns setup at the
+slow corner and +0.048 ns hold at the fast corner, both inside a lane on
+no bus. The outputs held for 0.8 ns by the new budgets raised the hold of
+the defect map and pass registers (from +0.079 and +0.131 ns in
+flat_routed_3) and left their setup at least 2.6 ns.
 
 In flat_routed_2 the ring inputs missed hold by 0.099 ns at the fast
 corner, at ``u_ring_stop.chain_out_data[0]``. The SDC times those ports
@@ -268,20 +271,20 @@ against the ring clock's mean register arrival. In the top's own runs that
 mean lies on the top's registers; in the flat session it lies on a lane
 register, whose early arrival at the fast corner is 0.28 ns ahead of the
 top's ring stop. The top's flow SDC now asks 0.25 ns more hold on the ring
-inputs, and the ring's worst hold is +0.139 ns at the fast corner.
+inputs, and the ring's worst hold is +0.137 ns at the fast corner.
 
 4.4 Clock arrival and skew
 --------------------------
 
 The mean clock arrival at the flip-flops of each level is listed below in
 ns, as the mean of the early and late arrival. The four lanes agree within
-0.03 ns.
+0.05 ns.
 
 ============ ============= ============= ============= =============
 Clock        Top, slow     Lanes, slow   Top, fast     Lanes, fast
 ============ ============= ============= ============= =============
-``clk``      4.309         3.81 to 3.83  1.830         1.68 to 1.69
-``ring_clk`` 2.988         2.47          1.260         1.09 to 1.10
+``clk``      4.340         3.88 to 3.89  1.846         1.71 to 1.72
+``ring_clk`` 2.985         2.39 to 2.44  1.259         1.09 to 1.10
 ============ ============= ============= ============= =============
 
 The clock skew between registers that exchange data is listed below, as
@@ -290,23 +293,24 @@ the capture register's arrival less the launch register's, in ns.
 ================ ============== ==============
 Hop              Slow           Fast
 ================ ============== ==============
-Top to lane      +1.11 to +1.36 +0.58 to +0.70
-Lane to top      +0.16 to +0.79 +0.29 to +0.58
-Lane to lane     +0.50 to +0.72 +0.39 to +0.48
-Ring stops       -0.02 to +1.14 +0.22 to +0.61
+Top to lane      +1.00 to +1.36 +0.55 to +0.70
+Lane to top      +0.19 to +0.73 +0.31 to +0.56
+Lane to lane     +0.50 to +0.72 +0.37 to +0.49
+Ring stops       -0.04 to +1.22 +0.23 to +0.62
 ================ ============== ==============
 
 The top's tree now waits for the lanes' insertion delay, so the top's
-registers sit 0.5 ns behind the lanes' at the slow corner and 0.15 ns at
+registers sit 0.45 ns behind the lanes' at the slow corner and 0.13 ns at
 the fast one. Top-to-lane hops are captured up to 1.36 ns late, which
 costs setup on those hops and leaves the lane inputs' hold a margin.
 
 4.5 Not run or not checked
 --------------------------
 
-The typical corner was not run. The lanes' early output figures are not
-covered by their budgets (section 5.2); no hold miss follows from them in
-this run, but the budgets were not derived again.
+The typical corner was not run. The bus survey of sections 2 and 3
+(positions, lengths, repeaters and layers) was taken from the builds of
+flat_routed_3; the floorplan, pins and bus routes of the top did not
+change since, and the survey was not taken again on flat_routed_4.
 
 5. Lane port budgets
 ====================
@@ -348,7 +352,12 @@ at the slow corner against -0.2 ns. The top's registers that capture
 these outputs sit up to 0.5 ns behind the lanes' at the slow corner
 (section 4.4), so the outputs must hold that much longer. Those two
 budgets were derived again by the rule above and applied to the lane's
-SDC and sign-off configuration together, as the table below gives.
+SDC and sign-off configuration together, as the table below gives. In
+flat_routed_4, on the lane rebuilt with them, every lane pin group lies
+inside its budget, early and late, in both modes at both corners. The
+early figures are -0.403 ns for ``out_*`` and -0.414 ns for
+``thru_ret_out*`` against -0.8 ns, and the late figure nearest its budget
+is 4.133 ns for ``thru_fwd_in*`` against 5.0 ns.
 
 ======================== ========= ========= ========= ================ ================
 Lane pins                Clock     Late      Early     Present          Proposed

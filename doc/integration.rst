@@ -32,12 +32,12 @@ listed below as the floorplan checks measured them.
 =================== ============================================ ============
 Item                Value                                        Run
 =================== ============================================ ============
-Die                 2,420.16 x 3,630.24 um, 8.786 mm2, ratio     top_route_3
+Die                 2,420.16 x 3,630.24 um, 8.786 mm2, ratio     top_route_5
                     1.5000
-Lane outline        1,170.24 x 1,610.28 um, 1.884 mm2            lane_route_3
-South band          351.54 um                                    top_route_3
-Central channel     29.76 um                                     top_route_3
-Row channel         26.46 um                                     top_route_3
+Lane outline        1,170.24 x 1,610.28 um, 1.884 mm2            lane_route_4
+South band          351.54 um                                    top_route_5
+Central channel     29.76 um                                     top_route_5
+Row channel         26.46 um                                     top_route_5
 =================== ============================================ ============
 
 The lanes stand in two rows above the south band, at the positions given
@@ -47,10 +47,10 @@ section 7).
 =========== =========== ===================== ===================== ============
 Instance    Orientation x, um                 y, um                 Run
 =========== =========== ===================== ===================== ============
-``u_lane0`` R0          24.96 to 1,195.20     351.54 to 1,961.82    top_route_3
-``u_lane1`` MY          1,224.96 to 2,395.20  351.54 to 1,961.82    top_route_3
-``u_lane2`` R0          24.96 to 1,195.20     1,988.28 to 3,598.56  top_route_3
-``u_lane3`` MY          1,224.96 to 2,395.20  1,988.28 to 3,598.56  top_route_3
+``u_lane0`` R0          24.96 to 1,195.20     351.54 to 1,961.82    top_route_5
+``u_lane1`` MY          1,224.96 to 2,395.20  351.54 to 1,961.82    top_route_5
+``u_lane2`` R0          24.96 to 1,195.20     1,988.28 to 3,598.56  top_route_5
+``u_lane3`` MY          1,224.96 to 2,395.20  1,988.28 to 3,598.56  top_route_5
 =========== =========== ===================== ===================== ============
 
 Each lane's SRAM column stands against the block's west or east edge, and
@@ -69,7 +69,7 @@ over it. Every pin lies on the die edge and is reached from outside.
 =======
 
 The block has 232 pins on its south edge, 32 on its west edge and none on
-the other two (floorplan check of run top_route_3). They are placed by
+the other two (floorplan check of run top_route_5). They are placed by
 ``flow/top/pins.tcl`` at the positions below, given as pin centres.
 
 3.1 South edge
@@ -117,7 +117,7 @@ Test              ``test_mode``, ``scan_en``, ``scan_in[0]`` to        215.04 to
 The layers used by each level are listed below. Sign-off holds the lane to
 no signal above Metal5 with its supply on TopMetal1, and the top to no
 signal above TopMetal1 with its supply on TopMetal2. Both levels passed
-that check (runs lane_signoff_2 and top_signoff_3).
+that check (runs lane_signoff_3 and top_signoff_4).
 
 ================ ============================== ============================== =====
 Layer            Lane                           Top level                      Chip
@@ -143,7 +143,7 @@ The top's grid joins its TopMetal2 straps to its own TopMetal1 stripe pairs
 and to the lanes' TopMetal1 stripes, and TopMetal1 to the Metal1 rails
 through via stacks. The TopMetal2 straps are the block's supply pins. They
 are set by ``flow/top/grid.tcl`` as listed below and were built in runs
-top_route_3 and top_route_4.
+top_route_5.
 
 =========== ==============================================================
 Item        Value
@@ -174,14 +174,14 @@ at the nominal supply. The shares and the measured drops are listed below.
 ======= ====== ================ ======== ============================ ==============
 Level   Share  Measured         At       Fed over, ideal supplies     Run
 ======= ====== ================ ======== ============================ ==============
-Lane    2.0%   0.110% (1.32 mV) 24.8 mW  its TopMetal1 stripes        lane_signoff_2
-Top     1.0%   0.139% (1.67 mV) 107.5 mW its TopMetal2 pin shapes,    top_signoff_2
+Lane    2.0%   0.098% (1.17 mV) 24.9 mW  its TopMetal1 stripes        lane_signoff_3
+Top     1.0%   0.141% (1.69 mV) 108.0 mW its TopMetal2 pin shapes,    top_signoff_4
                                          184 per rail
 Chip    none   not measured
 Total   3.0%
 ======= ====== ================ ======== ============================ ==============
 
-The two measured drops come to 0.249% together, well inside the 3%, but no
+The two measured drops come to 0.239% together, well inside the 3%, but no
 run combines them, and neither contains the drop along the TopMetal2
 straps from the points where the chip feeds them. A share for the chip
 would need a lower limit for the lane or the top.
@@ -198,9 +198,9 @@ listed below.
 ======================== ========== ============================
 Figure                   Power      Run
 ======================== ========== ============================
-One lane                 24.8 mW    lane_signoff_2
-One lane, clock network  11.5 mW    lane_signoff_2
-Whole block              107.5 mW   top_signoff_2, top_signoff_3
+One lane                 24.9 mW    lane_signoff_3
+One lane, clock network  11.5 mW    lane_signoff_3
+Whole block              108.0 mW   top_signoff_4
 ======================== ========== ============================
 
 7. Clocks
@@ -234,12 +234,12 @@ in ns.
 ============ ========== ========== ==============
 Clock        Slow       Fast       Run
 ============ ========== ========== ==============
-``clk``      4.309      1.830      flat_routed_3
-``ring_clk`` 2.988      1.260      flat_routed_3
+``clk``      4.340      1.846      flat_routed_4
+``ring_clk`` 2.985      1.259      flat_routed_4
 ============ ========== ========== ==============
 
 Sign-off holds the registers on port paths close to that mean, and its
-clock check passed in run top_signoff_3.
+clock check passed in run top_signoff_4.
 
 8. Resets
 =========
@@ -307,10 +307,10 @@ by a shift simulation through the final netlists, are listed below.
 ===== ============ ========= ============ ========= ============
 Chain Clock        Per lane  Top segment  Total     Run
 ===== ============ ========= ============ ========= ============
-0     ``scan_clk`` 1,487     278          6,226     gate_final_3
-1     ``scan_clk`` 1,487     281          6,229     gate_final_3
-2     ``scan_clk`` 1,487     279          6,227     gate_final_3
-3     ``ring_clk`` 75        63           363       gate_final_3
+0     ``scan_clk`` 1,487     278          6,226     gate_final_4
+1     ``scan_clk`` 1,487     281          6,229     gate_final_4
+2     ``scan_clk`` 1,487     279          6,227     gate_final_4
+3     ``ring_clk`` 75        63           363       gate_final_4
 ===== ============ ========= ============ ========= ============
 
 10. Port timing budgets
@@ -384,43 +384,38 @@ their figures.
 === ========================================== ================================= ===============
 No. Item                                       Figure                            Run
 === ========================================== ================================= ===============
-1   The lane's supply is fed from Metal1 to    IR drop 0.110%, fed over the      lane_signoff_2
+1   The lane's supply is fed from Metal1 to    IR drop 0.098%, fed over the      lane_signoff_3
     TopMetal1 through via stacks. Metal5       whole TopMetal1 stripes. The top
     straps stand over the SRAMs only, because  joins them only every 60 um, so
     over the logic they left unrepairable      the figure is somewhat
     Metal1 channels (PDN-0179).                optimistic.
-2   No run combines the lane's and the top's   0.110% and 0.139%, each with      lane_signoff_2,
-    drops, and neither contains the drop along ideal supplies                    top_signoff_2
+2   No run combines the lane's and the top's   0.098% and 0.141%, each with      lane_signoff_3,
+    drops, and neither contains the drop along ideal supplies                    top_signoff_4
     the TopMetal2 straps.
 3   No share of the IR-drop limit is left to   2.0% and 1.0% of 3%               n/a
     the chip (section 5.2).
-4   The lane's equivalence check rests on      32 of 14,957 compare points,      lane_signoff_2
-    random simulation for the ring tag         20,000 random cycles
-    registers, so it is not a full proof
-    there.
-5   The lanes' early output budgets were not   ``out_*`` -0.455 ns against a     flat_routed_3
-    covered in flat timing, although no hold   minimum of -0.1 ns, and
-    miss followed. They have been derived      ``thru_ret_out*`` -0.453 ns
-    again, and no run has checked them yet.    against -0.2 ns, slow corner
-6   The ring inputs' hold depends on which     -0.099 ns before the margin,      flat_routed_2,
-    register lies nearest the mean clock       +0.139 ns after it, fast corner   flat_routed_3
+4   The lane's equivalence check rests on      32 of 14,957 compare points,      lane_signoff_3
+    random simulation for the ring tags' low   20,000 random cycles
+    bits, so it is not a full proof there.
+5   The ring inputs' hold depends on which     -0.099 ns before the margin,      flat_routed_2,
+    register lies nearest the mean clock       +0.137 ns after it, fast corner   flat_routed_4
     arrival. The flow asks 0.25 ns more hold
     than the SDC, and the chip's skew at these
     pins comes out of that margin.
-7   The lane's utilization is above the target 53.0% on the plan's basis         lane_route_3
+6   The lane's utilization is above the target 53.3% on the plan's basis         lane_route_4
     of 52% for which its outline was computed.
-8   The main reset is tested at 8 points of a  8 points                          testbench, RTL
-    settings transfer, not in every cycle.
-9   Surviving mutants need sharper checks in   3 in the lane's draw, 4 in the    lane_signoff_2,
-    the testbench.                             top's                             top_signoff_2
-10  Only the func and shift modes are          2 modes                           n/a
+7   Mutants that survive the testbench, with   lane 2 of 30, top 3 of 30, with   signoff run
+    the reasons given in the test notes.       the bench after 35c2ca9           --only mutants
+8   Only the func and shift modes are          2 modes                           n/a
     constrained. No mode with ``test_mode``
     high and ``scan_en`` low is timed.
-11  No abstract LEF or Liberty view of         n/a                               n/a
-    ``twc_top`` is built, and the top's SPEFs
-    from the flow carry one nominal RC model
-    at both corners.
-12  The release run, ``make signoff`` from a   n/a                               n/a
-    clean checkout, has not been made in one
-    piece.
+9   The top's flow SPEFs carry one nominal RC  n/a                               n/a
+    model at both corners. ``make handoff``
+    extracts both levels again with each
+    corner's factor.
+10  Release 1.0, one clean run of ``make       n/a                               n/a
+    signoff``, ``make handoff`` and the
+    release check at one commit, is not made.
+    The signed-off figures come from
+    ``make signoff`` at commit 35c2ca9.
 === ========================================== ================================= ===============

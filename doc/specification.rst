@@ -670,9 +670,9 @@ Lane outline, um                                      n/a        1,170.24 x 1,17
 Lane core                                             1.380 mm2  1.891 mm2  1.869 mm2
 Macros, 3 x 784.48 x 336.46 um + 596.48 x 118.78 um   0.863 mm2  0.863 mm2  0.863 mm2
 Free area, core less macros                           0.517 mm2  1.029 mm2  1.007 mm2
-Placed cells                                          0.27 mm2   0.522 mm2  0.534 mm2
-Utilization, cells over free area                     52%        50.8%      53.0%
-Sign-off's figure, cells and macros over core         82%        73%        74.7%
+Placed cells                                          0.27 mm2   0.522 mm2  0.537 mm2
+Utilization, cells over free area                     52%        50.8%      53.3%
+Sign-off's figure, cells and macros over core         82%        73%        74.9%
 ===================================================== ========== ========== ==========
 
 The outline is fixed at RTL freeze from the measured cell area A, as a core
@@ -680,8 +680,10 @@ of 0.863 mm2 + A / 0.52. The frozen outline was sized from the cell area
 after the clock tree, 0.525 mm2, and its routed lane had 0.522 mm2 of
 standard cells (50.8%). The outline was then computed again from that
 routed area: five rows fewer, 1,170.24 x 1,610.28 um (1.884 mm2). The
-rebuilt lane (run lane_route_3) has 0.534 mm2 of cells after its two ECO
-rounds, 53.0% on the plan's basis. The die keeps its width and its ratio
+rebuilt lane has 0.537 mm2 of cells after its two ECO rounds, 53.3% on
+the plan's basis (run lane_route_4; lane_route_3 read 53.0%). The hold
+buffers of the port budgets and the ECO's repeaters make the difference
+from 52%. The die keeps its width and its ratio
 of 1.5, so the south band grows from 313.74 to 351.54 um.
 
 8. Power
@@ -855,21 +857,22 @@ Figure                          Limit             Measured               Run
 ``bench_latency_cycles``        at most 5,012     5,012                  bench, RTL
 ``bench_latency_spread_cycles`` 0                 0                      bench, RTL
 Lane logic cells                at most 39,000    15,726 at W = 5        sign-off size check,
-                                                                         lane_place_1
+                                                                         lane_signoff_3
 Top logic cells                 at most 27,000    1,963                  sign-off count,
-                                                                         top_place_1
-Lane utilization, plan basis    52%               53.0% routed           lane_route_3
-Lane setup WNS, sign-off        0 or better       +0.226 ns              lane_signoff_2
-Lane hold WNS, sign-off         0 or better       +0.044 ns              lane_signoff_2
-Top setup WNS, sign-off         0 or better       +2.404 ns              top_signoff_2
-Top hold WNS, sign-off          0 or better       +0.059 ns              top_signoff_2
-Flat setup / hold WNS           0 or better       +0.250 / +0.044 ns     flat_routed_3
-Lane static IR drop             2.0%              0.110%                 lane_signoff_2
-Top static IR drop              1.0%              0.139%                 top_signoff_2
+                                                                         top_signoff_4
+Lane utilization, plan basis    52%               53.3% routed           lane_route_4
+Lane setup WNS, sign-off        0 or better       +0.332 ns              lane_signoff_3
+Lane hold WNS, sign-off         0 or better       +0.048 ns              lane_signoff_3
+Top setup WNS, sign-off         0 or better       +2.387 ns              top_signoff_4
+Top hold WNS, sign-off          0 or better       +0.171 ns              top_signoff_4
+Flat setup / hold WNS           0 or better       +0.355 / +0.048 ns     flat_routed_4
+Lane static IR drop             2.0%              0.098%                 lane_signoff_3
+Top static IR drop              1.0%              0.141%                 top_signoff_4
 =============================== ================= ====================== ==========================
 
 The cell limits are 1.5 times the locked planned sizes (section 4). The
-sign-off figures are those of whole sign-off runs of each level; flat
+sign-off figures are those of the whole sign-off runs of each level in
+one clean ``make signoff`` at commit 35c2ca9 (run signoff_run_1); flat
 timing links the top with the four lane netlists and reads sign-off's
 parasitics of both levels. The runs are recorded in the project's run table. The faults found in
 the plan and their fixes are listed in the Hebei-TWC Design Review.

@@ -37,6 +37,14 @@ top_route_4     twc_top   85de530 GDS            +2.433   0       +0.108   0    
 flat_routed_3   both      85de530 flat timing    +0.250   n/a     +0.044   n/a       n/a   sign-off SPEFs, all pass
 top_signoff_3   twc_top   85de530 sign-off       +2.411   0       +0.093   0         0     SIGNOFF PASS
 handoff_1       twc_top   29ac02b hand-off       +2.496   0       +0.168   n/a       0     placed-lane views, test
+lane_route_4    twc_lane  35c2ca9 GDS            +0.265   0       +0.050   0         0     536,895; 53.3%; clk group
+lane_signoff_3  twc_lane  35c2ca9 sign-off       +0.332   0       +0.048   0         0     SIGNOFF PASS, make signoff
+top_route_5     twc_top   35c2ca9 GDS            +2.387   0       +0.171   0         0     on lane_route_4, sign-off
+top_signoff_4   twc_top   35c2ca9 sign-off       +2.387   0       +0.171   0         0     SIGNOFF PASS, make signoff
+flat_routed_4   both      35c2ca9 flat timing    +0.355   n/a     +0.048   n/a       n/a   every pin group covered
+gate_final_4    both      35c2ca9 netlist runs   n/a      n/a     n/a      n/a       n/a   scan, four-state, 5,012
+signoff_run_1   both      35c2ca9 make signoff   +0.332   0       +0.048   0         0     3 h 10 min, all steps pass
+lane_route_5    twc_lane  148acf7 detailed route see rst  n/a     n/a      0         see   flow fixes, trial
 =============== ========= ======= ============== ======== ======= ======== ========= ===== ==========================
 
 Each run has a record of its own in this folder, titled with the run's

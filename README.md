@@ -9,34 +9,16 @@ returns a defect map and a per-line summary. Each tap is processed by one
 hardened lane (`twc_lane`, four SRAMs), placed four times under the top
 level (`twc_top`).
 
-The RTL is frozen at commit c889140, the last commit that changed `rtl/` or
-`tb/`. Both levels are routed to GDS on their final outlines: the lane on
-1,170.24 x 1,610.28 um (1.884 mm2), computed from the routed cell area
-for 52% on the plan's basis, and the die on 2,420.16 x 3,630.24 um
-(8.786 mm2, ratio 1.5, south band 351.54 um). The figures below come from
-the runs named in each row and the commits of their sources; the last
-figures were recorded at commit 85de530.
+The RTL is frozen at commit c889140. The lane is 1,170.24 x 1,610.28 um
+(1.884 mm2) and the die 2,420.16 x 3,630.24 um (8.786 mm2, ratio 1.5,
+south band 351.54 um). Both levels are signed off: one `make signoff` from
+a fresh clone of commit 35c2ca9 with an empty build folder (run
+`signoff_run_1`, 3 h 10 min on this machine's 15 cores) rebuilt both
+levels to GDS and ended SIGNOFF PASS on each, with every project check
+passing. The figures below come from that run unless a row says
+otherwise.
 
-![Routed lane: SRAM column on the west with its two pair channels, logic column on the east](runs/lane_route_3.png)
-
-## State of the last pass
-
-The lane was rebuilt from the floorplan on its new outline (run
-`lane_route_3`) with the bus plan's port budgets, wire capacitance scaled
-per corner as sign-off scales it, and two scripted ECO rounds on the
-routed database (`flow/lane/extract.tcl`, `eco.tcl`, `antennas.tcl`), each
-choosing repeaters from extracted slews before the resizer runs. Its whole
-sign-off run (`lane_signoff_2`, `--record`) ended SIGNOFF PASS: setup
-+0.226 ns at slow, hold +0.044 ns at fast, DRC, LVS, antennas and
-electrical clean, IR drop 0.110%. The top was rebuilt on the new lane's
-views and GDS (run `top_route_3`). Its whole sign-off run
-(`--record`) ended SIGNOFF PASS. Flat timing with sign-off's netlists and
-parasitics of both levels (`flat_routed_2`) then found one miss, 0.099 ns
-of hold at the fast corner on the top's nine ring inputs. The top's flow
-SDC now asks 0.25 ns more hold on them, and the top was rebuilt (run
-`top_route_4`); flat timing on it (`flat_routed_3`) passes in both modes
-at both corners. Its whole sign-off run (`top_signoff_3`, `--record`) ended SIGNOFF
-PASS as well: setup +2.411 ns at slow, hold +0.093 ns at fast.
+![Routed lane: SRAM column on the west with its two pair channels, logic column on the east](runs/lane_route_4.png)
 
 ## Targets and results
 
@@ -47,89 +29,113 @@ the recorded sign-off runs.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput | 625 cycles per line | 625 | bench `workload`; lane sign-off bench | c889140 |
-| End-to-end latency, RTL | at most 5,012 cycles, same on every lane | 5,012 on every lane, spread 0 | bench `workload` | c889140 |
-| End-to-end latency, final netlists | as above | 5,012 on every lane from four start states, spread 0, 625 cycles per line | `make gate-signoff` on `lane_route_3` and `top_route_4` (`runs/gate_final_3.txt`) | 85de530 |
-| Lane size | about 13,000 logic cells, WINDOW nearest it | 15,726 at WINDOW 5 | `lane_signoff_2` | 6e255d6 |
-| Lane utilization, plan's basis | 52% | 53.0% routed (74.7% on sign-off's basis) | `lane_route_3` | 6e255d6 |
-| Lane outline | 52% on the plan's basis | 1,170.24 x 1,610.28 um, 1.884 mm2 | `lane_route_3` | 6e255d6 |
-| Die outline | ratio 1.5 | 2,420.16 x 3,630.24 um, 1.5000, 8.786 mm2 | `top_route_3`, `make top-check` | 6e255d6 |
-| Channels between lanes | at most 30 um | 29.76 and 26.46 um | `top_route_3` | 6e255d6 |
-| South band | what the rows leave under the ratio of 1.5 | 351.54 um (313.74 um on the earlier, taller lane) | `top_route_3` | 6e255d6 |
-| Lane routing | no overflow, no DRC | GR overflow 0; DR 0 after 29 passes; sign-off DRC 0 | `lane_route_3`, `lane_signoff_2` | 6e255d6 |
-| Lane setup, sign-off | no negative slack | +0.226 ns (func, slow); +3.927 ns (shift, slow) | `lane_signoff_2` | 6e255d6 |
-| Lane hold, sign-off | no negative slack | +0.044 ns (func and shift, fast) | `lane_signoff_2` | 6e255d6 |
-| Lane antennas, electrical | none | none | `lane_signoff_2` | 6e255d6 |
-| Lane static IR drop | at most 2.0% | 0.110% (1.32 mV) at 24.8 mW, fed over its TopMetal1 pins | `lane_signoff_2` | 6e255d6 |
-| Lane mutants | 26 of 30 | 27 of 30 (90%), control 90% | `lane_signoff_2` | 6e255d6 |
-| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (28 checks) | `lane_signoff_2` | 6e255d6 |
-| Top setup, sign-off | no negative slack | +2.404 ns (func, slow); +16.268 ns (shift, slow) | `top_signoff_2` on `top_route_3` | 9dc9672 |
-| Top hold, sign-off | no negative slack | +0.059 ns (func and shift, fast) | `top_signoff_2` on `top_route_3` | 9dc9672 |
-| Top routing, DRC, LVS, antennas | pass | pass (0 router markers, 0 DRC) | `top_signoff_2` on `top_route_3` | 9dc9672 |
-| Top static IR drop | at most 1.0% | 0.139% (1.67 mV) at 107.5 mW, fed over its 184 TopMetal2 pin shapes per rail with ideal supplies | `top_signoff_2` | 9dc9672 |
-| Top mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), control 75% | `top_signoff_2` | 9dc9672 |
-| Top size | about 9,000 logic cells (estimate) | 1,963 | `top_signoff_2` | 9dc9672 |
-| Top sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (30 checks) on `top_route_3`, and again on `top_route_4` (setup +2.411 ns, hold +0.093 ns) | `top_signoff_2`, `top_signoff_3` | 9dc9672, 85de530 |
-| Flat timing, routed, sign-off parasitics, both modes, both corners | no negative slack | setup +0.250 ns (slow), hold +0.044 ns (fast); every bus hold at least +0.079 ns; was -0.099 ns hold on the ring inputs before `top_route_4` | `flat_routed_3` | 85de530 |
-| Scan chains | per clock domain, balanced | lane 1,487 x 3 (`clk`), 75 (`ring_clk`); top 6,226, 6,229, 6,227 (`clk`), 363 (`ring_clk`), each lanes 0 to 3 then the top's flops | `make gate-signoff` on `lane_route_3` and `top_route_4` | 85de530 |
-| Four-state after reset | no control output unknown | none in 5,000 samples (RTL of `twc_top`, Icarus) | `make gate-signoff` | 85de530 |
-| Line and branch coverage | 90% each | 100% lines, 99.2% branches (lane run) | `lane_signoff_2`; in CI | 6e255d6 |
+| Throughput | 625 cycles per line | 625 | bench `workload` in `lane_signoff_3` | 35c2ca9 |
+| End-to-end latency, RTL | at most 5,012 cycles, same on every lane | 5,012 on every lane, spread 0 | bench `workload` in `top_signoff_4` | 35c2ca9 |
+| End-to-end latency, final netlists | as above | 5,012 on every lane from four start states, spread 0, 625 cycles per line | `gate_final_4` on `lane_route_4` and `top_route_5` | 35c2ca9 |
+| Lane size | about 13,000 logic cells, WINDOW nearest it | 15,726 at WINDOW 5 | `lane_signoff_3` | 35c2ca9 |
+| Lane outline, goal | at most 1,884,500 um2 | 1,884,414 um2 (1,170.24 x 1,610.28 um) | `lane_signoff_3` | 35c2ca9 |
+| Lane utilization, plan's basis | 52% | 53.3% routed (74.9% on sign-off's basis) | `lane_route_4` | 35c2ca9 |
+| Die outline, goal | ratio 1.5, at most 8,786,000 um2 | 2,420.16 x 3,630.24 um, 1.5000, 8,785,762 um2 | `top_signoff_4`, `make top-check` | 35c2ca9 |
+| Channels between lanes | at most 30 um | 29.76 and 26.46 um | `top_route_5` | 35c2ca9 |
+| Lane routing | no overflow, no DRC | GR overflow 0; DR 0 after 22 passes in 52 min; sign-off DRC 0 | `lane_route_4`, `lane_signoff_3` | 35c2ca9 |
+| Lane setup, sign-off | no negative slack | +0.332 ns (func, slow); +4.011 ns (shift, slow) | `lane_signoff_3` | 35c2ca9 |
+| Lane hold, sign-off | no negative slack | +0.048 ns (func and shift, fast) | `lane_signoff_3` | 35c2ca9 |
+| Lane antennas, electrical | none | none | `lane_signoff_3` | 35c2ca9 |
+| Lane static IR drop | at most 2.0% | 0.098% (1.17 mV) at 24.9 mW, fed over its TopMetal1 pins | `lane_signoff_3` | 35c2ca9 |
+| Lane mutants | 26 of 30 | 27 of 30 (90%), control 90%; 28 of 30 (93.3%) with the later bench | `lane_signoff_3`; `signoff run --only mutants` | 35c2ca9; cf97709 |
+| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (28 checks) | `lane_signoff_3` | 35c2ca9 |
+| Top setup, sign-off | no negative slack | +2.387 ns (func, slow); +15.995 ns (shift, slow) | `top_signoff_4` | 35c2ca9 |
+| Top hold, sign-off | no negative slack | +0.171 ns (func and shift, fast) | `top_signoff_4` | 35c2ca9 |
+| Top routing, DRC, LVS, antennas | pass | pass (0 router markers, 0 DRC) | `top_signoff_4` | 35c2ca9 |
+| Top static IR drop | at most 1.0% | 0.141% (1.69 mV) at 108.0 mW, fed over its TopMetal2 pin shapes with ideal supplies | `top_signoff_4` | 35c2ca9 |
+| Top mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), control 75%; 27 of 30 (90%), control 75% with the later bench | `top_signoff_4`; `signoff run --only mutants` | 35c2ca9; cf97709 |
+| Top size | about 9,000 logic cells (estimate) | 1,963 | `top_signoff_4` | 35c2ca9 |
+| Top sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (29 checks) | `top_signoff_4` | 35c2ca9 |
+| Flat timing, routed, sign-off parasitics, both modes, both corners | no negative slack | setup +0.355 ns (slow), hold +0.048 ns (fast); every lane pin group inside its budget, early and late | `flat_routed_4` | 35c2ca9 |
+| Scan chains | per clock domain, balanced | lane 1,487 x 3 (`clk`), 75 (`ring_clk`); top 6,226, 6,229, 6,227 (`clk`), 363 (`ring_clk`) | `gate_final_4` | 35c2ca9 |
+| Four-state after reset | no control output unknown | none in 5,000 samples (RTL of `twc_top`, Icarus) | `gate_final_4` | 35c2ca9 |
+| Line and branch coverage | 90% each | lane 100%, 99.2%; top 100%, 99.4% | `lane_signoff_3`, `top_signoff_4`; in CI | 35c2ca9 |
+| Whole rebuild | within 5 hours | 3 h 10 min, every step passed | `signoff_run_1` | 35c2ca9 |
+
+The lane's outline was computed for 52% on the plan's basis from the
+routed cell area of `lane_route_2`. Each rebuild since has added hold
+buffers for the port budgets and repeaters in its ECO rounds, so the
+routed lane reads 53.3%; the outline is frozen as a goal, and the
+floorplan check allows the difference.
+
+## Deliverables
+
+The hand-off set and the documents that go with it are listed below with
+the run and commit behind each.
+
+| Deliverable | Where | Run | Commit |
+|---|---|---|---|
+| Lane and top GDS, abstract LEFs, Liberty at three corners, netlists, SPEF per corner, SDC per mode, manifest | `make handoff` into `build/handoff/` | `handoff_2` on `lane_route_4` and `top_route_5` | sources 35c2ca9, hand-off scripts 8be5470 |
+| Per-lane port budgets, derived from the bus plan | `signoff/twc_lane.toml`, `constraints/twc_lane.common.sdc`, and `twc_lane_port_budgets.csv` in the hand-off set | bus plan, section 5, from `flat_routed_3`; checked by `flat_routed_4` | 35c2ca9 |
+| Flat timing with extracted parasitics across top and lanes | `make flat-timing`, `runs/flat_routed_4.txt` | `flat_routed_4` | 35c2ca9 |
+| Bus plan: each bus's route, layers, stations, repeaters and slack | `doc/bus_plan.rst` | `flat_routed_3`, `flat_routed_4` | 35c2ca9 |
+| Edge-to-edge latency on every lane | `make gate-signoff`, `runs/gate_final_4.txt` | `gate_final_4` | 35c2ca9 |
+| Integration notes | `doc/integration.rst` | figures of `signoff_run_1` | this commit |
 
 ## What is closed and what is open
 
-Closed: the specification, interface manual and design review (in
-`doc/`); the reference model and its cases; the frozen RTL of both levels
-at WINDOW 5; the testbench; constraints by mode; the lane from synthesis
-to GDS on its final outline of 52% on the plan's basis, with two scripted
-ECO rounds, its hand-off netlist, per-corner SPEFs, abstract LEF and a
-Liberty view per corner, each written in a session of its own; the lane's
-whole sign-off run, SIGNOFF PASS; the top from synthesis to GDS on the
-lane's views and GDS, with its whole sign-off runs SIGNOFF PASS on
-`top_route_3` and `top_route_4`; flat timing with sign-off's parasitics, passing in both
-modes at both corners; the bus plan (`doc/bus_plan.rst`); scan shift
-through every chain of both final netlists, the four-state run, and the
-netlist latency of 5,012 cycles on every lane; CI with coverage.
+Closed: the specification, interface manual, design review and bus plan
+(in `doc/`) and the integration notes (`doc/integration.rst`); the
+reference model and its cases; the frozen RTL of both levels at WINDOW 5;
+the testbench with reset sweeps over every cycle of a settings and a
+status transfer, and a lane port bench; constraints by mode; the lane's
+early output budgets derived again from `flat_routed_3` and covered in
+`flat_routed_4`; both levels from synthesis to GDS with the lane's two
+scripted ECO rounds; both whole sign-off runs, SIGNOFF PASS, in one clean
+`make signoff` of 3 h 10 min (`signoff_run_1`, commit 35c2ca9); flat
+timing, scan shift through every chain, the four-state run and the netlist
+latency in that same run; `make handoff`, run on that build
+(`handoff_2`); CI with coverage. `signoff/pending` is empty.
+
+Changed after `signoff_run_1`, so not yet part of a clean run:
+
+- The tests: the reset sweeps (`reset_sweep`), the status reads after held
+  ring resets, and the lane port bench. With them the mutant draws score 28
+  of 30 in the lane and 27 of 30 in the top (run on their own at cf97709).
+  The survivors left are listed with their reasons in `tests/README.rst`.
+- The lane flow. The comparison of estimate and extraction on
+  `lane_route_4` (`runs/lane_route_4.rst`) found the platform's Metal5
+  capacitance at 0.086 fF/um against 0.214 fF/um fitted from the lane's
+  own extraction, and stages above 0.8 ns of slew drifting by up to 0.78
+  ns. The flow now estimates Metal5 with the fitted value and gives
+  near-critical weak drivers a strong repeater at global route. The
+  detailed router's last markers sat on the gated clock trees' roots,
+  which the tree builder gives a double-spacing rule; that rule is now
+  kept on the port clock trees only. The fast-corner SPEFs of the ECO
+  rounds held 0.786 of the nominal capacitance instead of 0.88; each
+  factor is now applied whole. Run `lane_route_5` tried these changes up
+  to detailed route and extraction (`runs/lane_route_5.rst`).
 
 Open, with the first fix for each:
 
-- The lanes' early output budgets are not covered in flat timing:
-  `out_*` reads -0.455 ns at the slow corner against a `-min` of -0.1 ns,
-  and `thru_ret_out*` -0.453 ns against -0.2 ns (bus plan, section 5.2).
-  No hold miss follows in this run. The budgets should be derived again
-  from `flat_routed_3` and the lane rebuilt with them.
+- Release 1.0: `make signoff`, `make handoff` and `signoff run --release`
+  on both levels from one fresh clone of one commit, in one piece. It
+  needs about 3.5 hours and was not started in this pass, because the
+  tests and flow above changed after `signoff_run_1`.
+- The extracted slack of the routed lane before its ECO has not yet been
+  shown within 0.1 ns of its global-route estimate on a whole build; see
+  `lane_route_5` for how far the trial came.
+- The lane's first ECO round routed for 59 minutes with two markers held
+  for 33 passes; where they sat was not recorded in that run. The ECO and
+  antenna routes now keep their markers per pass.
 - The lane's equivalence check rests on 20,000 random cycles for 32 of
-  14,957 compare points (the ring tag registers), so it is not a full
-  proof there; sign-off reports it as a note and passes.
-- The lane reads 53.0% on the plan's basis after its two ECO rounds,
-  against the target of 52% that its outline was computed for; the
-  floorplan check allows it.
-- The release run, `make signoff` from a clean checkout, was not made in
-  one piece this pass: the lane's detailed route alone takes about 2.5
-  hours on 8 threads. Every stage was run through the Makefile, but the
-  lane's ECO and antenna stages ran from the detailed route of the
-  previous build, whose inputs had not changed.
+  14,957 compare points, the ring tags' low bits. The reason is given in
+  the specification's list of weaknesses (section 12.1); it is not a
+  synthesis setting.
 - The lane's IR-drop figure feeds it over its whole TopMetal1 stripes,
   and the top's over its TopMetal2 pins, each with ideal supplies; no run
   combines the two drops.
-- The lane's fast-corner SPEF (`final_fast.spef`, and the fast files of
-  the ECO rounds) holds 0.786 of the nominal capacitance instead of 0.88,
-  because `flow/lane/parasitics.tcl` gives `adjust_rc` the step between
-  two factors while the command takes each factor against the extracted
-  values. This was measured by running that procedure on a routed top
-  (total net capacitance 67.66 pF against 86.11 pF nominal, run
-  `handoff_1`), not on a lane file. The lane's fast Liberty view and flat
-  timing with `FLAT_SOURCE=flow` read that file. Sign-off extracts its own
-  parasitics. `make handoff` extracts both levels again with each factor
-  applied once and checks the ratios.
 - Known weaknesses carried over: after a main reset the settings that the
   lanes reload are compared in output lines only after the last point of
   the bench's reset sweep and the eight resets of its `reset` run; the
   stale ring slot of review case C1 cannot be reached from the ports at
   WINDOW 5; the lane carries 4,624 tie cells because every flop of the kit
-  has a reset pin; Metal5 straps
-  stand over the SRAMs only (PDN-0179 over the logic); surviving mutants
-  (3 in the lane's draw, 4 in the top's) are listed in the sign-off
-  reports and need sharper checks in the testbench.
+  has a reset pin; Metal5 straps stand over the SRAMs only.
 
 ## Using it
 
@@ -153,7 +159,7 @@ its early sign-off run. Other targets:
 | `make top-all` | the top routed, streamed out and its views written |
 | `make flat-timing` | flat timing of the top with four lane netlists and their SPEFs |
 | `make gate-signoff` | scan shift, four-state and netlist latency runs with their bad-input checks |
-| `make signoff` | every level rebuilt to GDS, `signoff run` on both, and the project's own checks |
+| `make signoff` | every level rebuilt to GDS, `signoff run --record` on both, and the project's own checks, in four timed phases with pinned threads; `build/signoff_summary.txt` gives each step's result and wall time |
 | `make handoff HANDOFF_RUN=NAME` | the hand-off set of both levels in `build/handoff/` from their final databases: GDS, abstract LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, standalone SDC for `func` and `shift`, the lane's port budgets as CSV, and `MANIFEST.csv` with the run, source commit and SHA-256 of every file; it builds no level itself |
 | `make top-place` | the top through placement, `build/twc_top/placed.odb` |
 | `make lane-check`, `make top-check` | the floorplan and scan targets |
