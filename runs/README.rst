@@ -45,6 +45,7 @@ flat_routed_4   both      35c2ca9 flat timing    +0.355   n/a     +0.048   n/a  
 gate_final_4    both      35c2ca9 netlist runs   n/a      n/a     n/a      n/a       n/a   scan, four-state, 5,012
 signoff_run_1   both      35c2ca9 make signoff   +0.332   0       +0.048   0         0     3 h 10 min, all steps pass
 lane_route_5    twc_lane  148acf7 detailed route see rst  n/a     n/a      0         see   flow fixes, trial
+handoff_2       both      8be5470 hand-off       n/a      n/a     n/a      n/a       n/a   signoff_run_1 build
 =============== ========= ======= ============== ======== ======= ======== ========= ===== ==========================
 
 Each run has a record of its own in this folder, titled with the run's
