@@ -44,7 +44,7 @@ top_signoff_4   twc_top   35c2ca9 sign-off       +2.387   0       +0.171   0    
 flat_routed_4   both      35c2ca9 flat timing    +0.355   n/a     +0.048   n/a       n/a   every pin group covered
 gate_final_4    both      35c2ca9 netlist runs   n/a      n/a     n/a      n/a       n/a   scan, four-state, 5,012
 signoff_run_1   both      35c2ca9 make signoff   +0.332   0       +0.048   0         0     3 h 10 min, all steps pass
-lane_route_5    twc_lane  148acf7 detailed route see rst  n/a     n/a      0         see   flow fixes, trial
+lane_route_5    twc_lane  148acf7 extraction     +0.021   0       -0.082   0         0     flow fixes, before ECO
 handoff_2       both      8be5470 hand-off       n/a      n/a     n/a      n/a       n/a   signoff_run_1 build
 =============== ========= ======= ============== ======== ======= ======== ========= ===== ==========================
 

@@ -117,9 +117,13 @@ Open, with the first fix for each:
   on both levels from one fresh clone of one commit, in one piece. It
   needs about 3.5 hours and was not started in this pass, because the
   tests and flow above changed after `signoff_run_1`.
-- The extracted slack of the routed lane before its ECO has not yet been
-  shown within 0.1 ns of its global-route estimate on a whole build; see
-  `lane_route_5` for how far the trial came.
+- The flow fixes were tried only up to detailed route and extraction
+  (`lane_route_5`, commit 148acf7). There the lane routed in 7 passes
+  against 22, and its extracted slack before any ECO met setup at the slow
+  corner, +0.074 ns in the `clk` group against +0.017 ns estimated at
+  global route, with every register and macro endpoint within 0.1 ns of
+  its estimate or better. How few cells the ECO rounds change with them,
+  and the whole run, wait for the release run.
 - The lane's first ECO round routed for 59 minutes with two markers held
   for 33 passes; where they sat was not recorded in that run. The ECO and
   antenna routes now keep their markers per pass.
