@@ -16,7 +16,9 @@ a fresh clone of commit 35c2ca9 with an empty build folder (run
 `signoff_run_1`, 3 h 10 min on this machine's 15 cores) rebuilt both
 levels to GDS and ended SIGNOFF PASS on each, with every project check
 passing. The figures below come from that run unless a row says
-otherwise.
+otherwise. The commits after 35c2ca9 change the tests, the lane flow and
+the documents, not the RTL; the section below lists what changed, and the
+release run will rebuild both levels from them.
 
 ![Routed lane: SRAM column on the west with its two pair channels, logic column on the east](runs/lane_route_4.png)
 
