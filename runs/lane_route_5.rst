@@ -108,9 +108,41 @@ slow corner, and its hold at the fast corner reads -0.082 ns (TNS -0.354
 ns, with the fast SPEF now at 0.88 of nominal), which an ECO round
 repairs with hold buffers.
 
-4. Not run
+4. ECO rounds on step B
+=======================
+
+Step B was then routed again on 12 threads (16 min, the same 7 passes
+and the same extracted figures) and taken through both ECO rounds, their
+antenna stages and the finish stage by the flow's scripts, run by hand
+outside make. The rounds changed about half as much as in lane_route_4.
+
+=================================== ==================== ====================
+Figure                              lane_route_4         lane_route_5 B
+=================================== ==================== ====================
+First round: repeaters, hold        33, 80               12, 62
+buffers
+First round: cells, nets routed     159, 320             86, 172
+again
+First round: stage time             3,531 s (44 router   248 s (5 router
+                                    passes)              passes)
+Antenna nets after the first round  65                   51
+Second round: cells, nets           26, 52               14, 24
+Final setup WNS slow, ``clk``       +0.265 ns            +0.140 ns
+Final hold WNS fast                 +0.050 ns            +0.050 ns
+Final setup WNS slow, flow-only     -0.069 ns            -0.657 ns
+``scan_en`` group
+=================================== ==================== ====================
+
+The flow-only group times ``scan_en`` into the ring stop's registers
+against a 10 ns bound that the sign-off modes do not use (``scan_en`` is
+held at 0 in ``func``). It read -0.584 ns after the first antenna stage
+and -0.657 ns at the end, so the antenna diodes there cost it, as in
+lane_route_4 (-0.902 ns before its second round). It is not a sign-off
+figure, but the release run must show whether sign-off's shift mode keeps
+its margin on those paths.
+
+5. Not run
 ==========
 
-Neither step was taken through the ECO rounds, antennas, GDS or a
-sign-off run, so how few cells the ECO rounds change with these fixes is
-not measured. The changes enter the next whole ``make signoff``.
+No GDS, view or sign-off run was made from step B, so its figures are
+the flow's own. The changes enter the next whole ``make signoff``.
