@@ -124,8 +124,14 @@ Open, with the first fix for each:
   against 22, and its extracted slack before any ECO met setup at the slow
   corner, +0.074 ns in the `clk` group against +0.017 ns estimated at
   global route, with every register and macro endpoint within 0.1 ns of
-  its estimate or better. How few cells the ECO rounds change with them,
-  and the whole run, wait for the release run.
+  its estimate or better. Taken on by hand through both ECO rounds, it
+  changed 86 and 14 cells against 159 and 26, and the first round's route
+  took 248 s against 3,531 s. The whole run with them waits for the
+  release run.
+- In the same trial the flow-only `scan_en` path group into the ring
+  stop read -0.657 ns at the end (lane_route_4: -0.069 ns), after the
+  antenna diodes. Sign-off holds `scan_en` at 0 in `func`; the release
+  run must show that its shift mode keeps margin there.
 - The lane's first ECO round routed for 59 minutes with two markers held
   for 33 passes; where they sat was not recorded in that run. The ECO and
   antenna routes now keep their markers per pass.
