@@ -96,6 +96,40 @@ signoff-step-top-check:
 signoff-step-flat-timing:
 	@$(SIGNOFF_STEP) flat-timing 4 $(MAKE) flat-timing FLAT_THREADS=4
 
+# ---------------------------------------------------------------------------
+# Release
+# ---------------------------------------------------------------------------
+# make release RELEASE_RUN=NAME: the full sign-off above, then the hand-off
+# set from the same build, then the sign-off command with --release on both
+# levels side by side (four threads each), each in a folder of its own so
+# that the recorded runs stay readable. build/signoff_summary.txt gets one
+# line a step and the release's total wall time; the target fails at the
+# end if any step failed.
+
+RELEASE_RUN ?=
+
+.PHONY: release release-phase signoff-step-handoff signoff-step-lane-release signoff-step-top-release
+
+release:
+	@if [ -z "$(strip $(RELEASE_RUN))" ]; then \
+	    echo "release: name the run, for example make release RELEASE_RUN=NAME"; exit 1; \
+	fi
+	@mkdir -p build && date -u +%s > build/release_start.txt
+	-@$(MAKE) --no-print-directory signoff
+	-@$(MAKE) --no-print-directory signoff-step-handoff
+	-@$(MAKE) --no-print-directory -j2 release-phase
+	@echo "release total wall $$(( $$(date -u +%s) - $$(cat build/release_start.txt) )) s" | tee -a build/signoff_summary.txt
+	@! grep -q FAIL build/signoff_summary.txt
+
+release-phase: signoff-step-lane-release signoff-step-top-release
+
+signoff-step-handoff:
+	@$(SIGNOFF_STEP) handoff 2 $(MAKE) handoff HANDOFF_RUN=$(RELEASE_RUN) HANDOFF_THREADS=2
+signoff-step-lane-release:
+	@$(SIGNOFF_STEP) lane-release 4 signoff run signoff/twc_lane.toml --release --out build/release/twc_lane
+signoff-step-top-release:
+	@$(SIGNOFF_STEP) top-release 4 signoff run signoff/twc_top.toml --release --out build/release/twc_top
+
 lane-build: lane-gds lane-views
 
 lane-signoff: lane-build
