@@ -8,7 +8,11 @@ set corner  $::env(FLAT_CORNER)
 set report  $::env(FLAT_REPORT)
 set basis   [expr {[info exists ::env(FLAT_BASIS)] ? $::env(FLAT_BASIS) : "routed"}]
 set threads [expr {[info exists ::env(FLAT_THREADS)] ? $::env(FLAT_THREADS) : 2}]
-set commit  [expr {[info exists ::env(FLAT_COMMIT)] ? $::env(FLAT_COMMIT) : "unknown"}]
+# Not through expr: a hash such as 0e03028 reads there as the number 0.0.
+set commit unknown
+if {[info exists ::env(FLAT_COMMIT)]} {
+    set commit $::env(FLAT_COMMIT)
+}
 
 sta::set_thread_count $threads
 
