@@ -212,28 +212,30 @@ hop is one such query, and the group's slack is the worst of its hops.
 4.2 Run
 -------
 
-The figures below come from run flat_routed_4, the ``flat-timing`` step of
-the clean ``make signoff`` at commit 35c2ca9 (run signoff_run_1). Its
-inputs are listed below.
+The figures below come from run flat_routed_5, the ``flat-timing`` step of
+the release build, one clean ``make release`` at commit 0e03028 (run
+release_1). Its inputs are listed below.
 
 ================= ===========================================================
 Input             Source
 ================= ===========================================================
 Lane              the netlist and the per-corner SPEFs that the whole
-                  sign-off run lane_signoff_3 wrote from run lane_route_4
+                  sign-off run lane_signoff_4 wrote from run lane_route_6
 Top               the netlist and the per-corner SPEFs that the whole
-                  sign-off run top_signoff_4 wrote from run top_route_5
+                  sign-off run top_signoff_5 wrote from run top_route_6
 Parasitics        sign-off's own extraction, with the capacitance scaled
                   1.12 at the slow corner and 0.88 at the fast one
 Reports           ``build/flat/signoff/``, one per mode and corner; the
-                  table is kept as ``runs/flat_routed_4.txt``
+                  table is kept as ``runs/flat_routed_5.txt``
 ================= ===========================================================
 
-All 16 SRAMs and four lanes were linked (113,104 leaf instances), and
+All 16 SRAMs and four lanes were linked (112,873 leaf instances), and
 every driven net was fully annotated. All four sessions passed. The
 earlier run flat_routed_2 passed everywhere except on the nine ring inputs,
 which missed hold by 0.099 ns at the fast corner (section 4.3), and
 flat_routed_3 passed with two lane output budgets uncovered (section 5.2).
+flat_routed_4, on the signed-off build of commit 35c2ca9, passed with
+every budget covered (setup +0.355 ns, hold +0.048 ns).
 
 4.3 Slack by bus
 ----------------
@@ -246,24 +248,31 @@ for every bus.
 Bus             func slow  func slow func fast  func fast shift slow  shift fast
                 setup      hold      setup      hold      hold        hold
 =============== ========== ========= ========== ========= =========== ===========
-Capture in      +2.644     +0.185    +4.852     +0.069    +0.185      +0.069
-Reference in    +2.848     +0.529    +3.905     +0.186    +0.529      +0.186
-Line timing     +2.644     +0.583    +7.098     +0.200    +0.583      +0.200
-Defect map out  +3.435     +0.531    +4.588     +0.175    +0.531      +0.175
-Results out     +3.560     +0.544    +4.630     +0.191    +0.544      +0.191
-Pass registers  +2.644     +1.979    +7.098     +0.775    +1.979      +0.775
-Ring            +21.767    +0.493    +22.931    +0.137    +0.493      +0.137
-Resets          +5.427     +0.648    +8.099     +0.215    +0.648      +0.215
-Scan            +3.526     +1.132    +6.200     +0.387    +1.132      +0.387
-Clocks          +2.644     +1.979    +7.098     +0.735    +1.979      +0.735
+Capture in      +2.228     +0.129    +4.883     +0.050    +0.129      +0.050
+Reference in    +2.831     +0.529    +3.900     +0.183    +0.529      +0.183
+Line timing     +2.228     +0.568    +6.918     +0.192    +0.568      +0.192
+Defect map out  +3.482     +0.552    +4.549     +0.186    +0.552      +0.186
+Results out     +3.594     +0.531    +4.637     +0.186    +0.531      +0.186
+Pass registers  +2.228     +2.088    +6.918     +0.790    +2.088      +0.790
+Ring            +21.620    +0.584    +22.912    +0.121    +0.584      +0.121
+Resets          +5.745     +0.595    +8.350     +0.203    +0.595      +0.203
+Scan            +3.829     +1.033    +6.199     +0.385    +1.033      +0.385
+Clocks          +2.228     +2.088    +6.918     +0.758    +2.088      +0.758
 =============== ========== ========= ========== ========= =========== ===========
 
-Setup is met on every bus with at least 2.6 ns, and hold with at least
-0.069 ns. The worst slack of the whole design is +0.355 ns setup at the
-slow corner and +0.048 ns hold at the fast corner, both inside a lane on
-no bus. The outputs held for 0.8 ns by the new budgets raised the hold of
-the defect map and pass registers (from +0.079 and +0.131 ns in
-flat_routed_3) and left their setup at least 2.6 ns.
+Setup is met on every bus with at least 2.2 ns, and hold with at least
+0.050 ns. The worst setup slack of the whole design is +0.325 ns at the
+slow corner, inside lane 0 on no bus (the signature SRAM's A_MEN). The
+worst hold slack is +0.050 ns at the fast corner, on the capture bus's hop
+from the pins to the top's edge registers. The top's own sign-off run
+reads +0.169 ns there: the top's port delays count from the mean register
+arrival, which in the flat session lies on a lane register 0.126 ns ahead
+of the top's registers at the fast corner (section 4.4 and the ring
+inputs below). The worst bus setup, +2.228 ns, lies on top-to-lane hops
+(capture edge to station, line timer to pass, forward pass in; +2.644 ns
+in flat_routed_4), whose skew (section 4.4) costs setup. The outputs held for 0.8 ns by the budgets keep the hold of
+the defect map and pass registers above +0.18 ns (+0.079 and +0.131 ns in
+flat_routed_3, before those budgets).
 
 In flat_routed_2 the ring inputs missed hold by 0.099 ns at the fast
 corner, at ``u_ring_stop.chain_out_data[0]``. The SDC times those ports
@@ -271,7 +280,7 @@ against the ring clock's mean register arrival. In the top's own runs that
 mean lies on the top's registers; in the flat session it lies on a lane
 register, whose early arrival at the fast corner is 0.28 ns ahead of the
 top's ring stop. The top's flow SDC now asks 0.25 ns more hold on the ring
-inputs, and the ring's worst hold is +0.137 ns at the fast corner.
+inputs, and the ring's worst hold is +0.121 ns at the fast corner.
 
 4.4 Clock arrival and skew
 --------------------------
@@ -283,8 +292,8 @@ ns, as the mean of the early and late arrival. The four lanes agree within
 ============ ============= ============= ============= =============
 Clock        Top, slow     Lanes, slow   Top, fast     Lanes, fast
 ============ ============= ============= ============= =============
-``clk``      4.340         3.88 to 3.89  1.846         1.71 to 1.72
-``ring_clk`` 2.985         2.39 to 2.44  1.259         1.09 to 1.10
+``clk``      4.318         3.87 to 3.89  1.839         1.71 to 1.71
+``ring_clk`` 3.004         2.47 to 2.48  1.266         1.09 to 1.10
 ============ ============= ============= ============= =============
 
 The clock skew between registers that exchange data is listed below, as
@@ -293,15 +302,15 @@ the capture register's arrival less the launch register's, in ns.
 ================ ============== ==============
 Hop              Slow           Fast
 ================ ============== ==============
-Top to lane      +1.00 to +1.36 +0.55 to +0.70
-Lane to top      +0.19 to +0.73 +0.31 to +0.56
-Lane to lane     +0.50 to +0.72 +0.37 to +0.49
-Ring stops       -0.04 to +1.22 +0.23 to +0.62
+Top to lane      +1.00 to +1.27 +0.56 to +0.67
+Lane to top      +0.18 to +0.72 +0.31 to +0.54
+Lane to lane     +0.47 to +0.74 +0.37 to +0.49
+Ring stops       -0.04 to +1.17 +0.21 to +0.62
 ================ ============== ==============
 
 The top's tree now waits for the lanes' insertion delay, so the top's
-registers sit 0.45 ns behind the lanes' at the slow corner and 0.13 ns at
-the fast one. Top-to-lane hops are captured up to 1.36 ns late, which
+registers sit 0.44 ns behind the lanes' at the slow corner and 0.13 ns at
+the fast one. Top-to-lane hops are captured up to 1.27 ns late, which
 costs setup on those hops and leaves the lane inputs' hold a margin.
 
 4.5 Not run or not checked
@@ -310,7 +319,8 @@ costs setup on those hops and leaves the lane inputs' hold a margin.
 The typical corner was not run. The bus survey of sections 2 and 3
 (positions, lengths, repeaters and layers) was taken from the builds of
 flat_routed_3; the floorplan, pins and bus routes of the top did not
-change since, and the survey was not taken again on flat_routed_4.
+change since, and the survey was not taken again on flat_routed_4 or
+flat_routed_5.
 
 5. Lane port budgets
 ====================
@@ -357,7 +367,13 @@ flat_routed_4, on the lane rebuilt with them, every lane pin group lies
 inside its budget, early and late, in both modes at both corners. The
 early figures are -0.403 ns for ``out_*`` and -0.414 ns for
 ``thru_ret_out*`` against -0.8 ns, and the late figure nearest its budget
-is 4.133 ns for ``thru_fwd_in*`` against 5.0 ns.
+is 4.133 ns for ``thru_fwd_in*`` against 5.0 ns. In flat_routed_5, the
+release build, every group again lies inside its budget: -0.360 ns for
+``out_*`` and -0.388 ns for ``thru_ret_out*`` against -0.8 ns. The late
+figure of ``thru_fwd_in*`` is 4.585 ns against 5.0 ns, so its budget
+still covers it, but with 0.415 ns and not the 1.0 ns margin of the rule
+above (flat_routed_4: 4.133 ns). This is listed among the open items of the Hebei-TWC
+Integration Notes.
 
 ======================== ========= ========= ========= ================ ================
 Lane pins                Clock     Late      Early     Present          Proposed

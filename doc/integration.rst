@@ -22,6 +22,10 @@ its SDC for the functional and scan shift modes.
 The behaviour at the ports is specified in the Hebei-TWC Interface Manual.
 Each measured figure below names the run that made it, as listed in the
 Hebei-TWC Run Table, and each value set by a flow script names the script.
+The runs lane_route_6, lane_signoff_4, lane_release_1, top_route_6,
+top_signoff_5, top_release_1, flat_routed_5 and gate_final_5 are the
+steps of the release build, run release_1 from commit 0e03028; other runs
+are named where a comparison needs them.
 
 2. Outline and keep-outs
 ========================
@@ -32,12 +36,12 @@ listed below as the floorplan checks measured them.
 =================== ============================================ ============
 Item                Value                                        Run
 =================== ============================================ ============
-Die                 2,420.16 x 3,630.24 um, 8.786 mm2, ratio     top_route_5
+Die                 2,420.16 x 3,630.24 um, 8.786 mm2, ratio     top_route_6
                     1.5000
-Lane outline        1,170.24 x 1,610.28 um, 1.884 mm2            lane_route_4
-South band          351.54 um                                    top_route_5
-Central channel     29.76 um                                     top_route_5
-Row channel         26.46 um                                     top_route_5
+Lane outline        1,170.24 x 1,610.28 um, 1.884 mm2            lane_route_6
+South band          351.54 um                                    top_route_6
+Central channel     29.76 um                                     top_route_6
+Row channel         26.46 um                                     top_route_6
 =================== ============================================ ============
 
 The lanes stand in two rows above the south band, at the positions given
@@ -47,10 +51,10 @@ section 7).
 =========== =========== ===================== ===================== ============
 Instance    Orientation x, um                 y, um                 Run
 =========== =========== ===================== ===================== ============
-``u_lane0`` R0          24.96 to 1,195.20     351.54 to 1,961.82    top_route_5
-``u_lane1`` MY          1,224.96 to 2,395.20  351.54 to 1,961.82    top_route_5
-``u_lane2`` R0          24.96 to 1,195.20     1,988.28 to 3,598.56  top_route_5
-``u_lane3`` MY          1,224.96 to 2,395.20  1,988.28 to 3,598.56  top_route_5
+``u_lane0`` R0          24.96 to 1,195.20     351.54 to 1,961.82    top_route_6
+``u_lane1`` MY          1,224.96 to 2,395.20  351.54 to 1,961.82    top_route_6
+``u_lane2`` R0          24.96 to 1,195.20     1,988.28 to 3,598.56  top_route_6
+``u_lane3`` MY          1,224.96 to 2,395.20  1,988.28 to 3,598.56  top_route_6
 =========== =========== ===================== ===================== ============
 
 Each lane's SRAM column stands against the block's west or east edge, and
@@ -69,7 +73,7 @@ over it. Every pin lies on the die edge and is reached from outside.
 =======
 
 The block has 232 pins on its south edge, 32 on its west edge and none on
-the other two (floorplan check of run top_route_5). They are placed by
+the other two (floorplan check of run top_route_6). They are placed by
 ``flow/top/pins.tcl`` at the positions below, given as pin centres.
 
 3.1 South edge
@@ -117,7 +121,7 @@ Test              ``test_mode``, ``scan_en``, ``scan_in[0]`` to        215.04 to
 The layers used by each level are listed below. Sign-off holds the lane to
 no signal above Metal5 with its supply on TopMetal1, and the top to no
 signal above TopMetal1 with its supply on TopMetal2. Both levels passed
-that check (runs lane_signoff_3 and top_signoff_4).
+that check (runs lane_signoff_4 and top_signoff_5).
 
 ================ ============================== ============================== =====
 Layer            Lane                           Top level                      Chip
@@ -143,7 +147,7 @@ The top's grid joins its TopMetal2 straps to its own TopMetal1 stripe pairs
 and to the lanes' TopMetal1 stripes, and TopMetal1 to the Metal1 rails
 through via stacks. The TopMetal2 straps are the block's supply pins. They
 are set by ``flow/top/grid.tcl`` as listed below and were built in runs
-top_route_5.
+top_route_6.
 
 =========== ==============================================================
 Item        Value
@@ -174,14 +178,14 @@ at the nominal supply. The shares and the measured drops are listed below.
 ======= ====== ================ ======== ============================ ==============
 Level   Share  Measured         At       Fed over, ideal supplies     Run
 ======= ====== ================ ======== ============================ ==============
-Lane    2.0%   0.098% (1.17 mV) 24.9 mW  its TopMetal1 stripes        lane_signoff_3
-Top     1.0%   0.141% (1.69 mV) 108.0 mW its TopMetal2 pin shapes,    top_signoff_4
+Lane    2.0%   0.096% (1.15 mV) 24.9 mW  its TopMetal1 stripes        lane_signoff_4
+Top     1.0%   0.140% (1.68 mV) 108.0 mW its TopMetal2 pin shapes,    top_signoff_5
                                          184 per rail
 Chip    none   not measured
 Total   3.0%
 ======= ====== ================ ======== ============================ ==============
 
-The two measured drops come to 0.239% together, well inside the 3%, but no
+The two measured drops come to 0.236% together, well inside the 3%, but no
 run combines them, and neither contains the drop along the TopMetal2
 straps from the points where the chip feeds them. A share for the chip
 would need a lower limit for the lane or the top.
@@ -198,9 +202,9 @@ listed below.
 ======================== ========== ============================
 Figure                   Power      Run
 ======================== ========== ============================
-One lane                 24.9 mW    lane_signoff_3
-One lane, clock network  11.5 mW    lane_signoff_3
-Whole block              108.0 mW   top_signoff_4
+One lane                 24.9 mW    lane_signoff_4
+One lane, clock network  11.5 mW    lane_signoff_4
+Whole block              108.0 mW   top_signoff_5
 ======================== ========== ============================
 
 7. Clocks
@@ -234,12 +238,12 @@ in ns.
 ============ ========== ========== ==============
 Clock        Slow       Fast       Run
 ============ ========== ========== ==============
-``clk``      4.340      1.846      flat_routed_4
-``ring_clk`` 2.985      1.259      flat_routed_4
+``clk``      4.318      1.839      flat_routed_5
+``ring_clk`` 3.004      1.266      flat_routed_5
 ============ ========== ========== ==============
 
 Sign-off holds the registers on port paths close to that mean, and its
-clock check passed in run top_signoff_4.
+clock check passed in run top_signoff_5.
 
 8. Resets
 =========
@@ -307,10 +311,10 @@ by a shift simulation through the final netlists, are listed below.
 ===== ============ ========= ============ ========= ============
 Chain Clock        Per lane  Top segment  Total     Run
 ===== ============ ========= ============ ========= ============
-0     ``scan_clk`` 1,487     278          6,226     gate_final_4
-1     ``scan_clk`` 1,487     281          6,229     gate_final_4
-2     ``scan_clk`` 1,487     279          6,227     gate_final_4
-3     ``ring_clk`` 75        63           363       gate_final_4
+0     ``scan_clk`` 1,487     278          6,226     gate_final_5
+1     ``scan_clk`` 1,487     280          6,228     gate_final_5
+2     ``scan_clk`` 1,487     280          6,228     gate_final_5
+3     ``ring_clk`` 75        63           363       gate_final_5
 ===== ============ ========= ============ ========= ============
 
 10. Port timing budgets
@@ -384,28 +388,29 @@ their figures.
 === ========================================== ================================= ===============
 No. Item                                       Figure                            Run
 === ========================================== ================================= ===============
-1   The lane's supply is fed from Metal1 to    IR drop 0.098%, fed over the      lane_signoff_3
+1   The lane's supply is fed from Metal1 to    IR drop 0.096%, fed over the      lane_signoff_4
     TopMetal1 through via stacks. Metal5       whole TopMetal1 stripes. The top
     straps stand over the SRAMs only, because  joins them only every 60 um, so
     over the logic they left unrepairable      the figure is somewhat
     Metal1 channels (PDN-0179).                optimistic.
-2   No run combines the lane's and the top's   0.098% and 0.141%, each with      lane_signoff_3,
-    drops, and neither contains the drop along ideal supplies                    top_signoff_4
+2   No run combines the lane's and the top's   0.096% and 0.140%, each with      lane_signoff_4,
+    drops, and neither contains the drop along ideal supplies                    top_signoff_5
     the TopMetal2 straps.
 3   No share of the IR-drop limit is left to   2.0% and 1.0% of 3%               n/a
     the chip (section 5.2).
-4   The lane's equivalence check rests on      32 of 14,957 compare points,      lane_signoff_3
+4   The lane's equivalence check rests on      32 of 14,957 compare points,      lane_signoff_4
     random simulation for the ring tags' low   20,000 random cycles
     bits, so it is not a full proof there.
 5   The ring inputs' hold depends on which     -0.099 ns before the margin,      flat_routed_2,
-    register lies nearest the mean clock       +0.137 ns after it, fast corner   flat_routed_4
+    register lies nearest the mean clock       +0.121 ns after it, fast corner   flat_routed_5
     arrival. The flow asks 0.25 ns more hold
     than the SDC, and the chip's skew at these
     pins comes out of that margin.
-6   The lane's utilization is above the target 53.3% on the plan's basis         lane_route_4
+6   The lane's utilization is above the target 53.3% on the plan's basis         lane_route_6
     of 52% for which its outline was computed.
-7   Mutants that survive the testbench, with   lane 2 of 30, top 3 of 30, with   signoff run
-    the reasons given in the test notes.       the bench after 35c2ca9           --only mutants
+7   Mutants that survive the testbench, with   lane 2 of 30 (3 at a release,     lane_signoff_4,
+    the reasons given in the test notes.       which runs no extra bench), top   lane_release_1,
+                                               3 of 30                           top_signoff_5
 8   Only the func and shift modes are          2 modes                           n/a
     constrained. No mode with ``test_mode``
     high and ``scan_en`` low is timed.
@@ -413,9 +418,17 @@ No. Item                                       Figure                           
     model at both corners. ``make handoff``
     extracts both levels again with each
     corner's factor.
-10  Release 1.0, one clean run of ``make       n/a                               n/a
-    signoff``, ``make handoff`` and the
-    release check at one commit, is not made.
-    The signed-off figures come from
-    ``make signoff`` at commit 35c2ca9.
+10  ``scan_en`` is timed by neither mode,      3.02 ns from the pin to the ring  lane_route_6,
+    since each holds it constant. The lane's   stop's scan-enable pins at the    flow report
+    flow times it against a 5 ns input delay   slow corner; -0.657 ns against
+    and a 10 ns limit into the ring stop's     the flow's 10 ns limit
+    scan flops and misses that limit. The chip
+    must let ``scan_en`` settle for at least
+    one ``scan_clk`` period (40 ns) before the
+    next capture or shift edge.
+11  The late budget of the lanes' forward pass 4.585 ns against 5.0 ns, margin   flat_routed_5
+    inputs (``thru_fwd_in*``) is covered       0.415 ns (flat_routed_4: 4.133)
+    without the 1.0 ns margin of the bus
+    plan's rule (Hebei-TWC Bus Plan, section
+    5.2). Flat timing passes.
 === ========================================== ================================= ===============

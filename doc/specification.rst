@@ -681,7 +681,8 @@ after the clock tree, 0.525 mm2, and its routed lane had 0.522 mm2 of
 standard cells (50.8%). The outline was then computed again from that
 routed area: five rows fewer, 1,170.24 x 1,610.28 um (1.884 mm2). The
 rebuilt lane has 0.537 mm2 of cells after its two ECO rounds, 53.3% on
-the plan's basis (run lane_route_4; lane_route_3 read 53.0%). The hold
+the plan's basis (runs lane_route_4 and lane_route_6; lane_route_3 read
+53.0%). The hold
 buffers of the port budgets and the ECO's repeaters make the difference
 from 52%. The die keeps its width and its ratio
 of 1.5, so the south band grows from 313.74 to 351.54 um.
@@ -857,22 +858,23 @@ Figure                          Limit             Measured               Run
 ``bench_latency_cycles``        at most 5,012     5,012                  bench, RTL
 ``bench_latency_spread_cycles`` 0                 0                      bench, RTL
 Lane logic cells                at most 39,000    15,726 at W = 5        sign-off size check,
-                                                                         lane_signoff_3
+                                                                         lane_signoff_4
 Top logic cells                 at most 27,000    1,963                  sign-off count,
-                                                                         top_signoff_4
-Lane utilization, plan basis    52%               53.3% routed           lane_route_4
-Lane setup WNS, sign-off        0 or better       +0.332 ns              lane_signoff_3
-Lane hold WNS, sign-off         0 or better       +0.048 ns              lane_signoff_3
-Top setup WNS, sign-off         0 or better       +2.387 ns              top_signoff_4
-Top hold WNS, sign-off          0 or better       +0.171 ns              top_signoff_4
-Flat setup / hold WNS           0 or better       +0.355 / +0.048 ns     flat_routed_4
-Lane static IR drop             2.0%              0.098%                 lane_signoff_3
-Top static IR drop              1.0%              0.141%                 top_signoff_4
+                                                                         top_signoff_5
+Lane utilization, plan basis    52%               53.3% routed           lane_route_6
+Lane setup WNS, sign-off        0 or better       +0.303 ns              lane_signoff_4
+Lane hold WNS, sign-off         0 or better       +0.050 ns              lane_signoff_4
+Top setup WNS, sign-off         0 or better       +2.386 ns              top_signoff_5
+Top hold WNS, sign-off          0 or better       +0.169 ns              top_signoff_5
+Flat setup / hold WNS           0 or better       +0.325 / +0.050 ns     flat_routed_5
+Lane static IR drop             2.0%              0.096%                 lane_signoff_4
+Top static IR drop              1.0%              0.140%                 top_signoff_5
 =============================== ================= ====================== ==========================
 
 The cell limits are 1.5 times the locked planned sizes (section 4). The
 sign-off figures are those of the whole sign-off runs of each level in
-one clean ``make signoff`` at commit 35c2ca9 (run signoff_run_1); flat
+the release build, one clean ``make release`` at commit 0e03028 (run
+release_1), whose ``signoff run --release`` on both levels also passed; flat
 timing links the top with the four lane netlists and reads sign-off's
 parasitics of both levels. The runs are recorded in the project's run table. The faults found in
 the plan and their fixes are listed in the Hebei-TWC Design Review.
