@@ -46,9 +46,20 @@ gate_final_4    both      35c2ca9 netlist runs   n/a      n/a     n/a      n/a  
 signoff_run_1   both      35c2ca9 make signoff   +0.332   0       +0.048   0         0     3 h 10 min, all steps pass
 lane_route_5    twc_lane  148acf7 extraction     +0.021   0       -0.082   0         0     flow fixes, before ECO
 handoff_2       both      8be5470 hand-off       n/a      n/a     n/a      n/a       n/a   signoff_run_1 build
+lane_route_6    twc_lane  0e03028 GDS            +0.140   0       +0.050   0         0     536,402; 53.3%; clk group
+lane_signoff_4  twc_lane  0e03028 sign-off       +0.303   0       +0.050   0         0     SIGNOFF PASS, make release
+top_route_6     twc_top   0e03028 GDS            +2.411   0       +0.173   0         0     on lane_route_6
+top_signoff_5   twc_top   0e03028 sign-off       +2.386   0       +0.169   0         0     SIGNOFF PASS, make release
+flat_routed_5   both      0e03028 flat timing    +0.325   n/a     +0.050   n/a       n/a   every pin group covered
+gate_final_5    both      0e03028 netlist runs   n/a      n/a     n/a      n/a       n/a   scan, four-state, 5,012
+handoff_3       both      0e03028 hand-off       n/a      n/a     n/a      n/a       n/a   23 files, release_1 build
+lane_release_1  twc_lane  0e03028 release check  +0.303   0       +0.050   0         0     SIGNOFF PASS, --release
+top_release_1   twc_top   0e03028 release check  +2.386   0       +0.169   0         0     SIGNOFF PASS, --release
+release_1       both      0e03028 make release   +0.303   0       +0.050   0         0     2 h 2 min, all steps pass
 =============== ========= ======= ============== ======== ======= ======== ========= ===== ==========================
 
 Each run has a record of its own in this folder, titled with the run's
 name, and the placed layouts of the two placement runs are kept beside
 them as scaled-down pictures. The report lines of a clean rebuild of both
-levels are kept with them too.
+levels are kept with them too. The steps of the release build are
+recorded together in ``release_1.rst``, with an excerpt of each.
