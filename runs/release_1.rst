@@ -21,7 +21,9 @@ resident set of 6.1 GB for one process.
 The steps of this run have names of their own in the run table:
 lane_route_6 (the lane's flow), lane_signoff_4, top_route_6,
 top_signoff_5, gate_final_5, flat_routed_5, handoff_3, lane_release_1 and
-top_release_1. Their excerpts are kept beside this record.
+top_release_1. Their excerpts are kept beside this record, with the
+routed lane and top pictured in ``release_1_lane.png`` and
+``release_1_top.png``.
 
 1. Steps
 ========
