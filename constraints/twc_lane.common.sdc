@@ -2,7 +2,8 @@
 # twc_lane.common.sdc    Lane port budgets, resets and crossings
 # ===========================================================================
 # Sourced by each mode file once its clocks and case analysis are set. The
-# mode file names the clock of the main domain in main_clock.
+# mode file names the clock of the main domain in main_clock and the bound
+# of the crossings between the two domains in crossing_bound.
 
 # ---------------------------------------------------------------------------
 # Clock margins
@@ -116,11 +117,11 @@ set_false_path -hold -from $reset_ports
 # ---------------------------------------------------------------------------
 
 # Settings reach the main domain through a toggle handshake whose data is
-# held until the acknowledge returns. Bound the held data to one main
-# clock period so that it settles before the synchronized toggle is seen.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks $main_clock]
+# held until the acknowledge returns. Bound the held data so that it
+# settles before the synchronized toggle is seen.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks $main_clock]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks $main_clock]
 
 # Status returns through the same handshake, bounded the same way.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks $main_clock] -to [get_clocks ring_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks $main_clock] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks $main_clock] -to [get_clocks ring_clk]

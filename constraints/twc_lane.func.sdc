@@ -10,6 +10,9 @@ create_clock -name clk      -period 10.0 [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set main_clock clk
 
+# One main clock period for the handshake data
+set crossing_bound 10.0
+
 # ---------------------------------------------------------------------------
 # Mode
 # ---------------------------------------------------------------------------

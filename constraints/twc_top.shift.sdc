@@ -23,8 +23,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ----------------------------------------------------------------------------
 # Scan test bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
-# Shift: every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Drivers, loads and derates
@@ -56,6 +54,14 @@ set_input_delay  {*}$scan_arrival -max 8.0 $stream_inputs
 set_input_delay  {*}$scan_arrival -min 0.0 $stream_inputs
 set_output_delay {*}$scan_arrival -max 8.0 $stream_outputs
 set_output_delay {*}$scan_arrival -min 0.0 $stream_outputs
+
+# ----------------------------------------------------------------------------
+# scan_clk: scan enable
+# ----------------------------------------------------------------------------
+# scan_en reaches the ring_clk flops of the top and the lanes through the
+# crossing bound below, so the tester gets a smaller share than for data.
+set_input_delay  {*}$scan_arrival -max 4.0 [get_ports scan_en]
+set_input_delay  {*}$scan_arrival -min 1.0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # ring_clk: register ring and scan chain 3

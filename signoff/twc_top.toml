@@ -74,6 +74,12 @@ modes     = ["shift"]
 output_ns = [0.0, 8.0]
 load_ff   = 20
 
+[[timing.port]]
+name     = "scan_en"
+modes    = ["shift"]
+input_ns = [1.0, 4.0]
+driver   = "sg13g2_buf_4"
+
 # The streams and the ring stand still while shifting.
 [[timing.port]]
 name     = "cap_*"
