@@ -9,6 +9,7 @@
 create_clock -name clk      -period 10.0 [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set main_clock clk
+set crossing_bound 10.0
 
 # ---------------------------------------------------------------------------
 # Mode
@@ -17,9 +18,17 @@ set main_clock clk
 # Repair runs in functional mode with the reset synchronizers in use.
 set_case_analysis 0 [get_ports test_mode]
 
-# scan_en is left free here, unlike in the sign-off modes, so that repair
-# sees the shift paths at the main clock period and fixes their hold.
-set_input_delay -clock clk -max 5.0 [get_ports scan_en]
-set_input_delay -clock clk -min 0.1 [get_ports scan_en]
-
 source [file join [file dirname [info script]] twc_lane.common.sdc]
+
+# ---------------------------------------------------------------------------
+# Scan enable
+# ---------------------------------------------------------------------------
+# scan_en is left free, unlike in functional mode, so that repair sees the
+# shift paths and fixes their hold. It moves only while shifting, when the
+# clk pin carries the 40 ns shift clock, and this SDC knows only the 10 ns
+# clk. Its shift budget is therefore moved three clk periods earlier, which
+# gives its tree the same time as in shift mode without a multicycle path.
+set shift_period 40.0
+set scan_enable_max [expr {10.0 - ($shift_period - [get_property [get_clocks clk] period])}]
+set_input_delay {*}$main_edge -max $scan_enable_max [get_ports scan_en]
+set_input_delay {*}$main_edge -min 1.3 [get_ports scan_en]

@@ -5,15 +5,20 @@
 source [file join [file dirname [info script]] twc_top.func.sdc]
 
 # ----------------------------------------------------------------------------
-# Test controls
+# Scan enable
 # ----------------------------------------------------------------------------
-# The flow leaves test_mode and scan_en live, unlike the sign-off modes, so
-# that repair buffers their nets and times the shift paths at the clk period.
-unset_case_analysis [get_ports {test_mode scan_en}]
+# scan_en is left free, unlike in functional mode, so that repair buffers
+# its net and fixes the hold of the shift paths. It moves only while
+# shifting, when the clk pin carries the 40 ns shift clock. Its shift budget
+# is moved three clk periods earlier, which gives its tree the same time as
+# in shift mode without a multicycle path. test_mode stays at 0 as in
+# functional mode, since no sign-off mode times it.
+unset_case_analysis [get_ports scan_en]
 
-set test_controls [get_ports {test_mode scan_en}]
-set_input_delay {*}$clk_arrival -max 2.0 $test_controls
-set_input_delay {*}$clk_arrival -min 0.0 $test_controls
+set shift_period 40.0
+set scan_enable_max [expr {4.0 - ($shift_period - [get_property [get_clocks clk] period])}]
+set_input_delay {*}$clk_arrival -max $scan_enable_max [get_ports scan_en]
+set_input_delay {*}$clk_arrival -min 1.0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Transition limit for repair
