@@ -139,13 +139,33 @@ load_ff   = 20
 
 [[timing.port]]
 name     = "scan_in*"
+modes    = ["func"]
 input_ns = [-0.4, 5.0]
 driver   = "sg13g2_buf_4"
 
 [[timing.port]]
+name     = "scan_in*"
+modes    = ["shift"]
+input_ns = [-0.4, 10.0]
+driver   = "sg13g2_buf_4"
+
+[[timing.port]]
 name      = "scan_out*"
+modes     = ["func"]
 output_ns = [-0.1, 5.0]
 load_ff   = 20
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [-0.1, 5.0]
+load_ff   = 20
+
+[[timing.port]]
+name     = "scan_en"
+modes    = ["shift"]
+input_ns = [1.3, 10.0]
+driver   = "sg13g2_buf_4"
 
 [[timing.port]]
 name   = "clk"

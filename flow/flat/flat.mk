@@ -127,9 +127,11 @@ flat-survey:
 # Bad inputs
 # ---------------------------------------------------------------------------
 # The script must fail on a lane SPEF with every tenth net taken out, which
-# reads without a warning, and on a missing netlist. Each must fail for its
-# own reason. Nets are picked by count, because a SPEF with a name map
-# gives no net names to pick by.
+# reads without a warning, on a missing netlist, on lane budgets that give
+# the scan inputs the functional 5.0 ns in shift mode too, and on a budget
+# line that does not read. Each must fail for its own reason. Nets are
+# picked by count, because a SPEF with a name map gives no net names to
+# pick by.
 
 FLAT_BAD := build/flat/bad
 
@@ -148,4 +150,22 @@ flat-timing-bad:
 	    echo "flat timing passed without the top netlist"; exit 1; \
 	fi
 	grep 'FAIL input missing' $(FLAT_BAD)/missing_netlist.rpt
-	echo "flat timing failed both bad inputs as expected"
+	awk '/^\[\[/ { scan = 0; shift = 0 } /^name *= *"scan_in\*"/ { scan = 1 } /^modes *= *\["shift"\]/ { shift = 1 } \
+	     scan && shift && /^input_ns/ { sub(/, *[0-9.]+\]/, ", 5.0]") } { print }' \
+	    signoff/twc_lane.toml > $(FLAT_BAD)/func_scan_budgets.toml
+	! cmp -s signoff/twc_lane.toml $(FLAT_BAD)/func_scan_budgets.toml
+	if $(call flat_env,shift,slow) FLAT_REPORT=$(FLAT_BAD)/func_scan_budgets.rpt \
+	        FLAT_LANE_BUDGETS=$(FLAT_BAD)/func_scan_budgets.toml \
+	        $(FLAT_STA) flow/flat/flat_timing.tcl > $(FLAT_BAD)/func_scan_budgets.log 2>&1; then \
+	    echo "flat timing passed scan inputs outside their shift budget"; exit 1; \
+	fi
+	grep 'FAIL lane pins scan_in.* outside their shift budget' $(FLAT_BAD)/func_scan_budgets.rpt
+	sed 's/^modes *= *\["shift"\]/modes = "shift"/' signoff/twc_lane.toml > $(FLAT_BAD)/unread_modes.toml
+	! cmp -s signoff/twc_lane.toml $(FLAT_BAD)/unread_modes.toml
+	if $(call flat_env,shift,slow) FLAT_REPORT=$(FLAT_BAD)/unread_modes.rpt \
+	        FLAT_LANE_BUDGETS=$(FLAT_BAD)/unread_modes.toml \
+	        $(FLAT_STA) flow/flat/flat_timing.tcl > $(FLAT_BAD)/unread_modes.log 2>&1; then \
+	    echo "flat timing passed a modes line that it cannot read"; exit 1; \
+	fi
+	grep 'FAIL .*modes not understood' $(FLAT_BAD)/unread_modes.rpt
+	echo "flat timing failed all four bad inputs as expected"

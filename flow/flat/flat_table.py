@@ -69,17 +69,29 @@ def main(folder):
         print(f"{hop.split('/', 1)[1]:<30}" + "".join(f"{cell(name, pick):>{width}}" for name in RUNS))
 
     print()
-    print("Outside delay at the lane pins (ns, max / min) against the lane budget")
-    classes = [fields[0] for fields in runs[next(iter(runs))]["budget"]] if runs else []
+    print("Outside delay at the lane pins (ns, max / min), * where the run's lane budget does not cover it")
+    classes = []
+    for rows in runs.values():
+        for fields in rows["budget"]:
+            if fields[0] not in classes:
+                classes.append(fields[0])
     for pins in classes:
         def pick(rows, pins=pins):
             for fields in rows["budget"]:
                 if fields[0] == pins:
-                    return f"{fields[3]} / {fields[4]}"
-            return "absent"
-        budget = next(fields for fields in runs[next(iter(runs))]["budget"] if fields[0] == pins)
-        label = f"{pins} [{budget[6]}, {budget[5]}]"
-        print(f"{label:<30}" + "".join(f"{cell(name, pick):>{width}}" for name in RUNS))
+                    return f"{fields[3]} / {fields[4]}" + ("" if fields[7] == "yes" else " *")
+            return "-"
+        print(f"{pins:<30}" + "".join(f"{cell(name, pick):>{width}}" for name in RUNS))
+
+    print()
+    print("Lane budgets of each run (ns, min, max)")
+    for pins in classes:
+        def pick(rows, pins=pins):
+            for fields in rows["budget"]:
+                if fields[0] == pins:
+                    return f"{fields[6]}, {fields[5]}"
+            return "-"
+        print(f"{pins:<30}" + "".join(f"{cell(name, pick):>{width}}" for name in RUNS))
 
     print()
     for name in RUNS:

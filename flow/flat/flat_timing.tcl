@@ -406,6 +406,9 @@ set hops [list \
     {clocks    "lane to lane"}     1 [list -through [lane_pins $far {in_* out_*}]] \
     {clocks    "ring stops"}       1 [list -through [lane_pins $lanes {ring_in_* ring_out_*}]] \
 ]
+if {$mode eq "shift"} {
+    lappend hops {scan "enable"} 1 [list -from [objects ports scan_en]]
+}
 
 # Data pins of a path, from its start point on, without the clock network
 proc data_pins {end} {
@@ -620,23 +623,57 @@ proc crossing {end direction} {
     return [list $lane [lindex $pins $index]]
 }
 
-# Budgets as the lane's sign-off configuration holds them
+# Budgets as the lane's sign-off configuration holds them. Each entry keeps
+# its modes, and for a mode the first entry that names the pins and gives
+# the figure binds, as in sign-off. A figure or mode list that does not
+# read fails the run rather than drop the entry.
 proc lane_budgets {file} {
-    set budgets {}
+    set entries {}
+    set entry ""
     set channel [open $file r]
-    set name ""
-    foreach line [split [read $channel] \n] {
-        if {[regexp {^\[\[timing\.port\]\]} $line]} { set name "" }
-        regexp {^name\s*=\s*"([^"]+)"} $line -> name
-        if {[regexp {^(input|output)_ns\s*=\s*\[\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\]} $line -> kind low high]} {
-            dict set budgets $name [list $low $high]
+    set number 0
+    foreach line [concat [split [read $channel] \n] {{[end]}}] {
+        incr number
+        if {[regexp {^\s*\[} $line]} {
+            if {$entry ne "" && [dict exists $entry name] && [dict exists $entry figures]} {
+                lappend entries $entry
+            }
+            set entry [expr {[regexp {^\[\[timing\.port\]\]} $line] ? [dict create modes {}] : ""}]
+            continue
+        }
+        if {$entry eq ""} continue
+        if {[regexp {^name\s*=\s*"([^"]+)"} $line -> name]} {
+            dict set entry name $name
+        } elseif {[regexp {^modes\s*=} $line]} {
+            if {![regexp {^modes\s*=\s*\[((\s*"[a-z]+"\s*,?)+)\]\s*$} $line -> list]} {
+                stop "$file:$number: modes not understood: $line"
+            }
+            dict set entry modes [regexp -all -inline {[a-z]+} $list]
+        } elseif {[regexp {^(input|output)_ns\s*=} $line]} {
+            if {![regexp {^(input|output)_ns\s*=\s*\[\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\]\s*$} $line -> kind low high]} {
+                stop "$file:$number: budget not understood: $line"
+            }
+            dict set entry figures [list $low $high]
         }
     }
     close $channel
-    return $budgets
+    return $entries
+}
+
+proc budget_for {entries name mode} {
+    foreach entry $entries {
+        set modes [dict get $entry modes]
+        if {[dict get $entry name] eq $name && ($modes eq "" || $mode in $modes)} {
+            return [dict get $entry figures]
+        }
+    }
+    return ""
 }
 
 set budget_file $project/signoff/twc_lane.toml
+if {[info exists ::env(FLAT_LANE_BUDGETS)]} {
+    set budget_file $::env(FLAT_LANE_BUDGETS)
+}
 if {![file readable $budget_file]} {
     stop "lane budgets missing: $budget_file"
 }
@@ -657,15 +694,22 @@ set classes [list \
     {scan_out[3]} scan_out*     out ring_clk \
 ]
 
+# scan_en is held low in functional mode and moves only while shifting.
+if {$mode eq "shift"} {
+    lappend classes scan_en scan_en in $main_clock
+}
+
+set budget_misses {}
 note ""
-note "Outside delay at the lane pins (ns, against the lane's mean register arrival)"
+note "Outside delay at the lane pins (ns, against the lane's mean register arrival, $mode budgets)"
 note [format "  %-36s %-9s %5s %8s %8s %8s %8s %7s  %s" pins clock paths max min budget min covered "worst crossing"]
 foreach {patterns budget_name direction clock} $classes {
-    if {![dict exists $budgets $budget_name]} {
-        fail "no budget for $budget_name in $budget_file"
+    set budget [budget_for $budgets $budget_name $mode]
+    if {$budget eq ""} {
+        fail "no $mode budget for $budget_name in $budget_file"
         continue
     }
-    lassign [dict get $budgets $budget_name] budget_min budget_max
+    lassign $budget budget_min budget_max
     set period [get_property [get_clocks $clock] period]
     set worst_max ""
     set worst_min ""
@@ -727,10 +771,14 @@ foreach {patterns budget_name direction clock} $classes {
         $worst_max $worst_min $budget_max $budget_min $covered $worst_pin]
     lappend table [list budget [join $patterns] $clock $count [format %.3f $worst_max] [format %.3f $worst_min] \
         $budget_max $budget_min $covered]
+    if {$covered ne "yes"} {
+        lappend budget_misses [format "lane pins %s outside their %s budget: %.3f, %.3f ns against %s, %s ns" \
+            [join $patterns] $mode $worst_min $worst_max $budget_min $budget_max]
+    }
 }
 
 note ""
-foreach miss $timing_misses {
+foreach miss [concat $budget_misses $timing_misses] {
     fail $miss
 }
 
