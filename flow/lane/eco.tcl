@@ -19,10 +19,6 @@ set dbu   [$block getDbUnitsPerMicron]
 set_thread_count $::env(NUM_CORES)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-set main_edge [at_mean_arrival clk]
-set_input_delay {*}$main_edge -max 5.0 [get_ports scan_en]
-set_input_delay {*}$main_edge -min 0.1 [get_ports scan_en]
-
 # ---------------------------------------------------------------------------
 # Extracted timing before the repair
 # ---------------------------------------------------------------------------

@@ -11,10 +11,6 @@ source [file join $::env(PROJECT_ROOT) flow/lane/parasitics.tcl]
 set ::clock_tree_built 1
 load_lane_stage [file rootname [file tail $::env(STAGE_INPUT)]]
 
-set main_edge [at_mean_arrival clk]
-set_input_delay {*}$main_edge -max 5.0 [get_ports scan_en]
-set_input_delay {*}$main_edge -min 0.1 [get_ports scan_en]
-
 set prefix $::env(LANE_SPEF_PREFIX)
 file mkdir [file dirname $prefix]
 extract_lane_parasitics $prefix

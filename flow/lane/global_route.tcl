@@ -6,11 +6,6 @@ source [file join $::env(PROJECT_ROOT) flow/lane/lane.tcl]
 set ::clock_tree_built 1
 load_lane_stage 8_cts
 
-# Same scan_en reference as in the clock tree stage.
-set main_edge [at_mean_arrival clk]
-set_input_delay {*}$main_edge -max 5.0 [get_ports scan_en]
-set_input_delay {*}$main_edge -min 0.1 [get_ports scan_en]
-
 set report_dir [file join $build_dir reports]
 set hold_margin 0.05
 

@@ -32,9 +32,6 @@ if {$source eq "extracted"} {
     estimate_parasitics -global_routing
 }
 
-set main_edge [at_mean_arrival clk]
-set_input_delay {*}$main_edge -max 5.0 [get_ports scan_en]
-set_input_delay {*}$main_edge -min 0.1 [get_ports scan_en]
 report_corner slow
 report_corner fast
 
