@@ -418,10 +418,38 @@ can miss. The proposed -min values hold the lane to the measured figures
 with the margin. The outputs are covered without the margin, because the
 top captures them late (section 4.4), and only need the margin.
 
-``scan_in*`` and ``scan_out*`` stand as one entry each in the sign-off
-configuration, so the worse of the two chains' figures sets the entry for
-all four bits (-0.4, 5.0 and -0.1, 5.0). The SDC gives the ring chain
-20 ns and the main-clock chains 5.0 ns.
+``scan_in*`` and ``scan_out*`` have one entry for each mode in the
+sign-off configuration, and the worse of the two chains' figures sets the
+entry for all four bits. The lane's SDC gives every scan pin half its
+clock's period.
+
+The statement above that every group lies inside its budget in
+flat_routed_4 and flat_routed_5 is not true of shift mode. Both runs held
+the scan inputs to the functional 5.0 ns in both modes, and their reports
+show ``scan_in[0..2]`` at 8.875 ns and ``scan_in[3]`` at 8.872 ns at the
+slow corner in shift mode, marked not covered. The top's 8.0 ns scan input
+delay reaches the lane pins there. The script then passed because it did
+not fail on an uncovered group. It now compares each mode with that
+mode's budgets and fails on any group that is not covered. The shift
+budgets derived from flat_routed_5 by the rule of section 5.1 are listed
+below, with ``scan_en``, which shift mode now times, from flat_routed_6.
+
+======================== ========= ============== ============== ==============
+Lane pins                Mode      Late, early    Func budget    Shift budget
+======================== ========= ============== ============== ==============
+``scan_in*``             shift     8.875, 0.107   -0.4, 5.0      -0.4, 10.0
+``scan_out*``            shift     3.912, 0.211   -0.1, 5.0      -0.1, 5.0
+``scan_en``              shift     7.596, 1.681   held at 0      1.3, 10.0
+======================== ========= ============== ============== ==============
+
+``scan_en`` is given 4.0 ns (10% of the shift period) at the top, less
+than the scan data's 8.0 ns, because it also reaches the ring-domain scan
+flops of the top and the lanes through the crossing bound of half a shift
+period (+4.876 ns at slow in flat_routed_6). The lane's 10.0 ns (25%) covers
+the 7.596 ns measured at its pin with more than the margin. In
+flat_routed_6 every group lies inside its own mode's budget at both
+corners, and the four sessions pass (shift setup +4.876 ns, hold +0.129 ns
+at slow).
 
 The SDC's -max and -min of each group must move together with the sign-off
 configuration, since the SDC's -min must be at most the first figure and

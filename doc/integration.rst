@@ -418,14 +418,17 @@ No. Item                                       Figure                           
     model at both corners. ``make handoff``
     extracts both levels again with each
     corner's factor.
-10  ``scan_en`` is timed by neither mode,      3.02 ns from the pin to the ring  lane_route_6,
-    since each holds it constant. The lane's   stop's scan-enable pins at the    flow report
-    flow times it against a 5 ns input delay   slow corner; -0.657 ns against
-    and a 10 ns limit into the ring stop's     the flow's 10 ns limit
-    scan flops and misses that limit. The chip
-    must let ``scan_en`` settle for at least
-    one ``scan_clk`` period (40 ns) before the
-    next capture or shift edge.
+10  ``scan_en`` is timed in shift mode from   lane: setup +25.12 ns, +4.32 ns   so_lane_timing,
+    its pin on ``scan_clk``. The tester must   into the ring stop, hold +1.80    so_top_timing,
+    change it between 1.0 and 4.0 ns after a   ns (slow); flat: setup +4.876    flat_routed_6
+    ``scan_clk`` edge (2.5% to 10% of the 40   ns, hold +0.998 ns
+    ns period). The lane gives the outside
+    10.0 ns (25%) and 1.3 ns, which covers
+    the 7.596 ns and 1.681 ns that the top
+    leaves with the margins of the Hebei-TWC
+    Bus Plan, section 5.1. Ring-domain scan
+    flops see ``scan_en`` through the
+    crossing bound of half a shift period.
 11  The late budget of the lanes' forward pass 4.585 ns against 5.0 ns, margin   flat_routed_5
     inputs (``thru_fwd_in*``) is covered       0.415 ns (flat_routed_4: 4.133)
     without the 1.0 ns margin of the bus

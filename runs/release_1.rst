@@ -111,8 +111,12 @@ with the ``runs/signoff.csv`` that the recorded runs had just written.
 
 Flat timing on both levels' sign-off outputs (``flat_routed_5.txt``)
 passes in both modes at both corners: setup +0.325 ns at slow, hold
-+0.050 ns at fast. Every lane pin group lies inside its budget, early and
-late: ``out_*`` -0.360 ns and ``thru_ret_out*`` -0.388 ns against -0.8 ns,
++0.050 ns at fast. In func mode every lane pin group lies inside its
+budget, early and late. In shift mode the scan inputs do not: the run
+held them to the functional 5.0 ns, and the report gives 8.875 ns for
+``scan_in[0..2]`` and 8.872 ns for ``scan_in[3]``, marked not covered, while
+the script passed. flat_routed_6 uses the shift budgets and fails on any
+uncovered group. In both modes, ``out_*`` -0.360 ns and ``thru_ret_out*`` -0.388 ns against -0.8 ns,
 and the late figure nearest its budget is ``thru_fwd_in*`` at 4.585 ns
 against 5.0 ns. The reports' header reads "sources at commit 0.0": the
 script read the hash 0e03028 as a number, and was fixed afterwards. The

@@ -51,7 +51,7 @@ records are in `runs/` (`runs/release_1.rst` names each step), and
 | Top mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | `top_signoff_5`, `top_release_1` |
 | Top size | about 9,000 logic cells (estimate) | 1,963 | `top_signoff_5` |
 | Top sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (29 checks); at the release 30 | `top_signoff_5`, `top_release_1` |
-| Flat timing, routed, sign-off parasitics, both modes, both corners | no negative slack | setup +0.325 ns (slow), hold +0.050 ns (fast); every lane pin group inside its budget, early and late | `flat_routed_5` |
+| Flat timing, routed, sign-off parasitics, both modes, both corners | no negative slack | setup +0.325 ns (slow), hold +0.050 ns (fast); every lane pin group inside its budget in func mode; in shift mode the scan inputs read 8.875 ns against the functional 5.0 ns, which the script did not fail on (corrected in `flat_routed_6`, every group covered) | `flat_routed_5` |
 | Scan chains | per clock domain, balanced | lane 1,487 x 3 (`clk`), 75 (`ring_clk`); top 6,226, 6,228, 6,228 (`clk`), 363 (`ring_clk`) | `gate_final_5` |
 | Four-state after reset | no control output unknown | none in 5,000 samples (RTL of `twc_top`, Icarus) | `gate_final_5` |
 | Line and branch coverage | 90% each | lane 100%, 99.2%; top 100%, 99.4% | `lane_signoff_4`, `top_signoff_5`; in CI |
@@ -162,10 +162,11 @@ integration notes (section 12) or the specification (section 12.1).
 - The lane's IR-drop figure feeds it over its whole TopMetal1 stripes,
   and the top's over its TopMetal2 pins, each with ideal supplies; no run
   combines the two drops. Metal5 straps stand over the SRAMs only.
-- `scan_en` is timed by neither sign-off mode, since each holds it
-  constant. The lane's flow report reads -0.657 ns against its own 10 ns
-  limit into the ring stop's scan flops (3.02 ns from the pin), so the chip
-  must let `scan_en` settle for one shift period.
+- The release held `scan_en` constant in both sign-off modes, and the
+  lane's flow report read -0.657 ns for it. It is now timed in shift mode
+  at both levels and in flat timing (`flat_routed_6`, +4.876 ns), and the
+  tester must change it between 1.0 and 4.0 ns after a `scan_clk` edge.
+  The release's GDS is unchanged.
 - The late budget of `thru_fwd_in*` covers its flat figure with 0.415 ns
   (4.585 against 5.0 ns), not the bus plan's 1.0 ns margin.
 - The lane reads 53.3% on the plan's basis against the 52% its outline was
