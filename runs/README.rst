@@ -56,6 +56,7 @@ handoff_3       both      0e03028 hand-off       n/a      n/a     n/a      n/a  
 lane_release_1  twc_lane  0e03028 release check  +0.303   0       +0.050   0         0     SIGNOFF PASS, --release
 top_release_1   twc_top   0e03028 release check  +2.386   0       +0.169   0         0     SIGNOFF PASS, --release
 release_1       both      0e03028 make release   +0.303   0       +0.050   0         0     2 h 2 min, all steps pass
+flat_routed_6   both      a6c0d7e flat timing    +0.325   n/a     +0.050   n/a       n/a   shift budgets, scan_en timed
 =============== ========= ======= ============== ======== ======= ======== ========= ===== ==========================
 
 Each run has a record of its own in this folder, titled with the run's
