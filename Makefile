@@ -232,7 +232,8 @@ $(LANE_STAMPS)/global_place.sha256: $(LANE_STAMPS)/pdn.sha256 flow/lane/global_p
 $(LANE_BUILD)/6_global_place.odb: $(LANE_STAMPS)/global_place.sha256 | $(LANE_BUILD)/5_pdn.odb
 	$(LANE_STAGE) $(LANE_BUILD) global_place flow/lane/global_place.tcl
 
-$(LANE_STAMPS)/place.sha256: $(LANE_STAMPS)/global_place.sha256 flow/lane/place.tcl $(LANE_TCL) $(LANE_SDC) FORCE
+$(LANE_STAMPS)/place.sha256: $(LANE_STAMPS)/global_place.sha256 flow/lane/place.tcl flow/common/share_ties.tcl \
+        $(LANE_TCL) $(LANE_SDC) FORCE
 	+@$(call content_stamp,$(TOOL_VERSIONS))
 
 $(LANE_BUILD)/7_place.odb: $(LANE_STAMPS)/place.sha256 | $(LANE_BUILD)/6_global_place.odb
@@ -252,7 +253,8 @@ $(LANE_BUILD)/7_place.png: $(LANE_STAMPS)/picture.sha256 | $(LANE_BUILD)/7_place
 
 lane-cts: $(LANE_BUILD)/8_cts.odb
 
-$(LANE_STAMPS)/cts.sha256: $(LANE_STAMPS)/place.sha256 flow/lane/cts.tcl flow/lane/channels.tcl $(LANE_TCL) $(LANE_SDC) FORCE
+$(LANE_STAMPS)/cts.sha256: $(LANE_STAMPS)/place.sha256 flow/lane/cts.tcl flow/lane/channels.tcl \
+        flow/common/scan_stitch.tcl $(LANE_TCL) $(LANE_SDC) FORCE
 	+@$(call content_stamp,$(TOOL_VERSIONS))
 
 $(LANE_BUILD)/8_cts.odb: $(LANE_STAMPS)/cts.sha256 | $(LANE_BUILD)/7_place.odb

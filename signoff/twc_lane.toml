@@ -170,3 +170,12 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name   = "scan_en"
 driver = "sg13g2_buf_4"
+
+# ---------------------------------------------------------------------------
+# Goals of release 1.1
+# ---------------------------------------------------------------------------
+# Lane power at the workload, 20% below the 24.94 mW of release 1.0.
+
+[[goal]]
+figure = "power_mw"
+max    = 20.0

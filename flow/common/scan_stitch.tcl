@@ -184,3 +184,144 @@ proc stitch_scan_chains {chains report} {
     }
     close $out
 }
+
+# ---------------------------------------------------------------------------
+# Order by clock leaf
+# ---------------------------------------------------------------------------
+# Stitched by location before the tree exists, neighbours in a chain can
+# hang on different leaves or gated branches, and each such step needs
+# hold buffers in shift. Once the tree is built, every chain keeps its
+# flops and its last flop, and the rest are taken leaf by leaf, the leaves
+# in bands by their centre and the flops of a leaf by location.
+
+# The flop or port behind a scan input, through buffers and delay cells
+proc scan_source {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [list port [$bterm getName]]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return {}
+        }
+        if {[scan_is_flop $driver]} {
+            return [list flop [$driver getName]]
+        }
+        if {![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+            return {}
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return {}
+}
+
+proc reorder_scan_chains {chain_count band_height report} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set band  [expr {int($band_height * $dbu)}]
+
+    # Present chains
+    set next_of {}
+    foreach inst [$block getInsts] {
+        if {![scan_is_flop $inst]} continue
+        set source [scan_source [[$inst findITerm SCD] getNet]]
+        if {$source eq {}} {
+            error "scan input of [$inst getName] comes from no flop or port"
+        }
+        dict set next_of $source [$inst getName]
+    }
+
+    set out [open $report w]
+    set changed_steps 0
+    for {set number 0} {$number < $chain_count} {incr number} {
+        set chain {}
+        set key [list port "scan_in\[$number\]"]
+        while {[dict exists $next_of $key]} {
+            set name [dict get $next_of $key]
+            lappend chain [$block findInst $name]
+            set key [list flop $name]
+        }
+        if {[llength $chain] < 2} {
+            error "chain $number has [llength $chain] flops"
+        }
+        set head_net [[[lindex $chain 0] findITerm SCD] getNet]
+        set last     [lindex $chain end]
+
+        # Leaves in bands, flops of a leaf by location
+        set leaves {}
+        foreach inst [lrange $chain 0 end-1] {
+            dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+        }
+        set keyed {}
+        dict for {leaf insts} $leaves {
+            set xs {}
+            set ys {}
+            foreach inst $insts {
+                lassign [$inst getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            set x   [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            set row [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / $band}]
+            lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $leaf]
+        }
+        set ordered {}
+        set step 0
+        foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+            set insts [scan_serpentine [dict get $leaves [lindex $item 2]] $band_height]
+            if {$step % 2} {
+                set insts [lreverse $insts]
+            }
+            lappend ordered {*}$insts
+            incr step
+        }
+        lappend ordered $last
+
+        # Restitch
+        set previous $head_net
+        set cross_leaf 0
+        set previous_leaf ""
+        foreach inst $ordered {
+            set pin [$inst findITerm SCD]
+            if {[$pin getNet] ne $previous} {
+                $pin disconnect
+                $pin connect $previous
+                incr changed_steps
+            }
+            set leaf [[[$inst findITerm CLK] getNet] getName]
+            if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+                incr cross_leaf
+            }
+            set previous_leaf $leaf
+            set previous [scan_output_net $block $inst]
+        }
+        puts $out [format "chain %d %5d flops on %4d leaves, %4d steps between leaves" \
+            $number [llength $ordered] [dict size $leaves] $cross_leaf]
+    }
+    close $out
+
+    # Buffers left without loads
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} continue
+            set net [[$inst findITerm X] getNet]
+            if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} continue
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} continue
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+            set again 1
+        }
+    }
+    puts "scan chains reordered by clock leaf: $changed_steps scan inputs moved, $removed buffers left without loads removed"
+}

@@ -38,14 +38,22 @@ foreach {macro orientation} [lane_sram_column] {
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters and
 # the clusters of clock gates stay at 8 sinks. Insertion delay is left on
 # because the 148 gated branches sit about 0.8 ns deeper than the free
-# registers, and without it the two groups were 1.5 ns apart.
+# registers, and without it the two groups were 1.5 ns apart. Left to
+# itself the tree builder takes sg13g2_buf_16 throughout, which spent 46%
+# of the lane's power. The trunks take sg13g2_buf_8, the leaves and gated
+# branches sg13g2_buf_4, and no dummy loads are added.
 
 repair_clock_inverters
 clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 80 \
     -macro_clustering_size 8 \
     -distance_between_buffers 200 \
+    -root_buf sg13g2_buf_8 \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4} \
+    -sink_clustering_buffer sg13g2_buf_4 \
+    -dont_use_dummy_load \
     -repair_clock_nets
 
 # Only the trees of the clock ports keep the tree builder's non-default
@@ -215,6 +223,13 @@ global_connect
 # The port net now runs to both channels as well as to the tree root.
 repair_clock_nets
 detailed_placement
+
+# ---------------------------------------------------------------------------
+# Scan chains along the leaves
+# ---------------------------------------------------------------------------
+
+source [file join $::env(PROJECT_ROOT) flow/common/scan_stitch.tcl]
+reorder_scan_chains 4 40.0 [file join $report_dir scan_chains_cts.txt]
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------

@@ -10,6 +10,13 @@ estimate_parasitics -placement
 set report_dir [file join $build_dir reports]
 
 # ---------------------------------------------------------------------------
+# Shared tie cells
+# ---------------------------------------------------------------------------
+
+source [file join $::env(PROJECT_ROOT) flow/common/share_ties.tcl]
+share_tie_cells 8 30
+
+# ---------------------------------------------------------------------------
 # Electrical repair
 # ---------------------------------------------------------------------------
 
