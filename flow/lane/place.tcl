@@ -4,17 +4,18 @@
 
 source [file join $::env(PROJECT_ROOT) flow/lane/lane.tcl]
 load_lane_stage 6_global_place
-set_routing_layers -signal Metal2-Metal5
-estimate_parasitics -placement
-
 set report_dir [file join $build_dir reports]
 
 # ---------------------------------------------------------------------------
 # Shared tie cells
 # ---------------------------------------------------------------------------
+# The ties are merged in the database before the parasitics are estimated,
+# since the estimator does not follow netlist edits made through odb.
 
 source [file join $::env(PROJECT_ROOT) flow/common/share_ties.tcl]
 share_tie_cells 8 30
+set_routing_layers -signal Metal2-Metal5
+estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
 # Electrical repair

@@ -1,0 +1,46 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# class_table.py    Table of cell classes from several databases
+# ===========================================================================
+"""Usage: class_table.py LABEL=TSV ... (each TSV written by cell_classes.tcl)"""
+
+import sys
+
+
+def read(path):
+    rows = {}
+    with open(path) as table:
+        for line in table:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3:
+                raise SystemExit(f"class_table: unparsed line in {path}: {line!r}")
+            name, count, area = fields
+            rows[name] = (count, float(area))
+    for name in ("cells", "utilization_pct"):
+        if name not in rows:
+            raise SystemExit(f"class_table: {path} has no {name} row")
+    return rows
+
+
+def main(arguments):
+    if not arguments:
+        raise SystemExit(__doc__)
+    columns = []
+    for argument in arguments:
+        label, _, path = argument.partition("=")
+        columns.append((label, read(path)))
+    names = list(columns[0][1])
+    print(f"{'class':<16}" + "".join(f"{label:>12}{'um2':>12}" for label, _ in columns))
+    for name in names:
+        line = f"{name:<16}"
+        for _, rows in columns:
+            count, area = rows.get(name, ("-", 0.0))
+            if name == "utilization_pct":
+                line += f"{'':>12}{area:>11.1f}%"
+            else:
+                line += f"{count:>12}{area:>12.0f}"
+        print(line)
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
