@@ -10,7 +10,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 
 export PROJECT_ROOT NUM_CORES
 
-.PHONY: ci ci-function ci-flow signoff lane-build lane-signoff lane-utilization top-build top-signoff gate-signoff-final lane-synth lane-floorplan lane-place lane-cts lane-global-route lane-views lane-views-check-bad lane-early \
+.PHONY: ci ci-function ci-flow signoff lane-build lane-signoff lane-utilization lane-classes top-build top-signoff gate-signoff-final lane-synth lane-floorplan lane-place lane-cts lane-global-route lane-views lane-views-check-bad lane-early \
         lane-check lane-size lane-check-bad lane-ci lane-clean \
         lane-detail-route lane-eco lane-antennas lane-final lane-gds FORCE
 
@@ -108,7 +108,8 @@ signoff-step-flat-timing:
 
 RELEASE_RUN ?=
 
-.PHONY: release release-phase signoff-step-handoff signoff-step-lane-release signoff-step-top-release
+.PHONY: release release-phase signoff-step-handoff signoff-step-lane-release signoff-step-top-release \
+        signoff-step-lane-classes
 
 release:
 	@if [ -z "$(strip $(RELEASE_RUN))" ]; then \
@@ -121,10 +122,13 @@ release:
 	@echo "release total wall $$(( $$(date -u +%s) - $$(cat build/release_start.txt) )) s" | tee -a build/signoff_summary.txt
 	@! grep -q FAIL build/signoff_summary.txt
 
-release-phase: signoff-step-lane-release signoff-step-top-release
+release-phase: signoff-step-lane-release signoff-step-top-release signoff-step-lane-classes
 
 signoff-step-handoff:
 	@$(SIGNOFF_STEP) handoff 2 $(MAKE) handoff HANDOFF_RUN=$(RELEASE_RUN) HANDOFF_THREADS=2
+	@$(SIGNOFF_STEP) handoff-check-bad 2 $(MAKE) handoff-check-bad HANDOFF_RUN=$(RELEASE_RUN) HANDOFF_THREADS=2
+signoff-step-lane-classes:
+	@$(SIGNOFF_STEP) lane-classes 1 $(MAKE) lane-classes
 signoff-step-lane-release:
 	@$(SIGNOFF_STEP) lane-release 4 signoff run signoff/twc_lane.toml --release --out build/release/twc_lane
 signoff-step-top-release:
@@ -137,6 +141,20 @@ lane-signoff: lane-build
 
 lane-utilization: build/twc_lane/final.odb
 	flow/common/run_stage.sh build/twc_lane check_final flow/common/check_floorplan.tcl build/twc_lane/final.odb
+
+# Cell counts and area by class after the tree, after detailed routing and
+# at the end, so that the ECO rounds' additions can be read.
+LANE_CLASS_STAGES := 8_cts 10_detail_route final
+
+lane-classes: build/twc_lane/final.odb
+	mkdir -p build/twc_lane/classes
+	for stage in $(LANE_CLASS_STAGES); do \
+	    CLASS_DATABASE=build/twc_lane/$$stage.odb CLASS_REPORT=build/twc_lane/classes/$$stage.tsv \
+	        openroad -no_init -no_splash -exit -threads 1 flow/common/cell_classes.tcl \
+	        > build/twc_lane/classes/$$stage.log 2>&1 || { tail -5 build/twc_lane/classes/$$stage.log; exit 1; }; \
+	done
+	$(PYTHON) flow/common/class_table.py $(foreach stage,$(LANE_CLASS_STAGES),$(stage)=build/twc_lane/classes/$(stage).tsv) \
+	    | tee build/twc_lane/classes/table.txt
 
 top-build: lane-build
 	$(MAKE) top-all

@@ -704,6 +704,56 @@ of 3% per rail is shared as 2.0% in the lane and 1.0% at the top, because
 a lane cell sees the top's drop to the lane pins and the lane's own drop
 beyond them.
 
+8.1 Clock trees
+---------------
+
+The lane's clock network spent 11.53 of its 24.94 mW at the workload in
+release 1.0 (lane_signoff_4), because the tree builder, given no buffer
+list, built every level from ``sg13g2_buf_16``. The lane's trees are now
+built as listed below. The choice was made from nine trees built on the
+placed lane and judged by their power at the workload (run lane_cts_2).
+
+======================== ================== ==============================================
+Item                     Value              Reason
+======================== ================== ==============================================
+Leaf cluster             8 sinks, 80 um     the kit's fanout limit of 8. In the logic
+                         at most            column 8 flops take about 32 x 32 um, so 80 um
+                                            leaves room for the sparser channel rows
+Leaf buffer              ``sg13g2_buf_4``   8 clock pins and up to 80 um of wire stay
+                                            under the 150 ps clock-pin slew at typical
+Trunk and gated-branch   ``sg13g2_buf_8``   weaker trunks added 0.2 ns of insertion delay
+buffer                                      and 0.2 ns of setup loss after repair
+Dummy loads              none               they balanced gated against free branches
+                                            with 164 cells of load and no function
+Non-default rule         trunks only        26 nets from the ports to the first
+                                            branches. Leaf and gated nets keep the
+                                            default rule
+Clock gates              149, 3,090 flops   each gate stands at a median of 19 um from
+                                            the centre of its registers (90% within 35 um)
+======================== ================== ==============================================
+
+Once the tree is built, each scan chain is ordered again leaf by leaf, so
+that neighbours in a chain share a leaf. This removed about 330 hold
+cells on scan paths. The SRAM clocks stay on their own buffers ahead of
+the register tree (section 3.3).
+
+8.2 Tie cells
+-------------
+
+Every flop of the kit has a reset pin, so each flop without a reset in the
+RTL has its reset pin tied high, and the SRAMs' bit masks and delay pins
+are tied too. The tied pins of each constant are shared out after global
+placement in squares of 30 um, in runs of at most 8 pins along x, and each
+run takes one tie cell placed at its centre.
+
+The fanout of 8 is the kit's limit. A tie output is static, so its wire
+adds no delay and no switching power, and its limit is the cell's 0.3 pF.
+Eight pins within a 30 um square need at most about 240 um of wire, which
+is under 0.06 pF with the pins. A 40 um square would save only a further
+190 cells (0.1% of utilization) and double the longest wire, so 30 um is
+used. Pins of a net that reaches a port keep their own cell. The lane then
+has 1,050 tie cells in place of 5,004.
+
 9. Bus plan
 ===========
 
@@ -896,7 +946,8 @@ The weaknesses that stand at sign-off are listed below with their reason.
   undecided, so the merge is not the cause and the synthesis settings are
   kept.
 * Every flop of the kit has a reset pin, so each flop without a reset in
-  the RTL takes a tie cell (4,624 in the lane).
+  the RTL has its reset pin tied. The lane's 5,004 tied pins share 1,050
+  tie cells (section 8.2).
 * The lane's Metal5 straps stand over the SRAMs only, and its logic rows
   reach the TopMetal1 stripes through stacked vias (section 8).
 * At W = 5 the stale ring slot of review case C1 with its flag still set

@@ -46,15 +46,12 @@ set plan_util   [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 set signoff_util [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set util_target 52.0
 
-# The target holds for the routed lane. Repair, the clock tree, hold
-# buffers and diodes then add area: lane_route_2 went from 41.5% at global
-# placement to 50.8% routed. Earlier databases are held to a window that
-# allows for that growth, and every database to the frozen outline.
-if {[string match *final* [file tail $::env(STAGE_INPUT)]]} {
-    set util_window 2.0
-} else {
-    set util_window 12.0
-}
+# The routed lane must stay at or below the target. Repair, the clock
+# tree, hold buffers and diodes add area after placement (lane_route_2 went
+# from 41.5% at global placement to 50.8% routed), so earlier databases are
+# held to a window around it, and every database to the frozen outline.
+set final_database [string match *final* [file tail $::env(STAGE_INPUT)]]
+set util_window 12.0
 set die_size [list [um [$die dx]] [um [$die dy]]]
 lassign $lane_die die_x0 die_y0 die_x1 die_y1
 set frozen_size [list [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]
@@ -68,7 +65,9 @@ puts [format "%-34s %10.0f um2" "macro area" $macro_area]
 puts [format "%-34s %10.0f um2" "core area" $core_area]
 puts [format "%-34s %10.1f %%  (target %.0f %%)" "utilization, cells over free core" $plan_util $util_target]
 puts [format "%-34s %10.1f %%" "utilization, sign-off basis" $signoff_util]
-if {abs($plan_util - $util_target) > $util_window} {
+if {$final_database && $plan_util > $util_target} {
+    fail [format "utilization %.1f %% is above %.0f %%" $plan_util $util_target]
+} elseif {!$final_database && abs($plan_util - $util_target) > $util_window} {
     fail [format "utilization %.1f %% is more than %.0f points from %.0f %%" $plan_util $util_window $util_target]
 }
 

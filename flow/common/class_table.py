@@ -30,15 +30,15 @@ def main(arguments):
         label, _, path = argument.partition("=")
         columns.append((label, read(path)))
     names = list(columns[0][1])
-    print(f"{'class':<16}" + "".join(f"{label:>12}{'um2':>12}" for label, _ in columns))
+    print(f"{'class':<16}" + "".join(f"{label:>18}{'um2':>12}" for label, _ in columns))
     for name in names:
         line = f"{name:<16}"
         for _, rows in columns:
             count, area = rows.get(name, ("-", 0.0))
             if name == "utilization_pct":
-                line += f"{'':>12}{area:>11.1f}%"
+                line += f"{'':>18}{area:>11.1f}%"
             else:
-                line += f"{count:>12}{area:>12.0f}"
+                line += f"{count:>18}{area:>12.0f}"
         print(line)
 
 
