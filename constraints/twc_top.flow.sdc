@@ -34,3 +34,15 @@ set_max_transition 1.5 [current_design]
 # missed hold by 0.099 ns (run flat_routed_2). The flow asks 0.25 ns more
 # hold on these paths than the func SDC; their setup slack is over 20 ns.
 set_input_delay {*}$ring_arrival -min -0.25 $ring_inputs
+
+# ----------------------------------------------------------------------------
+# clk: band hop to the near lanes' pass registers
+# ----------------------------------------------------------------------------
+# The lane's setup check leaves over 2 ns of slack on this hop, so repair
+# used to drive line_start and line_apply to the lanes through chains of
+# unit buffers, and their delay changed with every build. The hop is held
+# here to 3.0 ns from the top's registers (6.7 ns of output delay with the
+# 0.3 ns uncertainty), which keeps the flat late figure of thru_fwd_in*
+# under 4.0 ns with the top's tree up to 1.0 ns behind the lanes.
+set pass_inputs [get_pins {u_lane0/thru_fwd_in* u_lane1/thru_fwd_in*}]
+set_output_delay {*}$clk_arrival -max 6.7 $pass_inputs
