@@ -36,6 +36,18 @@ set_max_transition 1.5 [current_design]
 set_input_delay {*}$ring_arrival -min -0.25 $ring_inputs
 
 # ----------------------------------------------------------------------------
+# Hold margin on the south-edge inputs
+# ----------------------------------------------------------------------------
+# The capture and reference inputs meet the same shift at the slow corner.
+# Flat, their reference register is a lane register whose early arrival
+# lies 0.47 ns ahead of the top's own reference, and capture_data[51],
+# whose edge register got no delay cell, missed hold there by 0.221 ns
+# (run flat_routed_6). The flow asks 0.5 ns more hold on these inputs,
+# which costs the reference inputs about 1.2 ns of their setup slack.
+set_input_delay {*}$clk_arrival -min -0.5 $capture_ports
+set_input_delay {*}$clk_arrival -min -0.5 $reference_ports
+
+# ----------------------------------------------------------------------------
 # clk: band hop to the near lanes' pass registers
 # ----------------------------------------------------------------------------
 # The lane's setup check leaves over 2 ns of slack on this hop, so repair
