@@ -56,6 +56,12 @@ handoff_3       both      0e03028 hand-off       n/a      n/a     n/a      n/a  
 lane_release_1  twc_lane  0e03028 release check  +0.303   0       +0.050   0         0     SIGNOFF PASS, --release
 top_release_1   twc_top   0e03028 release check  +2.386   0       +0.169   0         0     SIGNOFF PASS, --release
 release_1       both      0e03028 make release   +0.303   0       +0.050   0         0     2 h 2 min, all steps pass
+top_route_7     twc_top   fc39308 GDS            +0.115   0       +0.192   0         0     3.0 ns hop; GR figures
+flat_routed_6   both      fc39308 flat timing    +0.325   n/a     -0.221   n/a       n/a   flow SPEFs, edge-register hold
+top_route_8     twc_top   7dcfafb GDS            +0.115   0       +0.196   0         0     hold margin; GR figures
+flat_routed_7   both      7dcfafb flat timing    +0.325   n/a     +0.050   n/a       n/a   flow SPEFs, thru_fwd_in 3.285
+top_signoff_6   twc_top   7dcfafb timing only    +1.139   0       +0.169   n/a       n/a   SIGNOFF PARTIAL, timing passed
+flat_routed_8   both      7dcfafb flat timing    +0.325   n/a     +0.050   n/a       n/a   sign-off SPEFs, thru_fwd_in 3.376
 =============== ========= ======= ============== ======== ======= ======== ========= ===== ==========================
 
 Each run has a record of its own in this folder, titled with the run's
