@@ -218,6 +218,106 @@ proc split_wide_clock_nets {limit} {
 
 split_wide_clock_nets 8
 
+# ---------------------------------------------------------------------------
+# Registers on trunk nets
+# ---------------------------------------------------------------------------
+# The tree builder hangs a few registers straight on a trunk net, which can
+# run 600 um from its buffer, and their clock pins then miss the 150 ps
+# slew at typical (202 ps on u_ingress.capture_pixels[0] in lane_route_7).
+# Each such register moves to the nearest leaf below that trunk with a free
+# place, so that it keeps its branch of the tree, or else gets a leaf
+# buffer of its own beside it.
+
+proc clock_leaves_below {net} {
+    set leaves {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set buffers 0
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
+                    lappend pending $output
+                    incr buffers
+                }
+            }
+        }
+        if {$buffers == 0 && $current ne $net} {
+            lappend leaves $current
+        }
+    }
+    return $leaves
+}
+
+proc clock_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc move_registers_off_trunks {limit} {
+    set block [ord::get_db_block]
+    set moved 0
+    set added 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} continue
+        set registers {}
+        set buffers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[string match sg13g2_sdf* [$master getName]]} {
+                lappend registers $iterm
+            } elseif {[regexp {^sg13g2_buf_} [$master getName]]} {
+                incr buffers
+            }
+        }
+        if {$buffers == 0 || [llength $registers] == 0} continue
+        set leaves [clock_leaves_below $net]
+        foreach iterm $registers {
+            lassign [[$iterm getInst] getLocation] x y
+            set best ""
+            set best_distance 0
+            foreach leaf $leaves {
+                if {[llength [$leaf getITerms]] > $limit} continue
+                set driver [clock_net_driver $leaf]
+                if {$driver eq ""} continue
+                lassign [$driver getLocation] leaf_x leaf_y
+                set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $leaf
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                set name "clock_trunk_leaf_$added"
+                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+                set leaf_net [odb::dbNet_create $block "${name}_net"]
+                $leaf_net setSigType CLOCK
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm X] connect $leaf_net
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                set best $leaf_net
+                incr added
+            }
+            $iterm disconnect
+            $iterm connect $best
+            incr moved
+        }
+    }
+    puts "registers moved off trunk nets: $moved, $added of them onto a new sg13g2_buf_4 leaf"
+}
+
+move_registers_off_trunks 8
+
 global_connect
 
 # The port net now runs to both channels as well as to the tree root.
