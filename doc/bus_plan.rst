@@ -432,7 +432,7 @@ delay reaches the lane pins there. The script then passed because it did
 not fail on an uncovered group. It now compares each mode with that
 mode's budgets and fails on any group that is not covered. The shift
 budgets derived from flat_routed_5 by the rule of section 5.1 are listed
-below, with ``scan_en``, which shift mode now times, from flat_routed_6.
+below, with ``scan_en``, which shift mode now times, from flat_routed_9.
 
 ======================== ========= ============== ============== ==============
 Lane pins                Mode      Late, early    Func budget    Shift budget
@@ -445,9 +445,9 @@ Lane pins                Mode      Late, early    Func budget    Shift budget
 ``scan_en`` is given 4.0 ns (10% of the shift period) at the top, less
 than the scan data's 8.0 ns, because it also reaches the ring-domain scan
 flops of the top and the lanes through the crossing bound of half a shift
-period (+4.876 ns at slow in flat_routed_6). The lane's 10.0 ns (25%) covers
+period (+4.876 ns at slow in flat_routed_9). The lane's 10.0 ns (25%) covers
 the 7.596 ns measured at its pin with more than the margin. In
-flat_routed_6 every group lies inside its own mode's budget at both
+flat_routed_9 every group lies inside its own mode's budget at both
 corners, and the four sessions pass (shift setup +4.876 ns, hold +0.129 ns
 at slow).
 

@@ -420,7 +420,7 @@ No. Item                                       Figure                           
     corner's factor.
 10  ``scan_en`` is timed in shift mode from   lane: setup +25.12 ns, +4.32 ns   so_lane_timing,
     its pin on ``scan_clk``. The tester must   into the ring stop, hold +1.80    so_top_timing,
-    change it between 1.0 and 4.0 ns after a   ns (slow); flat: setup +4.876    flat_routed_6
+    change it between 1.0 and 4.0 ns after a   ns (slow); flat: setup +4.876    flat_routed_9
     ``scan_clk`` edge (2.5% to 10% of the 40   ns, hold +0.998 ns
     ns period). The lane gives the outside
     10.0 ns (25%) and 1.3 ns, which covers

@@ -1,11 +1,7 @@
-.. ===========================================================================
-.. README.rst    Table of implementation runs
-.. ===========================================================================
-
-===================
-Hebei-TWC Run Table
-===================
-
+.. ====================================================================.. README.rst    Table of implementation runs
+.. ====================================================================
+============Hebei-TWC Run Table
+============
 Each row below is one run of a level's flow that decided something. The
 commit is the one whose sources the run used. Slack is at the slow corner
 (1.08 V, 125 C) with 5% OCV and 0.3 ns setup uncertainty, in functional
@@ -15,10 +11,8 @@ figure. Hold after the clock tree is repaired at both corners. Rows of routed
 runs give hold at the fast corner after extraction, and sign-off rows
 give sign-off's own figures; n/a marks a figure the run does not make.
 
-=============== ========= ======= ============== ======== ======= ======== ========= ===== ==========================
-Run             Level     Commit  Stage reached  WNS ns   TNS ns  Hold ns  Overflow  DRC   Cell area um2
-=============== ========= ======= ============== ======== ======= ======== ========= ===== ==========================
-lane_outline    twc_lane  53bb7ba global place   n/a      n/a     n/a      n/a       n/a   stopped, GPL-0301
+=============== ========= ======= ============== ======== ======= ======== ========= ===== ===================Run             Level     Commit  Stage reached  WNS ns   TNS ns  Hold ns  Overflow  DRC   Cell area um2
+=============== ========= ======= ============== ======== ======= ======== ========= ===== ===================lane_outline    twc_lane  53bb7ba global place   n/a      n/a     n/a      n/a       n/a   stopped, GPL-0301
 lane_place_1    twc_lane  d80aebd placement      +0.064   0       -0.738   n/a       n/a   447,088 (core 1,744,235)
 top_place_1     twc_top   258cdf8 placement      +2.75    0       +0.11    n/a       n/a   3,581 cells, lanes as macros
 lane_cts_1      twc_lane  334d931 clock tree     +0.009   0       +0.050   n/a       n/a   1,418 clock buffers
@@ -56,9 +50,14 @@ handoff_3       both      0e03028 hand-off       n/a      n/a     n/a      n/a  
 lane_release_1  twc_lane  0e03028 release check  +0.303   0       +0.050   0         0     SIGNOFF PASS, --release
 top_release_1   twc_top   0e03028 release check  +2.386   0       +0.169   0         0     SIGNOFF PASS, --release
 release_1       both      0e03028 make release   +0.303   0       +0.050   0         0     2 h 2 min, all steps pass
-flat_routed_6   both      a6c0d7e flat timing    +0.325   n/a     +0.050   n/a       n/a   shift budgets, scan_en timed
-=============== ========= ======= ============== ======== ======= ======== ========= ===== ==========================
-
+top_route_7     twc_top   fc39308 GDS            +0.115   0       +0.192   0         0     3.0 ns hop; GR figures
+flat_routed_6   both      fc39308 flat timing    +0.325   n/a     -0.221   n/a       n/a   flow SPEFs, edge-register hold
+top_route_8     twc_top   7dcfafb GDS            +0.115   0       +0.196   0         0     hold margin; GR figures
+flat_routed_7   both      7dcfafb flat timing    +0.325   n/a     +0.050   n/a       n/a   flow SPEFs, thru_fwd_in 3.285
+top_signoff_6   twc_top   7dcfafb timing only    +1.139   0       +0.169   n/a       n/a   SIGNOFF PARTIAL, timing passed
+flat_routed_8   both      7dcfafb flat timing    +0.325   n/a     +0.050   n/a       n/a   sign-off SPEFs, thru_fwd_in 3.376
+flat_routed_9   both      a6c0d7e flat timing    +0.325   n/a     +0.050   n/a       n/a   shift budgets, scan_en timed
+=============== ========= ======= ============== ======== ======= ======== ========= ===== ===================
 Each run has a record of its own in this folder, titled with the run's
 name, and the placed layouts of the two placement runs are kept beside
 them as scaled-down pictures. The report lines of a clean rebuild of both
