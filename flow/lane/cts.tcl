@@ -339,13 +339,6 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_lane_sdc flow
 
-# The flow SDC gives scan_en a plain -clock reference, which after the tree
-# reads as a 2 ns hold miss on every SE pin. It is moved to the mean tree
-# arrival like the other main clock inputs, to avoid padding the scan_en
-# net for a launch that the top will also clock through its tree.
-set main_edge [at_mean_arrival clk]
-set_input_delay {*}$main_edge -max 5.0 [get_ports scan_en]
-set_input_delay {*}$main_edge -min 0.1 [get_ports scan_en]
 estimate_parasitics -placement
 
 puts "clock tree before repair"
