@@ -100,16 +100,17 @@ signoff-step-flat-timing:
 # Release
 # ---------------------------------------------------------------------------
 # make release RELEASE_RUN=NAME: the full sign-off above, then the hand-off
-# set from the same build, then the sign-off command with --release on both
-# levels side by side (four threads each), each in a folder of its own so
-# that the recorded runs stay readable. build/signoff_summary.txt gets one
+# set from the same build with its bad-input checks, then the sign-off
+# command with --release on both levels side by side (four threads each),
+# each in a folder of its own so that the recorded runs stay readable, with
+# the lane's cell classes and flat timing at the typical corner. build/signoff_summary.txt gets one
 # line a step and the release's total wall time; the target fails at the
 # end if any step failed.
 
 RELEASE_RUN ?=
 
 .PHONY: release release-phase signoff-step-handoff signoff-step-lane-release signoff-step-top-release \
-        signoff-step-lane-classes
+        signoff-step-lane-classes signoff-step-flat-typical
 
 release:
 	@if [ -z "$(strip $(RELEASE_RUN))" ]; then \
@@ -122,13 +123,16 @@ release:
 	@echo "release total wall $$(( $$(date -u +%s) - $$(cat build/release_start.txt) )) s" | tee -a build/signoff_summary.txt
 	@! grep -q FAIL build/signoff_summary.txt
 
-release-phase: signoff-step-lane-release signoff-step-top-release signoff-step-lane-classes
+release-phase: signoff-step-lane-release signoff-step-top-release signoff-step-lane-classes \
+               signoff-step-flat-typical
 
 signoff-step-handoff:
 	@$(SIGNOFF_STEP) handoff 2 $(MAKE) handoff HANDOFF_RUN=$(RELEASE_RUN) HANDOFF_THREADS=2
 	@$(SIGNOFF_STEP) handoff-check-bad 2 $(MAKE) handoff-check-bad HANDOFF_RUN=$(RELEASE_RUN) HANDOFF_THREADS=2
 signoff-step-lane-classes:
 	@$(SIGNOFF_STEP) lane-classes 1 $(MAKE) lane-classes
+signoff-step-flat-typical:
+	@$(SIGNOFF_STEP) flat-typical 2 $(MAKE) flat-timing-typical FLAT_THREADS=2
 signoff-step-lane-release:
 	@$(SIGNOFF_STEP) lane-release 4 signoff run signoff/twc_lane.toml --release --out build/release/twc_lane
 signoff-step-top-release:
@@ -381,7 +385,7 @@ LANE_VIEW_STAMP := $(if $(filter final,$(LANE_VIEW_STAGE)),final,place)
 lane-views: $(LANE_VIEW_FILES)
 
 $(LANE_STAMPS)/views.sha256: $(LANE_STAMPS)/$(LANE_VIEW_STAMP).sha256 flow/lane/abstract.tcl flow/lane/timing_view.tcl \
-        flow/lane/check_abstract.tcl flow/lane/check_views.tcl $(LANE_TCL) $(LANE_SDC) FORCE
+        flow/lane/check_abstract.tcl flow/common/abstract_checks.tcl flow/lane/check_views.tcl $(LANE_TCL) $(LANE_SDC) FORCE
 	+@$(call content_stamp,$(TOOL_VERSIONS) LANE_VIEW_STAGE=$(LANE_VIEW_STAGE))
 
 $(LANE_VIEW_FILES) &: $(LANE_STAMPS)/views.sha256 | $(LANE_BUILD)/$(LANE_VIEW_STAGE).odb

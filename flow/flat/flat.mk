@@ -9,7 +9,7 @@ FLAT_SOURCE  ?= signoff
 FLAT_STA      = sta -no_init -no_splash -exit
 FLAT_COMMIT   = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- rtl constraints flow || echo +changes)
 
-.PHONY: flat-timing flat-timing-bad flat-views flat-survey
+.PHONY: flat-timing flat-timing-bad flat-timing-typical flat-views flat-survey
 
 # ---------------------------------------------------------------------------
 # Inputs
@@ -83,6 +83,22 @@ flat-timing:
 	$(call flat_run,shift,slow)
 	$(call flat_run,shift,fast)
 	$(PYTHON) flow/flat/flat_table.py $(FLAT_OUT) > $(FLAT_OUT)/table.txt; status=$$?; \
+	    cat $(FLAT_OUT)/table.txt; exit $$status
+
+# The typical corner is timed from sign-off's typical parasitics of both
+# levels, in a folder of its own.
+FLAT_TYPICAL_OUT := $(FLAT_OUT)/typical
+
+flat-timing-typical: FLAT_LANE_SPEF_typ = $(call flat_spef,$(FLAT_LANE_OUT),typ)
+flat-timing-typical: FLAT_TOP_SPEF_typ = $(call flat_spef,$(FLAT_TOP_OUT),typ)
+flat-timing-typical: FLAT_OUT = $(FLAT_TYPICAL_OUT)
+flat-timing-typical:
+	@if [ "$(FLAT_SOURCE)" != signoff ]; then echo "flat-timing-typical reads sign-off's parasitics only"; exit 1; fi
+	mkdir -p $(FLAT_OUT)
+	rm -f $(FLAT_OUT)/*.rpt $(FLAT_OUT)/*.tsv $(FLAT_OUT)/*.log $(FLAT_OUT)/table.txt
+	$(call flat_run,func,typ)
+	$(call flat_run,shift,typ)
+	FLAT_RUNS="func_typ shift_typ" $(PYTHON) flow/flat/flat_table.py $(FLAT_OUT) > $(FLAT_OUT)/table.txt; status=$$?; \
 	    cat $(FLAT_OUT)/table.txt; exit $$status
 
 # ---------------------------------------------------------------------------

@@ -3,10 +3,13 @@
 # flat_table.py    Table of the flat timing runs
 # ===========================================================================
 
+import os
 import sys
 from pathlib import Path
 
 RUNS = ["func_slow", "func_fast", "shift_slow", "shift_fast"]
+if os.environ.get("FLAT_RUNS"):
+    RUNS = os.environ["FLAT_RUNS"].split()
 GROUPS = ["capture", "reference", "line", "map", "results", "pass", "ring", "resets", "scan", "clocks"]
 FIELDS = {"overall": 4, "hop": 11, "group": 4, "arrival": 4, "reference": 5, "budget": 9, "result": 2}
 

@@ -56,8 +56,8 @@ proc stop {text} {
     exit 1
 }
 
-if {$mode ni {func shift} || $corner ni {slow fast}} {
-    stop "mode '$mode' or corner '$corner' unknown (func or shift, slow or fast)"
+if {$mode ni {func shift} || $corner ni {slow typ fast}} {
+    stop "mode '$mode' or corner '$corner' unknown (func or shift, slow, typ or fast)"
 }
 
 # ---------------------------------------------------------------------------
@@ -69,6 +69,8 @@ set sram_dir    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 array set corner_name {
     slow,stdcell  slow_1p08V_125C
     slow,sram     slow_1p08V_125C
+    typ,stdcell   typ_1p20V_25C
+    typ,sram      typ_1p20V_25C
     fast,stdcell  fast_1p32V_m40C
     fast,sram     fast_1p32V_m55C
 }
