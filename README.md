@@ -125,7 +125,7 @@ its early sign-off run. Other targets:
 |---|---|
 | `make lane-place` | the lane through placement, `build/twc_lane/7_place.odb` |
 | `make lane-gds` | the lane routed to `build/twc_lane/final.gds`, with `final.odb`, `final.v`, `final.def` and `final.spef` |
-| `make lane-eco`, `make lane-antennas` | the two ECO rounds and their antenna stages on the routed lane (`12_eco` to `15_antennas`) |
+| `make lane-eco`, `make lane-antennas` | the three ECO rounds and their antenna stages on the routed lane (`12_eco` to `17_antennas`) |
 | `make lane-views` | the lane's abstract LEF and Liberty views from the routed lane (`LANE_VIEW_STAGE=7_place` for the placed lane) |
 | `make top-all` | the top routed, streamed out and its views written |
 | `make flat-timing` | flat timing of the top with four lane netlists and their SPEFs |
