@@ -220,10 +220,32 @@ proc scan_source {net} {
     return {}
 }
 
-proc reorder_scan_chains {chain_count band_height report} {
+# With STITCH_RECORD and ORDER_RECORD, the chains' new first and last flops
+# are written to ORDER_RECORD in the form of stitch_scan_chains' report,
+# each chain with its clock as STITCH_RECORD gives it, so that the record
+# of the chains matches the database after the new order.
+proc reorder_scan_chains {chain_count band_height report {stitch_record ""} {order_record ""}} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set band  [expr {int($band_height * $dbu)}]
+
+    set domain_of_chain {}
+    if {$order_record ne ""} {
+        set file [open $stitch_record]
+        foreach line [split [read $file] "\n"] {
+            if {[string trim $line] eq ""} continue
+            if {![regexp {^chain (\d+) +(\S+) +\d+ flops +first } $line -> number domain]} {
+                close $file
+                error "unparsed line in $stitch_record: $line"
+            }
+            dict set domain_of_chain $number $domain
+        }
+        close $file
+        if {[dict size $domain_of_chain] != $chain_count} {
+            error "$stitch_record gives [dict size $domain_of_chain] chains, not $chain_count"
+        }
+        set record [open $order_record w]
+    }
 
     # Present chains
     set next_of {}
@@ -302,8 +324,16 @@ proc reorder_scan_chains {chain_count band_height report} {
         }
         puts $out [format "chain %d %5d flops on %4d leaves, %4d steps between leaves" \
             $number [llength $ordered] [dict size $leaves] $cross_leaf]
+        if {$order_record ne ""} {
+            puts $record [format "chain %d %-10s %5d flops  first %s  last %s" \
+                $number [dict get $domain_of_chain $number] [llength $ordered] \
+                [[lindex $ordered 0] getName] [[lindex $ordered end] getName]]
+        }
     }
     close $out
+    if {$order_record ne ""} {
+        close $record
+    }
 
     # Buffers left without loads
     set removed 0

@@ -329,7 +329,8 @@ detailed_placement
 # ---------------------------------------------------------------------------
 
 source [file join $::env(PROJECT_ROOT) flow/common/scan_stitch.tcl]
-reorder_scan_chains 4 40.0 [file join $report_dir scan_chains_cts.txt]
+reorder_scan_chains 4 40.0 [file join $report_dir scan_chains_cts.txt] \
+    [file join $report_dir scan_chains.txt] [file join $report_dir scan_chains_ordered.txt]
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------

@@ -5,7 +5,10 @@
 PYTHON       ?= python3
 GATE_BUILD   := build/gate
 GATE_SCRIPTS := tests/gate
-GATE_CHAINS  ?= build/twc_lane/reports/scan_chains.txt
+# The lane's clock tree stage orders the chains again by clock leaf and
+# records the result in scan_chains_ordered.txt; a placed lane keeps the
+# stitch of global placement in scan_chains.txt.
+GATE_CHAINS  ?= build/twc_lane/reports/$(if $(filter %/6_global_place.odb %/7_place.odb,$(GATE_LANE_DB)),scan_chains.txt,scan_chains_ordered.txt)
 
 # The newest database of each level, unless given. make signoff names the
 # final ones, so that a missing one fails instead of falling back.
