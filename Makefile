@@ -379,7 +379,8 @@ $(LANE_BUILD)/final.gds: $(LANE_STAMPS)/gds.sha256 | $(LANE_BUILD)/final.def
 # a session of its own, and the views are checked before the top sees them.
 
 LANE_VIEW_FILES := $(LANE_BUILD)/twc_lane.lef $(LANE_BUILD)/twc_lane_slow.lib \
-                   $(LANE_BUILD)/twc_lane_typ.lib $(LANE_BUILD)/twc_lane_fast.lib
+                   $(LANE_BUILD)/twc_lane_typ.lib $(LANE_BUILD)/twc_lane_fast.lib \
+                   $(LANE_BUILD)/twc_lane_slow.clocks $(LANE_BUILD)/twc_lane_fast.clocks
 LANE_VIEW_CHECK  = LANE_VIEWS_ROUTED=$(if $(filter final,$(LANE_VIEW_STAGE)),1,0) sta -no_init -no_splash -exit flow/lane/check_views.tcl
 
 # The hand-off views come from the routed lane. LANE_VIEW_STAGE=7_place

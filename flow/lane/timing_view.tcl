@@ -85,6 +85,28 @@ write_timing_model -library_name twc_lane_$corner -cell_name twc_lane $view
 
 puts "timing_view: $view from $stage"
 
+# ---------------------------------------------------------------------------
+# Mean register insertion
+# ---------------------------------------------------------------------------
+# The view's max_clock_tree_path is the latest register's insertion, while
+# the lane's port budgets count from the mean clock arrival at its
+# registers. With the lane's trees of release 1.1 the two lie 0.5 ns apart
+# at the slow corner, and a top balanced to the latest register captured
+# the lane outputs 0.5 ns late against their early budgets. The mean
+# insertion from the clock pin is written beside the view, one line per
+# clock, for the top's tree. The placed lane has no tree, and its mean is
+# zero as its view's tree paths are.
+
+set clocks_file [file join $build_dir twc_lane_$corner.clocks]
+set out [open $clocks_file w]
+puts $out "# mean register insertion from the clock pin (ns), twc_lane, corner $corner, from $stage"
+foreach clock [lsort [lmap c [all_clocks] {get_name $c}]] {
+    set mean [expr {$routed ? [mean_clock_arrival $clock] : 0.0}]
+    puts $out [format "%s %.4f" $clock $mean]
+    puts [format "timing_view: %s mean register insertion %.4f ns" $clock $mean]
+}
+close $out
+
 # The placed lane has no clock tree, and write_timing_model reports the
 # clock gates' delay into their unbuffered loads (2.4 ns at slow) as the
 # lane's insertion delay. OpenSTA subtracts that from every clock-to-output

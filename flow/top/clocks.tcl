@@ -3,32 +3,30 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Lane insertion delay from the views
+# Lane insertion delay
 # ----------------------------------------------------------------------------
 # The lane's Liberty view carries its own tree as min and max clock tree
-# path arcs on each clock pin. They are read from the file, since OpenSTA
-# keeps them out of the arrivals at the pin. The max path is the one that
-# counts for the lane's port registers, because the min path is the early
-# clock of the lane's SRAMs.
-proc lane_insertion {view pin} {
-    set file [open $view]
-    set text [read $file]
-    close $file
-    set start [string first "pin(\"$pin\")" $text]
-    if {$start < 0} {
-        error "$view has no pin $pin"
-    }
-    set end [string first "pin(" $text [expr {$start + 1}]]
-    set body [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
-    set delays {}
-    foreach kind {min max} {
-        set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"} $kind]
-        if {![regexp $pattern $body -> value]} {
-            error "$view has no ${kind}_clock_tree_path on $pin"
+# path arcs on each clock pin: the min path is the early clock of the
+# lane's SRAMs, and the max path the latest register.
+#
+# The lane's mean register insertion from its clock pin at one corner, from
+# the file that the lane writes beside each view. The lane's port budgets
+# count from that mean, so the top's flops at the lane hops are balanced to
+# it and not to the view's max_clock_tree_path, the latest register.
+proc lane_mean_insertion {file pin} {
+    set in [open $file]
+    set lines [split [read $in] "\n"]
+    close $in
+    foreach line $lines {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        if {![regexp {^(\S+) (-?[0-9]+\.[0-9]+)$} $line -> name value]} {
+            error "unparsed line in $file: $line"
         }
-        lappend delays $value
+        if {$name eq $pin} {
+            return $value
+        }
     }
-    return $delays
+    error "$file gives no mean insertion for $pin"
 }
 
 # ----------------------------------------------------------------------------
@@ -140,13 +138,13 @@ proc mean_arrival {pins min_max} {
 }
 
 proc report_lane_clocks {file} {
-    set views [dict create slow $::env(LANE_LIB_SLOW) fast $::env(LANE_LIB_FAST)]
     set out [open $file w]
+    puts $out "Lane registers: pin arrival plus the lane's mean register insertion"
     puts $out [format "%-34s %9s %9s %9s %9s" pin "late ns" "ins slow" "early ns" "ins fast"]
     set summary {}
     foreach clock {clk ring_clk} {
-        lassign [lane_insertion [dict get $views slow] $clock] - slow_insertion
-        lassign [lane_insertion [dict get $views fast] $clock] - fast_insertion
+        set slow_insertion [lane_mean_insertion $::env(LANE_CLOCKS_SLOW) $clock]
+        set fast_insertion [lane_mean_insertion $::env(LANE_CLOCKS_FAST) $clock]
         set late {}
         set early {}
         foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {

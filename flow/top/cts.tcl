@@ -124,8 +124,10 @@ estimate_parasitics -placement
 # Delay ahead of the top's trees
 # ----------------------------------------------------------------------------
 # The top's flops that exchange data with the lanes must see the clock with
-# the lanes' own registers, which sit the lane view's insertion delay
-# behind the lane's clock pin. Buffers are added ahead of the top's tree
+# the lanes' own registers, which sit the lane's mean register insertion
+# behind the lane's clock pin (the lane's port budgets count from that
+# mean; the view's max_clock_tree_path, the latest register, lay 0.5 ns
+# later at the slow corner with the lane's trees of release 1.1). Buffers are added ahead of the top's tree
 # root, one at a time, until the top's flops at the lane hops reach the
 # lanes' registers on average over the slow and fast corners. A buffer
 # chain slows less from fast to slow than the lane's tree does, so matching
@@ -141,8 +143,8 @@ proc clock_gap {lane_pins insertion_slow insertion_fast hop_pins} {
 }
 
 foreach clock $clocks {
-    lassign [lane_insertion $::env(LANE_LIB_SLOW) $clock] - insertion_slow
-    lassign [lane_insertion $::env(LANE_LIB_FAST) $clock] - insertion_fast
+    set insertion_slow [lane_mean_insertion $::env(LANE_CLOCKS_SLOW) $clock]
+    set insertion_fast [lane_mean_insertion $::env(LANE_CLOCKS_FAST) $clock]
     set lane_clock_pins [lmap lane $lanes {list $lane/$clock}]
     set hop_pins [lmap name [lane_port_registers $clock] {list $name/CLK}]
 

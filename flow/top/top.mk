@@ -24,7 +24,12 @@ LANE_LIB_SLOW ?= $(LANE_VIEWS)/twc_lane_slow.lib
 LANE_LIB_TYP  ?= $(LANE_VIEWS)/twc_lane_typ.lib
 LANE_LIB_FAST ?= $(LANE_VIEWS)/twc_lane_fast.lib
 LANE_GDS      ?= $(LANE_VIEWS)/final.gds
-LANE_FILES    := $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_TYP) $(LANE_LIB_FAST)
+# The lane's mean register insertion per clock, beside its slow and fast
+# views, to which the top's tree is balanced.
+LANE_CLOCKS_SLOW ?= $(LANE_VIEWS)/twc_lane_slow.clocks
+LANE_CLOCKS_FAST ?= $(LANE_VIEWS)/twc_lane_fast.clocks
+LANE_FILES    := $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_TYP) $(LANE_LIB_FAST) \
+                 $(LANE_CLOCKS_SLOW) $(LANE_CLOCKS_FAST)
 
 # The stamps take the lane views by content alone, so that a copy of the
 # views in another folder rebuilds nothing.
@@ -37,6 +42,8 @@ TOP_ENV = TOP_BUILD=$(abspath $(TOP_BUILD)) FLOW_HOME=$(FLOW_HOME) \
           LANE_LIB_SLOW=$(abspath $(LANE_LIB_SLOW)) \
           LANE_LIB_TYP=$(abspath $(LANE_LIB_TYP)) \
           LANE_LIB_FAST=$(abspath $(LANE_LIB_FAST)) \
+          LANE_CLOCKS_SLOW=$(abspath $(LANE_CLOCKS_SLOW)) \
+          LANE_CLOCKS_FAST=$(abspath $(LANE_CLOCKS_FAST)) \
           TOP_THREADS=$(TOP_THREADS)
 
 TOP_OPENROAD = $(TOP_ENV) openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
