@@ -11,14 +11,26 @@ source [file join [file dirname [info script]] twc_top.func.sdc]
 # its net and fixes the hold of the shift paths. It moves only while
 # shifting, when the clk pin carries the 40 ns shift clock. Its shift budget
 # is moved three clk periods earlier, which gives its tree the same time as
-# in shift mode without a multicycle path. test_mode stays at 0 as in
-# functional mode, since no sign-off mode times it.
+# in shift mode without a multicycle path.
 unset_case_analysis [get_ports scan_en]
 
 set shift_period 40.0
 set scan_enable_max [expr {4.0 - ($shift_period - [get_property [get_clocks clk] period])}]
 set_input_delay {*}$clk_arrival -max $scan_enable_max [get_ports scan_en]
 set_input_delay {*}$clk_arrival -min 1.0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Test mode
+# ----------------------------------------------------------------------------
+# test_mode is left free too, although no sign-off mode times it, because
+# repair leaves a constant net unbuffered: held at 0 here, its port drove
+# the four lanes and their antenna diodes across the die unbuffered, and
+# sign-off read 2.919 ns of slew at the diodes against the kit's 2.507 ns
+# (first 1.1 build). It is static in both modes; the input delays only
+# give repair a bound.
+unset_case_analysis [get_ports test_mode]
+set_input_delay {*}$clk_arrival -max 2.0 [get_ports test_mode]
+set_input_delay {*}$clk_arrival -min 0.0 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
 # Transition limit for repair
