@@ -91,7 +91,15 @@ def main():
             fail(f"{pattern} gives neither a driver, a load nor a budget")
         early, late = budget if budget else ("", "")
 
+        # An entry with modes holds only in those; the others come from
+        # another entry of the same name.
+        entry_modes = entry.get("modes", list(mode_clocks))
+        unknown = [mode for mode in entry_modes if mode not in mode_clocks]
+        if unknown:
+            fail(f"{pattern} names modes {unknown} that no SDC was given for")
         for mode, (delays, sources) in mode_clocks.items():
+            if mode not in entry_modes:
+                continue
             by_clock = {}
             for pin in matched:
                 clocks = delays[direction].get(pin) or ({sources[pin]} if pin in sources else set())
