@@ -105,7 +105,7 @@ signoff-step-flat-timing:
 # each in a folder of its own so that the recorded runs stay readable, with
 # the lane's cell classes and flat timing at the typical corner. build/signoff_summary.txt gets one
 # line a step and the release's total wall time; the target fails at the
-# end if any step failed.
+# end if any step failed. Every step runs even after another has failed.
 
 RELEASE_RUN ?=
 
@@ -119,7 +119,7 @@ release:
 	@mkdir -p build && date -u +%s > build/release_start.txt
 	-@$(MAKE) --no-print-directory signoff
 	-@$(MAKE) --no-print-directory signoff-step-handoff
-	-@$(MAKE) --no-print-directory -j2 release-phase
+	-@$(MAKE) --no-print-directory -k -j2 release-phase
 	@echo "release total wall $$(( $$(date -u +%s) - $$(cat build/release_start.txt) )) s" | tee -a build/signoff_summary.txt
 	@! grep -q FAIL build/signoff_summary.txt
 
@@ -127,7 +127,7 @@ release-phase: signoff-step-lane-release signoff-step-top-release signoff-step-l
                signoff-step-flat-typical
 
 signoff-step-handoff:
-	@$(SIGNOFF_STEP) handoff 2 $(MAKE) handoff HANDOFF_RUN=$(RELEASE_RUN) HANDOFF_THREADS=2
+	-@$(SIGNOFF_STEP) handoff 2 $(MAKE) handoff HANDOFF_RUN=$(RELEASE_RUN) HANDOFF_THREADS=2
 	@$(SIGNOFF_STEP) handoff-check-bad 2 $(MAKE) handoff-check-bad HANDOFF_RUN=$(RELEASE_RUN) HANDOFF_THREADS=2
 signoff-step-lane-classes:
 	@$(SIGNOFF_STEP) lane-classes 1 $(MAKE) lane-classes
