@@ -133,8 +133,13 @@ foreach corner $corners {
         fail "$path is at $found_voltage V, $found_temperature C, planned $voltage V, $temperature C"
     }
 
-    # Views of the routed top carry the tree's insertion delay, which must
-    # order like the corners.
+    # Views of the routed top carry a clock tree path. It is the point from
+    # which write_timing_model counts the arcs, not the tree's delay to the
+    # top's registers: on the release 1.1 top it read 1.829 ns for clk at
+    # slow (the lanes' clock pins) and 2.103 ns at fast, with the top's
+    # registers up to 5.202 and 2.208 ns behind the pin. It is therefore
+    # printed and must be there, but it is not held to the corners' order,
+    # and the input arcs below are not corrected by it.
     set longest 0.0
     foreach {match value} [regexp -all -inline {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"} $text] {
         set longest [expr {max($longest, $value)}]
@@ -144,11 +149,7 @@ foreach corner $corners {
         fail "$path of the routed top has no clock insertion delay"
     }
 }
-puts "clock insertion, ns: $insertion"
-if {$routed && !([dict get $insertion slow] > [dict get $insertion typ] &&
-                 [dict get $insertion typ] > [dict get $insertion fast])} {
-    fail "clock insertion is not ordered slow > typ > fast: $insertion"
-}
+puts "clock tree path, ns: $insertion"
 
 # ---------------------------------------------------------------------------
 # Top instance
@@ -250,13 +251,18 @@ dict for {pin delay} $port_clocks {
     }
     incr checked
     lassign $slacks setup_slow hold_slow setup_typ hold_typ setup_fast hold_fast
-    # The routed top's setup arcs are net of its insertion delay, which
-    # grows faster with the corner than the short input paths do, so the
-    # data path is compared with the insertion added back.
-    set data_slow [expr {$period - $setup_slow + ($routed ? [dict get $insertion slow] : 0.0)}]
-    set data_fast [expr {$period - $setup_fast + ($routed ? [dict get $insertion fast] : 0.0)}]
-    if {!($data_slow > $data_fast)} {
-        fail "$pin setup is not greater at slow than at fast"
+    # An input's setup arc is its data delay less the clock's delay to the
+    # capturing register. At the routed top the clock's delay grows faster
+    # from fast to slow than a short input path does, so the arcs need not
+    # order like the corners, and the register's insertion is not in the
+    # view to add back. A view that holds another corner's tables gives
+    # the same arcs, which is what is checked here; the clock-to-output
+    # order above catches it too.
+    if {$setup_slow == $setup_fast && $hold_slow == $hold_fast} {
+        fail "$pin has the same setup and hold arcs at slow and at fast"
+    }
+    if {!$routed && !($setup_slow < $setup_fast)} {
+        fail "$pin setup is not greater at slow than at fast in a view without a tree"
     }
     if {[regexp {\[[1-9][0-9]*\]$} $pin]} continue
     puts [format "%-20s %-9s %8.3f %8.3f %8.3f %8.3f" $pin $clock \
