@@ -1,7 +1,11 @@
-.. ====================================================================.. README.rst    Table of implementation runs
-.. ====================================================================
-============Hebei-TWC Run Table
-============
+.. ===========================================================================
+.. README.rst    Table of implementation runs
+.. ===========================================================================
+
+===================
+Hebei-TWC Run Table
+===================
+
 Each row below is one run of a level's flow that decided something. The
 commit is the one whose sources the run used. Slack is at the slow corner
 (1.08 V, 125 C) with 5% OCV and 0.3 ns setup uncertainty, in functional
@@ -11,8 +15,10 @@ figure. Hold after the clock tree is repaired at both corners. Rows of routed
 runs give hold at the fast corner after extraction, and sign-off rows
 give sign-off's own figures; n/a marks a figure the run does not make.
 
-=============== ========= ======= ============== ======== ======= ======== ========= ===== ===================Run             Level     Commit  Stage reached  WNS ns   TNS ns  Hold ns  Overflow  DRC   Cell area um2
-=============== ========= ======= ============== ======== ======= ======== ========= ===== ===================lane_outline    twc_lane  53bb7ba global place   n/a      n/a     n/a      n/a       n/a   stopped, GPL-0301
+=============== ========= ======= ============== ======== ======= ======== ========= ===== =================================
+Run             Level     Commit  Stage reached  WNS ns   TNS ns  Hold ns  Overflow  DRC   Cell area um2
+=============== ========= ======= ============== ======== ======= ======== ========= ===== =================================
+lane_outline    twc_lane  53bb7ba global place   n/a      n/a     n/a      n/a       n/a   stopped, GPL-0301
 lane_place_1    twc_lane  d80aebd placement      +0.064   0       -0.738   n/a       n/a   447,088 (core 1,744,235)
 top_place_1     twc_top   258cdf8 placement      +2.75    0       +0.11    n/a       n/a   3,581 cells, lanes as macros
 lane_cts_1      twc_lane  334d931 clock tree     +0.009   0       +0.050   n/a       n/a   1,418 clock buffers
@@ -57,9 +63,47 @@ flat_routed_7   both      7dcfafb flat timing    +0.325   n/a     +0.050   n/a  
 top_signoff_6   twc_top   7dcfafb timing only    +1.139   0       +0.169   n/a       n/a   SIGNOFF PARTIAL, timing passed
 flat_routed_8   both      7dcfafb flat timing    +0.325   n/a     +0.050   n/a       n/a   sign-off SPEFs, thru_fwd_in 3.376
 flat_routed_9   both      a6c0d7e flat timing    +0.325   n/a     +0.050   n/a       n/a   shift budgets, scan_en timed
-=============== ========= ======= ============== ======== ======= ======== ========= ===== ===================
+lane_cts_2      twc_lane  306f4fd clock tree     -0.200   n/a     n/a      n/a       n/a   nine trees; tree C, 26,218
+lane_route_7    twc_lane  f24b71a GDS            -0.006   -0.006  +0.044   0         0     465,495; 46.2%; first 1.1
+lane_signoff_5  twc_lane  f24b71a sign-off       -0.006   -0.006  +0.046   0         0     SIGNOFF FAIL, slack
+top_route_9     twc_top   f24b71a GDS            +0.947   0       +0.063   0         0     on lane_route_7
+top_signoff_7   twc_top   f24b71a sign-off       +0.921   0       +0.162   0         0     SIGNOFF FAIL, slew
+gate_final_6    both      f24b71a netlist runs   n/a      n/a     n/a      n/a       n/a   lane chain record FAIL
+flat_routed_10  both      f24b71a flat timing    +0.017   n/a     +0.049   n/a       n/a   thru_ret_out* early FAIL
+handoff_4       both      f24b71a hand-off       n/a      n/a     n/a      n/a       n/a   FAIL, scan_en modes
+lane_release_2  twc_lane  f24b71a release check  -0.006   -0.006  +0.046   0         0     SIGNOFF FAIL, slack
+top_release_2   twc_top   f24b71a release check  +0.921   0       +0.162   0         0     SIGNOFF FAIL, slew
+release_1_1     both      f24b71a make release   -0.006   -0.006  +0.046   0         0     1 h 34 min, 7 steps fail
+top_route_10    twc_top   9eaacb2 GDS            +0.755   0       +0.064   0         0     mean insertion, test
+flat_routed_11  both      9eaacb2 flat timing    +0.017   n/a     +0.049   n/a       n/a   flow SPEFs, all pass
+lane_route_8    twc_lane  9eaacb2 GDS            +0.175   0       +0.050   0         0     465,586; 46.2%; ECO 3
+lane_signoff_6  twc_lane  9eaacb2 sign-off       +0.175   0       +0.050   0         0     SIGNOFF PASS, 18.03 mW
+top_route_11    twc_top   9eaacb2 GDS            +0.639   0       +0.061   0         0     on lane_route_8
+top_signoff_8   twc_top   9eaacb2 sign-off       +0.939   0       +0.142   0         0     SIGNOFF PASS, 80.53 mW
+gate_final_7    both      9eaacb2 netlist runs   n/a      n/a     n/a      n/a       n/a   scan, four-state, 5,012
+flat_routed_12  both      9eaacb2 flat timing    +0.198   n/a     +0.050   n/a       n/a   every pin group covered
+handoff_5       both      9eaacb2 hand-off       n/a      n/a     n/a      n/a       n/a   FAIL, top view check
+lane_release_3  twc_lane  9eaacb2 release check  +0.175   0       +0.050   0         0     SIGNOFF PASS, --release
+top_release_3   twc_top   9eaacb2 release check  +0.939   0       +0.142   0         0     SIGNOFF PASS, --release
+flat_typical_2  both      9eaacb2 flat timing    +2.492   n/a     +0.105   n/a       n/a   typical corner
+release_1_1_2   both      9eaacb2 make release   +0.175   0       +0.050   0         0     hand-off steps fail
+handoff_6       both      f7fb33d hand-off       n/a      n/a     n/a      n/a       n/a   release_1_1_2 build, pass
+lane_route_9    twc_lane  f7fb33d GDS            +0.175   0       +0.050   0         0     465,586; 46.2%; ECO 3
+lane_signoff_7  twc_lane  f7fb33d sign-off       +0.175   0       +0.050   0         0     SIGNOFF PASS, 18.03 mW
+top_route_12    twc_top   f7fb33d GDS            +0.639   0       +0.061   0         0     on lane_route_9
+top_signoff_9   twc_top   f7fb33d sign-off       +0.939   0       +0.142   0         0     SIGNOFF PASS, 80.53 mW
+gate_final_8    both      f7fb33d netlist runs   n/a      n/a     n/a      n/a       n/a   scan, four-state, 5,012
+flat_routed_13  both      f7fb33d flat timing    +0.198   n/a     +0.050   n/a       n/a   every pin group covered
+handoff_7       both      f7fb33d hand-off       n/a      n/a     n/a      n/a       n/a   23 files, bad inputs fail
+lane_release_4  twc_lane  f7fb33d release check  +0.175   0       +0.050   0         0     SIGNOFF PASS, --release
+top_release_4   twc_top   f7fb33d release check  +0.939   0       +0.142   0         0     SIGNOFF PASS, --release
+flat_typical_3  both      f7fb33d flat timing    +2.492   n/a     +0.105   n/a       n/a   typical corner
+release_1_1_3   both      f7fb33d make release   +0.175   0       +0.050   0         0     2 h 0 min, all steps pass
+=============== ========= ======= ============== ======== ======= ======== ========= ===== =================================
+
 Each run has a record of its own in this folder, titled with the run's
 name, and the placed layouts of the two placement runs are kept beside
 them as scaled-down pictures. The report lines of a clean rebuild of both
 levels are kept with them too. The steps of the release build are
-recorded together in ``release_1.rst``, with an excerpt of each.
+recorded together in ``release_1.rst``, with an excerpt of each, and
+those of the three builds of release 1.1 in ``release_1_1.rst``.

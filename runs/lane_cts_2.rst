@@ -40,12 +40,16 @@ A     buf_16       buf_4, 8     default      default  7.88     20.9    50,927  1
 B     buf_8        buf_2, 4     default      50 um    5.33     18.3    28,149  1,021     -0.110
 C     buf_8        buf_2, 4     buf_4        80 um    4.65     17.6    26,218  1,026     -0.130
 D     buf_4        buf_2, 4     buf_2        60 um    3.64     16.6    17,469  1,153     -0.342
-E     as C, with ``-balance_levels``                  4.65     17.6    26,218  1,026     -0.130
-F     as C, with ``-tree_buf buf_4``                  4.64     17.6    26,218  1,022     -0.273
+E     as C         as C         as C         as C     4.65     17.6    26,218  1,026     -0.130
+F     as C         as C         as C         as C     4.64     17.6    26,218  1,022     -0.273
 G     buf_4        buf_4        buf_4        80 um    4.03     17.0    18,503  1,059     -0.320
-H     as C, 100 um between buffers                    4.88     17.9    27,180  1,039     -0.464
-I     as C, chains ordered by leaf                    4.65     17.6    26,218  695       -0.200
+H     as C         as C         as C         as C     4.88     17.9    27,180  1,039     -0.464
+I     as C         as C         as C         as C     4.65     17.6    26,218  695       -0.200
 ===== ============ ============ ============ ======== ======== ======= ======= ========= ========
+
+Trees E, F, H and I are tree C with one change each: E adds
+``-balance_levels``, F ``-tree_buf buf_4``, H puts 100 um between
+buffers, and I orders the scan chains by clock leaf (section 2).
 
 Trees D and G spend 0.6 to 1.0 mW less than C, but their weaker trunks
 add 0.2 ns of insertion delay and left the slow corner 0.2 ns further
