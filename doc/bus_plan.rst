@@ -196,8 +196,9 @@ top's SDC for the mode with propagated clocks and 5% OCV, and reads the
 parasitics again so that the SDC's loads count. It fails on a missing
 input, an unlinked instance, any warning of the SPEF reader, any driven net
 that is not fully annotated, a bus hop that matches nothing or finds no
-path, an empty group, and a negative worst setup or hold slack anywhere in
-the design. ``make flat-timing`` runs the four sessions on
+path, an empty group, a lane pin group that its own mode's budget does
+not cover, and a negative worst setup or hold slack anywhere in the
+design. ``make flat-timing`` runs the four sessions on
 the sign-off runs' netlists and parasitics and prints the table.
 ``FLAT_SOURCE=flow`` takes the netlists and parasitics that the flow writes
 beside each level's final database instead, as run flat_routed_1 did, and
@@ -212,25 +213,29 @@ hop is one such query, and the group's slack is the worst of its hops.
 4.2 Run
 -------
 
-The figures below come from run flat_routed_5, the ``flat-timing`` step of
-the release build, one clean ``make release`` at commit 0e03028 (run
-release_1). Its inputs are listed below.
+The figures below come from run flat_routed_13, the ``flat-timing`` step
+of the release 1.1 build, one clean ``make release`` at commit f7fb33d
+(run release_1_1_3). Release 1.0's run was flat_routed_5 (run release_1,
+commit 0e03028). Its inputs are listed below.
 
 ================= ===========================================================
 Input             Source
 ================= ===========================================================
 Lane              the netlist and the per-corner SPEFs that the whole
-                  sign-off run lane_signoff_4 wrote from run lane_route_6
+                  sign-off run lane_signoff_7 wrote from run lane_route_9
 Top               the netlist and the per-corner SPEFs that the whole
-                  sign-off run top_signoff_5 wrote from run top_route_6
+                  sign-off run top_signoff_9 wrote from run top_route_12
 Parasitics        sign-off's own extraction, with the capacitance scaled
                   1.12 at the slow corner and 0.88 at the fast one
 Reports           ``build/flat/signoff/``, one per mode and corner; the
-                  table is kept as ``runs/flat_routed_5.txt``
+                  table is kept as ``runs/flat_routed_13.txt``
 ================= ===========================================================
 
-All 16 SRAMs and four lanes were linked (112,873 leaf instances), and
-every driven net was fully annotated. All four sessions passed. The
+All 16 SRAMs and four lanes were linked, and every driven net was fully
+annotated. All four sessions passed. In flat_routed_10, the first 1.1
+build, ``thru_ret_out*`` read -0.869 ns against its -0.8 ns early budget,
+because the top then balanced its tree to the lane's latest register and
+not to its mean (section 4.4). The
 earlier run flat_routed_2 passed everywhere except on the nine ring inputs,
 which missed hold by 0.099 ns at the fast corner (section 4.3), and
 flat_routed_3 passed with two lane output budgets uncovered (section 5.2).
@@ -248,31 +253,29 @@ for every bus.
 Bus             func slow  func slow func fast  func fast shift slow  shift fast
                 setup      hold      setup      hold      hold        hold
 =============== ========== ========= ========== ========= =========== ===========
-Capture in      +2.228     +0.129    +4.883     +0.050    +0.129      +0.050
-Reference in    +2.831     +0.529    +3.900     +0.183    +0.529      +0.183
-Line timing     +2.228     +0.568    +6.918     +0.192    +0.568      +0.192
-Defect map out  +3.482     +0.552    +4.549     +0.186    +0.552      +0.186
-Results out     +3.594     +0.531    +4.637     +0.186    +0.531      +0.186
-Pass registers  +2.228     +2.088    +6.918     +0.790    +2.088      +0.790
-Ring            +21.620    +0.584    +22.912    +0.121    +0.584      +0.121
-Resets          +5.745     +0.595    +8.350     +0.203    +0.595      +0.203
-Scan            +3.829     +1.033    +6.199     +0.385    +1.033      +0.385
-Clocks          +2.228     +2.088    +6.918     +0.758    +2.088      +0.758
+Capture in      +2.075     +0.435    +4.265     +0.142    +0.435      +0.142
+Reference in    +1.124     +0.519    +3.279     +0.186    +0.519      +0.186
+Line timing     +4.408     +0.600    +7.676     +0.207    +0.600      +0.207
+Defect map out  +3.419     +0.579    +4.524     +0.192    +0.579      +0.192
+Results out     +3.673     +0.505    +4.616     +0.182    +0.505      +0.182
+Pass registers  +3.611     +1.889    +7.297     +0.734    +1.889      +0.734
+Ring            +21.541    +0.732    +22.837    +0.238    +0.732      +0.238
+Resets          +5.326     +0.541    +8.063     +0.187    +0.541      +0.187
+Scan            +3.367     +0.987    +6.309     +0.333    +0.523      +0.333
+Clocks          +3.611     +1.866    +7.297     +0.636    +1.866      +0.636
 =============== ========== ========= ========== ========= =========== ===========
 
-Setup is met on every bus with at least 2.2 ns, and hold with at least
-0.050 ns. The worst setup slack of the whole design is +0.325 ns at the
-slow corner, inside lane 0 on no bus (the signature SRAM's A_MEN). The
-worst hold slack is +0.050 ns at the fast corner, on the capture bus's hop
-from the pins to the top's edge registers. The top's own sign-off run
-reads +0.169 ns there: the top's port delays count from the mean register
-arrival, which in the flat session lies on a lane register 0.126 ns ahead
-of the top's registers at the fast corner (section 4.4 and the ring
-inputs below). The worst bus setup, +2.228 ns, lies on top-to-lane hops
-(capture edge to station, line timer to pass, forward pass in; +2.644 ns
-in flat_routed_4), whose skew (section 4.4) costs setup. The outputs held for 0.8 ns by the budgets keep the hold of
-the defect map and pass registers above +0.18 ns (+0.079 and +0.131 ns in
-flat_routed_3, before those budgets).
+Setup is met on every bus with at least 1.1 ns, and hold with at least
+0.142 ns. The worst setup slack of the whole design is +0.198 ns at the
+slow corner, inside lane 0 on no bus (the signature SRAM's ``A_MEN``), and
+the worst hold slack +0.050 ns at the fast corner, also inside lane 0
+(a scan input of ``u_memory.u_ring_bank0``). The worst bus setup,
++1.124 ns, lies on the reference inputs' hop from the pins to the edge
+registers, of which the top's flow SDC has asked 0.5 ns more hold since
+run flat_routed_6; the delay cells for it cost that hop about 1.2 ns of
+setup (+2.831 ns in flat_routed_5). The worst bus hold,
++0.142 ns, is on the capture bus's hop from the pins to the edge
+registers at the fast corner (+0.050 ns in flat_routed_5).
 
 In flat_routed_2 the ring inputs missed hold by 0.099 ns at the fast
 corner, at ``u_ring_stop.chain_out_data[0]``. The SDC times those ports
@@ -286,14 +289,15 @@ inputs, and the ring's worst hold is +0.121 ns at the fast corner.
 --------------------------
 
 The mean clock arrival at the flip-flops of each level is listed below in
-ns, as the mean of the early and late arrival. The four lanes agree within
-0.05 ns.
+ns, as the mean of the early and late arrival, from flat_routed_13. The
+four lanes agree within 0.03 ns. Each lane's registers spread over about
+1.0 ns at the slow corner (4.15 to 5.15 ns) with the trees of release 1.1.
 
 ============ ============= ============= ============= =============
 Clock        Top, slow     Lanes, slow   Top, fast     Lanes, fast
 ============ ============= ============= ============= =============
-``clk``      4.318         3.87 to 3.89  1.839         1.71 to 1.71
-``ring_clk`` 3.004         2.47 to 2.48  1.266         1.09 to 1.10
+``clk``      4.814         4.62 to 4.64  2.046         1.94 to 1.95
+``ring_clk`` 2.834         2.55 to 2.56  1.200         1.13 to 1.14
 ============ ============= ============= ============= =============
 
 The clock skew between registers that exchange data is listed below, as
@@ -302,25 +306,30 @@ the capture register's arrival less the launch register's, in ns.
 ================ ============== ==============
 Hop              Slow           Fast
 ================ ============== ==============
-Top to lane      +1.00 to +1.27 +0.56 to +0.67
-Lane to top      +0.18 to +0.72 +0.31 to +0.54
-Lane to lane     +0.47 to +0.74 +0.37 to +0.49
-Ring stops       -0.04 to +1.17 +0.21 to +0.62
+Top to lane      +0.81 to +1.21 +0.57 to +0.70
+Lane to top      +0.49 to +1.02 +0.34 to +0.59
+Lane to lane     +0.44 to +0.78 +0.38 to +0.49
+Ring stops       +0.23 to +0.86 +0.33 to +0.49
 ================ ============== ==============
 
-The top's tree now waits for the lanes' insertion delay, so the top's
-registers sit 0.44 ns behind the lanes' at the slow corner and 0.13 ns at
-the fast one. Top-to-lane hops are captured up to 1.27 ns late, which
-costs setup on those hops and leaves the lane inputs' hold a margin.
+The top's tree waits for the lanes' insertion delay. Since release 1.1 it
+is balanced to the lanes' mean register insertion, which each lane writes
+beside its views, and no longer to the latest register that the views
+give as the clock pin's max_clock_tree_path: with the 1.1 lane trees the
+two lie 0.507 ns apart at the slow corner. The top's registers now sit
+0.18 ns behind the lanes' mean at the slow corner and 0.10 ns at the fast
+one (0.71 ns at slow in flat_routed_10, balanced to the latest register).
 
 4.5 Not run or not checked
 --------------------------
 
-The typical corner was not run. The bus survey of sections 2 and 3
+The typical corner is run by ``make flat-timing-typical`` on sign-off's
+typical parasitics, and passes in flat_typical_3 (func +2.492 / +0.105
+ns, shift +7.885 / +0.105 ns). The bus survey of sections 2 and 3
 (positions, lengths, repeaters and layers) was taken from the builds of
 flat_routed_3; the floorplan, pins and bus routes of the top did not
-change since, and the survey was not taken again on flat_routed_4 or
-flat_routed_5.
+change since, and the survey was not taken again on flat_routed_4,
+flat_routed_5 or flat_routed_13.
 
 5. Lane port budgets
 ====================
@@ -372,8 +381,31 @@ release build, every group again lies inside its budget: -0.360 ns for
 ``out_*`` and -0.388 ns for ``thru_ret_out*`` against -0.8 ns. The late
 figure of ``thru_fwd_in*`` is 4.585 ns against 5.0 ns, so its budget
 still covers it, but with 0.415 ns and not the 1.0 ns margin of the rule
-above (flat_routed_4: 4.133 ns). This is listed among the open items of the Hebei-TWC
-Integration Notes.
+above (flat_routed_4: 4.133 ns).
+
+Release 1.1 holds the band hop to the near lanes' pass inputs to 3.0 ns
+in the top's flow SDC (run top_forward_1), which took the late figure of
+``thru_fwd_in*`` to 2.862 ns in flat_routed_13, inside the 5.0 ns budget
+with the 1.0 ns margin. In the same run every group of both modes lies
+inside its own mode's budget at both corners. The figures nearest their
+budgets are listed below; every budget covers its figure with the margin
+of the rule above, so none was derived again.
+
+======================== ===== ======= ======= ========== ======= =======
+Lane pins                Mode  Late    Early   Budget     Late    Early
+                                                          margin  margin
+======================== ===== ======= ======= ========== ======= =======
+``thru_ret_in*``         both  3.926   0.909   -0.2, 5.0  1.074   1.109
+``thru_fwd_out*``        both  3.359   0.724   -0.1, 5.0  1.641   0.824
+``thru_fwd_in*``         both  2.862   0.177   -0.4, 5.0  2.138   0.577
+``out_*``                both  2.363   -0.137  -0.8, 5.0  2.637   0.663
+``thru_ret_out*``        both  1.060   -0.134  -0.8, 5.0  3.940   0.666
+``scan_in[0..2]``        shift 8.808   0.088   -0.4, 10.0 1.192   0.488
+``scan_en``              shift 8.646   1.877   1.3, 10.0  1.354   0.577
+======================== ===== ======= ======= ========== ======= =======
+
+Late is the largest figure and early the smallest over both corners, in
+ns. Every margin is at least the rule's 1.0 ns late and 0.3 ns early.
 
 ======================== ========= ========= ========= ================ ================
 Lane pins                Clock     Late      Early     Present          Proposed

@@ -22,10 +22,13 @@ its SDC for the functional and scan shift modes.
 The behaviour at the ports is specified in the Hebei-TWC Interface Manual.
 Each measured figure below names the run that made it, as listed in the
 Hebei-TWC Run Table, and each value set by a flow script names the script.
-The runs lane_route_6, lane_signoff_4, lane_release_1, top_route_6,
-top_signoff_5, top_release_1, flat_routed_5 and gate_final_5 are the
-steps of the release build, run release_1 from commit 0e03028; other runs
-are named where a comparison needs them.
+The figures are those of release 1.1. The runs lane_route_9,
+lane_signoff_7, lane_release_4, top_route_12, top_signoff_9,
+top_release_4, flat_routed_13, flat_typical_3, gate_final_8 and handoff_7
+are the steps of its release build, run release_1_1_3 from commit f7fb33d;
+release 1.0's build was run release_1 from commit 0e03028 (lane_signoff_4,
+top_signoff_5, flat_routed_5). Other runs are named where a comparison
+needs them.
 
 2. Outline and keep-outs
 ========================
@@ -36,12 +39,12 @@ listed below as the floorplan checks measured them.
 =================== ============================================ ============
 Item                Value                                        Run
 =================== ============================================ ============
-Die                 2,420.16 x 3,630.24 um, 8.786 mm2, ratio     top_route_6
+Die                 2,420.16 x 3,630.24 um, 8.786 mm2, ratio     top_route_12
                     1.5000
-Lane outline        1,170.24 x 1,610.28 um, 1.884 mm2            lane_route_6
-South band          351.54 um                                    top_route_6
-Central channel     29.76 um                                     top_route_6
-Row channel         26.46 um                                     top_route_6
+Lane outline        1,170.24 x 1,610.28 um, 1.884 mm2            lane_route_9
+South band          351.54 um                                    top_route_12
+Central channel     29.76 um                                     top_route_12
+Row channel         26.46 um                                     top_route_12
 =================== ============================================ ============
 
 The lanes stand in two rows above the south band, at the positions given
@@ -51,10 +54,10 @@ section 7).
 =========== =========== ===================== ===================== ============
 Instance    Orientation x, um                 y, um                 Run
 =========== =========== ===================== ===================== ============
-``u_lane0`` R0          24.96 to 1,195.20     351.54 to 1,961.82    top_route_6
-``u_lane1`` MY          1,224.96 to 2,395.20  351.54 to 1,961.82    top_route_6
-``u_lane2`` R0          24.96 to 1,195.20     1,988.28 to 3,598.56  top_route_6
-``u_lane3`` MY          1,224.96 to 2,395.20  1,988.28 to 3,598.56  top_route_6
+``u_lane0`` R0          24.96 to 1,195.20     351.54 to 1,961.82    top_route_12
+``u_lane1`` MY          1,224.96 to 2,395.20  351.54 to 1,961.82    top_route_12
+``u_lane2`` R0          24.96 to 1,195.20     1,988.28 to 3,598.56  top_route_12
+``u_lane3`` MY          1,224.96 to 2,395.20  1,988.28 to 3,598.56  top_route_12
 =========== =========== ===================== ===================== ============
 
 Each lane's SRAM column stands against the block's west or east edge, and
@@ -73,7 +76,7 @@ over it. Every pin lies on the die edge and is reached from outside.
 =======
 
 The block has 232 pins on its south edge, 32 on its west edge and none on
-the other two (floorplan check of run top_route_6). They are placed by
+the other two (floorplan check of run top_route_12). They are placed by
 ``flow/top/pins.tcl`` at the positions below, given as pin centres.
 
 3.1 South edge
@@ -121,7 +124,7 @@ Test              ``test_mode``, ``scan_en``, ``scan_in[0]`` to        215.04 to
 The layers used by each level are listed below. Sign-off holds the lane to
 no signal above Metal5 with its supply on TopMetal1, and the top to no
 signal above TopMetal1 with its supply on TopMetal2. Both levels passed
-that check (runs lane_signoff_4 and top_signoff_5).
+that check (runs lane_signoff_7 and top_signoff_9).
 
 ================ ============================== ============================== =====
 Layer            Lane                           Top level                      Chip
@@ -146,8 +149,8 @@ TopMetal2        not used                       supply straps, the block's     n
 The top's grid joins its TopMetal2 straps to its own TopMetal1 stripe pairs
 and to the lanes' TopMetal1 stripes, and TopMetal1 to the Metal1 rails
 through via stacks. The TopMetal2 straps are the block's supply pins. They
-are set by ``flow/top/grid.tcl`` as listed below and were built in runs
-top_route_6.
+are set by ``flow/top/grid.tcl`` as listed below and were built in run
+top_route_12.
 
 =========== ==============================================================
 Item        Value
@@ -178,14 +181,14 @@ at the nominal supply. The shares and the measured drops are listed below.
 ======= ====== ================ ======== ============================ ==============
 Level   Share  Measured         At       Fed over, ideal supplies     Run
 ======= ====== ================ ======== ============================ ==============
-Lane    2.0%   0.096% (1.15 mV) 24.9 mW  its TopMetal1 stripes        lane_signoff_4
-Top     1.0%   0.140% (1.68 mV) 108.0 mW its TopMetal2 pin shapes,    top_signoff_5
+Lane    2.0%   0.084% (1.00 mV) 18.0 mW  its TopMetal1 stripes        lane_signoff_7
+Top     1.0%   0.131% (1.57 mV) 80.5 mW  its TopMetal2 pin shapes,    top_signoff_9
                                          184 per rail
 Chip    none   not measured
 Total   3.0%
 ======= ====== ================ ======== ============================ ==============
 
-The two measured drops come to 0.236% together, well inside the 3%, but no
+The two measured drops come to 0.215% together (0.236% in release 1.0), well inside the 3%, but no
 run combines them, and neither contains the drop along the TopMetal2
 straps from the points where the chip feeds them. A share for the chip
 would need a lower limit for the lane or the top.
@@ -199,13 +202,22 @@ with ``clk`` at 100 MHz. It counts each lane at the figure of the lane's
 own run, so the top's figure is that of the whole block. The figures are
 listed below.
 
-======================== ========== ============================
-Figure                   Power      Run
-======================== ========== ============================
-One lane                 24.9 mW    lane_signoff_4
-One lane, clock network  11.5 mW    lane_signoff_4
-Whole block              108.0 mW   top_signoff_5
-======================== ========== ============================
+======================== ========== ========== ============================
+Figure                   Release    Release    Run (1.1)
+                         1.1        1.0
+======================== ========== ========== ============================
+One lane                 18.03 mW   24.94 mW   lane_signoff_7
+One lane, clock network  4.84 mW    11.53 mW   lane_signoff_7
+One lane, flops          9.13 mW    9.16 mW    lane_signoff_7
+One lane, logic          2.29 mW    2.47 mW    lane_signoff_7
+One lane, SRAMs          1.79 mW    1.79 mW    lane_signoff_7
+Whole block              80.53 mW   108.0 mW   top_signoff_9
+======================== ========== ========== ============================
+
+Release 1.1 built the lane's clock trees from ``sg13g2_buf_8`` trunks
+and ``sg13g2_buf_4`` leaves instead of ``sg13g2_buf_16`` throughout
+(Hebei-TWC Specification, section 8.1); the function and the activity are
+those of 1.0.
 
 7. Clocks
 =========
@@ -235,15 +247,23 @@ side of the budget. The uncertainties above are on the block's side. The
 mean arrival at the top's flip-flops after the clock pin is listed below
 in ns.
 
-============ ========== ========== ==============
-Clock        Slow       Fast       Run
-============ ========== ========== ==============
-``clk``      4.318      1.839      flat_routed_5
-``ring_clk`` 3.004      1.266      flat_routed_5
-============ ========== ========== ==============
+============ ========== ========== ============== ==================
+Clock        Slow       Fast       Run            Release 1.0, slow
+                                                  and fast
+============ ========== ========== ============== ==================
+``clk``      4.814      2.046      flat_routed_13 4.318, 1.839
+``ring_clk`` 2.834      1.200      flat_routed_13 3.004, 1.266
+============ ========== ========== ============== ==================
 
-Sign-off holds the registers on port paths close to that mean, and its
-clock check passed in run top_signoff_5.
+The ``clk`` arrival is 0.50 ns later at slow than in release 1.0, because
+the lanes' trees of release 1.1 have 0.77 ns more insertion delay and the
+top's tree waits for the lanes' mean register arrival. Sign-off holds the
+registers on port paths close to the mean, and its clock check passed in
+run top_signoff_9. The top's Liberty views carry on each clock pin the
+clock tree path that ``write_timing_model`` gives. It is the point from
+which their arcs count (1.829 ns for ``clk`` at slow), not the delay to
+the top's registers given above, so a chip's tree should take the
+registers' arrival from the table above.
 
 8. Resets
 =========
@@ -311,10 +331,10 @@ by a shift simulation through the final netlists, are listed below.
 ===== ============ ========= ============ ========= ============
 Chain Clock        Per lane  Top segment  Total     Run
 ===== ============ ========= ============ ========= ============
-0     ``scan_clk`` 1,487     278          6,226     gate_final_5
-1     ``scan_clk`` 1,487     280          6,228     gate_final_5
-2     ``scan_clk`` 1,487     280          6,228     gate_final_5
-3     ``ring_clk`` 75        63           363       gate_final_5
+0     ``scan_clk`` 1,487     280          6,228     gate_final_8
+1     ``scan_clk`` 1,487     279          6,227     gate_final_8
+2     ``scan_clk`` 1,487     279          6,227     gate_final_8
+3     ``ring_clk`` 75        63           363       gate_final_8
 ===== ============ ========= ============ ========= ============
 
 10. Port timing budgets
@@ -339,6 +359,7 @@ Ports                                     Clock        Mode  Dir  Max   Min
 ``scan_in[0..2]``, ``scan_out[0..2]``     ``scan_clk`` shift both 8.0   0.0
 ``scan_in[3]``, ``scan_out[3]``           ``ring_clk`` shift both 8.0   0.0
 ``cap_*``, ``ref_*``, ``dm_*``, ``sum_*`` ``scan_clk`` shift both 8.0   0.0
+``scan_en``                               ``scan_clk`` shift in   4.0   1.0
 ========================================= ============ ===== ==== ===== =====
 
 An input's maximum is the time after the reference clock edge by which the
@@ -348,7 +369,9 @@ The minimums of 0.0 ns assume that new input data reaches the pin no
 earlier than the reference edge, and that the chip's path from an output
 pin is at least as long as its capturing register's hold time. The two resets are bounded to
 10.0 ns from the pin (20.0 ns in shift) with no hold check, because they
-are asynchronous. ``test_mode`` and ``scan_en`` are constant in each mode.
+are asynchronous. ``test_mode`` is constant in each mode, and ``scan_en``
+is held at 0 in func mode and timed from its pin in shift mode (section
+12, item 10).
 
 11. Start of operation and memory contents
 ==========================================
@@ -388,29 +411,32 @@ their figures.
 === ========================================== ================================= ===============
 No. Item                                       Figure                            Run
 === ========================================== ================================= ===============
-1   The lane's supply is fed from Metal1 to    IR drop 0.096%, fed over the      lane_signoff_4
+1   The lane's supply is fed from Metal1 to    IR drop 0.084%, fed over the      lane_signoff_7
     TopMetal1 through via stacks. Metal5       whole TopMetal1 stripes. The top
     straps stand over the SRAMs only, because  joins them only every 60 um, so
     over the logic they left unrepairable      the figure is somewhat
     Metal1 channels (PDN-0179).                optimistic.
-2   No run combines the lane's and the top's   0.096% and 0.140%, each with      lane_signoff_4,
-    drops, and neither contains the drop along ideal supplies                    top_signoff_5
+2   No run combines the lane's and the top's   0.084% and 0.131%, each with      lane_signoff_7,
+    drops, and neither contains the drop along ideal supplies                    top_signoff_9
     the TopMetal2 straps.
 3   No share of the IR-drop limit is left to   2.0% and 1.0% of 3%               n/a
     the chip (section 5.2).
-4   The lane's equivalence check rests on      32 of 14,957 compare points,      lane_signoff_4
+4   The lane's equivalence check rests on      32 of 14,957 compare points,      lane_signoff_7
     random simulation for the ring tags' low   20,000 random cycles
     bits, so it is not a full proof there.
 5   The ring inputs' hold depends on which     -0.099 ns before the margin,      flat_routed_2,
-    register lies nearest the mean clock       +0.121 ns after it, fast corner   flat_routed_5
+    register lies nearest the mean clock       +0.238 ns after it, fast corner   flat_routed_13
     arrival. The flow asks 0.25 ns more hold
     than the SDC, and the chip's skew at these
     pins comes out of that margin.
-6   The lane's utilization is above the target 53.3% on the plan's basis         lane_route_6
-    of 52% for which its outline was computed.
-7   Mutants that survive the testbench, with   lane 2 of 30 (3 at a release,     lane_signoff_4,
-    the reasons given in the test notes.       which runs no extra bench), top   lane_release_1,
-                                               3 of 30                           top_signoff_5
+6   The lane's registers spread over about     clock skew 0.980 ns (0.502 in     lane_signoff_7
+    1.0 ns at the slow corner with the trees   1.0); port registers within
+    of release 1.1, and its port registers     0.502 ns of the mean (0.241)
+    stand further from their mean than in
+    1.0. Sign-off's clock check passed.
+7   Mutants that survive the testbench, with   lane 2 of 30 (3 at a release,     lane_signoff_7,
+    the reasons given in the test notes.       which runs no extra bench), top   lane_release_4,
+                                               3 of 30                           top_signoff_9
 8   Only the func and shift modes are          2 modes                           n/a
     constrained. No mode with ``test_mode``
     high and ``scan_en`` low is timed.
@@ -418,20 +444,23 @@ No. Item                                       Figure                           
     model at both corners. ``make handoff``
     extracts both levels again with each
     corner's factor.
-10  ``scan_en`` is timed in shift mode from   lane: setup +25.12 ns, +4.32 ns   so_lane_timing,
-    its pin on ``scan_clk``. The tester must   into the ring stop, hold +1.80    so_top_timing,
-    change it between 1.0 and 4.0 ns after a   ns (slow); flat: setup +4.876    flat_routed_9
-    ``scan_clk`` edge (2.5% to 10% of the 40   ns, hold +0.998 ns
-    ns period). The lane gives the outside
-    10.0 ns (25%) and 1.3 ns, which covers
-    the 7.596 ns and 1.681 ns that the top
-    leaves with the margins of the Hebei-TWC
-    Bus Plan, section 5.1. Ring-domain scan
-    flops see ``scan_en`` through the
+10  ``scan_en`` is timed in shift mode from    at the lane pins 8.646 ns late    flat_routed_13
+    its pin on ``scan_clk``. The tester must   and 1.877 ns early against the
+    change it between 1.0 and 4.0 ns after a   lane's 10.0 and 1.3 ns; flat
+    ``scan_clk`` edge (2.5% to 10% of the 40   shift setup +2.638 ns into lane
+    ns period). The lane gives the outside     3's ring stop, hold +0.523 ns
+    10.0 ns (25%) and 1.3 ns. Ring-domain      (slow)
+    scan flops see ``scan_en`` through the
     crossing bound of half a shift period.
-11  The late budget of the lanes' forward pass 4.585 ns against 5.0 ns, margin   flat_routed_5
-    inputs (``thru_fwd_in*``) is covered       0.415 ns (flat_routed_4: 4.133)
-    without the 1.0 ns margin of the bus
-    plan's rule (Hebei-TWC Bus Plan, section
-    5.2). Flat timing passes.
+11  The top's Liberty views give on each       1.829 ns for ``clk`` at slow      handoff_7
+    clock pin the clock tree path of           against registers up to 5.202 ns
+    ``write_timing_model``, the point from     behind the pin
+    which their arcs count, not the delay to
+    the top's registers (section 7).
 === ========================================== ================================= ===============
+
+Release 1.0 listed two more items, which release 1.1 closed: the lane's
+utilization above the 52% of its outline (53.3%; now 46.2%, run
+lane_route_9), and the late budget of the lanes' forward pass inputs
+covered without the bus plan's 1.0 ns margin (4.585 ns against 5.0 ns;
+now 2.862 ns, run flat_routed_13).

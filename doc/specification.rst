@@ -485,6 +485,13 @@ through the port buffer. Buffers that placement put on nets which then
 lose their last load are removed. The chain lengths are recorded with the
 scan shift results (Hebei-TWC Gate-Level Checks, section 1.2).
 
+A lane's chains are stitched by position after global placement and
+ordered again by clock leaf once its tree is built (section 8.1). Each
+stage records the chains' lengths and first and last flops, and the scan
+shift run of a lane compares its own trace with the record of the last
+stage that changed the order: the stitch for a placed lane, the order by
+leaf for a lane after its tree.
+
 6. Resets
 =========
 
@@ -662,18 +669,19 @@ the macros with the cells over the whole core. The planned lane, the lane
 at RTL freeze and the lane rebuilt on the outline computed from it are
 compared below.
 
-===================================================== ========== ========== ==========
-Item                                                  Planned    Frozen     Rebuilt
-===================================================== ========== ========== ==========
-Lane outline, um                                      n/a        1,170.24 x 1,170.24 x
+===================================================== ========== ========== ========== ==========
+Item                                                  Planned    Frozen     Rebuilt    Release
+                                                                            (1.0)      1.1
+===================================================== ========== ========== ========== ==========
+Lane outline, um                                      n/a        1,170.24 x 1,170.24 x as 1.0
                                                                  1,629.18   1,610.28
-Lane core                                             1.380 mm2  1.891 mm2  1.869 mm2
-Macros, 3 x 784.48 x 336.46 um + 596.48 x 118.78 um   0.863 mm2  0.863 mm2  0.863 mm2
-Free area, core less macros                           0.517 mm2  1.029 mm2  1.007 mm2
-Placed cells                                          0.27 mm2   0.522 mm2  0.537 mm2
-Utilization, cells over free area                     52%        50.8%      53.3%
-Sign-off's figure, cells and macros over core         82%        73%        74.9%
-===================================================== ========== ========== ==========
+Lane core                                             1.380 mm2  1.891 mm2  1.869 mm2  1.869 mm2
+Macros, 3 x 784.48 x 336.46 um + 596.48 x 118.78 um   0.863 mm2  0.863 mm2  0.863 mm2  0.863 mm2
+Free area, core less macros                           0.517 mm2  1.029 mm2  1.007 mm2  1.007 mm2
+Placed cells                                          0.27 mm2   0.522 mm2  0.537 mm2  0.466 mm2
+Utilization, cells over free area                     52%        50.8%      53.3%      46.2%
+Sign-off's figure, cells and macros over core         82%        73%        74.9%      71.1%
+===================================================== ========== ========== ========== ==========
 
 The outline is fixed at RTL freeze from the measured cell area A, as a core
 of 0.863 mm2 + A / 0.52. The frozen outline was sized from the cell area
@@ -686,6 +694,13 @@ the plan's basis (runs lane_route_4 and lane_route_6; lane_route_3 read
 buffers of the port budgets and the ECO's repeaters make the difference
 from 52%. The die keeps its width and its ratio
 of 1.5, so the south band grows from 313.74 to 351.54 um.
+
+Release 1.1 keeps the frozen outline. Its routed lane has 0.466 mm2 of
+standard cells, 46.2% on the plan's basis (run lane_route_9 of release
+build release_1_1_3): the clock trees of section 8.1 take 26,285 um2
+against 61,196, the shared tie cells of section 8.2 take 7,620 um2 against
+36,317, and the hold buffers 13,145 um2 against 17,244. The floorplan check
+of the final lane now fails above 52.0% on this basis.
 
 8. Power
 ========
@@ -736,6 +751,22 @@ Once the tree is built, each scan chain is ordered again leaf by leaf, so
 that neighbours in a chain share a leaf. This removed about 330 hold
 cells on scan paths. The SRAM clocks stay on their own buffers ahead of
 the register tree (section 3.3).
+
+With these trees the lane's register arrivals spread over about 1.0 ns
+at the slow corner: 4.14 to 5.12 ns in the flat run of the first 1.1
+build, and a clock skew of 0.98 ns in its lane sign-off run, against 0.50
+ns with the ``sg13g2_buf_16`` trees of release 1.0 (lane_signoff_4). The lane's port
+budgets count from the mean arrival at its registers, so the top must
+clock its flops at the lane hops with that mean and not with the latest
+register, which the Liberty view gives as the clock pin's
+max_clock_tree_path. The lane therefore writes its mean register insertion
+from the clock pin beside each view (``twc_lane_slow.clocks`` and
+``twc_lane_fast.clocks``, written by ``flow/lane/timing_view.tcl`` in the
+same session as the view), and the top's tree is balanced to it. On the
+first 1.1 build the mean lay 0.507 ns before the latest register at the
+slow corner and 0.172 ns at the fast one; balanced to the latest
+register, the top captured ``thru_ret_out*`` 0.869 ns after the lane's
+mean, outside its -0.8 ns early budget.
 
 8.2 Tie cells
 -------------
@@ -902,29 +933,37 @@ status and the run that gave each figure. The first three figures are
 printed by the top's testbench in its workload run.
 
 =============================== ================= ====================== ==========================
-Figure                          Limit             Measured               Run
+Figure                          Limit             Measured, release 1.1  Run
 =============================== ================= ====================== ==========================
 ``bench_cycles_per_line``       at most 625       625                    bench, RTL
 ``bench_latency_cycles``        at most 5,012     5,012                  bench, RTL
 ``bench_latency_spread_cycles`` 0                 0                      bench, RTL
 Lane logic cells                at most 39,000    15,726 at W = 5        sign-off size check,
-                                                                         lane_signoff_4
+                                                                         lane_signoff_7
 Top logic cells                 at most 27,000    1,963                  sign-off count,
-                                                                         top_signoff_5
-Lane utilization, plan basis    52%               53.3% routed           lane_route_6
-Lane setup WNS, sign-off        0 or better       +0.303 ns              lane_signoff_4
-Lane hold WNS, sign-off         0 or better       +0.050 ns              lane_signoff_4
-Top setup WNS, sign-off         0 or better       +2.386 ns              top_signoff_5
-Top hold WNS, sign-off          0 or better       +0.169 ns              top_signoff_5
-Flat setup / hold WNS           0 or better       +0.325 / +0.050 ns     flat_routed_5
-Lane static IR drop             2.0%              0.096%                 lane_signoff_4
-Top static IR drop              1.0%              0.140%                 top_signoff_5
+                                                                         top_signoff_9
+Lane utilization, plan basis    at most 52%       46.2% routed           lane_route_9
+                                                  (53.3% in 1.0)
+Lane power at the workload      at most 20.0 mW   18.03 mW (24.94 in     lane_signoff_7
+                                                  1.0)
+Lane clock network power        given             4.84 mW (11.53 in 1.0) lane_signoff_7
+Block power at the workload     given             80.53 mW (108.0 in     top_signoff_9
+                                                  1.0)
+Lane setup WNS, sign-off        0 or better       +0.175 ns              lane_signoff_7
+Lane hold WNS, sign-off         0 or better       +0.050 ns              lane_signoff_7
+Top setup WNS, sign-off         0 or better       +0.939 ns              top_signoff_9
+Top hold WNS, sign-off          0 or better       +0.142 ns              top_signoff_9
+Flat setup / hold WNS           0 or better       +0.198 / +0.050 ns     flat_routed_13
+Lane static IR drop             2.0%              0.084%                 lane_signoff_7
+Top static IR drop              1.0%              0.131%                 top_signoff_9
 =============================== ================= ====================== ==========================
 
 The cell limits are 1.5 times the locked planned sizes (section 4). The
 sign-off figures are those of the whole sign-off runs of each level in
-the release build, one clean ``make release`` at commit 0e03028 (run
-release_1), whose ``signoff run --release`` on both levels also passed; flat
+the release build of release 1.1, one clean ``make release`` at commit
+f7fb33d (run release_1_1_3), whose ``signoff run --release`` on both
+levels also passed; release 1.0's figures are those of run release_1 at
+commit 0e03028. Flat
 timing links the top with the four lane netlists and reads sign-off's
 parasitics of both levels. The runs are recorded in the project's run table. The faults found in
 the plan and their fixes are listed in the Hebei-TWC Design Review.
@@ -950,6 +989,16 @@ The weaknesses that stand at sign-off are listed below with their reason.
   tie cells (section 8.2).
 * The lane's Metal5 straps stand over the SRAMs only, and its logic rows
   reach the TopMetal1 stripes through stacked vias (section 8).
+* With the clock trees of release 1.1 the lane's registers spread over
+  about 1.0 ns at the slow corner (sign-off's clock skew 0.980 ns against
+  0.502 ns in 1.0), and its port registers lie within 0.502 ns of their
+  mean (0.241 ns in 1.0). Sign-off's clock check passes, and the top's
+  tree is balanced to the lane's mean (section 8.1).
+* The top's Liberty views carry the clock tree path that
+  ``write_timing_model`` gives, which is the point from which their arcs
+  count and not the delay to the top's registers: 1.829 ns for ``clk`` at
+  the slow corner, with the registers up to 5.202 ns behind the pin
+  (Hebei-TWC Integration Notes, section 7).
 * At W = 5 the stale ring slot of review case C1 with its flag still set
   cannot be reached from the ports, so the nearest reachable case is
   tested.

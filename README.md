@@ -9,104 +9,145 @@ returns a defect map and a per-line summary. Each tap is processed by one
 hardened lane (`twc_lane`, four SRAMs), placed four times under the top
 level (`twc_top`).
 
-The design is signed off as Release 1.0. One `make release` from a fresh
-clone of commit 0e03028 with an empty build folder (run `release_1`, 2 h
-2 min) rebuilt both levels to GDS, ended SIGNOFF PASS on each level in the
-recorded runs and in `signoff run --release`, passed every project check,
-and wrote the hand-off set. Every figure below comes from that run unless
-a row says otherwise. The RTL is frozen at commit c889140. The lane is
-1,170.24 x 1,610.28 um (1.884 mm2) and the die 2,420.16 x 3,630.24 um
-(8.786 mm2, ratio 1.5).
+The design is signed off as Release 1.1, the lane's first power and area
+recovery; the function and the RTL are those of Release 1.0. One
+`make release` from a fresh clone of commit f7fb33d with an empty build
+folder (run `release_1_1_3`, 2 h 0 min) rebuilt both levels to GDS, ended
+SIGNOFF PASS on each level in the recorded runs and in
+`signoff run --release`, passed every project check, and wrote the
+hand-off set. Every 1.1 figure below comes from that run unless a row says
+otherwise. Release 1.0 (commit 0e03028, run `release_1`) builds as it
+stands: `git checkout 0e03028 && make release RELEASE_RUN=NAME` on a fresh
+clone with an empty build folder. The RTL is frozen at commit c889140. The
+lane is 1,170.24 x 1,610.28 um (1.884 mm2) and the die 2,420.16 x
+3,630.24 um (8.786 mm2, ratio 1.5).
 
-![twc_top, routed: four lanes above the south band of port registers, stations and line timer](runs/release_1_top.png)
+![twc_top, routed: four lanes above the south band of port registers, stations and line timer](runs/release_1_1_top.png)
 
 ## Targets and results
 
-The table gives each target of the specification against what run
-`release_1` measured, from the sources of commit 0e03028. The run's
-records are in `runs/` (`runs/release_1.rst` names each step), and
-`runs/signoff.csv` holds the figures of its recorded sign-off runs.
+The table gives each target of the specification against what the two
+releases measured: Release 1.0 in run `release_1` from commit 0e03028,
+Release 1.1 in run `release_1_1_3` from commit f7fb33d. The runs' records
+are in `runs/` (`runs/release_1.rst` and `runs/release_1_1.rst` name each
+step), and `runs/signoff.csv` holds the figures of the latest recorded
+sign-off runs. The run names of each release's steps are given under the
+table.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.0 | Release 1.1 |
 |---|---|---|---|
-| Throughput | 625 cycles per line | 625 | bench `workload` in `lane_signoff_4` |
-| End-to-end latency, RTL | at most 5,012 cycles, same on every lane | 5,012 on every lane, spread 0 | bench `workload` in `top_signoff_5` |
-| End-to-end latency, final netlists | as above | 5,012 on every lane from four start states, spread 0, 625 cycles per line | `gate_final_5` on `lane_route_6` and `top_route_6` |
-| Lane size | about 13,000 logic cells, WINDOW nearest it | 15,726 at WINDOW 5 | `lane_signoff_4` |
-| Lane outline, goal | at most 1,884,500 um2 | 1,884,414 um2 (1,170.24 x 1,610.28 um) | `lane_signoff_4` |
-| Lane utilization, plan's basis | 52% | 53.3% routed (74.8% on sign-off's basis) | `lane_route_6` |
-| Die outline, goal | ratio 1.5, at most 8,786,000 um2 | 2,420.16 x 3,630.24 um, 1.5000, 8,785,762 um2 | `top_signoff_5`, `make top-check` |
-| Channels between lanes | at most 30 um | 29.76 and 26.46 um | `top_route_6` |
-| Lane routing | no overflow, no DRC | GR overflow 0; DR 0 after 6 passes in 13 min; sign-off DRC 0 | `lane_route_6`, `lane_signoff_4` |
-| Lane setup, sign-off | no negative slack | +0.303 ns (func, slow); +3.261 ns (shift, slow) | `lane_signoff_4` |
-| Lane hold, sign-off | no negative slack | +0.050 ns (func and shift, fast) | `lane_signoff_4` |
-| Lane antennas, electrical | none | none | `lane_signoff_4` |
-| Lane static IR drop | at most 2.0% | 0.096% (1.15 mV) at 24.9 mW, fed over its TopMetal1 pins | `lane_signoff_4` |
-| Lane mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; 27 of 30, 18 of 20 at the release, which runs no extra bench | `lane_signoff_4`, `lane_release_1` |
-| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (28 checks); at the release 29 | `lane_signoff_4`, `lane_release_1` |
-| Top setup, sign-off | no negative slack | +2.386 ns (func, slow); +16.351 ns (shift, slow) | `top_signoff_5` |
-| Top hold, sign-off | no negative slack | +0.169 ns (func and shift, fast) | `top_signoff_5` |
-| Top routing, DRC, LVS, antennas | pass | pass (0 router markers, 0 DRC) | `top_signoff_5` |
-| Top static IR drop | at most 1.0% | 0.140% (1.68 mV) at 108.0 mW, fed over its TopMetal2 pin shapes with ideal supplies | `top_signoff_5` |
-| Top mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | `top_signoff_5`, `top_release_1` |
-| Top size | about 9,000 logic cells (estimate) | 1,963 | `top_signoff_5` |
-| Top sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (29 checks); at the release 30 | `top_signoff_5`, `top_release_1` |
-| Flat timing, routed, sign-off parasitics, both modes, both corners | no negative slack | setup +0.325 ns (slow), hold +0.050 ns (fast); every lane pin group inside its budget in func mode; in shift mode the scan inputs read 8.875 ns against the functional 5.0 ns, which the script did not fail on (corrected in `flat_routed_9`, every group covered) | `flat_routed_5` |
-| Scan chains | per clock domain, balanced | lane 1,487 x 3 (`clk`), 75 (`ring_clk`); top 6,226, 6,228, 6,228 (`clk`), 363 (`ring_clk`) | `gate_final_5` |
-| Four-state after reset | no control output unknown | none in 5,000 samples (RTL of `twc_top`, Icarus) | `gate_final_5` |
-| Line and branch coverage | 90% each | lane 100%, 99.2%; top 100%, 99.4% | `lane_signoff_4`, `top_signoff_5`; in CI |
-| Whole rebuild | one clean `make signoff`, SIGNOFF PASS at every level, every project script passing | 1 h 34 min, every step passed | `release_1` |
+| Lane power at the workload, sign-off | at most 20.0 mW (goal of `signoff/twc_lane.toml`) | 24.94 mW | 18.03 mW |
+| Lane clock network power | given, against 11.5 mW | 11.53 mW | 4.84 mW |
+| Block power at the workload | given, against 108.0 mW | 108.0 mW | 80.53 mW |
+| Lane utilization, plan's basis | at most 52.0% | 53.3% (74.8% on sign-off's basis) | 46.2% (71.1%) |
+| Lane cell area, routed | none | 536,402 um2 | 465,586 um2 |
+| Throughput | 625 cycles per line | 625 | 625 |
+| End-to-end latency, RTL | at most 5,012 cycles, same on every lane | 5,012, spread 0 | 5,012, spread 0 |
+| End-to-end latency, final netlists | as above | 5,012 on every lane from four start states, spread 0, 625 cycles per line | same |
+| Lane size | about 13,000 logic cells, WINDOW nearest it | 15,726 at WINDOW 5 | 15,726 |
+| Lane outline, goal | at most 1,884,500 um2 | 1,884,414 um2 (1,170.24 x 1,610.28 um) | same |
+| Die outline, goal | ratio 1.5, at most 8,786,000 um2 | 2,420.16 x 3,630.24 um, 1.5000, 8,785,762 um2 | same |
+| Channels between lanes | at most 30 um | 29.76 and 26.46 um | same |
+| Lane routing | no overflow, no DRC | GR overflow 0; DR 0 after 6 passes; sign-off DRC 0 | GR overflow 0; DR 0 after 5 passes; sign-off DRC 0 |
+| Lane setup, sign-off | no negative slack | +0.303 ns (func, slow); +3.261 ns (shift, slow) | +0.175 ns; +2.998 ns |
+| Lane hold, sign-off | no negative slack | +0.050 ns (func and shift, fast) | +0.050 ns |
+| Lane antennas, electrical | none | none | none |
+| Lane static IR drop | at most 2.0% | 0.096% at 24.9 mW | 0.084% at 18.0 mW |
+| Lane clock, sign-off (slow) | sign-off's clock limits | mean arrival 2.119 ns, skew 0.502 ns, port registers 0.241 ns | 2.889 ns, 0.980 ns, 0.502 ns |
+| Lane mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; 27 of 30 at the release, which runs no extra bench | same |
+| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (28 checks); at the release 29 | SIGNOFF PASS (28 checks); at the release 29 |
+| Top setup, sign-off | no negative slack | +2.386 ns (func, slow); +16.351 ns (shift, slow) | +0.939 ns; +7.181 ns |
+| Top hold, sign-off | no negative slack | +0.169 ns (func and shift, fast) | +0.142 ns |
+| Top routing, DRC, LVS, antennas | pass | pass (0 router markers, 0 DRC) | pass (0, 0) |
+| Top static IR drop | at most 1.0% | 0.140% at 108.0 mW | 0.131% at 80.5 mW |
+| Top mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | 27 of 30, 15 of 20 |
+| Top size | about 9,000 logic cells (estimate) | 1,963 | 1,963 |
+| Top sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (29 checks); at the release 30 | SIGNOFF PASS (29 checks); at the release 30 |
+| Flat timing, routed, sign-off parasitics, both modes, both corners | no negative slack, every lane pin group inside its budget | setup +0.325 ns (slow), hold +0.050 ns (fast); in shift mode the scan inputs read 8.875 ns against the functional 5.0 ns, which the script then did not fail on | setup +0.198 ns, hold +0.050 ns; every group inside its own mode's budget, `thru_fwd_in*` 2.862 ns against 5.0 ns (4.585 in 1.0) |
+| Flat timing, typical corner | no negative slack | not run on the release build | func +2.492 / +0.105 ns, shift +7.885 / +0.105 ns |
+| `scan_en` timed in shift mode | at both levels and flat | held constant in both modes | timed; flat shift setup +2.638 ns, hold +0.523 ns (slow) |
+| Scan chains | per clock domain, balanced | lane 1,487 x 3 (`clk`), 75 (`ring_clk`); top 6,226, 6,228, 6,228, 363 | lane as 1.0; top 6,228, 6,227, 6,227, 363 |
+| Four-state after reset | no control output unknown | none in 5,000 samples | none in 5,000 samples |
+| Line and branch coverage | 90% each | lane 100%, 99.2%; top 100%, 99.4% | same |
+| Hand-off set and its bad-input checks | pass on the release build | hand-off passed; bad-input checks not run on it | both passed (`handoff_7`) |
+| Whole rebuild | one clean `make release`, every step passing | 2 h 2 min | 2 h 0 min |
 
-The lane's outline was computed for 52% on the plan's basis from the
-routed cell area of `lane_route_2`. Each rebuild since has added hold
-buffers for the port budgets and repeaters in its ECO rounds, so the
-routed lane reads 53.3%; the outline is frozen as a goal, and the
-floorplan check allows the difference.
+Runs of Release 1.0: `lane_route_6`, `lane_signoff_4`, `lane_release_1`,
+`top_route_6`, `top_signoff_5`, `top_release_1`, `flat_routed_5`,
+`gate_final_5`, `handoff_3`. Runs of Release 1.1: `lane_route_9`,
+`lane_signoff_7`, `lane_release_4`, `top_route_12`, `top_signoff_9`,
+`top_release_4`, `flat_routed_13`, `flat_typical_3`, `gate_final_8`,
+`handoff_7`, and the lane's cell classes in `runs/lane_classes_1_1.txt`.
 
-## Release 1.0
+The lane's power went from 24.94 to 18.03 mW, almost all of it in the
+clock network: the trees are built from `sg13g2_buf_8` trunks and
+`sg13g2_buf_4` leaves in clusters of 8 within 80 um, with no dummy loads
+(specification, section 8.1; run `lane_cts_2`). Tie cells are shared, one
+per 8 tied pins within 30 um (section 8.2: 1,050 in place of 5,004), and
+the scan chains are ordered again by clock leaf once the tree is built,
+which took the hold buffers after the tree from 1,026 to 695 on the
+placed lane. Routed, the lane's cells take 465,586 um2 against 536,402:
+clock buffers 26,285 against 61,196 um2, ties 7,620 against 36,317, hold
+buffers 13,145 against 17,244.
 
-Release 1.0 is built from commit 0e03028. Run `release_1` was one
-`make release RELEASE_RUN=release_1` on a fresh clone of that commit with
-`build/` a link to an empty folder, on a 15-core machine with 47 GB. Its
-total wall time was 7,321 s (2 h 2 min), every step passed, and
-`signoff/pending` was empty. The steps are listed below with their pinned
-threads (`runs/release_1.txt`).
+## Release 1.1
+
+Release 1.1 is built from commit f7fb33d. Run `release_1_1_3` was one
+`make release RELEASE_RUN=release_1_1_3` on a fresh clone of that commit
+with `build/` a link to an empty folder, on a 15-core machine with 47 GB.
+Its total wall time was 7,259 s (2 h 0 min), and every step passed. `tb/pending` holds
+the locked row `*` alone. The steps are listed below with their pinned
+threads (`runs/release_1_1_3.txt`).
 
 | Step | Threads | Wall | Result |
 |---|---|---|---|
-| lane build | 12 | 2,507 s | `lane_route_6`, GDS and views |
-| lane sign-off, `--record` | 4 | 1,708 s | `lane_signoff_4`, SIGNOFF PASS |
-| top build | 8 | 462 s | `top_route_6`, GDS and views |
-| top sign-off, `--record` | 4 | 1,183 s | `top_signoff_5`, SIGNOFF PASS |
-| netlist runs | 4 | 766 s | `gate_final_5`, pass |
-| floorplan checks, lane and top | 1 | 7 s, 1 s | pass |
-| flat timing | 4 | 265 s | `flat_routed_5`, pass |
-| `make handoff` | 2 | 71 s | `handoff_3`, 23 files with `MANIFEST.csv` |
-| lane `signoff run --release` | 4 | 773 s | `lane_release_1`, SIGNOFF PASS |
-| top `signoff run --release` | 4 | 1,581 s | `top_release_1`, SIGNOFF PASS |
+| lane-build | 12 | 2,309 s | `lane_route_9`, GDS and views |
+| lane-utilization | 1 | 14 s | 46.2% on the plan's basis |
+| top-build | 8 | 661 s | `top_route_12`, GDS and views |
+| lane-signoff | 4 | 1,937 s | `lane_signoff_7`, SIGNOFF PASS |
+| top-check | 1 | 2 s | floorplan and scan targets |
+| gate-signoff-final | 4 | 852 s | `gate_final_8`, pass |
+| top-signoff | 4 | 1,270 s | `top_signoff_9`, SIGNOFF PASS |
+| flat-timing | 4 | 278 s | `flat_routed_13`, pass |
+| handoff | 2 | 82 s | `handoff_7`, 23 files and manifest |
+| handoff-check-bad | 2 | 33 s | every bad input failed as expected |
+| lane-release | 4 | 698 s | `lane_release_4`, SIGNOFF PASS |
+| lane-classes | 1 | 6 s | `runs/lane_classes_1_1.txt` |
+| flat-typical | 2 | 152 s | `flat_typical_3`, pass |
+| top-release | 4 | 1,347 s | `top_release_4`, SIGNOFF PASS |
+
+Two earlier builds of 1.1 failed and were fixed before it
+(`runs/release_1_1.rst`, section 1): `release_1_1` at f24b71a (a lane
+setup miss of 0.006 ns after the ECO rounds, the `test_mode` net
+unbuffered at the top, the scan record of the lane, the top's tree
+balanced to the lane's latest register, and the hand-off's budget table
+without modes) and `release_1_1_2` at 9eaacb2 (the hand-off's view check,
+which took the views' clock tree path for the tree's delay). The lane,
+top and flat figures of `release_1_1_2` equal those of `release_1_1_3`.
 
 The lock check reads N/A in a clean clone, which has no locked copy beside
 it; `signoff lock` in the working checkout passed. At a release of over
 10,000 cells sign-off leaves out the kit's extra DRC rules; the lane's
-recorded run ran them and passed. The flat timing reports of this run
-print "sources at commit 0.0", because the script read the hash as a
-number; the script was fixed in the next commit. The commits after
-0e03028 change only that label, the records in `runs/` and the documents,
-so the design and its build are those of the release.
+recorded run ran them and passed.
+
+## Release 1.0
+
+Release 1.0 is built from commit 0e03028 (run `release_1`, 7,321 s, every
+step passed; `runs/release_1.rst`). Its commit builds as it stands.
 
 ## Deliverables
 
 The hand-off set and the documents that go with it are listed below with
-the run behind each. All come from commit 0e03028.
+the run behind each. All come from commit f7fb33d (Release 1.1).
 
 | Deliverable | Where | Run |
 |---|---|---|
-| Lane and top GDS, abstract LEFs, Liberty at three corners, netlists, SPEF per corner, SDC per mode, manifest | `make handoff` into `build/handoff/`; manifest kept as `runs/handoff_3_manifest.csv` | `handoff_3` on `lane_route_6` and `top_route_6` |
-| Per-lane port budgets, derived from the bus plan | `signoff/twc_lane.toml`, `constraints/twc_lane.common.sdc`, and `twc_lane_port_budgets.csv` in the hand-off set | bus plan, section 5, from `flat_routed_3`; checked by `flat_routed_5` |
-| Flat timing with extracted parasitics across top and lanes | `make flat-timing`, `runs/flat_routed_5.txt` | `flat_routed_5` |
-| Bus plan: each bus's route, layers, stations, repeaters and slack | `doc/bus_plan.rst` | survey from `flat_routed_3`, slack from `flat_routed_5` |
-| Edge-to-edge latency on every lane | `make gate-signoff`, `runs/gate_final_5.txt` | `gate_final_5` |
-| Integration notes | `doc/integration.rst` | figures of `release_1` |
+| Lane and top GDS, abstract LEFs, Liberty at three corners, netlists, SPEF per corner, SDC per mode, lane port budgets as CSV, manifest | `make handoff` into `build/handoff/`; manifest kept as `runs/handoff_7_manifest.csv` | `handoff_7` on `lane_route_9` and `top_route_12` |
+| Per-lane port budgets, derived from the bus plan, with a budget per mode for the scan pins and `scan_en` | `signoff/twc_lane.toml`, `constraints/twc_lane.common.sdc`, and `twc_lane_port_budgets.csv` in the hand-off set | bus plan, section 5; checked by `flat_routed_13` |
+| Flat timing with extracted parasitics across top and lanes, slow and fast, and typical | `make flat-timing`, `make flat-timing-typical`; `runs/flat_routed_13.txt`, `runs/flat_typical_3.txt` | `flat_routed_13`, `flat_typical_3` |
+| Bus plan: each bus's route, layers, stations, repeaters and slack | `doc/bus_plan.rst` | survey from `flat_routed_3`, slack from `flat_routed_13` |
+| Edge-to-edge latency on every lane | `make gate-signoff`, `runs/gate_final_8.txt` | `gate_final_8` |
+| Integration notes | `doc/integration.rst` | figures of `release_1_1_3` |
 
 ## Using it
 
@@ -131,7 +172,9 @@ its early sign-off run. Other targets:
 | `make flat-timing` | flat timing of the top with four lane netlists and their SPEFs |
 | `make gate-signoff` | scan shift, four-state and netlist latency runs with their bad-input checks |
 | `make signoff` | every level rebuilt to GDS, `signoff run --record` on both, and the project's own checks, in four timed phases with pinned threads; `build/signoff_summary.txt` gives each step's result and wall time |
-| `make release RELEASE_RUN=NAME` | `make signoff`, then `make handoff` on that build, then `signoff run --release` on both levels into `build/release/`; the summary gains those steps and the release's total wall time |
+| `make release RELEASE_RUN=NAME` | `make signoff`, then `make handoff` and its bad-input checks on that build, then `signoff run --release` on both levels into `build/release/`, the lane's cell classes and flat timing at the typical corner; every step runs even after one fails, and the summary gains those steps and the release's total wall time |
+| `make lane-classes` | the lane's cells by class (clock buffers, ties, hold buffers, repeaters, diodes and so on) after the tree, after detailed routing and at the end, in `build/twc_lane/classes/table.txt` |
+| `make flat-timing-typical` | flat timing at the typical corner on sign-off's typical parasitics |
 | `make handoff HANDOFF_RUN=NAME` | the hand-off set of both levels in `build/handoff/` from their final databases: GDS, abstract LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, standalone SDC for `func` and `shift`, the lane's port budgets as CSV, and `MANIFEST.csv` with the run, source commit and SHA-256 of every file; it builds no level itself |
 | `make top-place` | the top through placement, `build/twc_top/placed.odb` |
 | `make lane-check`, `make top-check` | the floorplan and scan targets |
@@ -145,13 +188,18 @@ the content of its inputs changes.
 Closed: the specification, interface manual, design review and bus plan
 (in `doc/`) and the integration notes (`doc/integration.rst`); the
 reference model and its cases; the frozen RTL of both levels at WINDOW 5;
-the testbench with reset sweeps over every cycle of a settings and a
-status transfer, and a lane port bench; constraints by mode; the lane port
-budgets; both levels from synthesis to GDS with the lane's two scripted ECO
-rounds; sign-off of both levels, recorded and at the release; flat timing,
-scan shift through every chain, the four-state run and the netlist
-latency; the hand-off set; Release 1.0 (`release_1`, commit 0e03028); CI
-with coverage. `signoff/pending` is empty and there are no 'tool:' rows.
+the testbench, locked with its cases; constraints by mode, with `scan_en`
+timed in shift mode at both levels and in flat timing; the lane port
+budgets with a budget per mode for the scan pins; both levels from
+synthesis to GDS with the lane's three scripted ECO rounds; sign-off of
+both levels, recorded and at the release; flat timing at the slow, fast
+and typical corners, scan shift through every chain, the four-state run
+and the netlist latency; the hand-off set with its bad-input checks;
+Release 1.0 (`release_1`, commit 0e03028) and Release 1.1
+(`release_1_1_3`, commit f7fb33d), whose lane meets its 20.0 mW power goal
+(18.03 mW) and the 52.0% utilization (46.2%); CI with coverage.
+`tb/pending` holds the locked row `*` alone, and there are no 'tool:'
+rows.
 
 Open, none of them a sign-off miss. Each is listed with its figure in the
 integration notes (section 12) or the specification (section 12.1).
@@ -162,26 +210,21 @@ integration notes (section 12) or the specification (section 12.1).
 - The lane's IR-drop figure feeds it over its whole TopMetal1 stripes,
   and the top's over its TopMetal2 pins, each with ideal supplies; no run
   combines the two drops. Metal5 straps stand over the SRAMs only.
-- The release held `scan_en` constant in both sign-off modes, and the
-  lane's flow report read -0.657 ns for it. It is now timed in shift mode
-  at both levels and in flat timing (`flat_routed_9`, +4.876 ns), and the
-  tester must change it between 1.0 and 4.0 ns after a `scan_clk` edge.
-  The release's GDS is unchanged.
-- The late budget of `thru_fwd_in*` covers its flat figure with 0.415 ns
-  (4.585 against 5.0 ns), not the bus plan's 1.0 ns margin.
-- The lane reads 53.3% on the plan's basis against the 52% its outline was
-  computed for.
+- The lane's registers spread over about 1.0 ns at the slow corner with
+  the trees of 1.1 (sign-off's clock skew 0.980 ns, port registers within
+  0.502 ns of their mean, against 0.502 and 0.241 ns in 1.0); the clock
+  check passes, and the top's tree is balanced to the lane's mean.
+- The top's Liberty views carry `write_timing_model`'s clock tree path,
+  the point from which their arcs count (1.829 ns for `clk` at slow), not
+  the delay to the top's registers (up to 5.202 ns); the integration
+  notes give the arrivals. The hand-off's view check no longer holds that
+  path to the corners' order (`runs/release_1_1.rst`, section 1).
 - Mutant survivors: lane 2 of 30 (3 at a release), top 3 of 30, each with
   its reason in `tests/README.rst`.
 - Carried weaknesses: after a main reset the reloaded settings are
   compared in output lines only after the last point of the reset sweep;
   the stale ring slot of review case C1 cannot be reached from the ports
-  at WINDOW 5; the lane carries 4,624 tie cells because every flop of the
-  kit has a reset pin.
-- Not run on the release build: the hand-off's bad-input checks
-  (`make handoff-check-bad`, run on `handoff_2`), the bus survey (taken on
-  `flat_routed_3`; the top's floorplan and bus routes have not changed)
-  and flat timing at the typical corner.
-- `flow/handoff/check_top_abstract.tcl` and `flow/lane/check_abstract.tcl`
-  share about fifty lines that could be one procedure; they were left as
-  the release ran them.
+  at WINDOW 5; every flop of the kit has a reset pin, so 5,004 pins are
+  tied, now through 1,050 shared tie cells.
+- No clock gate was added to the RTL in 1.1, and the bus survey was not
+  taken again (the top's floorplan and bus routes did not change).
