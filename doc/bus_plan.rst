@@ -452,8 +452,7 @@ top captures them late (section 4.4), and only need the margin.
 
 ``scan_in*`` and ``scan_out*`` have one entry for each mode in the
 sign-off configuration, and the worse of the two chains' figures sets the
-entry for all four bits. The lane's SDC gives every scan pin half its
-clock's period.
+entry for all four bits.
 
 The statement above that every group lies inside its budget in
 flat_routed_4 and flat_routed_5 is not true of shift mode. Both runs held

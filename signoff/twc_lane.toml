@@ -93,9 +93,10 @@ reason = "held words, loaded on the far side only after the synchronized toggle 
 # Port budgets
 # ---------------------------------------------------------------------------
 # Main clock pins give 5.0 ns of the 10 ns to the outside and ring pins
-# 24 ns of the 40 ns. Scan pins give half of their clock's period, so the
-# main clock's 5.0 ns is the binding figure. The early figures come from
-# the flat timing of the routed top (bus plan, section 5).
+# 24 ns of the 40 ns. In shift mode scan_in and scan_en get 10.0 ns of the
+# 40 ns shift period and scan_out 5.0 ns, the figures that flat timing of
+# the routed top covers with margin. The early figures come from the same
+# runs (bus plan, section 5.2).
 
 [[timing.port]]
 name     = "in_*"
