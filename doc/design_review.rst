@@ -123,7 +123,52 @@ C6  Below the full line rate an apply carried by minor    The comparator takes a
                                                           apply.
 === ============================================ ======== ============================================ ========================
 
-3. Status
+3. Spare cells and the metal-only change
+========================================
+
+Releases 1.2 and 1.2.1 change the implementation, not the plan's
+architecture: release 1.2 adds spare cells and moves the signature store's
+enable path, and release 1.2.1 changes the defect-map magnitude by a
+metal-only change on the routed 1.2 lane. Their work plan was reviewed in
+the same way against the requirements and the repository at release 1.1.
+The faults found are listed below with their fixes.
+
+=== ============================================ ======== ============================================ ========================
+ID  Failing case                                 Severity Fix                                          Covered by
+=== ============================================ ======== ============================================ ========================
+E1  The plan named the layers that change in the serious  ``layers`` names TopVia1 and TopMetal1, the  1.2.1 lane sign-off,
+    ``[frozen]`` table, but the sign-off                  layers that must not change. The table keeps ``frozen`` and goals
+    command's ``layers`` lists layers that must           base layers, placement, pins, pin order and
+    stay unchanged. Naming Metal1 to Metal5               outline, with goals of no cell added,
+    fails every rerouted net and leaves the               removed, moved or resized. The ECO stage
+    TopMetal1 grid uncompared. The lane's own             runs no repair that adds cells, and the
+    timing and antenna repair stages add hold             spare mix holds diodes and delay cells.
+    buffers and diodes, which a metal-only
+    change cannot.
+E2  With 1.2's top database as both the final    serious  A 1.2.1 top step keeps 1.2's top database    1.2.1 top sign-off
+    layout and the ``[frozen]`` start, the check          and merges the 1.2.1 lane GDS. The start is
+    stops on the final layout itself. Rebuilt by          1.2's top DEF, with every physical item
+    make on the 1.2.1 lane views, the top's               kept.
+    stage stamps change from synthesis on and
+    the top is placed and routed anew.
+E3  The locked bench reads ``tests/cases``       serious  The patch points the patched bench at cases  1.2.1 bench, seen to
+    relative to where it runs, and the netlist            regenerated from the patched model in the    fail on 1.2's netlist
+    runs compile ``tb`` from the project root,            build folder. Both 1.2.1 configurations run  and to pass on 1.2.1's
+    so 1.2.1's runs read 1.2's expected results.          from the project root with the lock check
+    A patched copy beside the lock breaks the             passing, and the netlist runs take bench and
+    lock check.                                           cases as variables.
+E4  A two-sided bound of 0.1 ns on the signature medium   A one-sided bound (extracted slack at least  lane RC comparison
+    enable path measures the flow's RC bias               the global-route estimate less 0.1 ns) and a between global and
+    (median extracted less estimated slack +0.12          positive margin after detailed routing,      detailed route
+    to +0.23 ns), and a copied register is                before any repair round. A copied register
+    merged back by synthesis unless kept.                 is kept apart in synthesis.
+E5  The 1.2 build followed by the 1.2.1 chain    medium   The ECO stage and both 1.2.1 sign-offs are   release record, step
+    takes about 4.5 h in one piece, with no room          rehearsed on a kept 1.2 build first, and the times
+    for a failed step.                                    clean run starts at the beginning of a
+                                                          working window.
+=== ============================================ ======== ============================================ ========================
+
+4. Status
 =========
 
 The covering tests are the runs of the top-level testbench, which pass on
