@@ -2,7 +2,7 @@
 # handoff.mk    Hand-off views of both levels from their final databases
 # ===========================================================================
 
-HANDOFF_DIR     := build/handoff
+HANDOFF_DIR     ?= build/handoff
 HANDOFF_WORK    := $(HANDOFF_DIR)/work
 HANDOFF_THREADS ?= 2
 HANDOFF_STAGE   := flow/common/run_stage.sh
@@ -12,8 +12,10 @@ HANDOFF_STAGE   := flow/common/run_stage.sh
 # the sub-targets that do not need routing, with placement estimates.
 HANDOFF_LANE_STAGE ?= final
 HANDOFF_TOP_STAGE  ?= final
-HANDOFF_LANE_DB    := build/twc_lane/$(HANDOFF_LANE_STAGE).odb
-HANDOFF_TOP_DB     := build/twc_top/$(HANDOFF_TOP_STAGE).odb
+HANDOFF_LANE_BUILD ?= build/twc_lane
+HANDOFF_TOP_BUILD  ?= build/twc_top
+HANDOFF_LANE_DB    := $(HANDOFF_LANE_BUILD)/$(HANDOFF_LANE_STAGE).odb
+HANDOFF_TOP_DB     := $(HANDOFF_TOP_BUILD)/$(HANDOFF_TOP_STAGE).odb
 HANDOFF_TOP_ROUTED := $(if $(filter final,$(HANDOFF_TOP_STAGE)),1,0)
 
 # The manifest names the run that built each level, as recorded in runs/.
@@ -34,19 +36,19 @@ HANDOFF_ENV = PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(HANDOFF_THREADS) HANDOFF_
 # Each entry is FILE=SOURCE: a file of the build that is copied, or the
 # script that writes the file here.
 
-HANDOFF_LANE_VIEWS := twc_lane/twc_lane.lef=build/twc_lane/twc_lane.lef \
-                      twc_lane/twc_lane_slow.lib=build/twc_lane/twc_lane_slow.lib \
-                      twc_lane/twc_lane_typ.lib=build/twc_lane/twc_lane_typ.lib \
-                      twc_lane/twc_lane_fast.lib=build/twc_lane/twc_lane_fast.lib
-HANDOFF_LANE_COPIES := twc_lane/twc_lane.gds=build/twc_lane/final.gds \
-                       twc_lane/twc_lane.v=build/twc_lane/final.v
+HANDOFF_LANE_VIEWS := twc_lane/twc_lane.lef=$(HANDOFF_LANE_BUILD)/twc_lane.lef \
+                      twc_lane/twc_lane_slow.lib=$(HANDOFF_LANE_BUILD)/twc_lane_slow.lib \
+                      twc_lane/twc_lane_typ.lib=$(HANDOFF_LANE_BUILD)/twc_lane_typ.lib \
+                      twc_lane/twc_lane_fast.lib=$(HANDOFF_LANE_BUILD)/twc_lane_fast.lib
+HANDOFF_LANE_COPIES := twc_lane/twc_lane.gds=$(HANDOFF_LANE_BUILD)/final.gds \
+                       twc_lane/twc_lane.v=$(HANDOFF_LANE_BUILD)/final.v
 HANDOFF_LANE_WRITTEN := $(foreach corner,slow typ fast,twc_lane/twc_lane_$(corner).spef=flow/handoff/level_parasitics.tcl) \
                         twc_lane/twc_lane.func.sdc=flow/handoff/mode_sdc.tcl \
                         twc_lane/twc_lane.shift.sdc=flow/handoff/mode_sdc.tcl \
                         twc_lane/twc_lane_port_budgets.csv=flow/handoff/port_budgets.py
 
-HANDOFF_TOP_COPIES := twc_top/twc_top.gds=build/twc_top/final.gds \
-                      twc_top/twc_top.v=build/twc_top/final.v
+HANDOFF_TOP_COPIES := twc_top/twc_top.gds=$(HANDOFF_TOP_BUILD)/final.gds \
+                      twc_top/twc_top.v=$(HANDOFF_TOP_BUILD)/final.v
 HANDOFF_TOP_WRITTEN := twc_top/twc_top.lef=flow/handoff/top_abstract.tcl \
                        $(foreach corner,slow typ fast,twc_top/twc_top_$(corner).lib=flow/handoff/top_timing_view.tcl) \
                        $(foreach corner,slow typ fast,twc_top/twc_top_$(corner).spef=flow/handoff/level_parasitics.tcl) \
@@ -204,7 +206,7 @@ handoff-manifest-check-bad:
 	echo "module twc_lane (); endmodule" > $(HANDOFF_WORK)/bad_manifest/twc_lane/twc_lane.v
 	if $(PYTHON) flow/handoff/manifest.py $(HANDOFF_WORK)/bad_manifest $(HANDOFF_WORK)/bad_manifest/MANIFEST.csv \
 	        bad bad $(HANDOFF_LANE_DB) $(HANDOFF_TOP_DB) \
-	        twc_lane/twc_lane.v=build/twc_lane/final.v twc_lane/twc_lane.gds=build/twc_lane/final.gds \
+	        twc_lane/twc_lane.v=$(HANDOFF_LANE_BUILD)/final.v twc_lane/twc_lane.gds=$(HANDOFF_LANE_BUILD)/final.gds \
 	        > $(HANDOFF_WORK)/logs/manifest_bad.log 2>&1; then \
 	    cat $(HANDOFF_WORK)/logs/manifest_bad.log; echo "the manifest passed a missing file"; exit 1; \
 	fi
@@ -234,8 +236,8 @@ handoff-sdc-check-bad: handoff-top
 # nominal extraction under both corner names.
 handoff-spef-check-bad:
 	mkdir -p $(HANDOFF_WORK)/logs
-	if $(PYTHON) flow/handoff/check_spef.py build/twc_top/final_slow.spef build/twc_top/final_slow.spef \
-	        build/twc_top/final_fast.spef > $(HANDOFF_WORK)/logs/check_spef_bad.log 2>&1; then \
+	if $(PYTHON) flow/handoff/check_spef.py $(HANDOFF_TOP_BUILD)/final_slow.spef $(HANDOFF_TOP_BUILD)/final_slow.spef \
+	        $(HANDOFF_TOP_BUILD)/final_fast.spef > $(HANDOFF_WORK)/logs/check_spef_bad.log 2>&1; then \
 	    cat $(HANDOFF_WORK)/logs/check_spef_bad.log; echo "check_spef passed unscaled files"; exit 1; \
 	fi
 	cat $(HANDOFF_WORK)/logs/check_spef_bad.log
