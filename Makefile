@@ -12,7 +12,7 @@ export PROJECT_ROOT NUM_CORES
 
 .PHONY: ci ci-function ci-flow signoff lane-build lane-signoff lane-utilization lane-classes top-build top-signoff gate-signoff-final lane-synth lane-floorplan lane-place lane-cts lane-global-route lane-views lane-views-check-bad lane-early \
         lane-check lane-size lane-check-bad lane-ci lane-clean \
-        lane-detail-route lane-eco lane-antennas lane-final lane-gds FORCE
+        lane-detail-route lane-rc-compare lane-rc-compare-bad lane-eco lane-antennas lane-final lane-gds FORCE
 
 # A recipe that fails leaves no half-written target behind.
 .DELETE_ON_ERROR:
@@ -340,6 +340,46 @@ $(eval $(call eco_round,eco2,antennas,13_antennas,eco2,14_eco,antennas2,antennas
 $(eval $(call eco_round,eco3,antennas2,15_antennas,eco3,16_eco,antennas3,antennas3,17_antennas))
 
 lane-antennas: $(LANE_BUILD)/13_antennas.odb $(LANE_BUILD)/15_antennas.odb $(LANE_BUILD)/17_antennas.odb
+
+# ---------------------------------------------------------------------------
+# Lane RC comparison
+# ---------------------------------------------------------------------------
+# The global-route estimate of 9_global_route against the extraction of
+# 10_detail_route, before any repair round. The worst path to each of the
+# signature store's enable and read pins must keep an extracted slack of
+# at least its estimate less LANE_RC_DROP_MAX and at least
+# LANE_RC_SLACK_MIN. The extracted session names the worst pairs, and the
+# estimate reports the same ones. LANE_RC_BUILD=build/NAME compares another
+# build folder that holds both databases.
+
+LANE_RC_BUILD     ?= $(LANE_BUILD)
+LANE_RC_OUT       := $(LANE_RC_BUILD)/rc_compare
+LANE_RC_ENDPOINTS := u_memory.u_signature.u_macro/A_MEN u_memory.u_signature.u_macro/A_REN
+LANE_RC_DROP_MAX  ?= 0.1
+LANE_RC_SLACK_MIN ?= 0.5
+LANE_RC_TABLE      = $(PYTHON) flow/lane/rc_compare.py $(LANE_RC_OUT)/estimate $(LANE_RC_OUT)/extracted
+
+lane-rc-compare: $(LANE_RC_BUILD)/9_global_route.odb $(LANE_RC_BUILD)/10_detail_route.odb
+	rm -rf $(LANE_RC_OUT)
+	LANE_SPEF_PREFIX=$(LANE_RC_OUT)/10_detail_route \
+	    $(LANE_STAGE) $(LANE_RC_BUILD) rc_extract flow/lane/extract.tcl $(LANE_RC_BUILD)/10_detail_route.odb
+	RC_SOURCE=extracted RC_OUT=$(LANE_RC_OUT)/extracted RC_ENDPOINTS="$(LANE_RC_ENDPOINTS)" \
+	    LANE_SPEF_PREFIX=$(LANE_RC_OUT)/10_detail_route \
+	    $(LANE_STAGE) $(LANE_RC_BUILD) rc_extracted flow/lane/rc_compare.tcl $(LANE_RC_BUILD)/10_detail_route.odb
+	RC_SOURCE=global_route RC_OUT=$(LANE_RC_OUT)/estimate RC_ENDPOINTS="$(LANE_RC_ENDPOINTS)" \
+	    RC_PATHS=$(LANE_RC_OUT)/extracted/pairs.txt \
+	    $(LANE_STAGE) $(LANE_RC_BUILD) rc_estimate flow/lane/rc_compare.tcl
+	$(LANE_RC_TABLE) --drop-max $(LANE_RC_DROP_MAX) --slack-min $(LANE_RC_SLACK_MIN) \
+	    > $(LANE_RC_OUT)/rc_compare.txt; status=$$?; cat $(LANE_RC_OUT)/rc_compare.txt; exit $$status
+
+# The check must fail on the same figures against a bound that no routed
+# lane meets.
+lane-rc-compare-bad:
+	if $(LANE_RC_TABLE) --drop-max $(LANE_RC_DROP_MAX) --slack-min 10.0 > $(LANE_RC_OUT)/rc_compare_bad.txt; then \
+	    cat $(LANE_RC_OUT)/rc_compare_bad.txt; echo "lane-rc-compare-bad: a slack under 10 ns passed"; exit 1; \
+	fi
+	grep "^TARGETS FAIL" $(LANE_RC_OUT)/rc_compare_bad.txt
+	@echo "lane-rc-compare-bad: the raised bound failed as expected"
 
 # ---------------------------------------------------------------------------
 # Lane hand-off files

@@ -4,9 +4,14 @@
 # ===========================================================================
 """Compare two rc_compare.tcl output folders, the estimate first.
 
-Usage: rc_compare.py ESTIMATE_DIR EXTRACTED_DIR > table.txt
+Usage: rc_compare.py ESTIMATE_DIR EXTRACTED_DIR [--drop-max NS] [--slack-min NS] > table.txt
+
+With the bounds, every target endpoint must be in both folders, its
+extracted slack at least its estimate less --drop-max and at least
+--slack-min; the exit status is 1 otherwise.
 """
 
+import argparse
 import re
 import statistics
 import sys
@@ -92,10 +97,63 @@ def read_paths(folder):
     return paths
 
 
+def read_targets(folder):
+    targets = {}
+    path = folder / "targets.txt"
+    if not path.exists():
+        fail(f"missing {path}")
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != 3:
+            fail(f"{path}:{number}: unparsed line")
+        targets[fields[0]] = (fields[1], float(fields[2]))
+    return targets
+
+
+def check_targets(estimate_dir, extracted_dir, drop_max, slack_min):
+    estimated = read_targets(estimate_dir)
+    extracted = read_targets(extracted_dir)
+    if not estimated and not extracted:
+        fail("no target endpoint in either folder")
+    print("Target endpoints, worst path at the slow corner (ns)")
+    print(f"bounds: extracted at least the estimate less {drop_max:.3f}, and at least {slack_min:+.3f}")
+    print(f"{'endpoint':40s} {'startpoint':40s} {'estimate':>9s} {'extracted':>9s} {'change':>8s}  result")
+    failures = 0
+    for name in sorted(set(estimated) | set(extracted)):
+        if name not in estimated or name not in extracted:
+            print(f"{name:40s} missing from the {'estimate' if name not in estimated else 'extraction'}  FAIL")
+            failures += 1
+            continue
+        start, estimate = estimated[name]
+        _, slack = extracted[name]
+        misses = []
+        if slack < estimate - drop_max - 1e-4:
+            misses.append(f"{slack - estimate:+.3f} below the estimate")
+        if slack < slack_min - 1e-4:
+            misses.append(f"under {slack_min:+.3f}")
+        result = "FAIL " + ", ".join(misses) if misses else "PASS"
+        failures += bool(misses)
+        print(f"{name[-40:]:40s} {start[-40:]:40s} {estimate:+9.3f} {slack:+9.3f} {slack - estimate:+8.3f}  {result}")
+    print(f"TARGETS {'FAIL' if failures else 'PASS'}: {failures} of {len(set(estimated) | set(extracted))} endpoints miss")
+    print()
+    return failures == 0
+
+
 def main():
-    if len(sys.argv) != 3:
-        fail("usage: rc_compare.py ESTIMATE_DIR EXTRACTED_DIR")
-    estimate_dir, extracted_dir = Path(sys.argv[1]), Path(sys.argv[2])
+    parser = argparse.ArgumentParser(description="Estimated against extracted wires and paths")
+    parser.add_argument("estimate_dir", type=Path)
+    parser.add_argument("extracted_dir", type=Path)
+    parser.add_argument("--drop-max", type=float)
+    parser.add_argument("--slack-min", type=float)
+    arguments = parser.parse_args()
+    estimate_dir, extracted_dir = arguments.estimate_dir, arguments.extracted_dir
+
+    # Targets
+    passed = True
+    if arguments.drop_max is not None or arguments.slack_min is not None:
+        if arguments.drop_max is None or arguments.slack_min is None:
+            fail("give both --drop-max and --slack-min")
+        passed = check_targets(estimate_dir, extracted_dir, arguments.drop_max, arguments.slack_min)
 
     # Endpoint slack
     estimated = read_endpoints(estimate_dir)
@@ -174,6 +232,9 @@ def main():
                 rows.append((change, stage["pin"], stage["cell"], net, wire_estimate, wire))
                 print(f"    {stage['pin'][:60]:60s} {stage['cell']:22s} {other['delay']:6.3f} / {stage['delay']:6.3f}"
                       f"  slew {other['slew']:5.3f} / {stage['slew']:5.3f}  wire {wire_estimate:6.1f} / {wire:6.1f} fF")
+
+    if not passed:
+        sys.exit(1)
 
 
 if __name__ == "__main__":

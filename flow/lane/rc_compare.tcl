@@ -6,7 +6,8 @@
 # RC_SOURCE=global_route routes 9_global_route again and estimates from
 # the global routes, as the global-route stage does. RC_PATHS names a file
 # of startpoint and endpoint pairs to report; without it the worst paths of
-# this session are reported and listed there.
+# this session are reported and listed there. RC_ENDPOINTS names pins whose
+# worst path is written to targets.txt, and a missing pin stops the run.
 
 source [file join $::env(PROJECT_ROOT) flow/lane/lane.tcl]
 source [file join $::env(PROJECT_ROOT) flow/lane/parasitics.tcl]
@@ -91,3 +92,26 @@ foreach line [split [read $pairs] "\n"] {
         -fields {net cap slew} -digits 3 -format full >> $report
 }
 close $pairs
+
+# ---------------------------------------------------------------------------
+# Target endpoints
+# ---------------------------------------------------------------------------
+
+set file [open [file join $out_dir targets.txt] w]
+set report [file join $out_dir targets.rpt]
+close [open $report w]
+foreach name [expr {[info exists ::env(RC_ENDPOINTS)] ? $::env(RC_ENDPOINTS) : {}}] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        error "target endpoint $name not found"
+    }
+    set path_end [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0]
+    if {$path_end eq ""} {
+        error "no timed path to $name"
+    }
+    puts $file [format "%s\t%s\t%.4f" $name [get_full_name [get_property $path_end startpoint]] \
+        [get_property $path_end slack]]
+    report_checks -path_delay max -corner slow -to $pin -fields {net cap slew fanout} -digits 3 \
+        -format full_clock_expanded >> $report
+}
+close $file
