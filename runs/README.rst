@@ -99,6 +99,7 @@ lane_release_4  twc_lane  f7fb33d release check  +0.175   0       +0.050   0    
 top_release_4   twc_top   f7fb33d release check  +0.939   0       +0.142   0         0     SIGNOFF PASS, --release
 flat_typical_3  both      f7fb33d flat timing    +2.492   n/a     +0.105   n/a       n/a   typical corner
 release_1_1_3   both      f7fb33d make release   +0.175   0       +0.050   0         0     2 h 0 min, all steps pass
+lane_route_10   twc_lane  1caa4ae global route   -0.064   -0.064  +0.047   0         n/a   1,326,957 design; SRAM clock lead
 =============== ========= ======= ============== ======== ======= ======== ========= ===== =================================
 
 Each run has a record of its own in this folder, titled with the run's
