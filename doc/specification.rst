@@ -702,6 +702,29 @@ against 61,196, the shared tie cells of section 8.2 take 7,620 um2 against
 36,317, and the hold buffers 13,145 um2 against 17,244. The floorplan check
 of the final lane now fails above 52.0% on this basis.
 
+7.5 Signature store control
+---------------------------
+
+The signature store's enable and read pins (``A_MEN``, ``A_REN``) are
+decided from the candidate lines of the scorer, which compare
+``period_line`` with the sixteen ring tags. That cone holds about 1,040
+cells and stays in the inner column beside the ingress and scorer
+registers that feed it. Only its last three levels (the read and write
+merge and the scan-shift block) are pair B members at the macro pins, so
+that one enable bit and one read bit cross from the inner column to
+pair B. On the 1.1 lane that crossing is about 1 mm from the cone's exit
+at (957, 888) to the pins at (295, 1357), routed on Metal2 north in the
+inner column and on Metal3 west along the channel, with two
+``sg13g2_buf_8`` repeaters on the way.
+
+The macro clocks are fed ahead of the register tree (section 8.1), so the
+signature store's clock leads the ``period_line`` registers by about
+2.5 ns and the path keeps only what is left of the cycle after that lead.
+Its extracted slack after detailed routing, before any repair round, must
+be at least its global-route estimate less 0.1 ns and at least +0.5 ns.
+``make lane-rc-compare`` measures both figures from ``9_global_route`` and
+``10_detail_route`` and fails when either is missed.
+
 8. Power
 ========
 
