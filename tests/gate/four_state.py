@@ -10,14 +10,17 @@ from pathlib import Path
 
 from gate_tools import ROOT, GateFailure, run, sram_models, verdict, write_clock_gate_model
 
-GATE = Path(__file__).resolve().parent
+GATE   = Path(__file__).resolve().parent
+DESIGN = "designs/twc_top.json"
 
 
-def design_files(replacements):
-    files = json.loads((ROOT / "designs/twc_top.json").read_text())["files"]
+def design_files(design, replacements):
+    if not (ROOT / design).exists():
+        raise GateFailure(f"{design} is missing")
+    files = json.loads((ROOT / design).read_text())["files"]
     for original, copy in replacements.items():
         if original not in files:
-            raise GateFailure(f"{original} is not a source of twc_top")
+            raise GateFailure(f"{original} is not a source of twc_top in {design}")
         files[files.index(original)] = copy
     for name in files:
         if not (ROOT / name).exists():
@@ -47,6 +50,8 @@ def read_result(log):
 
 def main():
     parser = argparse.ArgumentParser(description="Four-state reset simulation")
+    parser.add_argument("--design", default=DESIGN,
+                        help=f"design file that lists the RTL of twc_top (default {DESIGN})")
     parser.add_argument("--replace", action="append", default=[], metavar="FILE=COPY",
                         help="simulate COPY in place of the RTL file FILE")
     parser.add_argument("--out", required=True)
@@ -56,7 +61,7 @@ def main():
         folder = ROOT / options.out
         folder.mkdir(parents=True, exist_ok=True)
         replacements = dict(item.split("=", 1) for item in options.replace)
-        sources = [GATE / "four_state_tb.sv", *design_files(replacements),
+        sources = [GATE / "four_state_tb.sv", *design_files(options.design, replacements),
                    write_clock_gate_model(folder), *sram_models()]
 
         # Icarus has no concurrent assertions. They are left out here, and
@@ -69,7 +74,8 @@ def main():
 
         samples, released, end = read_result(log)
         replaced = f", with {', '.join(replacements.values())}" if replacements else ""
-        return (f"twc_top RTL{replaced}: no control output X or Z in {samples} clk samples "
+        return (f"twc_top RTL of {options.design}{replaced}: no control output X or Z in "
+                f"{samples} clk samples "
                 f"from the reset release at {released:.0f} ns to {end:.0f} ns "
                 f"(icarus, run {seconds:.0f} s)")
 

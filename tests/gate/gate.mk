@@ -16,6 +16,12 @@ GATE_LANE_DB ?= $(firstword $(wildcard build/twc_lane/final.odb build/twc_lane/8
                             build/twc_lane/7_place.odb)
 GATE_TOP_DB  ?= $(firstword $(wildcard build/twc_top/final.odb) build/twc_top/placed.odb)
 
+# Bench, cases and the top's design file. A changed release passes its
+# patched copies, and the bench must read its cases from GATE_CASES.
+GATE_BENCH   ?= tb/twc_tb.sv
+GATE_CASES   ?= tests/cases
+GATE_DESIGN  ?= designs/twc_top.json
+
 .PHONY: scan-shift-lane scan-shift-top scan-shift-bad scan-shift-top-bad four-state four-state-bad \
         latency latency-bad latency-bound-bad gate-checks gate-signoff
 
@@ -67,7 +73,7 @@ scan-shift-top-bad:
 # ---------------------------------------------------------------------------
 
 four-state:
-	$(PYTHON) $(GATE_SCRIPTS)/four_state.py --out $(GATE_BUILD)/four_state
+	$(PYTHON) $(GATE_SCRIPTS)/four_state.py --design $(GATE_DESIGN) --out $(GATE_BUILD)/four_state
 
 # A copy of top_summary.sv whose summary_valid has lost its reset must fail.
 GATE_BAD_SUMMARY := $(GATE_BUILD)/four_state_bad/top_summary.sv
@@ -91,7 +97,8 @@ four-state-bad:
 # ---------------------------------------------------------------------------
 
 GATE_LATENCY := $(PYTHON) $(GATE_SCRIPTS)/latency.py \
-                --lane-database $(GATE_LANE_DB) --top-database $(GATE_TOP_DB)
+                --lane-database $(GATE_LANE_DB) --top-database $(GATE_TOP_DB) \
+                --bench $(GATE_BENCH) --cases $(GATE_CASES) --design $(GATE_DESIGN)
 
 latency:
 	$(GATE_LATENCY) --out $(GATE_BUILD)/latency
@@ -139,12 +146,13 @@ GATE_SIGNOFF_LOGS := $(GATE_BUILD)/signoff
 gate-signoff:
 	rm -rf $(GATE_SIGNOFF_LOGS)
 	mkdir -p $(GATE_SIGNOFF_LOGS)
-	@echo "gate-signoff: lane $(GATE_LANE_DB), top $(GATE_TOP_DB)"
+	@echo "gate-signoff: lane $(GATE_LANE_DB), top $(GATE_TOP_DB), bench $(GATE_BENCH) with $(GATE_CASES)"
 	@failed=""; \
 	for run in $(GATE_SIGNOFF_RUNS); do \
 	    log=$(GATE_SIGNOFF_LOGS)/$$run.log; \
 	    if $(MAKE) --no-print-directory $$run GATE_LANE_DB=$(GATE_LANE_DB) \
-	            GATE_TOP_DB=$(GATE_TOP_DB) GATE_CHAINS=$(GATE_CHAINS) > $$log 2>&1; then \
+	            GATE_TOP_DB=$(GATE_TOP_DB) GATE_CHAINS=$(GATE_CHAINS) GATE_BENCH=$(GATE_BENCH) \
+	            GATE_CASES=$(GATE_CASES) GATE_DESIGN=$(GATE_DESIGN) > $$log 2>&1; then \
 	        verdict=pass; \
 	    else \
 	        verdict=FAIL; failed="$$failed $$run"; \

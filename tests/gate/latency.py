@@ -4,6 +4,7 @@
 # ===========================================================================
 
 import argparse
+import json
 import re
 import shutil
 import time
@@ -18,7 +19,8 @@ BOUND        = LINE_PERIODS * LINE_CYCLES + 12
 MIN_LINES    = 4
 BUILD_JOBS   = 3
 BENCH        = "tb/twc_tb.sv"
-PACKAGE      = "rtl/twc_pkg.sv"
+CASES        = "tests/cases"
+DESIGN       = "designs/twc_top.json"
 
 
 # ---------------------------------------------------------------------------
@@ -68,12 +70,38 @@ def bypass_registers(top_netlist, lane_netlist, lane, prefix, folder):
 
 
 # ---------------------------------------------------------------------------
+# Bench, cases and package
+# ---------------------------------------------------------------------------
+# The bench names its case folder itself, relative to the project root. A
+# bench that reads another folder than the one given would judge the
+# netlists against another release's expected results, so it fails here.
+
+def bench_sources(bench, cases, design):
+    bench_path = ROOT / bench
+    if not bench_path.exists():
+        raise GateFailure(f"{bench} is missing")
+    folder = cases.rstrip("/")
+    if not (ROOT / folder / "workload.hex").exists():
+        raise GateFailure(f"{folder}/workload.hex is missing")
+    if f'"{folder}/"' not in bench_path.read_text():
+        raise GateFailure(f"{bench} does not read its cases from {folder}/")
+
+    design_path = ROOT / design
+    if not design_path.exists():
+        raise GateFailure(f"{design} is missing")
+    packages = [name for name in json.loads(design_path.read_text())["files"]
+                if Path(name).name == "twc_pkg.sv"]
+    if len(packages) != 1 or not (ROOT / packages[0]).exists():
+        raise GateFailure(f"{design} names no existing twc_pkg.sv, or more than one")
+    return [ROOT / packages[0], bench_path]
+
+
+# ---------------------------------------------------------------------------
 # Build and run
 # ---------------------------------------------------------------------------
 
-def build(folder, netlists):
-    sources = [ROOT / PACKAGE, ROOT / BENCH, *netlists, *cell_models(folder / "models"),
-               *sram_models()]
+def build(folder, bench, netlists):
+    sources = [*bench, *netlists, *cell_models(folder / "models"), *sram_models()]
     objects = folder / "verilator"
     shutil.rmtree(objects, ignore_errors=True)
     seconds = run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps",
@@ -181,6 +209,12 @@ def main():
                         help=f"highest latency accepted, in cycles (default {BOUND})")
     parser.add_argument("--starts", default="1,2,3,ones",
                         help="start states, a seed of random values or ones (default 1,2,3,ones)")
+    parser.add_argument("--bench", default=BENCH,
+                        help=f"top-level testbench (default {BENCH})")
+    parser.add_argument("--cases", default=CASES,
+                        help=f"case folder that the bench reads (default {CASES})")
+    parser.add_argument("--design", default=DESIGN,
+                        help=f"design file whose twc_pkg.sv the bench needs (default {DESIGN})")
     parser.add_argument("--bypass", metavar="LANE:PREFIX",
                         help="bypass the flops named PREFIX* in one lane's copy of the netlist")
     parser.add_argument("--out", required=True)
@@ -190,6 +224,7 @@ def main():
         start = time.time()
         folder = ROOT / options.out
         folder.mkdir(parents=True, exist_ok=True)
+        bench = bench_sources(options.bench, options.cases, options.design)
         top  = write_netlist(options.top_database, folder, "twc_top")
         lane = write_netlist(options.lane_database, folder, "twc_lane")
         netlists = [top, lane]
@@ -205,7 +240,7 @@ def main():
         for state in starts:
             if state != "ones" and not (state.isdigit() and int(state) > 0):
                 raise GateFailure(f"start {state} is neither a seed above 0 nor ones")
-        binary, built = build(folder, netlists)
+        binary, built = build(folder, bench, netlists)
         results = {}
         seconds = 0.0
         for state in starts:
@@ -222,7 +257,8 @@ def main():
             found = ", ".join(f"{state} {result[0]}" for state, result in results.items())
             raise GateFailure(f"the latency depends on the start state ({found})")
         lines = ", ".join(str(lanes[lane][2]) for lane in range(LANES))
-        return (f"netlists of {options.top_database} and {options.lane_database}{bypassed}: "
+        return (f"netlists of {options.top_database} and {options.lane_database}{bypassed}, "
+                f"bench {options.bench} with {options.cases.rstrip('/')}: "
                 f"every lane {latency} cycles (bound {options.bound}) over {lines} lines, "
                 f"spread {figures['latency_spread_cycles']}, "
                 f"{figures['cycles_per_line']} cycles per line, BENCH PASS from starts "
