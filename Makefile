@@ -10,7 +10,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 
 export PROJECT_ROOT NUM_CORES
 
-.PHONY: ci ci-function ci-flow signoff lane-build lane-signoff lane-utilization lane-classes top-build top-signoff gate-signoff-final lane-synth lane-floorplan lane-place lane-cts lane-global-route lane-views lane-views-check-bad lane-early \
+.PHONY: ci ci-function ci-eco ci-flow signoff lane-build lane-signoff lane-utilization lane-classes top-build top-signoff gate-signoff-final lane-synth lane-floorplan lane-place lane-cts lane-global-route lane-views lane-views-check-bad lane-early \
         lane-check lane-size lane-check-bad lane-ci lane-clean \
         lane-detail-route lane-eco lane-antennas lane-final lane-gds FORCE
 
@@ -21,19 +21,26 @@ export PROJECT_ROOT NUM_CORES
 # Continuous integration
 # ---------------------------------------------------------------------------
 # The README's test command. Model and cases first, then the bench and its
-# mutants on the RTL of both levels, then the lane through global placement
-# with its floorplan check, the top placed from the lane's views, and the
-# early sign-off run of each level.
+# mutants on the RTL of both levels, the patched copy of the magnitude
+# change with its own model, cases and bench, then the lane through global
+# placement with its floorplan check, the top placed from the lane's views,
+# and the early sign-off run of each level.
 
 CI_OUT := build/ci
 
-ci: ci-function ci-flow
+ci: ci-function ci-eco ci-flow
 
 ci-function:
 	$(PYTHON) -m unittest discover -s model
 	$(PYTHON) tests/generate_cases.py --check
 	signoff run signoff/twc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
 	signoff run signoff/twc_lane.toml --only lock,design,bench --out $(CI_OUT)/lane_function
+
+ci-eco:
+	$(MAKE) eco-source
+	$(MAKE) eco-cases
+	signoff run signoff/twc_lane_eco.toml --only design,bench --out $(CI_OUT)/lane_eco_function
+	signoff run signoff/twc_top_eco.toml --only design,bench --out $(CI_OUT)/top_eco_function
 
 # CI stops the lane at placement, so the top reads views of the placed lane.
 ci-flow: lane-ci lane-check-bad
