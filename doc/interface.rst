@@ -247,8 +247,20 @@ captured pixel,
 
   d = c - hi if c > hi, lo - c if c < lo, and 0 otherwise.
 
-The flag is set when d > THRESHOLD, and the magnitude is min(d, 127). The
-pixel's output byte is the flag in bit 7 and the magnitude in bits 6 to 0.
+The flag is set when d > THRESHOLD. The pixel's output byte is the flag in
+bit 7 and the magnitude in bits 6 to 0. The magnitude of a pixel whose flag
+is clear depends on the release, as given below.
+
+=========== ============== ===================== =====================
+Release     Bit 7          Bits 6 to 0, flag set Bits 6 to 0, flag clear
+=========== ============== ===================== =====================
+1.0 to 1.2  d > THRESHOLD  min(d, 127)           min(d, 127)
+1.2.1       d > THRESHOLD  min(d, 127)           0
+=========== ============== ===================== =====================
+
+Release 1.2.1 changes no other output. The defect-map latency of section
+2.4, the counts of section 2.5 and the bytes of a line that is not valid
+are the same in every release.
 
 The lane is valid for line m when all of the following hold, and otherwise
 every output byte of the line is zero, its count is zero and its offset is
