@@ -158,7 +158,9 @@ read_slang, OpenROAD, Verilator, Icarus Verilog and Python 3 with NumPy.
 
 The test command is `.ci/run`, which runs `make ci`: the model's
 self-test, the check that the cases match their generator, the bench on both
-levels with coverage and mutants on the top, the lane through global placement with its
+levels with coverage and mutants on the top, the 1.2.1 copy patched from
+`eco/dm_magnitude.patch` with its model's self-test, its regenerated cases and
+its bench on both levels, the lane through global placement with its
 floorplan check, and the top placed from the lane's views, each level with
 its early sign-off run. Other targets:
 
@@ -171,6 +173,9 @@ its early sign-off run. Other targets:
 | `make top-all` | the top routed, streamed out and its views written |
 | `make flat-timing` | flat timing of the top with four lane netlists and their SPEFs |
 | `make gate-signoff` | scan shift, four-state and netlist latency runs with their bad-input checks |
+| `make eco-cases` | the 1.2.1 copy's model self-test and its cases in `build/eco/cases`, from the copy in `build/eco/src` |
+| `make latency-eco-bad` | the 1.2.1 bench on the unchanged lane netlist, which must fail on a defect-map line |
+| `make gate-eco` | scan shift, four-state and netlist latency runs with the 1.2.1 bench on the ECO'd lane |
 | `make signoff` | every level rebuilt to GDS, `signoff run --record` on both, and the project's own checks, in four timed phases with pinned threads; `build/signoff_summary.txt` gives each step's result and wall time |
 | `make release RELEASE_RUN=NAME` | `make signoff`, then `make handoff` and its bad-input checks on that build, then `signoff run --release` on both levels into `build/release/`, the lane's cell classes and flat timing at the typical corner; every step runs even after one fails, and the summary gains those steps and the release's total wall time |
 | `make lane-classes` | the lane's cells by class (clock buffers, ties, hold buffers, repeaters, diodes and so on) after the tree, after detailed routing and at the end, in `build/twc_lane/classes/table.txt` |
