@@ -32,3 +32,12 @@ set shift_period 40.0
 set scan_enable_max [expr {10.0 - ($shift_period - [get_property [get_clocks clk] period])}]
 set_input_delay {*}$main_edge -max $scan_enable_max [get_ports scan_en]
 set_input_delay {*}$main_edge -min 1.3 [get_ports scan_en]
+
+# ---------------------------------------------------------------------------
+# Signature store enable
+# ---------------------------------------------------------------------------
+# The signature store's enable and read strobe come from logic about 1 mm
+# away in the inner column, and repair leaves every path at the margin it
+# is given. These pins are held 0.6 ns inside sign-off's 0.3 ns so that the
+# routed path keeps the 0.5 ns that the specification asks of it.
+set_clock_uncertainty -setup 0.9 [get_pins u_memory.u_signature.u_macro/A_CLK]

@@ -95,6 +95,44 @@ foreach {lower upper} $sram_clock_pins {
 }
 
 # ---------------------------------------------------------------------------
+# Signature store clock
+# ---------------------------------------------------------------------------
+# The signature store's enable is decided in the inner column about 1 mm
+# from its pins, and with the 2.5 ns lead of the other macros it had no
+# margin at the slow corner (lane_route_10). Its clock is taken instead
+# from the end of the delay chain that the tree builder puts ahead of the
+# register tree, which leaves a lead of about 1.5 ns over its registers,
+# still above the macro's input hold of about 1 ns.
+
+set tap_net $clock_port_net
+while 1 {
+    set next ""
+    foreach iterm [$tap_net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^delaybuf_} [[$iterm getInst] getName]]} {
+            set next [[[$iterm getInst] findITerm X] getNet]
+        }
+    }
+    if {$next eq ""} break
+    set tap_net $next
+}
+set signature_pin [lindex $sram_clock_pins end]
+set signature_macro [$signature_pin getInst]
+if {[$signature_macro getName] ne "u_memory.u_signature.u_macro"} {
+    error "the last SRAM clock pin is on [$signature_macro getName], not on the signature store"
+}
+$signature_pin disconnect
+set net [odb::dbNet_create $block signature_clock]
+$net setSigType CLOCK
+set buffer [odb::dbInst_create $block $clock_buffer_master signature_clock_buffer]
+[$buffer findITerm A] connect $tap_net
+[$buffer findITerm X] connect $net
+$signature_pin connect $net
+set pin_box [$signature_pin getBBox]
+$buffer setLocation [$pin_box xCenter] [expr {[$pin_box yMin] - 20 * $dbu}]
+$buffer setPlacementStatus PLACED
+puts "signature store clock from [$tap_net getName]"
+
+# ---------------------------------------------------------------------------
 # Clock buffers beside their sinks
 # ---------------------------------------------------------------------------
 # The tree builder moves a buffer whose branch point falls on a macro to

@@ -39,13 +39,14 @@ proc set_lane_dont_use {} {
     set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 }
 
-# Each stage starts from the database of the one before.
-proc load_lane_stage {stage} {
+# Each stage starts from the database of the one before, with the flow's
+# constraints unless another mode is named.
+proc load_lane_stage {stage {mode flow}} {
     global build_dir
     read_lane_libs
     read_db [file join $build_dir $stage.odb]
     set_lane_dont_use
-    read_lane_sdc flow
+    read_lane_sdc $mode
     read_lane_rc
 }
 

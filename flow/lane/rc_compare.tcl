@@ -8,6 +8,8 @@
 # of startpoint and endpoint pairs to report; without it the worst paths of
 # this session are reported and listed there. RC_ENDPOINTS names pins whose
 # worst path is written to targets.txt, and a missing pin stops the run.
+# Both sides are timed with the functional mode's constraints, as sign-off
+# times them, and not with the flow's margins.
 
 source [file join $::env(PROJECT_ROOT) flow/lane/lane.tcl]
 source [file join $::env(PROJECT_ROOT) flow/lane/parasitics.tcl]
@@ -17,12 +19,12 @@ set out_dir $::env(RC_OUT)
 file mkdir $out_dir
 
 if {$source eq "extracted"} {
-    load_lane_stage [file rootname [file tail $::env(STAGE_INPUT)]]
+    load_lane_stage [file rootname [file tail $::env(STAGE_INPUT)]] func
     foreach corner {slow fast} {
         read_spef -corner $corner $::env(LANE_SPEF_PREFIX)_$corner.spef
     }
 } else {
-    load_lane_stage 9_global_route
+    load_lane_stage 9_global_route func
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
     set_global_routing_layer_adjustment Metal2 0.30
     set_global_routing_layer_adjustment Metal3 0.30
