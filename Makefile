@@ -255,6 +255,7 @@ $(LANE_BUILD)/6_global_place.odb: $(LANE_STAMPS)/global_place.sha256 | $(LANE_BU
 	$(LANE_STAGE) $(LANE_BUILD) global_place flow/lane/global_place.tcl
 
 $(LANE_STAMPS)/place.sha256: $(LANE_STAMPS)/global_place.sha256 flow/lane/place.tcl flow/common/share_ties.tcl \
+        flow/common/spare_cells.tcl flow/lane/channels.tcl \
         $(LANE_TCL) $(LANE_SDC) FORCE
 	+@$(call content_stamp,$(TOOL_VERSIONS))
 

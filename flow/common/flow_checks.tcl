@@ -21,13 +21,30 @@ proc read_sdc_strict {path} {
     }
 }
 
+# Spare flops have their clock tied low, so they may be the only registers
+# without a clock. Every other unclocked pin, and any line of the report
+# that is not understood, fails.
 proc check_constrained {} {
-    with_output_to_variable report {check_setup -verbose}
-    if {[string trim $report] ne ""} {
+    with_output_to_variable report {
+        check_setup -verbose -unconstrained_endpoints -multiple_clock -no_input_delay -loops -generated_clocks
+    }
+    with_output_to_variable unclocked {check_setup -verbose -no_clock}
+    set spares 0
+    set others {}
+    foreach line [split $unclocked "\n"] {
+        if {[string trim $line] eq "" || [regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $line]} continue
+        if {[regexp {^\s+spare_\S+/CLK$} $line]} {
+            incr spares
+        } else {
+            lappend others $line
+        }
+    }
+    if {[string trim $report] ne "" || [llength $others] > 0} {
         puts $report
+        puts [join $others "\n"]
         error "check_setup: the design has unconstrained or unclocked points"
     }
-    puts "check_constrained: every endpoint is constrained"
+    puts "check_constrained: every endpoint is constrained ($spares spare flops unclocked)"
 }
 
 # ---------------------------------------------------------------------------

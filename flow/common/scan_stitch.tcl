@@ -34,8 +34,9 @@ proc scan_clock_root {net} {
     return ""
 }
 
+# Spare flops stay out of the chains.
 proc scan_is_flop {inst} {
-    return [string match sg13g2_sdf* [[$inst getMaster] getName]]
+    return [expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}]
 }
 
 # ---------------------------------------------------------------------------
@@ -342,6 +343,7 @@ proc reorder_scan_chains {chain_count band_height report {stitch_record ""} {ord
         set again 0
         foreach inst [$block getInsts] {
             if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} continue
+            if {[string match spare_* [$inst getName]]} continue
             set net [[$inst findITerm X] getNet]
             if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} continue
             if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} continue

@@ -7,6 +7,45 @@ load_lane_stage 6_global_place
 set report_dir [file join $build_dir reports]
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# Groups at a pitch of 100 um over the inner column and both pair channels,
+# and one group of AND gates, buffers and diodes beside the defect-map
+# output registers. Their ties join the shared ties below.
+
+source [file join $::env(PROJECT_ROOT) flow/common/spare_cells.tcl]
+source [file join $::env(PROJECT_ROOT) flow/lane/channels.tcl]
+set block [ord::get_db_block]
+set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+set core  [$block getCoreArea]
+set channel_boxes [lane_channel_boxes]
+set inner_column [list [lindex [dict get $channel_boxes south] 2] [expr {[$core yMin] / $dbu}] \
+                       [expr {[$core xMax] / $dbu}] [expr {[$core yMax] / $dbu}]]
+
+spare_sites_begin 3.0
+place_spare_groups inner $inner_column 100.0 $spare_group_mix
+place_spare_groups south [dict get $channel_boxes south] 100.0 $spare_group_mix
+place_spare_groups north [dict get $channel_boxes north] 100.0 $spare_group_mix
+
+set xs {}
+set ys {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    if {![string match u_comparator.defect_data* [$inst getName]] &&
+        ![string match u_egress.out_dm_data* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    lappend xs [expr {$x / $dbu}]
+    lappend ys [expr {$y / $dbu}]
+}
+if {[llength $xs] == 0} {
+    error "no defect-map output register found"
+}
+set egress_centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+puts [format "defect-map registers: %d, centre %.1f %.1f um" [llength $xs] {*}$egress_centre]
+place_spare_group egress $egress_centre {sg13g2_and2_1 16 sg13g2_buf_4 2 sg13g2_antennanp 4} $inner_column
+report_spare_cells
+
+# ---------------------------------------------------------------------------
 # Shared tie cells
 # ---------------------------------------------------------------------------
 # The ties are merged in the database before the parasitics are estimated,
@@ -14,6 +53,7 @@ set report_dir [file join $build_dir reports]
 
 source [file join $::env(PROJECT_ROOT) flow/common/share_ties.tcl]
 share_tie_cells 8 30
+hold_spare_cells
 set_routing_layers -signal Metal2-Metal5
 estimate_parasitics -placement
 
