@@ -11,7 +11,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 export PROJECT_ROOT NUM_CORES
 
 .PHONY: ci ci-function ci-flow signoff lane-build lane-signoff lane-utilization lane-classes top-build top-signoff gate-signoff-final lane-synth lane-floorplan lane-place lane-cts lane-global-route lane-views lane-views-check-bad lane-early \
-        lane-check lane-size lane-check-bad lane-ci lane-clean \
+        lane-check lane-size lane-check-bad lane-spares-bad lane-ci lane-clean \
         lane-detail-route lane-eco lane-antennas lane-final lane-gds FORCE
 
 # A recipe that fails leaves no half-written target behind.
@@ -36,7 +36,7 @@ ci-function:
 	signoff run signoff/twc_lane.toml --only lock,design,bench --out $(CI_OUT)/lane_function
 
 # CI stops the lane at placement, so the top reads views of the placed lane.
-ci-flow: lane-ci lane-check-bad
+ci-flow: lane-ci lane-check-bad lane-spares-bad
 	$(MAKE) lane-views top-ci LANE_VIEW_STAGE=7_place
 
 # ---------------------------------------------------------------------------
@@ -145,6 +145,9 @@ lane-signoff: lane-build
 
 lane-utilization: build/twc_lane/final.odb
 	flow/common/run_stage.sh build/twc_lane check_final flow/common/check_floorplan.tcl build/twc_lane/final.odb
+	SPARE_REFERENCE=build/twc_lane/7_place.odb \
+	    flow/common/run_stage.sh build/twc_lane check_spares flow/common/check_spares.tcl build/twc_lane/final.odb
+	grep -E '^(spare cells|check_spares)' build/twc_lane/logs/check_spares.log
 
 # Cell counts and area by class after the tree, after detailed routing and
 # at the end, so that the ECO rounds' additions can be read.
@@ -444,6 +447,17 @@ lane-check-bad: $(LANE_BUILD)/7_place.odb flow/common/check_floorplan.tcl flow/c
 	else \
 	    echo "check_floorplan failed the bad database as expected"; \
 	fi
+
+# The spare check must fail on a copy of the placed lane with one spare
+# inverter moved, one resized and one connected.
+lane-spares-bad: $(LANE_BUILD)/7_place.odb flow/common/check_spares.tcl flow/common/make_bad_spares.tcl
+	$(LANE_STAGE) $(LANE_BUILD) bad_spares flow/common/make_bad_spares.tcl $(LANE_BUILD)/7_place.odb
+	if SPARE_REFERENCE=$(LANE_BUILD)/7_place.odb \
+	    $(LANE_STAGE) $(LANE_BUILD) check_spares_bad flow/common/check_spares.tcl $(LANE_BUILD)/bad_spares.odb; then \
+	    echo "check_spares passed a bad database"; exit 1; \
+	fi
+	grep FAIL $(LANE_BUILD)/logs/check_spares_bad.log
+	echo "check_spares failed the bad database as expected"
 
 lane-size: $(LANE_BUILD)/1_synth.v
 	signoff run signoff/twc_lane.toml --only size --out $(LANE_BUILD)/size

@@ -12,6 +12,9 @@ proc cell_class {inst} {
     if {[$master isFiller] || [string match sg13g2_fill* $name] || [string match sg13g2_decap* $name]} {
         return filler
     }
+    if {[string match spare_* [$inst getName]]} {
+        return spare
+    }
     switch -glob $name {
         sg13g2_tie*     { return tie }
         sg13g2_dlygate* { return hold }
@@ -38,7 +41,7 @@ proc cell_class {inst} {
     return logic
 }
 
-set classes {flop clock_gate clock_buffer hold repeater port_buffer tie diode logic}
+set classes {flop clock_gate clock_buffer hold repeater port_buffer tie diode spare logic}
 read_db $::env(CLASS_DATABASE)
 set block [ord::get_db_block]
 set dbu   [expr {double([$block getDbUnitsPerMicron])}]

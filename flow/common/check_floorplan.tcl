@@ -30,8 +30,12 @@ proc um {value} {
 # The plan counts standard cells over the core less the macros. Sign-off
 # counts the macros as used area.
 
+# Spare cells count with the cells and are reported on their own as well.
+
 set cell_area  0.0
 set macro_area 0.0
+set spare_area 0.0
+set spare_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -39,6 +43,10 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
     } elseif {![$master isFiller]} {
         set cell_area [expr {$cell_area + $area}]
+        if {[string match spare_* [$inst getName]]} {
+            set spare_area [expr {$spare_area + $area}]
+            incr spare_count
+        }
     }
 }
 set core_area   [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -61,10 +69,12 @@ if {abs([lindex $die_size 0] - [lindex $frozen_size 0]) > 0.005 || abs([lindex $
 }
 
 puts [format "%-34s %10.0f um2" "standard cell area" $cell_area]
+puts [format "%-34s %10.0f um2  (%d cells)" "spare cell area, included" $spare_area $spare_count]
 puts [format "%-34s %10.0f um2" "macro area" $macro_area]
 puts [format "%-34s %10.0f um2" "core area" $core_area]
 puts [format "%-34s %10.1f %%  (target %.0f %%)" "utilization, cells over free core" $plan_util $util_target]
 puts [format "%-34s %10.1f %%" "utilization, sign-off basis" $signoff_util]
+puts [format "%-34s %10.2f %%" "spare cells' share, plan basis" [expr {100.0 * $spare_area / ($core_area - $macro_area)}]]
 if {$final_database && $plan_util > $util_target} {
     fail [format "utilization %.1f %% is above %.0f %%" $plan_util $util_target]
 } elseif {!$final_database && abs($plan_util - $util_target) > $util_window} {

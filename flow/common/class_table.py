@@ -29,7 +29,12 @@ def main(arguments):
     for argument in arguments:
         label, _, path = argument.partition("=")
         columns.append((label, read(path)))
-    names = list(columns[0][1])
+    # Classes in order of first appearance, so that a class that an older
+    # database lacks (spare) still gets its row.
+    names = []
+    for _, rows in columns:
+        names += [name for name in rows if name not in names]
+    names = [name for name in names if name not in ("cells", "utilization_pct")] + ["cells", "utilization_pct"]
     print(f"{'class':<16}" + "".join(f"{label:>18}{'um2':>12}" for label, _ in columns))
     for name in names:
         line = f"{name:<16}"
