@@ -92,7 +92,7 @@ signoff-step-top-signoff:
 signoff-step-gate-signoff-final:
 	@$(SIGNOFF_STEP) gate-signoff-final 4 $(MAKE) gate-signoff-final NUM_CORES=4 TOP_THREADS=4
 signoff-step-top-check:
-	@$(SIGNOFF_STEP) top-check 1 $(MAKE) top-check TOP_THREADS=1
+	@$(SIGNOFF_STEP) top-check 1 $(MAKE) top-check top-spares TOP_THREADS=1
 signoff-step-flat-timing:
 	@$(SIGNOFF_STEP) flat-timing 4 $(MAKE) flat-timing FLAT_THREADS=4
 

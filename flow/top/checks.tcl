@@ -49,6 +49,8 @@ proc check_constrained {} {
     foreach pin [sta::endpoints] {
         # Unloaded outputs of the far lanes' pass registers end nothing
         if {[$pin is_driver]} continue
+        # Spare flops have their clock tied low, so their pins end no path
+        if {![$pin is_top_level_port] && [string match spare_* [get_full_name [$pin instance]]]} continue
         # Antenna diodes have an input pin and no timing
         if {![$pin is_top_level_port]
             && [[[sta::sta_to_db_inst [$pin instance]] getMaster] getType] eq "CORE_ANTENNACELL"} continue

@@ -24,6 +24,28 @@ repair_tie_fanout -separation 2.0 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 2.0 sg13g2_tielo/L_LO
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Groups at a pitch of 100 um over the south band, below the near lanes.
+# They come after the tie repair, so each group keeps its own tie cells.
+source $project/flow/common/spare_cells.tcl
+set block [ord::get_db_block]
+set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+set core  [$block getCoreArea]
+set band_top [$core yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set band_top [expr {min($band_top, [[$inst getBBox] yMin])}]
+    }
+}
+set south_band [list [expr {[$core xMin] / $dbu}] [expr {[$core yMin] / $dbu}] \
+                     [expr {[$core xMax] / $dbu}] [expr {$band_top / $dbu}]]
+spare_sites_begin 1.0
+place_spare_groups band $south_band 100.0 $spare_group_mix
+report_spare_cells
+hold_spare_cells
+
+# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement

@@ -108,7 +108,8 @@ $(TOP_STAMPS)/scan.sha256: $(TOP_STAMPS)/grid.sha256 flow/top/scan.tcl flow/top/
 $(TOP_BUILD)/scan.odb: $(TOP_STAMPS)/scan.sha256 | $(TOP_BUILD)/grid.odb
 	$(call top_stage,scan)
 
-$(TOP_STAMPS)/place.sha256: $(TOP_STAMPS)/scan.sha256 flow/top/place.tcl flow/top/chains.tcl $(TOP_SCRIPTS) FORCE
+$(TOP_STAMPS)/place.sha256: $(TOP_STAMPS)/scan.sha256 flow/top/place.tcl flow/top/chains.tcl \
+        flow/common/spare_cells.tcl $(TOP_SCRIPTS) FORCE
 	+@$(call content_stamp,$(TOP_STAMP_SETTINGS))
 
 $(TOP_BUILD)/placed.odb: $(TOP_STAMPS)/place.sha256 | $(TOP_BUILD)/scan.odb
@@ -167,7 +168,7 @@ $(TOP_BUILD)/final.gds: $(TOP_STAMPS)/gds.sha256 | $(TOP_BUILD)/final.odb
 # ----------------------------------------------------------------------------
 # Stage targets
 # ----------------------------------------------------------------------------
-.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-views top-gds top-all \
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-views top-gds top-all top-spares \
         top-check top-check-bad top-gds-check-bad top-early top-ci
 
 top-synth: $(TOP_BUILD)/synth.v
@@ -187,6 +188,12 @@ top-check: $(TOP_BUILD)/placed.odb flow/top/check_floorplan.tcl
 	$(TOP_OPENROAD) flow/top/check_floorplan.tcl > $(TOP_LOGS)/check_floorplan.log 2>&1 \
 	    || { tail -40 $(TOP_LOGS)/check_floorplan.log; exit 1; }
 	grep -v "^\[INFO" $(TOP_LOGS)/check_floorplan.log
+
+# Spare cells of the routed top against the placed top
+top-spares: $(TOP_BUILD)/final.odb flow/common/check_spares.tcl
+	SPARE_REFERENCE=$(TOP_BUILD)/placed.odb NUM_CORES=1 \
+	    flow/common/run_stage.sh $(TOP_BUILD) check_spares flow/common/check_spares.tcl $(TOP_BUILD)/final.odb
+	grep -E '^(spare cells|check_spares)' $(TOP_LOGS)/check_spares.log
 
 # The check must also fail on a floorplan that breaks its targets.
 top-check-bad: $(TOP_BUILD)/placed.odb flow/top/check_floorplan.tcl flow/top/make_bad_floorplan.tcl
