@@ -702,6 +702,117 @@ against 61,196, the shared tie cells of section 8.2 take 7,620 um2 against
 36,317, and the hold buffers 13,145 um2 against 17,244. The floorplan check
 of the final lane now fails above 52.0% on this basis.
 
+7.4 Spare cells
+---------------
+
+Both levels carry spare cells in their base layers, so that a late
+functional or timing fix can be made in Metal1 to Metal5 alone. The spares
+are placed in groups after global placement, on free sites found from the
+rows and the placed instances, and are fixed there at once. Every instance
+is named ``spare_<group>_<cell>_<n>`` (for example
+``spare_inner_12_nand2_1_0``), and the flow, the ECO scripts and the
+sign-off frozen table find the spares by that prefix.
+
+The mix of a group follows from what a late fix in this design takes. A
+changed condition gates or forces a term, a polarity may flip, a value may
+be selected or compared, and a missed pipeline stage or reset needs a
+register of the design's own scan type, which can later join a chain. A
+changed net may be long or may meet a hold miss, and its new wire may break
+the antenna rule, which a metal-only change cannot mend with a new diode.
+One group holds the cells listed below.
+
+======================== ===== =========== ======================================
+Cell                     Count Area, um2   Use in a fix
+======================== ===== =========== ======================================
+``sg13g2_sdfrbpq_1``     1     63.50       added or moved register stage, reset
+``sg13g2_mux2_1``        1     18.14       select between old and new value
+``sg13g2_dlygate4sd3_1`` 1     16.33       hold repair on a changed path
+``sg13g2_xor2_1``        1     14.52       compare, parity, toggle
+``sg13g2_buf_4``         1     14.52       long or heavily loaded ECO net
+``sg13g2_and2_1``        2     18.14       gate a term
+``sg13g2_or2_1``         1     9.07        force a term
+``sg13g2_nand2_1``       2     14.52       gate with inversion
+``sg13g2_nor2_1``        2     14.52       force with inversion
+``sg13g2_inv_1``         2     10.89       polarity
+``sg13g2_antennanp``     2     10.89       diode on a rerouted net
+Group                    16    205.03
+======================== ===== =========== ======================================
+
+The lane also carries one group beside the defect-map output registers
+(``u_comparator.defect_data*`` and ``u_egress.out_dm_data*``, centred on
+their mean position). Release 1.2.1 clears the magnitude of every pixel
+whose flag is clear, which takes one two-input AND in front of each of the
+14 magnitude registers. This group holds 16 ``sg13g2_and2_1``, two
+``sg13g2_buf_4`` and four ``sg13g2_antennanp`` (195.95 um2).
+
+Groups stand on a grid with a pitch of about 100 um, which divides each
+region into whole steps. A group's cells are placed on the free sites
+nearest to its grid point, so that every point of a region lies within
+half a step of a group in x and in y. That is at most about 100 um of
+Manhattan distance (107 um in the top's band, whose height takes three
+steps of 113.4 um). A fix then adds at most about 200 um of wire to a net,
+out to the spare and back, or about 40 fF at 0.17 to 0.18 fF/um on Metal2
+to Metal4 with the slow corner's factor of 1.12. Half the pitch would take
+four times the area for half the reach. The lane's groups
+cover the inner logic column, from the pair channels' mouths to the core's
+east edge over the full core height, and the two pair channels of
+section 7.2. The top's groups cover the south band over the full die
+width, including its ends that hold few cells today.
+
+The regions are found from the macros and the core, and the top's band
+from the lanes' outlines. The groups of the trial build are listed below.
+
+===== ================ ====== ================== ===== ============ ==========
+Level Region           Groups Spacing, um        Cells Area, um2    Tie cells
+===== ================ ====== ================== ===== ============ ==========
+Lane  inner column     64     94.2 x 100.2       1,024 13,122       320
+Lane  pair channel A   8      98.7 x 94.5        128   1,640        40
+Lane  pair channel B   8      98.7 x 94.5        128   1,640        40
+Lane  defect-map group 1      at 1,068.1, 155.9  22    196          5
+Lane  all              81                        1,302 16,598       405
+Top   south band       72     100.0 x 113.4      1,152 14,762       360
+===== ================ ====== ================== ===== ============ ==========
+
+Every input is tied: ``RESET_B`` high, and every other input low, the
+scan flop's clock, data, scan data and scan enable among them. A tie cell
+serves at most 8 pins. The tied clock keeps the spare flops out of the
+clock trees, and sign-off's crossing check reads their clocks as constant.
+Outputs stay open. The diodes' pins stay open too, since a fix connects a
+diode straight to the net whose gate needs it. In the lane the spares' tie
+cells join the shared tie cells of section 8.2, and 1,456 tie cells remain
+in place of 1,050 (2,947 um2 more). The top keeps one tie cell per run of
+8 spare pins beside each group, because its own ties are not shared.
+
+The spares count with the standard cells. On the placed lane of the trial
+build the cells take 43.9% of the free area on the plan's basis, 1.65
+points of it spare cells, and 0.29 points the spares' tie cells.
+
+Spare cells keep their names, masters, places and open outputs through
+repair, the clock tree, routing, the lane's ECO rounds and the finish:
+
+- They are fixed when placed, so no legalization moves them.
+- Every spare but the flops is marked dont-touch once the tie cells are
+  shared, so repair never resizes, buffers or removes one. A dont-touch
+  flop would stop the tree builder, so the flops rely on their fixed place
+  and tied clock.
+- The scan stitch and reorder skip every ``spare_`` instance, and so does
+  the removal of buffers left without loads.
+- The flow's check of unclocked registers accepts exactly the spare flops.
+
+The project check of spare cells compares a later database with the placed
+one and fails on a spare that is missing, added, resized, moved, turned,
+no longer fixed or dont-touch, that has a connected output, or whose input
+is driven by anything but the tie master it had at placement. It runs on
+the final lane with the floorplan check and on the routed top, and it must
+fail on a copy of the placed lane with one spare inverter moved, one
+resized and one connected.
+
+An ECO takes the spares nearest to the logic it changes. It clears the
+dont-touch mark of each spare it uses, moves the spare's inputs from their
+tie nets to the new nets, connects the output, removes the wires of every
+net it touched and routes them again incrementally. No cell is added,
+moved or resized, so only Metal1 to Metal5 change.
+
 8. Power
 ========
 
