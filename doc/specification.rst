@@ -1005,3 +1005,138 @@ The weaknesses that stand at sign-off are listed below with their reason.
 * After a main reset the settings that the lanes reload are compared in
   output lines only after the last point of the bench's reset sweep and
   the eight resets of its ``reset`` run.
+
+13. Engineering changes
+=======================
+
+A change that is made after the lane's layout is frozen is carried out as
+an engineering change order (ECO) on the routed database of the release it
+starts from. The RTL and the flow scripts of that release stay as they
+are, so make rebuilds its database from them unchanged. The change itself
+consists of three parts: a patch in ``eco/`` that make applies to a copy
+of the sources, a scripted stage that edits the routed database, and a
+sign-off configuration for each level with the locked limits, a
+``[frozen]`` table and goals of its own.
+
+Release 1.2.1 is the first such change. It is a metal-only ECO on the
+routed lane of release 1.2, in which a pixel whose flag is clear reports
+magnitude 0. The defect-map byte holds the flag in bit 7 and, only while
+the flag is set, min(d, 127) in bits 6 to 0 (Hebei-TWC Interface Manual,
+section 2.4). Every other output is unchanged. In the RTL the seven
+magnitude bits of each pixel are ANDed with its flag at the lane's output
+registers (``out_dm_data``).
+
+13.1 Spare cells
+----------------
+
+Release 1.2 places spare cells in the lane (in the logic column and the
+pair channels) and in the top's south band. They are named ``spare_*``,
+their inputs are on shared tie cells and their outputs are open, and they
+are fixed and dont_touch, so no later stage moves, sizes or removes them.
+The mix holds inverters, NAND, NOR, AND, OR, XOR, multiplexer and buffer
+gates, delay cells, scan flops and diodes (``sg13g2_antennanp``). A group
+of at least 16 ``sg13g2_and2_1`` stands near the comparator's
+``defect_data`` and the egress ``out_dm_data`` registers.
+
+A metal-only change connects free spares in place of new cells. A spare
+gate is free while its output is open, and a spare diode while its pin is
+open or tied. A change that needs a cell outside the spare mix, or more
+spares of a kind than stand within reach, cannot be made in metal.
+
+13.2 Build procedure
+--------------------
+
+The release 1.2 database is rebuilt first, from its unchanged sources,
+with the ordinary lane and top targets. The ECO targets then follow in
+the order of the table below. Each lane target takes the lane's own
+scripts and settings, and ``eco-all`` builds all of them.
+
+=========================== ============================================= ==========================
+Target                      Result                                        Folder
+=========================== ============================================= ==========================
+``lane-build``, ``top-all`` release 1.2 lane and top                      ``build/twc_lane``,
+                                                                          ``build/twc_top``
+``eco-source``              copy of the sources with the patch applied    ``build/eco/src``
+``eco-synth``               the patched lane, synthesized as the lane     ``build/eco/twc_lane``
+``lane-eco-metal``          the changed lane database, netlists, DEF and  ``build/twc_lane_eco``
+                            SPEF
+``lane-eco-views``          abstract, Liberty views and clock files       ``build/twc_lane_eco``
+``lane-eco-gds``            the changed lane's GDS                        ``build/twc_lane_eco``
+``top-eco``                 the top's GDS with the changed lane           ``build/twc_top_eco``
+``lane-eco-signoff``        sign-off of the changed lane                  ``build/signoff``
+``top-eco-signoff``         sign-off of the top of release 1.2.1          ``build/signoff``
+=========================== ============================================= ==========================
+
+``eco-source`` stops when a hunk of the patch does not apply. The
+synthesized patched lane is the reference against which the changed lane
+is proved. Regenerated cases for the patched testbench are written to
+``build/eco/cases``.
+
+13.3 ECO stage
+--------------
+
+The stage reads the routed release 1.2 lane and, for each pixel and each
+magnitude bit, finds the ``out_dm_data`` register by query, takes the net
+on its D pin and the pixel's flag (the D net of the pixel's bit 7), and
+connects the nearest free spare ``sg13g2_and2_1``: input A to the old D
+net, input B to the flag, and its output on a new net to the register's D
+pin. The spare's inputs leave their tie net. Fourteen spares are used.
+
+Only the touched nets lose their wires. They are routed by an incremental
+global route and a detailed route, and no repair is run, because repair
+adds, moves or resizes cells. Fillers stay where they are. The detailed
+router can also move the wires of neighbouring nets, clock nets among
+them, and those are rerouted nets too. An antenna violation is mended by
+connecting a free spare diode to the net and routing again. The stage
+stops if a violation remains.
+
+The stage writes the start and the result as DEF in the same session and
+compares them. It stops, before it writes any final file, when a cell is
+added, removed, moved or resized, when a pin or the die area changes, or
+when a wire or via on TopVia1 or TopMetal1 changes. The lane's grid on
+TopMetal1 is therefore never touched. The stage's report lists the spares
+used, the rerouted nets and the layers whose wires changed. The final
+files are then written as for release 1.2 (database, netlists with and
+without supplies, DEF, and the nominal, slow and fast SPEF), and setup
+and hold are reported at the slow and fast corners with extracted
+parasitics. ``eco-compare-check-bad`` shows the comparison failing on a
+start with a resized filler, a moved cell and a widened TopMetal1 stripe.
+
+The changed lane's abstract is made by the lane's own abstract script and
+must be identical to release 1.2's, because the top keeps release 1.2's
+database. The view target stops otherwise. The top step copies release
+1.2's top database and DEF unchanged and merges the changed lane's GDS
+into the top's GDS.
+
+13.4 Sign-off
+-------------
+
+Each level of release 1.2.1 has its own sign-off configuration
+(``twc_lane_eco`` and ``twc_top_eco``). Each includes the same locked
+limits and every entry of the level's own configuration that still
+applies. Its design file reads the patched RTL and testbench and the
+regenerated cases. The lane's synthesized netlist is that of the patched
+RTL, and the top's is release 1.2's. The lane is signed off first,
+because the top's run reads the lane's.
+
+The frozen items and goals of the two configurations are listed below.
+
+================ ======================================== ============================================
+Item             ``twc_lane_eco``                          ``twc_top_eco``
+================ ======================================== ============================================
+Start            release 1.2 lane database                release 1.2 top DEF
+Kept             base layers, placement, pins, pin order, ports, netlist, clock tree, logic,
+                 outline                                  placement, base layers, pins, pin order,
+                                                          outline
+Unchanged layers TopVia1, TopMetal1                       Metal1 to Metal5, Via1 to Via4, TopVia1,
+                                                          TopMetal1, TopVia2, TopMetal2
+Goals            no cell added, removed, moved or         no cell added, removed, moved or resized,
+                 resized, rerouted nets recorded          no net rerouted
+================ ======================================== ============================================
+
+Base layers keep every cell in its place, fillers included, so a
+metal-only change passes them and nothing else does. The lane's Metal1 to
+Metal5 are left out of the unchanged layers, because they carry the
+change. The top's layout is release 1.2's, so every layer is held. The
+lane's abstract is identical, and its instances are black boxes to the
+top's frozen check.

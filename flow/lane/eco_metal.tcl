@@ -224,16 +224,34 @@ route_changes [dict values $touched] route
 # A violation is mended with a spare diode on the net and a second route,
 # never with repair_antennas, which places new cells.
 
-proc antenna_nets {report_file} {
-    set nets {}
+# The report lists the violating nets only, each with its gate pins.
+proc antenna_pins {report_file} {
+    set pins {}
+    set net ""
     set file [open $report_file]
     foreach line [split [read $file] "\n"] {
-        if {[regexp {^\s*Net:?\s+(\S+)} $line - name]} {
-            lappend nets $name
+        if {[regexp {^Net:\s+(\S+)} $line - net]} {
+            dict set pins $net {}
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line - pin] && [dict get $pins $net] eq ""} {
+            dict set pins $net $pin
         }
     }
     close $file
-    return [lsort -unique $nets]
+    return $pins
+}
+
+proc gate_iterm {net pin_name} {
+    set slash [string last / $pin_name]
+    set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst ne "NULL"} {
+        return [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+    error "no gate pin found on [$net getName]"
 }
 
 puts $log ""
@@ -242,25 +260,22 @@ for {set round 1} {$round <= 2} {incr round} {
     set violations [check_antennas -report_file $antenna_report]
     puts $log "antenna nets after route $round: $violations"
     if {$violations == 0} break
-    set names [antenna_nets $antenna_report]
-    if {[llength $names] != $violations} {
-        error "the antenna report names [llength $names] nets for $violations violations"
+    set pins [antenna_pins $antenna_report]
+    if {[dict size $pins] != $violations} {
+        error "the antenna report names [dict size $pins] nets for $violations violations"
     }
     global_route -start_incremental
     set diode_nets {}
-    foreach name $names {
+    dict for {name pin_name} $pins {
         set net [$block findNet $name]
-        set sinks {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend sinks $iterm
-            }
-        }
-        set sink [lindex $sinks 0]
+        set sink [gate_iterm $net $pin_name]
         lassign [iterm_xy $sink] x y
         lassign [take_nearest diode_spares $x $y] diode distance
-        reconnect [$diode findITerm A] $net
+        set tie [reconnect [$diode findITerm A] $net]
         lappend diode_nets $net
+        if {$tie ne "NULL"} {
+            lappend diode_nets $tie
+        }
         puts $log [format "diode %s on %s, %.2f um from %s" [$diode getName] $name \
             [expr {double($distance) / $dbu}] [[$sink getInst] getName]]
     }
