@@ -1080,7 +1080,11 @@ magnitude bit, finds the ``out_dm_data`` register by query, takes the net
 on its D pin and the pixel's flag (the D net of the pixel's bit 7), and
 connects the nearest free spare ``sg13g2_and2_1``: input A to the old D
 net, input B to the flag, and its output on a new net to the register's D
-pin. The spare's inputs leave their tie net. Fourteen spares are used.
+pin. The spare's inputs leave their tie net. The flag has loads of its
+own, and seven more would exceed the kit's fanout limit of 8, so
+each pixel's seven gates take the flag through a free spare buffer, or
+through a spare ``sg13g2_and2_1`` with both inputs on the flag where no
+buffer is free. Sixteen spares are used in all.
 
 Only the touched nets lose their wires. They are routed by an incremental
 global route and a detailed route, and no repair is run, because repair

@@ -142,15 +142,24 @@ proc reconnect {iterm net} {
     return $old
 }
 
-set and_spares   [free_spares sg13g2_and2_1]
-set diode_spares [free_spares sg13g2_antennanp]
-puts $log "free spares: [llength $and_spares] sg13g2_and2_1, [llength $diode_spares] sg13g2_antennanp"
+set and_spares    [free_spares sg13g2_and2_1]
+set buffer_spares {}
+foreach master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} {
+    lappend buffer_spares {*}[free_spares $master]
+}
+set diode_spares  [free_spares sg13g2_antennanp]
+puts $log "free spares: [llength $and_spares] sg13g2_and2_1, [llength $buffer_spares] buffers,\
+    [llength $diode_spares] sg13g2_antennanp"
 
 # ---------------------------------------------------------------------------
 # Logic change
 # ---------------------------------------------------------------------------
 # Each magnitude bit's register takes its old D through a spare and2 whose
-# other input is the pixel's flag, the D net of the pixel's bit 7.
+# other input is the pixel's flag, the D net of the pixel's bit 7. The
+# flag has loads of its own, and seven more would break the kit's fanout
+# limit of 8, so each pixel's and2 gates take the flag through a spare
+# buffer, or through a spare and2 with both inputs on the flag where no
+# buffer is free.
 
 global_route -start_incremental
 
@@ -161,6 +170,34 @@ foreach pixel {0 1} {
     set flag_register [output_register [expr {8 * $pixel + 7}]]
     set flag_net [[$flag_register findITerm D] getNet]
     dict set touched [$flag_net getName] $flag_net
+
+    set x_sum 0
+    set y_sum 0
+    for {set bit 0} {$bit < 7} {incr bit} {
+        lassign [iterm_xy [[output_register [expr {8 * $pixel + $bit}]] findITerm D]] x y
+        incr x_sum $x
+        incr y_sum $y
+    }
+    set flag_buffered [odb::dbNet_create $block eco_dm_flag_$pixel]
+    dict set touched [$flag_buffered getName] $flag_buffered
+    if {[llength $buffer_spares] > 0} {
+        lassign [take_nearest buffer_spares [expr {$x_sum / 7}] [expr {$y_sum / 7}]] buffer distance
+        set connections [list A $flag_net X $flag_buffered]
+        set second_input -
+    } else {
+        lassign [take_nearest and_spares [expr {$x_sum / 7}] [expr {$y_sum / 7}]] buffer distance
+        set connections [list A $flag_net B $flag_net X $flag_buffered]
+        set second_input [$flag_net getName]
+    }
+    foreach {pin net} $connections {
+        set old [reconnect [$buffer findITerm $pin] $net]
+        if {$old ne "NULL"} {
+            dict set touched [$old getName] $old
+        }
+    }
+    puts $log [format "%-44s %-26s %-26s %-26s %.2f" "flag of pixel $pixel" [$buffer getName] \
+        [$flag_net getName] $second_input [expr {double($distance) / $dbu}]]
+
     for {set bit 0} {$bit < 7} {incr bit} {
         set index [expr {8 * $pixel + $bit}]
         set register [output_register $index]
@@ -170,7 +207,7 @@ foreach pixel {0 1} {
         lassign [take_nearest and_spares $x $y] spare distance
 
         set masked [odb::dbNet_create $block eco_dm_magnitude_$index]
-        foreach {pin net} [list A $data_net B $flag_net X $masked] {
+        foreach {pin net} [list A $data_net B $flag_buffered X $masked] {
             set old [reconnect [$spare findITerm $pin] $net]
             if {$old ne "NULL"} {
                 dict set touched [$old getName] $old
@@ -181,7 +218,7 @@ foreach pixel {0 1} {
             dict set touched [$net getName] $net
         }
         puts $log [format "%-44s %-26s %-26s %-26s %.2f" [$register getName] [$spare getName] \
-            [$data_net getName] [$flag_net getName] [expr {double($distance) / $dbu}]]
+            [$data_net getName] [$flag_buffered getName] [expr {double($distance) / $dbu}]]
     }
 }
 
