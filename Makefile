@@ -546,7 +546,8 @@ include flow/flat/flat.mk
 include flow/handoff/handoff.mk
 
 # ---------------------------------------------------------------------------
-# Release 1.2.1 defect-map change
+# Release 1.2.1: metal-only ECO, regenerated cases and patched bench runs
 # ---------------------------------------------------------------------------
 
+include eco/eco.mk
 include eco/cases.mk
