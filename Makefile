@@ -55,7 +55,7 @@ ci-flow: lane-ci lane-check-bad lane-spares-bad
 # with its thread count pinned and the sum of a phase at most 15:
 #
 #   1  lane-build (12), leaving three cores for work beside it
-#   2  lane-signoff (4) | top-build (8) | lane-utilization (1)
+#   2  lane-signoff (4) | top-build (8) | lane-utilization (1) | lane-rc-compare (2)
 #   3  top-signoff (4) | gate-signoff-final (4) | top-check (1)
 #   4  flat-timing (4), which reads both levels' sign-off netlists and SPEFs
 #
@@ -82,7 +82,8 @@ signoff:
 	@! grep -q FAIL build/signoff_summary.txt
 
 signoff-phase-1: signoff-step-lane-build
-signoff-phase-2: signoff-step-lane-signoff signoff-step-top-build signoff-step-lane-utilization
+signoff-phase-2: signoff-step-lane-signoff signoff-step-top-build signoff-step-lane-utilization \
+                 signoff-step-lane-rc-compare
 signoff-phase-3: signoff-step-top-signoff signoff-step-gate-signoff-final signoff-step-top-check
 signoff-phase-4: signoff-step-flat-timing
 
@@ -90,6 +91,8 @@ signoff-step-lane-build:
 	@$(SIGNOFF_STEP) lane-build $(SIGNOFF_LANE_THREADS) $(MAKE) lane-build NUM_CORES=$(SIGNOFF_LANE_THREADS)
 signoff-step-lane-signoff:
 	@$(SIGNOFF_STEP) lane-signoff 4 signoff run signoff/twc_lane.toml --record
+signoff-step-lane-rc-compare:
+	@$(SIGNOFF_STEP) lane-rc-compare 2 sh -c '$(MAKE) lane-rc-compare NUM_CORES=2 && $(MAKE) lane-rc-compare-bad'
 signoff-step-lane-utilization:
 	@$(SIGNOFF_STEP) lane-utilization 1 $(MAKE) lane-utilization NUM_CORES=1
 signoff-step-top-build:
@@ -110,9 +113,15 @@ signoff-step-flat-timing:
 # set from the same build with its bad-input checks, then the sign-off
 # command with --release on both levels side by side (four threads each),
 # each in a folder of its own so that the recorded runs stay readable, with
-# the lane's cell classes and flat timing at the typical corner. build/signoff_summary.txt gets one
-# line a step and the release's total wall time; the target fails at the
-# end if any step failed. Every step runs even after another has failed.
+# the lane's cell classes and flat timing at the typical corner. The
+# 1.2.1 change follows on the same build: the patched copy, its synthesis,
+# the metal-only stage on the routed lane, views, GDS and the top step
+# beside those runs, then both 1.2.1 sign-offs (the lane first, since the
+# top's reads it) with the patched bench's netlist runs, flat timing, the
+# 1.2.1 hand-off set and the release bars of both 1.2.1 levels.
+# build/signoff_summary.txt gets one line a step and the release's total
+# wall time; the target fails at the end if any step failed. Every step
+# runs even after another has failed.
 
 RELEASE_RUN ?=
 
@@ -126,12 +135,50 @@ release:
 	@mkdir -p build && date -u +%s > build/release_start.txt
 	-@$(MAKE) --no-print-directory signoff
 	-@$(MAKE) --no-print-directory signoff-step-handoff
-	-@$(MAKE) --no-print-directory -k -j2 release-phase
+	-@$(MAKE) --no-print-directory -k -j3 release-phase
+	-@$(MAKE) --no-print-directory -k -j3 release-eco-phase-1
+	-@$(MAKE) --no-print-directory -k -j3 release-eco-phase-2
+	-@$(MAKE) --no-print-directory -k -j3 release-eco-phase-3
 	@echo "release total wall $$(( $$(date -u +%s) - $$(cat build/release_start.txt) )) s" | tee -a build/signoff_summary.txt
 	@! grep -q FAIL build/signoff_summary.txt
 
 release-phase: signoff-step-lane-release signoff-step-top-release signoff-step-lane-classes \
-               signoff-step-flat-typical
+               signoff-step-flat-typical signoff-step-eco-build
+
+# Release 1.2.1 on the same build, in three phases of at most 14 threads.
+release-eco-phase-1: signoff-step-lane-eco-signoff signoff-step-gate-eco signoff-step-latency-eco-bad
+release-eco-phase-2: signoff-step-top-eco-signoff signoff-step-eco-compare-check-bad
+release-eco-phase-3: signoff-step-flat-timing-eco signoff-step-handoff-eco signoff-step-lane-eco-release \
+                     signoff-step-top-eco-release
+
+ECO_HANDOFF := HANDOFF_DIR=build/handoff_eco HANDOFF_LANE_BUILD=build/twc_lane_eco HANDOFF_TOP_BUILD=build/twc_top_eco
+ECO_FLAT    := FLAT_LANE_OUT=build/signoff/twc_lane_eco FLAT_TOP_OUT=build/signoff/twc_top_eco FLAT_OUT=build/flat/eco
+
+.PHONY: release-eco-phase-1 release-eco-phase-2 release-eco-phase-3 signoff-step-eco-build \
+        signoff-step-lane-eco-signoff signoff-step-gate-eco signoff-step-latency-eco-bad \
+        signoff-step-top-eco-signoff signoff-step-eco-compare-check-bad signoff-step-flat-timing-eco \
+        signoff-step-handoff-eco signoff-step-lane-eco-release signoff-step-top-eco-release
+
+signoff-step-eco-build:
+	@$(SIGNOFF_STEP) eco-build 3 $(MAKE) eco-source eco-cases eco-all NUM_CORES=3
+signoff-step-lane-eco-signoff:
+	@$(SIGNOFF_STEP) lane-eco-signoff 4 signoff run signoff/twc_lane_eco.toml --record
+signoff-step-gate-eco:
+	@$(SIGNOFF_STEP) gate-eco 4 $(MAKE) gate-eco NUM_CORES=4 TOP_THREADS=4
+signoff-step-latency-eco-bad:
+	@$(SIGNOFF_STEP) latency-eco-bad 2 $(MAKE) latency-eco-bad
+signoff-step-top-eco-signoff:
+	@$(SIGNOFF_STEP) top-eco-signoff 4 signoff run signoff/twc_top_eco.toml --record
+signoff-step-eco-compare-check-bad:
+	@$(SIGNOFF_STEP) eco-compare-check-bad 1 $(MAKE) eco-compare-check-bad
+signoff-step-flat-timing-eco:
+	@$(SIGNOFF_STEP) flat-timing-eco 4 $(MAKE) flat-timing FLAT_THREADS=4 $(ECO_FLAT)
+signoff-step-handoff-eco:
+	@$(SIGNOFF_STEP) handoff-eco 2 $(MAKE) handoff HANDOFF_RUN=$(RELEASE_RUN) HANDOFF_THREADS=2 $(ECO_HANDOFF)
+signoff-step-lane-eco-release:
+	@$(SIGNOFF_STEP) lane-eco-release 4 signoff run signoff/twc_lane_eco.toml --release --out build/release/twc_lane_eco
+signoff-step-top-eco-release:
+	@$(SIGNOFF_STEP) top-eco-release 4 signoff run signoff/twc_top_eco.toml --release --out build/release/twc_top_eco
 
 signoff-step-handoff:
 	-@$(SIGNOFF_STEP) handoff 2 $(MAKE) handoff HANDOFF_RUN=$(RELEASE_RUN) HANDOFF_THREADS=2
