@@ -1156,7 +1156,7 @@ Release 1.2.1 is the first such change. It is a metal-only ECO on the
 routed lane of release 1.2, in which a pixel whose flag is clear reports
 magnitude 0. The defect-map byte holds the flag in bit 7 and, only while
 the flag is set, min(d, 127) in bits 6 to 0 (Hebei-TWC Interface Manual,
-section 2.4). Every other output is unchanged. In the RTL the seven
+section 3.4). Every other output is unchanged. In the RTL the seven
 magnitude bits of each pixel are ANDed with its flag at the lane's output
 registers (``out_dm_data``).
 
