@@ -102,7 +102,10 @@ foreach {lower upper} $sram_clock_pins {
 # margin at the slow corner (lane_route_10). Its clock is taken instead
 # from the end of the delay chain that the tree builder puts ahead of the
 # register tree, which leaves a lead of about 1.5 ns over its registers,
-# still above the macro's input hold of about 1 ns.
+# still above the macro's input hold of about 1 ns. Its buffer stands
+# beside the tap and drives the long wire itself. Placed at the macro, it
+# hung 1 mm of wire on the tap, and its delay read 0.484 ns at global
+# route against 0.216 ns extracted.
 
 set tap_net $clock_port_net
 while 1 {
@@ -127,8 +130,20 @@ set buffer [odb::dbInst_create $block $clock_buffer_master signature_clock_buffe
 [$buffer findITerm A] connect $tap_net
 [$buffer findITerm X] connect $net
 $signature_pin connect $net
-set pin_box [$signature_pin getBBox]
-$buffer setLocation [$pin_box xCenter] [expr {[$pin_box yMin] - 20 * $dbu}]
+set tap_driver ""
+foreach iterm [$tap_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set tap_driver [$iterm getInst]
+    }
+}
+if {$tap_driver ne ""} {
+    lassign [$tap_driver getLocation] x y
+} else {
+    set pin_box [[$block findBTerm clk] getBBox]
+    set x [$pin_box xCenter]
+    set y [$pin_box yCenter]
+}
+$buffer setLocation $x $y
 $buffer setPlacementStatus PLACED
 puts "signature store clock from [$tap_net getName]"
 
