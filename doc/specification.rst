@@ -807,6 +807,16 @@ the final lane with the floorplan check and on the routed top, and it must
 fail on a copy of the placed lane with one spare inverter moved, one
 resized and one connected.
 
+Sign-off reads the open outputs and the tied inputs as no fault. On the
+trial build its structure, equivalence, crossing, placement, size,
+gate-level simulation and early constraint checks passed on the placed
+lane with its spares, and its structure, equivalence, crossing, placement,
+routing, antenna, electrical, slack, clock, constraint and grid checks on
+the routed top (built on the lane views of release 1.1). Neither
+configuration therefore lists an allowance for the spares. The equivalence
+check compares the 4,536 registers of synthesis and ignores the spare
+flops, which drive nothing.
+
 An ECO takes the spares nearest to the logic it changes. It clears the
 dont-touch mark of each spare it uses, moves the spare's inputs from their
 tie nets to the new nets, connects the output, removes the wires of every
