@@ -785,7 +785,10 @@ in place of 1,050 (2,947 um2 more). The top keeps one tie cell per run of
 
 The spares count with the standard cells. On the placed lane of the trial
 build the cells take 43.9% of the free area on the plan's basis, 1.65
-points of it spare cells, and 0.29 points the spares' tie cells.
+points of it spare cells, and 0.29 points the spares' tie cells. After
+the first ECO round and its diodes the trial lane reads 48.1% (484,570
+um2 of cells), against 46.2% for the final lane of release 1.1, and the
+rest of its cell classes stay within 2% of that release's.
 
 Spare cells keep their names, masters, places and open outputs through
 repair, the clock tree, routing, the lane's ECO rounds and the finish:
@@ -805,7 +808,9 @@ no longer fixed or dont-touch, that has a connected output, or whose input
 is driven by anything but the tie master it had at placement. It runs on
 the final lane with the floorplan check and on the routed top, and it must
 fail on a copy of the placed lane with one spare inverter moved, one
-resized and one connected.
+resized and one connected. In the trial build it passed on the lane after
+the clock tree, global routing, detailed routing and the first ECO round
+with its diodes, and on the routed top.
 
 Sign-off reads the open outputs and the tied inputs as no fault. On the
 trial build its structure, equivalence, crossing, placement, size,
