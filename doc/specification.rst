@@ -787,8 +787,11 @@ The spares count with the standard cells. On the placed lane of the trial
 build the cells take 43.9% of the free area on the plan's basis, 1.65
 points of it spare cells, and 0.29 points the spares' tie cells. After
 the first ECO round and its diodes the trial lane reads 48.1% (484,570
-um2 of cells), against 46.2% for the final lane of release 1.1, and the
-rest of its cell classes stay within 2% of that release's.
+um2 of cells), against 46.2% for the final lane of release 1.1. The
+difference is the spares (16,598 um2) and the ties (10,567 um2 against
+7,620), while the hold cells (12,851 um2 against 13,145), repeaters
+(24,260 against 24,440) and diodes (1,671 against 1,753) stay close to
+that release's final figures.
 
 Spare cells keep their names, masters, places and open outputs through
 repair, the clock tree, routing, the lane's ECO rounds and the finish:
