@@ -812,8 +812,9 @@ is driven by anything but the tie master it had at placement. It runs on
 the final lane with the floorplan check and on the routed top, and it must
 fail on a copy of the placed lane with one spare inverter moved, one
 resized and one connected. In the trial build it passed on the lane after
-the clock tree, global routing, detailed routing and the first ECO round
-with its diodes, and on the routed top.
+the clock tree, global routing, detailed routing and each of the three
+ECO rounds, and on the routed top. The trial lane's last diode round and
+finish were not checked.
 
 Sign-off reads the open outputs and the tied inputs as no fault. On the
 trial build its structure, equivalence, crossing, placement, size,
