@@ -785,7 +785,13 @@ in place of 1,050 (2,947 um2 more). The top keeps one tie cell per run of
 
 The spares count with the standard cells. On the placed lane of the trial
 build the cells take 43.9% of the free area on the plan's basis, 1.65
-points of it spare cells, and 0.29 points the spares' tie cells.
+points of it spare cells, and 0.29 points the spares' tie cells. After
+the first ECO round and its diodes the trial lane reads 48.1% (484,570
+um2 of cells), against 46.2% for the final lane of release 1.1. The
+difference is the spares (16,598 um2) and the ties (10,567 um2 against
+7,620), while the hold cells (12,851 um2 against 13,145), repeaters
+(24,260 against 24,440) and diodes (1,671 against 1,753) stay close to
+that release's final figures.
 
 Spare cells keep their names, masters, places and open outputs through
 repair, the clock tree, routing, the lane's ECO rounds and the finish:
@@ -805,7 +811,20 @@ no longer fixed or dont-touch, that has a connected output, or whose input
 is driven by anything but the tie master it had at placement. It runs on
 the final lane with the floorplan check and on the routed top, and it must
 fail on a copy of the placed lane with one spare inverter moved, one
-resized and one connected.
+resized and one connected. In the trial build it passed on the lane after
+the clock tree, global routing, detailed routing and each of the three
+ECO rounds, and on the routed top. The trial lane's last diode round and
+finish were not checked.
+
+Sign-off reads the open outputs and the tied inputs as no fault. On the
+trial build its structure, equivalence, crossing, placement, size,
+gate-level simulation and early constraint checks passed on the placed
+lane with its spares, and its structure, equivalence, crossing, placement,
+routing, antenna, electrical, slack, clock, constraint and grid checks on
+the routed top (built on the lane views of release 1.1). Neither
+configuration therefore lists an allowance for the spares. The equivalence
+check compares the 4,536 registers of synthesis and ignores the spare
+flops, which drive nothing.
 
 An ECO takes the spares nearest to the logic it changes. It clears the
 dont-touch mark of each spare it uses, moves the spare's inputs from their
