@@ -359,19 +359,20 @@ $(LANE_BUILD)/10_detail_route.odb: $(LANE_STAMPS)/detail_route.sha256 | $(LANE_B
 	$(LANE_STAGE) $(LANE_BUILD) detail_route flow/lane/detail_route.tcl
 	$(LANE_STAGE) $(LANE_BUILD) drc_tail flow/lane/drc_tail.tcl $(LANE_BUILD)/10_detail_route.odb
 
-# Three ECO rounds repair timing and electrical misses on the routed lane
-# with extracted parasitics and route only what they changed: one after
-# detailed routing, one after the first round's diodes, and a last one
-# after the second round's. The second round of the first 1.1 build
-# repaired a 1 mm net that its diodes had slowed from -0.927 ns to +0.205
-# ns by estimate, and the routed result read -0.006 ns at sign-off; the
-# third round mends what the second round's routing leaves. Each round's
-# parasitics are extracted in a session of their own first, and its
-# antenna stage follows in another. ECO_SLACK picks the paths whose slow
-# edges get repeaters; ECO_SETUP_MARGIN is the resizer's setup margin.
+# One ECO round repairs the timing and electrical misses that show only on
+# the routed lane with extracted parasitics (hold at both corners, SRAM
+# input slews and fanout) and routes only what it changed; its antenna
+# stage follows in a session of its own, after the round's parasitics are
+# extracted in another. Release 1.1 took three rounds, the second and third
+# for the signature store's enable path, which its diodes had slowed.
+# With that path fixed (specification, section 7.5) the trial lane met
+# setup and hold after the first round and its diodes (+0.089 ns and
+# +0.047 ns with the flow's margins), and the later rounds changed 22 and 4
+# cells. ECO_SLACK picks the paths whose slow edges get repeaters;
+# ECO_SETUP_MARGIN is the resizer's setup margin.
 LANE_ECO_SETTINGS := ECO_SLACK=0.3 ECO_SETUP_MARGIN=0.2
 
-lane-eco: $(LANE_BUILD)/12_eco.odb $(LANE_BUILD)/14_eco.odb $(LANE_BUILD)/16_eco.odb
+lane-eco: $(LANE_BUILD)/12_eco.odb
 
 # One round: $(call eco_round,ECO_STAMP,PREVIOUS_STAMP,INPUT,ECO_STAGE,
 # ECO_OUTPUT,ANTENNA_STAMP,ANTENNA_STAGE,ANTENNA_OUTPUT).
@@ -394,10 +395,8 @@ $(LANE_BUILD)/$(8).odb: $(LANE_STAMPS)/$(6).sha256 | $(LANE_BUILD)/$(5).odb
 endef
 
 $(eval $(call eco_round,eco,detail_route,10_detail_route,eco,12_eco,antennas,antennas,13_antennas))
-$(eval $(call eco_round,eco2,antennas,13_antennas,eco2,14_eco,antennas2,antennas2,15_antennas))
-$(eval $(call eco_round,eco3,antennas2,15_antennas,eco3,16_eco,antennas3,antennas3,17_antennas))
 
-lane-antennas: $(LANE_BUILD)/13_antennas.odb $(LANE_BUILD)/15_antennas.odb $(LANE_BUILD)/17_antennas.odb
+lane-antennas: $(LANE_BUILD)/13_antennas.odb
 
 # ---------------------------------------------------------------------------
 # Lane RC comparison
@@ -449,10 +448,10 @@ LANE_FINAL := $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.v $(LANE_BUILD)/final_
 
 lane-final: $(LANE_FINAL)
 
-$(LANE_STAMPS)/final.sha256: $(LANE_STAMPS)/antennas3.sha256 flow/lane/finish.tcl flow/lane/parasitics.tcl $(LANE_TCL) $(LANE_SDC) FORCE
+$(LANE_STAMPS)/final.sha256: $(LANE_STAMPS)/antennas.sha256 flow/lane/finish.tcl flow/lane/parasitics.tcl $(LANE_TCL) $(LANE_SDC) FORCE
 	+@$(call content_stamp,$(TOOL_VERSIONS))
 
-$(LANE_FINAL) &: $(LANE_STAMPS)/final.sha256 | $(LANE_BUILD)/17_antennas.odb
+$(LANE_FINAL) &: $(LANE_STAMPS)/final.sha256 | $(LANE_BUILD)/13_antennas.odb
 	$(LANE_STAGE) $(LANE_BUILD) finish flow/lane/finish.tcl
 
 LANE_SRAM_NAMES := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist

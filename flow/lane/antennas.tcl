@@ -18,9 +18,10 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # ---------------------------------------------------------------------------
 # Each round places diodes beside the gates that the router's wires leave
 # over the ratio and routes again; only the nets with new diodes change.
-# The fillers go in once the last round is routed.
+# The fillers go in once the last round is routed, and a net still over
+# the ratio after five rounds stops the stage.
 
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
     set violations [check_antennas -report_file [file join $report_dir ${antenna_output}_round_$round.rpt]]
     puts "antenna nets before round $round: $violations"
     if {$violations == 0} break
@@ -42,6 +43,9 @@ global_connect
 
 set left [check_antennas -report_file [file join $report_dir ${antenna_output}_after.rpt]]
 puts "antenna nets left: $left"
+if {$left > 0} {
+    error "$left antenna nets are left after the repair rounds"
+}
 if {![design_is_routed]} {
     error "the lane has unrouted nets"
 }

@@ -4,7 +4,7 @@
 
 # One ECO round: ECO_INPUT is the routed stage, LANE_SPEF_PREFIX the SPEFs
 # that extract.tcl wrote from it, ECO_OUTPUT the stage saved. The lane
-# takes two rounds, one after detailed routing and one after the diodes.
+# takes one round, after detailed routing.
 
 source [file join $::env(PROJECT_ROOT) flow/lane/lane.tcl]
 source [file join $::env(PROJECT_ROOT) flow/lane/parasitics.tcl]

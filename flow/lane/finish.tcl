@@ -5,7 +5,7 @@
 source [file join $::env(PROJECT_ROOT) flow/lane/lane.tcl]
 source [file join $::env(PROJECT_ROOT) flow/lane/parasitics.tcl]
 set ::clock_tree_built 1
-load_lane_stage 17_antennas
+load_lane_stage 13_antennas
 
 set report_dir [file join $build_dir reports]
 
