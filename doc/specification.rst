@@ -842,18 +842,51 @@ cells and stays in the inner column beside the ingress and scorer
 registers that feed it. Only its last three levels (the read and write
 merge and the scan-shift block) are pair B members at the macro pins, so
 that one enable bit and one read bit cross from the inner column to
-pair B. On the 1.1 lane that crossing is about 1 mm from the cone's exit
-at (957, 888) to the pins at (295, 1357), routed on Metal2 north in the
-inner column and on Metal3 west along the channel, with two
-``sg13g2_buf_8`` repeaters on the way.
+pair B, about 1 mm from the cone's exit to the pins, on Metal2 north in
+the inner column and on Metal3 west along the channel.
 
-The macro clocks are fed ahead of the register tree (section 8.1), so the
-signature store's clock leads the ``period_line`` registers by about
-2.5 ns and the path keeps only what is left of the cycle after that lead.
-Its extracted slack after detailed routing, before any repair round, must
-be at least its global-route estimate less 0.1 ns and at least +0.5 ns.
+In release 1.1 the macro clocks were all fed ahead of the register tree
+(section 8.1), so the signature store's clock led the ``period_line``
+registers by about 2.5 ns, of which 1.0 ns is the delay chain that the
+tree builder puts at the root of the register tree. Repair then left the
+path at about 0 ns, and only repair rounds on the routed lane closed it
+(run lane_route_10). Moving the cone north made it worse, because the
+ring-tag and fanout nets grew more than the crossing shrank.
+
+From release 1.2 the signature store takes its clock from the end of that
+delay chain, through its own ``sg13g2_buf_8`` placed beside the tap, which
+leaves a lead of about 1.5 ns over its registers. This is still above the
+macro's input hold of about 1 ns at the slow corner, and hold repair
+mends the rest. The buffer drives the long wire itself, because a buffer
+at the macro hung the wire on the tap, and its delay read 0.484 ns at
+global route against 0.216 ns extracted. The flow's constraints also hold
+the macro's pins 0.6 ns inside sign-off's setup uncertainty, so that
+repair leaves the path a margin and not 0 ns. The other three macros keep
+their lead.
+
+The path's extracted slack after detailed routing, before any repair
+round, must be at least its global-route estimate less 0.1 ns and at
+least +0.5 ns, with sign-off's functional constraints.
 ``make lane-rc-compare`` measures both figures from ``9_global_route`` and
-``10_detail_route`` and fails when either is missed.
+``10_detail_route`` and fails when either is missed. The figures are
+listed below (runs lane_route_10 and lane_route_11).
+
+=================================== =========== =========== =========== ===========
+Lane                                ``A_MEN``   ``A_MEN``   ``A_REN``   ``A_REN``
+                                    estimate    extracted   estimate    extracted
+=================================== =========== =========== =========== ===========
+Release 1.1                         +0.059      +0.038      +0.561      +0.572
+Clock from the chain, buffer at     +0.017      -0.093      +0.329      +0.055
+the macro, no flow margin
+Clock from the chain, buffer at     +0.512      +0.745      +1.177      +1.317
+the tap, 0.6 ns flow margin
+=================================== =========== =========== =========== ===========
+
+With the path fixed, the lane flow runs one repair round after detailed
+routing instead of three. It mends the hold misses, SRAM input slews and
+fanout that show only with extracted parasitics. On the trial lane the
+second and third rounds changed 22 and 4 cells after the first had met
+setup and hold (run lane_route_11).
 
 8. Power
 ========

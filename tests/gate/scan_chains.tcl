@@ -66,9 +66,15 @@ proc scan_loads {net inverted} {
 # Trace
 # ---------------------------------------------------------------------------
 
+# Spare flops stand unclocked and off every chain until an ECO uses them,
+# and flow/common/check_spares.tcl holds them to that.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } else {
         incr scan_flops
     }
 }
@@ -145,6 +151,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 set unchained [expr {$scan_flops - [dict size $visited]}]
 puts $report "scan_flops $scan_flops unchained $unchained"
 close $report
-puts "scan flops: $scan_flops, on no chain: $unchained"
+puts "scan flops: $scan_flops, on no chain: $unchained, spare flops left out: $spare_flops"
 
 write_verilog $::env(GATE_NETLIST)
