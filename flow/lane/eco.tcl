@@ -99,15 +99,17 @@ puts "repeaters inserted: $repeater"
 # Unchanged nets keep their extracted parasitics. The setup margin covers
 # part of the wire that the re-estimated nets leave out.
 
-# Nets that the resizer buffers are estimated without their wire, so its
-# weakest buffers are kept out of the electrical and setup repair. On the
-# first 1.2 build a sg13g2_buf_1 that it put on a fanout net of 0.297 pF
-# read 1.342 ns once routed and took the signature store's enable path to
-# -0.586 ns. Hold repair keeps every cell.
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+# Nets that the resizer buffers are estimated without their wire, so only
+# its strong buffers serve the electrical and setup repair. On the first
+# 1.2 build a sg13g2_buf_1 that it put on a fanout net of 0.297 pF read
+# 1.342 ns once routed and took the signature store's enable path to
+# -0.586 ns, and with buf_1 and buf_2 barred it took delay cells. Hold
+# repair gets every cell back.
+set weak_buffers [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}]
+set_dont_use $weak_buffers
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+unset_dont_use $weak_buffers
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 
 puts "after repair, before legalization"
