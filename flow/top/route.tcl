@@ -22,15 +22,20 @@ detailed_route -output_drc $drc_report -verbose 1
 # Antennas
 # ----------------------------------------------------------------------------
 # Wires that the router moved can break the rule again, so diodes are
-# added and the touched nets routed again until the check is clean.
+# added and the touched nets routed again until the check is clean. A net
+# left over the ratio stops the stage; after three rounds one was left on
+# the first 1.2 build and only sign-off found it.
 set round 0
-while {[check_antennas] && $round < 3} {
+while {[check_antennas] && $round < 6} {
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
     detailed_route -output_drc $drc_report -verbose 1
     incr round
 }
 set antenna_nets [check_antennas -report_file $top_build/reports/route_antennas.rpt]
 puts "antenna repair rounds after detailed route: $round"
+if {$antenna_nets > 0} {
+    error "$antenna_nets antenna nets are left after $round repair rounds"
+}
 
 # ----------------------------------------------------------------------------
 # Router markers
