@@ -182,3 +182,15 @@ status transfer, but the settings that a main reset reloads into the lanes
 are compared in output lines only after the last ``rst_n`` point of
 ``reset_sweep`` and after the eight resets of ``reset``. At the other points
 they are checked at the ring registers, the loaded bits and the line timer.
+
+The faults of section 3 are covered as far as the rehearsal of releases
+1.2 and 1.2.1 went (run rehearsal_1_2_b, not a release build). The 1.2.1
+lane's sign-off passed with ``frozen`` keeping base layers, placement,
+pins, pin order and outline, TopVia1 and TopMetal1 unchanged, and no cell
+added, removed, moved or resized (E1). The patched testbench failed on
+the 1.2 netlists (``latency-eco-bad``) and passed in the 1.2.1 lane's
+sign-off (E3). The signature path met both targets of E4 after detailed
+routing (+0.745 ns extracted against +0.512 ns estimated). The 1.2.1 top
+step kept 1.2's top database, and its sign-off passed with ``frozen``
+keeping every physical item against 1.2's top DEF (E2). E5 rests on the
+step times of the clean release run, which has not been made.

@@ -464,3 +464,29 @@ utilization above the 52% of its outline (53.3%; now 46.2%, run
 lane_route_9), and the late budget of the lanes' forward pass inputs
 covered without the bus plan's 1.0 ns margin (4.585 ns against 5.0 ns;
 now 2.862 ns, run flat_routed_13).
+
+13. Releases 1.2 and 1.2.1
+==========================
+
+Release 1.2 keeps the ports, outline, pins, budgets and function of
+release 1.1. It adds spare cells in the base layers, 1,302 in each lane
+and 1,152 in the top's south band (Hebei-TWC Specification, section 7.4),
+and clocks the lane's signature store from a later point of its tree
+(section 7.5 there). The spare cells are named ``spare_*``, have their
+inputs tied and their outputs open, and are part of the hand-off netlists
+and GDS. A chip-level check that reads unconnected outputs or tied inputs
+as faults must pass them.
+
+Release 1.2.1 changes the defect-map magnitude of a pixel whose flag is
+clear to 0 (Hebei-TWC Interface Manual, section 3.4). It is a metal-only
+change of the lane: the top's netlist, layout, pins and abstract are those
+of release 1.2, and the lane's abstract is identical to 1.2's. The lane's
+GDS, netlist, Liberty views and SPEF change, and the top's GDS takes the
+changed lane's GDS. ``make release`` writes the 1.2.1 hand-off set into
+``build/handoff_eco/`` beside 1.2's in ``build/handoff/``, with the same
+files and manifest.
+
+Neither release has been built by a clean release run yet. The rehearsal
+figures are given in the README and in run rehearsal_1_2; the lane of
+the rehearsal met its sign-off with setup +0.557 ns, hold +0.049 ns and
+18.08 mW at the workload (lane_signoff of rehearsal_1_2_b).

@@ -702,6 +702,11 @@ against 61,196, the shared tie cells of section 8.2 take 7,620 um2 against
 36,317, and the hold buffers 13,145 um2 against 17,244. The floorplan check
 of the final lane now fails above 52.0% on this basis.
 
+Release 1.2 adds 1,302 spare cells (16,598 um2, 1.65 points on the plan's
+basis, section 7.4) and the tie cells that they share. Its rehearsal
+build has 0.485 mm2 of standard cells, 48.2% on the plan's basis and
+72.1% on sign-off's (run rehearsal_1_2_b, not a release build).
+
 7.4 Spare cells
 ---------------
 
@@ -1144,6 +1149,25 @@ Lane static IR drop             2.0%              0.084%                 lane_si
 Top static IR drop              1.0%              0.131%                 top_signoff_9
 =============================== ================= ====================== ==========================
 
+Releases 1.2 and 1.2.1 have not been built by a clean release run. Their
+rehearsal (run rehearsal_1_2_b at commit 4e31175, with the top rebuilt at
+a later commit for its antenna stage) measured the figures below.
+
+========================================= ======================== ========================
+Figure                                    Release 1.2, rehearsal   Release 1.2.1, rehearsal
+========================================= ======================== ========================
+Lane setup / hold WNS, sign-off           +0.557 / +0.049 ns       +0.557 / +0.049 ns
+Lane power at the workload                18.08 mW                 18.06 mW
+Lane utilization, plan basis              48.2%                    48.2%
+Lane static IR drop                       0.074%                   0.074%
+Top setup / hold WNS, sign-off            +1.082 / +0.175 ns       +1.082 / +0.175 ns
+Block power at the workload               80.65 mW                 80.54 mW
+Top static IR drop                        0.129%                   0.129%
+Latency on the final netlists             5,012, spread 0          5,012, spread 0
+Cells added, removed, moved, resized      n/a                      0, 0, 0, 0 (lane)
+Sign-off of both levels                   SIGNOFF PASS             SIGNOFF PASS
+========================================= ======================== ========================
+
 The cell limits are 1.5 times the locked planned sizes (section 4). The
 sign-off figures are those of the whole sign-off runs of each level in
 the release build of release 1.1, one clean ``make release`` at commit
@@ -1191,6 +1215,15 @@ The weaknesses that stand at sign-off are listed below with their reason.
 * After a main reset the settings that the lanes reload are compared in
   output lines only after the last point of the bench's reset sweep and
   the eight resets of its ``reset`` run.
+* The 1.2.1 testbench reads its cases from ``build/eco/cases``, which its
+  patch writes into it, so a copy of the patched sources kept elsewhere
+  needs that hunk changed. It names a wrong unflagged byte only through
+  the line's CRC, and the lane port bench does not test the 1.2.1 rule.
+* The ECO stage does not mend a detailed-routing stop on a pin without an
+  access point (DRT-1231) by itself. It did not occur in the rehearsal.
+* The signature store leads its registers by about 1.5 ns instead of
+  2.5 ns (section 7.5), so hold at its inputs rests on the lane's hold
+  repair, which sign-off checks at both corners.
 
 13. Engineering changes
 =======================

@@ -100,6 +100,10 @@ top_release_4   twc_top   f7fb33d release check  +0.939   0       +0.142   0    
 flat_typical_3  both      f7fb33d flat timing    +2.492   n/a     +0.105   n/a       n/a   typical corner
 release_1_1_3   both      f7fb33d make release   +0.175   0       +0.050   0         0     2 h 0 min, all steps pass
 lane_route_10   twc_lane  1caa4ae global route   -0.064   -0.064  +0.047   0         n/a   1,326,957 design; SRAM clock lead
+eco_metal_1     twc_lane  d0a4551 ECO stage      +0.176   0       +0.050   0         0     1.1 lane with hand-placed spares
+lane_route_11   twc_lane  7aa2e3d detail route   +0.717   0       n/a      0         0     extracted, before repair; A_MEN +0.745
+rehearsal_1_2_a both      baebd14 lane sign-off  -0.586   -0.586  +0.049   0         0     484,830 lane cells; stopped
+rehearsal_1_2_b both      4e31175 ECO sign-off   +0.557   0       +0.049   0         0     484,877 lane cells; 1.2 and 1.2.1
 =============== ========= ======= ============== ======== ======= ======== ========= ===== =================================
 
 Each run has a record of its own in this folder, titled with the run's

@@ -10,7 +10,12 @@ hardened lane (`twc_lane`, four SRAMs), placed four times under the top
 level (`twc_top`).
 
 The design is signed off as Release 1.1, the lane's first power and area
-recovery; the function and the RTL are those of Release 1.0. One
+recovery; the function and the RTL are those of Release 1.0. Releases 1.2
+(spare cells at both levels and the signature store's enable path fixed
+at its cause) and 1.2.1 (a metal-only change that reports magnitude 0 for
+a pixel whose flag is clear) are built and rehearsed on this commit's
+scripts but not yet released: no clean `make release` has been run for
+them (section "Releases 1.2 and 1.2.1" below). One
 `make release` from a fresh clone of commit f7fb33d with an empty build
 folder (run `release_1_1_3`, 2 h 0 min) rebuilt both levels to GDS, ended
 SIGNOFF PASS on each level in the recorded runs and in
@@ -90,6 +95,58 @@ placed lane. Routed, the lane's cells take 465,586 um2 against 536,402:
 clock buffers 26,285 against 61,196 um2, ties 7,620 against 36,317, hold
 buffers 13,145 against 17,244.
 
+## Releases 1.2 and 1.2.1
+
+Release 1.2 adds spare cells in the base layers and moves the signature
+store's clock; release 1.2.1 is a metal-only ECO on the routed 1.2 lane
+(specification, sections 7.4, 7.5 and 13). Their figures below come from
+the rehearsal build `rehearsal_1_2_b` at commit 4e31175
+(`runs/rehearsal_1_2.rst`), which rebuilt both levels with make on the
+working build and ran the 1.2.1 chain on its lane; its top was built
+again at commit 2353315, whose route stage takes up to six antenna rounds
+(the first top left one antenna net). It is not a release build, and its
+flat timing was not finished when these figures were taken. The clean `make release RELEASE_RUN=NAME` from a fresh clone, which
+now builds 1.2 and then 1.2.1 in one run of about 4 h, has not been run.
+
+| Target | Specification | Release 1.1 | 1.2, rehearsal | 1.2.1, rehearsal |
+|---|---|---|---|---|
+| Lane power at the workload, sign-off | at most 20.0 mW | 18.03 mW | 18.08 mW | 18.06 mW |
+| Lane clock network power | given | 4.84 mW | 4.89 mW | 4.89 mW |
+| Lane utilization, plan's basis | at most 52.0% | 46.2% (71.1%) | 48.2% (72.1%), spares 1.65 points | same cells |
+| Spare cells | a mix within reach of every register group | none | lane 1,302 (16,598 um2), top 1,152 (14,762 um2) | 16 used in the lane |
+| Signature enable path, extracted before repair | at least estimate - 0.1 ns and +0.5 ns | +0.038 ns (estimate +0.059) | +0.745 ns (estimate +0.512) | n/a |
+| Repair rounds after detailed routing | given | 3 | 1 | none (metal only) |
+| Lane setup / hold, sign-off | no negative slack | +0.175 / +0.050 ns | +0.557 / +0.049 ns | +0.557 / +0.049 ns |
+| Lane static IR drop | at most 2.0% | 0.084% | 0.074% | 0.074% |
+| Lane sign-off, whole | SIGNOFF PASS | PASS | PASS (29 checks) | PASS (30 checks, `frozen` included) |
+| Metal-only change | no cell added, removed, moved or resized | n/a | n/a | 0, 0, 0, 0; 66 nets rerouted; Metal1 to Metal5 only |
+| Lane mutants | 26 of 30 | 28 of 30 | 28 of 30 | 27 of 30 |
+| Top setup / hold, sign-off | no negative slack | +0.939 / +0.142 ns | +1.082 / +0.175 ns | +1.082 / +0.175 ns; `frozen` 22 of 22, no net rerouted |
+| Top sign-off, whole | SIGNOFF PASS | PASS | PASS | PASS (31 checks, `levels` on the 1.2.1 lane) |
+| Flat setup / hold | no negative slack, pin groups in budget | +0.198 / +0.050 ns | not measured in the rehearsal | not measured in the rehearsal |
+| Latency on the final netlists | 5,012 on every lane, spread 0 | 5,012, 0 | 5,012, 0 | 5,012, 0, with the 1.2.1 testbench, which fails on the 1.2 netlists |
+| Scan shift, four-state | every chain, no unknown | pass | pass | pass; top chains 6,226, 6,227, 6,229, 363 |
+
+The spare cells are 1,302 in the lane (80 groups at a 100 um pitch over
+the inner column and both pair channels, and a group of 16 `sg13g2_and2_1`
+at the defect-map registers; 16,598 um2, 1.65 points of the plan's
+utilization) and 1,152 in the top's south band (72 groups, 14,762 um2).
+Their inputs are on shared tie cells and their outputs open, they are
+fixed and dont-touch, and `flow/common/check_spares.tcl` holds every one
+to its placed name, cell and place at the end of both levels. No sign-off
+check objected to them, so no `[[allow]]` entry was added.
+
+The signature store's enable path (`u_ingress.period_line[*]` to
+`u_memory.u_signature.u_macro/A_MEN`) read +0.038 ns extracted in 1.1,
+because the macro clock led its registers by 2.5 ns. The signature store
+now takes its clock from the end of the register tree's root delay chain
+(lead about 1.5 ns, above its 1 ns input hold), and the flow's
+constraints hold its pins 0.6 ns inside sign-off's uncertainty. After
+detailed routing, before any repair round, the path reads +0.512 ns
+estimated and +0.745 ns extracted (`make lane-rc-compare`, run
+`lane_route_11` and both rehearsals), and the lane takes one repair round
+in place of three.
+
 ## Release 1.1
 
 Release 1.1 is built from commit f7fb33d. Run `release_1_1_3` was one
@@ -168,7 +225,8 @@ its early sign-off run. Other targets:
 |---|---|
 | `make lane-place` | the lane through placement, `build/twc_lane/7_place.odb` |
 | `make lane-gds` | the lane routed to `build/twc_lane/final.gds`, with `final.odb`, `final.v`, `final.def` and `final.spef` |
-| `make lane-eco`, `make lane-antennas` | the three ECO rounds and their antenna stages on the routed lane (`12_eco` to `17_antennas`) |
+| `make lane-eco`, `make lane-antennas` | the ECO round and its antenna stage on the routed lane (`12_eco`, `13_antennas`) |
+| `make lane-rc-compare` | the global-route estimate against the extraction after detailed routing, with the signature store's path targets (`lane-rc-compare-bad` must fail) |
 | `make lane-views` | the lane's abstract LEF and Liberty views from the routed lane (`LANE_VIEW_STAGE=7_place` for the placed lane) |
 | `make top-all` | the top routed, streamed out and its views written |
 | `make flat-timing` | flat timing of the top with four lane netlists and their SPEFs |
@@ -177,7 +235,9 @@ its early sign-off run. Other targets:
 | `make latency-eco-bad` | the 1.2.1 bench on the unchanged lane netlist, which must fail on a defect-map line |
 | `make gate-eco` | scan shift, four-state and netlist latency runs with the 1.2.1 bench on the ECO'd lane |
 | `make signoff` | every level rebuilt to GDS, `signoff run --record` on both, and the project's own checks, in four timed phases with pinned threads; `build/signoff_summary.txt` gives each step's result and wall time |
-| `make release RELEASE_RUN=NAME` | `make signoff`, then `make handoff` and its bad-input checks on that build, then `signoff run --release` on both levels into `build/release/`, the lane's cell classes and flat timing at the typical corner; every step runs even after one fails, and the summary gains those steps and the release's total wall time |
+| `make release RELEASE_RUN=NAME` | `make signoff`, then `make handoff` and its bad-input checks on that build, then `signoff run --release` on both levels into `build/release/`, the lane's cell classes and flat timing at the typical corner, then the 1.2.1 chain on the same build (below) with its sign-off, netlist runs, flat timing, hand-off set in `build/handoff_eco/` and release bars; every step runs even after one fails, and the summary gains those steps and the release's total wall time |
+| `make eco-all` | the 1.2.1 change on the routed lane: the patched copy (`build/eco/src`), its synthesis, the metal-only stage (`build/twc_lane_eco/`), views, GDS and the top with the changed lane's GDS (`build/twc_top_eco/`) |
+| `make lane-eco-signoff`, `make top-eco-signoff` | sign-off of both 1.2.1 levels (`signoff/twc_lane_eco.toml`, `signoff/twc_top_eco.toml`), the lane first |
 | `make lane-classes` | the lane's cells by class (clock buffers, ties, hold buffers, repeaters, diodes and so on) after the tree, after detailed routing and at the end, in `build/twc_lane/classes/table.txt` |
 | `make flat-timing-typical` | flat timing at the typical corner on sign-off's typical parasitics |
 | `make handoff HANDOFF_RUN=NAME` | the hand-off set of both levels in `build/handoff/` from their final databases: GDS, abstract LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, standalone SDC for `func` and `shift`, the lane's port budgets as CSV, and `MANIFEST.csv` with the run, source commit and SHA-256 of every file; it builds no level itself |
@@ -190,13 +250,20 @@ the content of its inputs changes.
 
 ## What is closed and what is open
 
+Releases 1.2 and 1.2.1 are open: their flows, checks, configurations and
+documents are in place and rehearsed (`runs/rehearsal_1_2.rst`), but the
+clean `make release` from a fresh clone, which is their record, has not
+been run, so neither is released or signed off. Their targets as far as
+the rehearsal measured them are given above; what the rehearsal did not
+finish is listed in the record.
+
 Closed: the specification, interface manual, design review and bus plan
 (in `doc/`) and the integration notes (`doc/integration.rst`); the
 reference model and its cases; the frozen RTL of both levels at WINDOW 5;
 the testbench, locked with its cases; constraints by mode, with `scan_en`
 timed in shift mode at both levels and in flat timing; the lane port
 budgets with a budget per mode for the scan pins; both levels from
-synthesis to GDS with the lane's three scripted ECO rounds; sign-off of
+synthesis to GDS with the lane's scripted ECO round (three in 1.1); sign-off of
 both levels, recorded and at the release; flat timing at the slow, fast
 and typical corners, scan shift through every chain, the four-state run
 and the netlist latency; the hand-off set with its bad-input checks;
