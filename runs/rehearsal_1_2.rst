@@ -130,6 +130,10 @@ the later steps ran on that top. The 1.2 netlist runs
 (``gate-signoff-final``) ran on the first top, whose netlist differs only
 by diodes.
 
+Flat timing of 1.2 passed in both modes at both corners with every lane
+pin group inside its own mode's budget (setup +0.557 ns, hold +0.049 ns;
+shift +2.160 / +0.049 ns). Flat timing of 1.2.1 passed the same way (setup +0.557 ns, hold +0.049 ns).
+
 The lane's layout (``rehearsal_1_2_lane.png``) shows the same floorplan
 as 1.1, with the spare groups among the logic.
 
@@ -138,6 +142,6 @@ as 1.1, with the spare groups among the logic.
 
 The rehearsal did not run the hand-off sets of 1.2 and 1.2.1 with their
 bad-input checks, ``signoff run --release`` on any level, the lane's cell
-classes or flat timing at the typical corner. Flat timing of both releases was running when this record was written and is not counted here. The clean
+classes or flat timing at the typical corner. The clean
 ``make release`` from a fresh clone, which builds 1.2 and 1.2.1 in one
 run, has not been run.

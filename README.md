@@ -104,8 +104,7 @@ the rehearsal build `rehearsal_1_2_b` at commit 4e31175
 (`runs/rehearsal_1_2.rst`), which rebuilt both levels with make on the
 working build and ran the 1.2.1 chain on its lane; its top was built
 again at commit 2353315, whose route stage takes up to six antenna rounds
-(the first top left one antenna net). It is not a release build, and its
-flat timing was not finished when these figures were taken. The clean `make release RELEASE_RUN=NAME` from a fresh clone, which
+(the first top left one antenna net). It is not a release build. The clean `make release RELEASE_RUN=NAME` from a fresh clone, which
 now builds 1.2 and then 1.2.1 in one run of about 4 h, has not been run.
 
 | Target | Specification | Release 1.1 | 1.2, rehearsal | 1.2.1, rehearsal |
@@ -123,7 +122,7 @@ now builds 1.2 and then 1.2.1 in one run of about 4 h, has not been run.
 | Lane mutants | 26 of 30 | 28 of 30 | 28 of 30 | 27 of 30 |
 | Top setup / hold, sign-off | no negative slack | +0.939 / +0.142 ns | +1.082 / +0.175 ns | +1.082 / +0.175 ns; `frozen` 22 of 22, no net rerouted |
 | Top sign-off, whole | SIGNOFF PASS | PASS | PASS | PASS (31 checks, `levels` on the 1.2.1 lane) |
-| Flat setup / hold | no negative slack, pin groups in budget | +0.198 / +0.050 ns | not measured in the rehearsal | not measured in the rehearsal |
+| Flat setup / hold | no negative slack, pin groups in budget | +0.198 / +0.050 ns | +0.557 / +0.049 ns, every pin group inside its mode's budget | +0.557 / +0.049 ns, every group inside its budget |
 | Latency on the final netlists | 5,012 on every lane, spread 0 | 5,012, 0 | 5,012, 0 | 5,012, 0, with the 1.2.1 testbench, which fails on the 1.2 netlists |
 | Scan shift, four-state | every chain, no unknown | pass | pass | pass; top chains 6,226, 6,227, 6,229, 363 |
 
