@@ -282,8 +282,9 @@ Minimum length  160 ns low (16 ``clk`` and 4 ``ring_clk`` periods), with
                 both clocks running
 Stream inputs   beats are ignored until the third rising ``clk`` edge
                 after ``rst_n`` rises
-Line starts     ignored until the line timer runs, once every lane
-                reports its settings loaded (CONTROL bit 2 reads 1)
+Line starts     rejected, and counted in REJECTED, until the line timer
+                runs, once every lane reports its settings loaded (CONTROL
+                bit 2 reads 1)
 Ring frames     dropped if the header reaches ``ring_in`` before the third
                 rising ``ring_clk`` edge after ``ring_rst_n`` or ``rst_n``
                 rises

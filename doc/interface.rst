@@ -346,8 +346,9 @@ long enough to clear every pipeline and both handshakes of section 7.4.
 ===================== ==========================================================
 Reset                 Outcome
 ===================== ==========================================================
-``rst_n`` alone       All ``clk`` logic is cleared. Streams in flight are cut,
-                      so a defect-map line or summary record may end early.
+``rst_n`` alone       All ``clk`` logic is cleared. ``dm_valid`` and
+                      ``sum_valid`` fall when ``rst_n`` falls, so a defect-map
+                      line or summary record may end early.
                       Lines in the pipeline give no output. Line numbers
                       restart at 0 and the first eight lines are invalid.
                       Every lane reloads its settings from its ring registers
@@ -366,11 +367,17 @@ both                  As ``rst_n`` alone, with the defaults loaded.
 
 No port accepts a transfer while the logic behind it is in reset. A capture
 or reference beat is ignored until the third rising ``clk`` edge after
-``rst_n`` rises, and a capture line start is ignored until the line timer is
-running. A ring frame is dropped if its header reaches ``ring_in`` before
-the third rising ``ring_clk`` edge after ``ring_rst_n`` or ``rst_n`` rises.
-One edge of uncertainty applies to each of these counts, because the
-release is asynchronous.
+``rst_n`` rises, and a capture line start is rejected, and counted in
+REJECTED, until the line timer runs. A ring frame is dropped if its header
+reaches ``ring_in`` before the third rising ``ring_clk`` edge after
+``ring_rst_n`` or ``rst_n`` rises. A dropped frame passes the ring as bytes
+outside a frame. One edge of uncertainty applies to each of these counts,
+because the release is asynchronous.
+
+Every lane reports its settings loaded at most 12 ``ring_clk`` cycles and 8
+``clk`` cycles after the later release of ``rst_n`` and ``ring_rst_n``, and
+the line timer runs at most 10 ``clk`` cycles after that. A ring reset that
+begins before then can leave the defaults applied, as with both resets.
 
 A main reset alone does not drop a frame whose header has already left the
 top's ring input register (section 7.1). The frame goes on through every
@@ -426,7 +433,8 @@ receives a header with hop count 0 is addressed. For a write it copies the
 data byte into the register and sets the acknowledge bit. For a read it
 replaces the data byte with the register's value and sets the acknowledge
 bit. A frame with an unmapped address is acknowledged, reads 0, and its
-write is ignored. A frame sent to node 5, 6 or 7 returns unacknowledged.
+write is ignored. A write to a read-only register is acknowledged and
+ignored. A frame sent to node 5, 6 or 7 returns unacknowledged.
 
 Frames are handled in ring order at every stop, so a read that follows a
 write to the same register returns the written value. A status register
@@ -462,17 +470,20 @@ Address Name        Access Reset   Content
 3       REJECTED    r      0x00    rejected line starts, saturating at 255
 ======= =========== ====== ======= ===============================================
 
-LINE_LOW and LINE_HIGH are sampled separately and can come from different
-lines. REJECTED is cleared by a main reset.
+Bits that the tables do not list read 0. LINE_LOW and LINE_HIGH are
+sampled separately and can come from different lines. REJECTED is cleared
+by a main reset.
 
 RESULT, COUNT_LOW and COUNT_HIGH show the values that the lane drives on
 ``out_res_line_valid``, ``out_res_offset``, ``out_res_count`` and
 ``out_res_ready`` (section 8.1). For these and the top's status registers
-the Reset column gives the value read after a main reset. A ring reset
-alone returns the status registers of a lane to that value until the first
-status transfer after it, which a read in the first frames after the reset
-can still see. After a ring reset the top's status registers are refreshed
-before any frame can reach node 4.
+the Reset column gives the value read after a main reset. A main reset
+stops the status transfers, so during the reset and up to 16 ``ring_clk``
+cycles after ``rst_n`` rises a status register can still show its value
+from before the reset. A ring reset alone returns the status registers of a
+lane to that value until the first status transfer after it, which a read
+in the first frames after the reset can still see. After a ring reset the
+top's status registers are refreshed before any frame can reach node 4.
 
 Bit 0 of CONTROL (commit pending) reads 1 while a commit waits for or is in
 its transfer to the ``clk`` domain, and while the status sample of section
