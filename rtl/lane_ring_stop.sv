@@ -5,9 +5,13 @@
 module lane_ring_stop (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        ring_step_rst_n,
   input  logic        ring_link_rst_n,
+  input  logic        ring_send_rst_n,
   input  logic        clk,
   input  logic        clk_rst_n,
+  input  logic        clk_step_rst_n,
+  input  logic        ring_in_clk_rst_n,
   input  logic        clk_link_rst_n,
   input  logic        scan_en,
 
@@ -64,6 +68,7 @@ module lane_ring_stop (
   logic        status_toggle;
   logic        status_done;
   logic        status_sample;
+  logic [16:0] status_delay [3];
   logic [16:0] status_hold;
   logic        status_clock;
   logic        status_seen;
@@ -140,9 +145,11 @@ module lane_ring_stop (
   assign penalty_write   = data_byte & write_frame & (address == PENALTY);
 
   // Registers with a reset value are never behind a clock gate, so that a
-  // reset with the gate closed still clears them.
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  // reset with the gate closed still clears them. They and the sending side
+  // of the handshake take the ring reset in step with ring_clk, two edges
+  // late, by which time the clk side is already held.
+  always_ff @(posedge ring_clk or negedge ring_step_rst_n) begin
+    if (!ring_step_rst_n) begin
       ring_threshold <= THRESHOLD_DEFAULT;
       ring_penalty   <= PENALTY_DEFAULT;
     end else begin
@@ -163,8 +170,8 @@ module lane_ring_stop (
   // during a transfer is sent in the next one.
   assign send = send_pending & (request_toggle == acknowledge_seen);
 
-  always_ff @(posedge ring_clk or negedge ring_link_rst_n) begin
-    if (!ring_link_rst_n) begin
+  always_ff @(posedge ring_clk or negedge ring_send_rst_n) begin
+    if (!ring_send_rst_n) begin
       send_pending   <= 1'b1;
       request_toggle <= 1'b0;
     end else begin
@@ -188,7 +195,7 @@ module lane_ring_stop (
 
   twc_sync u_acknowledge_sync (
     .clk   (ring_clk),
-    .rst_n (ring_link_rst_n),
+    .rst_n (ring_send_rst_n),
     .d     (acknowledge_toggle),
     .q     (acknowledge_seen)
   );
@@ -260,18 +267,29 @@ module lane_ring_stop (
   // Status handshake, clk side
   // ---------------------------------------------------------------------------
 
-  // A new sample is taken as soon as the previous one is acknowledged
+  // A new sample is taken as soon as the previous one is acknowledged. The
+  // main reset leaves the handshake running and only stops new samples,
+  // through a reset in step with clk, so the ring side never loads a word
+  // that changes under it. The three delay stages keep a sample taken while
+  // the main reset clears its sources from reaching the word before the
+  // stop, which follows the reset by up to three edges.
+  always_ff @(posedge clk) begin
+    status_delay[0] <= {settings_loaded, result_line_valid, result_offset, result_count};
+    status_delay[1] <= status_delay[0];
+    status_delay[2] <= status_delay[1];
+  end
+
   twc_sync u_status_done_sync (
     .clk   (clk),
-    .rst_n (clk_link_rst_n),
+    .rst_n (ring_in_clk_rst_n),
     .d     (status_acknowledge),
     .q     (status_done)
   );
 
-  assign status_sample = (status_done == status_toggle);
+  assign status_sample = (status_done == status_toggle) & clk_step_rst_n;
 
-  always_ff @(posedge clk or negedge clk_link_rst_n) begin
-    if (!clk_link_rst_n) begin
+  always_ff @(posedge clk or negedge ring_in_clk_rst_n) begin
+    if (!ring_in_clk_rst_n) begin
       status_toggle <= 1'b0;
     end else if (status_sample) begin
       status_toggle <= ~status_toggle;
@@ -286,7 +304,7 @@ module lane_ring_stop (
   );
 
   always_ff @(posedge status_clock) begin
-    status_hold <= {settings_loaded, result_line_valid, result_offset, result_count};
+    status_hold <= status_delay[2];
   end
 
   // ---------------------------------------------------------------------------

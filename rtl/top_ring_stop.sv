@@ -6,7 +6,10 @@ module top_ring_stop (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
   input  logic        ring_link_rst_n,
+  input  logic        ring_send_rst_n,
   input  logic        clk,
+  input  logic        clk_step_rst_n,
+  input  logic        ring_in_clk_rst_n,
   input  logic        clk_link_rst_n,
 
   input  logic [7:0]  ring_in_data,
@@ -50,6 +53,8 @@ module top_ring_stop (
   logic        status_done;
   logic        status_seen;
   logic        status_ack;
+  logic        status_sample;
+  logic [26:0] status_delay [3];
   logic [26:0] status_hold;
   logic        ring_running;
   logic        ring_all_ready;
@@ -63,7 +68,8 @@ module top_ring_stop (
   // ---------------------------------------------------------------------------
 
   // The frame bit is held low while either reset is active, so a frame that
-  // enters then is dropped before it reaches a lane.
+  // enters then is dropped before it reaches a lane. The main reset clears
+  // it in step with ring_clk, because lane 0's stop is outside that reset.
   always_ff @(posedge ring_clk or negedge ring_link_rst_n) begin
     if (!ring_link_rst_n) begin
       chain_out_frame <= 1'b0;
@@ -141,11 +147,12 @@ module top_ring_stop (
   // ---------------------------------------------------------------------------
 
   // A commit written while the previous one is still in transfer waits in
-  // commit_request and follows it.
+  // commit_request and follows it. The ring reset clears this side in step
+  // with ring_clk, after the clk side is held, so it raises no commit.
   assign commit_busy = commit_toggle ^ commit_done;
 
-  always_ff @(posedge ring_clk or negedge ring_link_rst_n) begin
-    if (!ring_link_rst_n) begin
+  always_ff @(posedge ring_clk or negedge ring_send_rst_n) begin
+    if (!ring_send_rst_n) begin
       commit_request <= 1'b0;
       commit_toggle  <= 1'b0;
     end else if (commit_request && !commit_busy) begin
@@ -158,7 +165,7 @@ module top_ring_stop (
 
   twc_sync u_commit_done (
     .clk   (ring_clk),
-    .rst_n (ring_link_rst_n),
+    .rst_n (ring_send_rst_n),
     .d     (commit_ack),
     .q     (commit_done)
   );
@@ -189,25 +196,35 @@ module top_ring_stop (
   // ---------------------------------------------------------------------------
 
   // A new sample is taken as soon as the ring side has acknowledged the
-  // previous one, so the status is refreshed continuously.
+  // previous one, so the status is refreshed continuously. The main reset
+  // only stops new samples, in step with clk, and the three delay stages keep
+  // a sample taken while that reset clears the sources out of the word.
+  always_ff @(posedge clk) begin
+    status_delay[0] <= {running, all_ready, apply_pending, last_line, rejected};
+    status_delay[1] <= status_delay[0];
+    status_delay[2] <= status_delay[1];
+  end
+
   twc_sync u_status_done (
     .clk   (clk),
-    .rst_n (clk_link_rst_n),
+    .rst_n (ring_in_clk_rst_n),
     .d     (status_ack),
     .q     (status_done)
   );
 
-  always_ff @(posedge clk or negedge clk_link_rst_n) begin
-    if (!clk_link_rst_n) begin
+  assign status_sample = (status_done == status_toggle) & clk_step_rst_n;
+
+  always_ff @(posedge clk or negedge ring_in_clk_rst_n) begin
+    if (!ring_in_clk_rst_n) begin
       status_toggle <= 1'b0;
-    end else if (status_done == status_toggle) begin
+    end else if (status_sample) begin
       status_toggle <= ~status_toggle;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (status_done == status_toggle) begin
-      status_hold <= {running, all_ready, apply_pending, last_line, rejected};
+    if (status_sample) begin
+      status_hold <= status_delay[2];
     end
   end
 

@@ -54,11 +54,14 @@ module twc_lane #(
   localparam int DEPTH = (WINDOW == 9) ? 6 : 8;
 
   logic        clk_rst_n;
+  logic        clk_step_rst_n;
   logic        ring_in_clk_rst_n;
   logic        clk_link_rst_n;
   logic        ring_domain_rst_n;
+  logic        ring_step_rst_n;
   logic        main_in_ring_rst_n;
   logic        ring_link_rst_n;
+  logic        ring_send_rst_n;
 
   logic        line_start;
   logic [7:0]  line_number;
@@ -150,7 +153,14 @@ module twc_lane #(
     .rst_n_out (clk_rst_n)
   );
 
-  twc_reset_sync u_clk_ring_reset (
+  twc_reset_sync #(.ASYNC_ASSERT(1'b0)) u_clk_step_reset (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (clk_step_rst_n)
+  );
+
+  twc_reset_sync #(.ASYNC_ASSERT(1'b0)) u_clk_ring_reset (
     .clk       (clk),
     .rst_n     (ring_rst_n),
     .test_mode (test_mode),
@@ -164,16 +174,27 @@ module twc_lane #(
     .rst_n_out (ring_domain_rst_n)
   );
 
-  twc_reset_sync u_ring_main_reset (
+  twc_reset_sync #(.ASYNC_ASSERT(1'b0)) u_ring_step_reset (
+    .clk       (ring_clk),
+    .rst_n     (ring_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (ring_step_rst_n)
+  );
+
+  twc_reset_sync #(.ASYNC_ASSERT(1'b0)) u_ring_main_reset (
     .clk       (ring_clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .rst_n_out (main_in_ring_rst_n)
   );
 
-  // Handshake flops are cleared by either reset
+  // Handshake flops are cleared by either reset, and the other domain's
+  // reset always arrives in step with their own clock. The sending side of
+  // the settings handshake also takes the ring reset in step, so that the
+  // clk side has stopped before the sender changes its toggle or data.
   assign clk_link_rst_n  = clk_rst_n & ring_in_clk_rst_n;
   assign ring_link_rst_n = ring_domain_rst_n & main_in_ring_rst_n;
+  assign ring_send_rst_n = ring_step_rst_n & main_in_ring_rst_n;
 
   // ---------------------------------------------------------------------------
   // Units
@@ -402,9 +423,13 @@ module twc_lane #(
   lane_ring_stop u_ring_stop (
     .ring_clk          (ring_clk),
     .ring_rst_n        (ring_domain_rst_n),
+    .ring_step_rst_n   (ring_step_rst_n),
     .ring_link_rst_n   (ring_link_rst_n),
+    .ring_send_rst_n   (ring_send_rst_n),
     .clk               (clk),
     .clk_rst_n         (clk_rst_n),
+    .clk_step_rst_n    (clk_step_rst_n),
+    .ring_in_clk_rst_n (ring_in_clk_rst_n),
     .clk_link_rst_n    (clk_link_rst_n),
     .scan_en           (scan_en),
     .ring_in_data      (ring_in_data),

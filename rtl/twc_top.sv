@@ -32,9 +32,12 @@ module twc_top #(
 );
 
   logic             clk_rst_n;
+  logic             clk_step_rst_n;
+  logic             ring_in_clk_rst_n;
   logic             clk_link_rst_n;
   logic             ring_domain_rst_n;
   logic             ring_link_rst_n;
+  logic             ring_send_rst_n;
 
   logic [63:0]      capture_data;
   logic             capture_valid;
@@ -84,15 +87,18 @@ module twc_top #(
   // ---------------------------------------------------------------------------
 
   top_reset u_reset (
-    .clk               (clk),
-    .ring_clk          (ring_clk),
-    .rst_n             (rst_n),
-    .ring_rst_n        (ring_rst_n),
-    .test_mode         (test_mode),
-    .clk_rst_n         (clk_rst_n),
-    .clk_link_rst_n    (clk_link_rst_n),
-    .ring_domain_rst_n (ring_domain_rst_n),
-    .ring_link_rst_n   (ring_link_rst_n)
+    .clk                (clk),
+    .ring_clk           (ring_clk),
+    .rst_n              (rst_n),
+    .ring_rst_n         (ring_rst_n),
+    .test_mode          (test_mode),
+    .clk_rst_n          (clk_rst_n),
+    .clk_step_rst_n     (clk_step_rst_n),
+    .ring_in_clk_rst_n  (ring_in_clk_rst_n),
+    .clk_link_rst_n     (clk_link_rst_n),
+    .ring_domain_rst_n  (ring_domain_rst_n),
+    .ring_link_rst_n    (ring_link_rst_n),
+    .ring_send_rst_n    (ring_send_rst_n)
   );
 
   // ---------------------------------------------------------------------------
@@ -401,10 +407,13 @@ module twc_top #(
 
   top_ring_stop u_ring_stop (
     .ring_clk        (ring_clk),
-    .ring_rst_n      (ring_domain_rst_n),
-    .ring_link_rst_n (ring_link_rst_n),
-    .clk             (clk),
-    .clk_link_rst_n  (clk_link_rst_n),
+    .ring_rst_n        (ring_domain_rst_n),
+    .ring_link_rst_n   (ring_link_rst_n),
+    .ring_send_rst_n   (ring_send_rst_n),
+    .clk               (clk),
+    .clk_step_rst_n    (clk_step_rst_n),
+    .ring_in_clk_rst_n (ring_in_clk_rst_n),
+    .clk_link_rst_n    (clk_link_rst_n),
     .ring_in_data    (ring_in_data),
     .ring_in_frame   (ring_in_frame),
     .ring_out_data   (ring_out_data),
