@@ -10,7 +10,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 
 export PROJECT_ROOT NUM_CORES
 
-.PHONY: ci ci-function ci-eco ci-flow signoff lane-build lane-signoff lane-utilization lane-classes top-build top-signoff gate-signoff-final lane-synth lane-floorplan lane-place lane-cts lane-global-route lane-views lane-views-check-bad lane-early \
+.PHONY: ci ci-function ci-flow signoff lane-build lane-signoff lane-utilization lane-classes top-build top-signoff gate-signoff-final lane-synth lane-floorplan lane-place lane-cts lane-global-route lane-views lane-views-check-bad lane-early \
         lane-check lane-size lane-check-bad lane-spares-bad lane-ci lane-clean \
         lane-detail-route lane-rc-compare lane-rc-compare-bad lane-eco lane-antennas lane-final lane-gds FORCE
 
@@ -21,26 +21,20 @@ export PROJECT_ROOT NUM_CORES
 # Continuous integration
 # ---------------------------------------------------------------------------
 # The README's test command. Model and cases first, then the bench and its
-# mutants on the RTL of both levels, the patched copy of the magnitude
-# change with its own model, cases and bench, then the lane through global
-# placement with its floorplan check, the top placed from the lane's views,
-# and the early sign-off run of each level.
+# mutants on the RTL of both levels, the bench's runs at the other two
+# windows and the reset-split runs, then the lane through global placement
+# with its floorplan check, the top placed from the lane's views, and the
+# early sign-off run of each level.
 
 CI_OUT := build/ci
 
-ci: ci-function ci-eco ci-flow
+ci: ci-function ci-flow
 
 ci-function:
 	$(PYTHON) -m unittest discover -s model
 	$(PYTHON) tests/generate_cases.py --check
 	signoff run signoff/twc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
 	signoff run signoff/twc_lane.toml --only lock,design,bench --out $(CI_OUT)/lane_function
-
-ci-eco:
-	$(MAKE) eco-source
-	$(MAKE) eco-cases
-	signoff run signoff/twc_lane_eco.toml --only design,bench --out $(CI_OUT)/lane_eco_function
-	signoff run signoff/twc_top_eco.toml --only design,bench --out $(CI_OUT)/top_eco_function
 
 # CI stops the lane at placement, so the top reads views of the placed lane.
 ci-flow: lane-ci lane-check-bad lane-spares-bad
@@ -113,12 +107,7 @@ signoff-step-flat-timing:
 # set from the same build with its bad-input checks, then the sign-off
 # command with --release on both levels side by side (four threads each),
 # each in a folder of its own so that the recorded runs stay readable, with
-# the lane's cell classes and flat timing at the typical corner. The
-# 1.2.1 change follows on the same build: the patched copy, its synthesis,
-# the metal-only stage on the routed lane, views, GDS and the top step
-# beside those runs, then both 1.2.1 sign-offs (the lane first, since the
-# top's reads it) with the patched bench's netlist runs, flat timing, the
-# 1.2.1 hand-off set and the release bars of both 1.2.1 levels.
+# the lane's cell classes and flat timing at the typical corner.
 # build/signoff_summary.txt gets one line a step and the release's total
 # wall time; the target fails at the end if any step failed. Every step
 # runs even after another has failed.
@@ -136,49 +125,11 @@ release:
 	-@$(MAKE) --no-print-directory signoff
 	-@$(MAKE) --no-print-directory signoff-step-handoff
 	-@$(MAKE) --no-print-directory -k -j3 release-phase
-	-@$(MAKE) --no-print-directory -k -j3 release-eco-phase-1
-	-@$(MAKE) --no-print-directory -k -j3 release-eco-phase-2
-	-@$(MAKE) --no-print-directory -k -j3 release-eco-phase-3
 	@echo "release total wall $$(( $$(date -u +%s) - $$(cat build/release_start.txt) )) s" | tee -a build/signoff_summary.txt
 	@! grep -q FAIL build/signoff_summary.txt
 
 release-phase: signoff-step-lane-release signoff-step-top-release signoff-step-lane-classes \
-               signoff-step-flat-typical signoff-step-eco-build
-
-# Release 1.2.1 on the same build, in three phases of at most 14 threads.
-release-eco-phase-1: signoff-step-lane-eco-signoff signoff-step-gate-eco signoff-step-latency-eco-bad
-release-eco-phase-2: signoff-step-top-eco-signoff signoff-step-eco-compare-check-bad
-release-eco-phase-3: signoff-step-flat-timing-eco signoff-step-handoff-eco signoff-step-lane-eco-release \
-                     signoff-step-top-eco-release
-
-ECO_HANDOFF := HANDOFF_DIR=build/handoff_eco HANDOFF_LANE_BUILD=build/twc_lane_eco HANDOFF_TOP_BUILD=build/twc_top_eco
-ECO_FLAT    := FLAT_LANE_OUT=build/signoff/twc_lane_eco FLAT_TOP_OUT=build/signoff/twc_top_eco FLAT_OUT=build/flat/eco
-
-.PHONY: release-eco-phase-1 release-eco-phase-2 release-eco-phase-3 signoff-step-eco-build \
-        signoff-step-lane-eco-signoff signoff-step-gate-eco signoff-step-latency-eco-bad \
-        signoff-step-top-eco-signoff signoff-step-eco-compare-check-bad signoff-step-flat-timing-eco \
-        signoff-step-handoff-eco signoff-step-lane-eco-release signoff-step-top-eco-release
-
-signoff-step-eco-build:
-	@$(SIGNOFF_STEP) eco-build 3 $(MAKE) eco-source eco-cases eco-all NUM_CORES=3
-signoff-step-lane-eco-signoff:
-	@$(SIGNOFF_STEP) lane-eco-signoff 4 signoff run signoff/twc_lane_eco.toml --record
-signoff-step-gate-eco:
-	@$(SIGNOFF_STEP) gate-eco 4 $(MAKE) gate-eco NUM_CORES=4 TOP_THREADS=4
-signoff-step-latency-eco-bad:
-	@$(SIGNOFF_STEP) latency-eco-bad 2 $(MAKE) latency-eco-bad
-signoff-step-top-eco-signoff:
-	@$(SIGNOFF_STEP) top-eco-signoff 4 signoff run signoff/twc_top_eco.toml --record
-signoff-step-eco-compare-check-bad:
-	@$(SIGNOFF_STEP) eco-compare-check-bad 1 $(MAKE) eco-compare-check-bad
-signoff-step-flat-timing-eco:
-	@$(SIGNOFF_STEP) flat-timing-eco 4 $(MAKE) flat-timing FLAT_THREADS=4 $(ECO_FLAT)
-signoff-step-handoff-eco:
-	@$(SIGNOFF_STEP) handoff-eco 2 $(MAKE) handoff HANDOFF_RUN=$(RELEASE_RUN) HANDOFF_THREADS=2 $(ECO_HANDOFF)
-signoff-step-lane-eco-release:
-	@$(SIGNOFF_STEP) lane-eco-release 4 signoff run signoff/twc_lane_eco.toml --release --out build/release/twc_lane_eco
-signoff-step-top-eco-release:
-	@$(SIGNOFF_STEP) top-eco-release 4 signoff run signoff/twc_top_eco.toml --release --out build/release/twc_top_eco
+               signoff-step-flat-typical
 
 signoff-step-handoff:
 	-@$(SIGNOFF_STEP) handoff 2 $(MAKE) handoff HANDOFF_RUN=$(RELEASE_RUN) HANDOFF_THREADS=2
@@ -590,10 +541,3 @@ include flow/flat/flat.mk
 # ---------------------------------------------------------------------------
 
 include flow/handoff/handoff.mk
-
-# ---------------------------------------------------------------------------
-# Release 1.2.1: metal-only ECO, regenerated cases and patched bench runs
-# ---------------------------------------------------------------------------
-
-include eco/eco.mk
-include eco/cases.mk
