@@ -268,9 +268,11 @@ registers' arrival from the table above.
 8. Resets
 =========
 
-Both resets are low active, asserted asynchronously and released inside
-the block through two synchronizer stages in each clock domain that they
-reach, so the chip can drive them without synchronizing them. The
+Both resets are low active and are synchronized inside the block, so the
+chip can drive them without synchronizing them. Each is asserted
+asynchronously in its own clock domain, takes effect in the other domain
+two edges of that domain's clock after it falls, and is released through
+two synchronizer stages in each domain. The
 Hebei-TWC Interface Manual (section 5) gives the outcome of each reset
 alone and of both together, and sets no order between them. The rules at
 the ports are listed below.

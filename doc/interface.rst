@@ -336,10 +336,12 @@ therefore always finds them staged in every lane.
 5. Resets and their outcome
 ===========================
 
-Each level synchronizes ``rst_n`` and ``ring_rst_n`` itself. Both resets are
-asserted asynchronously and released through two synchronizer stages in each
-clock domain that they reach. In scan test (``test_mode`` = 1) the
-synchronizers are bypassed. Each reset must be held low for at least 160 ns
+Each level synchronizes ``rst_n`` and ``ring_rst_n`` itself. Each reset is
+asserted asynchronously in its own clock domain (``rst_n`` in ``clk``,
+``ring_rst_n`` in ``ring_clk``) and takes effect in the other domain at the
+second rising edge of that domain's clock after it falls. Both are released
+through two synchronizer stages in each clock domain. In scan test
+(``test_mode`` = 1) the synchronizers are bypassed. Each reset must be held low for at least 160 ns
 (16 ``clk`` and 4 ``ring_clk`` periods) with both clocks running, which is
 long enough to clear every pipeline and both handshakes of section 7.4.
 
@@ -380,7 +382,8 @@ the line timer runs at most 10 ``clk`` cycles after that. A ring reset that
 begins before then can leave the defaults applied, as with both resets.
 
 A main reset alone does not drop a frame whose header has already left the
-top's ring input register (section 7.1). The frame goes on through every
+top's ring input register (section 7.1), nor one whose header reaches
+``ring_in`` at the first rising ``ring_clk`` edge after ``rst_n`` falls. The frame goes on through every
 stop and is handled as usual, except that a commit which it carries is
 acknowledged but lost if its data byte reaches node 4 before the third
 rising ``ring_clk`` edge after ``rst_n`` rises.
@@ -503,8 +506,10 @@ node's whole register set. The set is held in a transfer register until
 the ``clk`` side acknowledges it, and a write that comes during a transfer
 is sent in the next one. Status reaches the ring domain through the same
 kind of handshake in the other direction, repeated continuously. The
-handshake flops on both sides are cleared by either reset, and after either
-reset the ring side sends its registers again. A lane reports its settings
+settings and commit handshakes are cleared on both sides by either reset,
+and after either reset the ring side sends its registers again. The status
+handshake is cleared by a ring reset, and a main reset only stops new
+samples, so a status read never returns a value that was not sampled. A lane reports its settings
 loaded from the first transfer that its ``clk`` side receives after the
 last reset of either domain.
 

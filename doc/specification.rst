@@ -495,14 +495,29 @@ leaf for a lane after its tree.
 6. Resets
 =========
 
-Each level synchronizes ``rst_n`` and ``ring_rst_n`` itself with four
-``twc_reset_sync`` instances, one for each reset in each clock domain. Both
-resets are asserted asynchronously and released through two stages,
-bypassed when ``test_mode`` = 1. The handshake reset of each domain is the
-AND of its two synchronized resets, so the toggle, acknowledge and transfer
-flops on both sides of each crossing are cleared by either reset. Lanes act
-only on line starts from the top's line timer, so a difference of one cycle
-in reset release between lanes cannot change the outputs.
+Each level synchronizes ``rst_n`` and ``ring_rst_n`` itself with six
+``twc_reset_sync`` instances, all released through two stages and bypassed
+when ``test_mode`` = 1. In its own domain each reset is asserted
+asynchronously (``clk_rst_n``, ``ring_domain_rst_n``). In the other domain
+it is asserted and released in step with that domain's clock
+(``ring_in_clk_rst_n``, ``main_in_ring_rst_n``), so a register that either
+reset clears changes only just after an edge of its own clock wherever its
+value is sampled outside its own reset. The handshake reset of each domain
+is the AND of the two (``clk_link_rst_n``, ``ring_link_rst_n``).
+
+Two further stages order the handshakes at a reset. The sending side of
+the settings and commit handshakes takes the ring reset in step with
+``ring_clk`` as well (``ring_send_rst_n``). It changes its toggle and data
+two ``ring_clk`` edges after ``ring_rst_n`` falls, by which time the
+receiving ``clk`` side, cleared two ``clk`` edges after the fall, has
+stopped. The ``clk`` side of each status handshake is cleared by the ring
+reset only. A main reset stops new status samples through ``clk_step_rst_n``
+and leaves a transfer in progress to finish, so the ring side never loads
+a word that changes under it. The sampled values pass three delay stages
+first, so a sample taken while the main reset clears its sources is
+overtaken by the stop, which follows the reset by at most three edges.
+Lanes act only on line starts from the top's line timer, so a difference
+of one cycle in reset release between lanes cannot change the outputs.
 
 The action of each reset is given below. The outcome seen at the ports is
 specified in the Hebei-TWC Interface Manual, section 5.
@@ -514,14 +529,15 @@ Reset                 Cleared                         Afterwards
                       (line timer, lattice, written   reloads both staged and applied
                       flags, lane results), the ring  settings from the ring
                       input frame bit, the commit     registers. The line timer
-                      request, both handshakes        accepts no line start until
-                                                      every lane has reloaded.
+                      request, the settings and       accepts no line start until
+                      commit handshakes; status       every lane has reloaded.
+                      samples stop
 ``ring_rst_n`` alone  ring registers, frame state of  Lines go on with the applied
                       every stop, ``ring_out_frame``  settings. Every lane reloads
                       of every stop and               its staged values (the
                       ``ring_out_data`` of node 4,    defaults), and the apply is
                       the ring input frame bit, the   withheld until every lane has
-                      commit request, both            reloaded.
+                      commit request, all             reloaded.
                       handshakes
 both                  all of the above                As ``rst_n`` alone, with the
                                                       defaults loaded.

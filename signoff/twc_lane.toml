@@ -76,7 +76,7 @@ reason = "in shift mode test_mode bypasses every reset synchronizer, so both res
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n", "ring_rst_n"]
-reason = "asserted asynchronously and released through twc_reset_sync in each domain"
+reason = "each reset asserts asynchronously in its own domain and in step with the clock in the other, and is released through twc_reset_sync in each domain"
 
 [[crossing]]
 scheme = "synchroniser"

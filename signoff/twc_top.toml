@@ -155,7 +155,7 @@ reason = "each lane takes both raw resets and releases them through its own twc_
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
-reason = "both resets assert asynchronously and are released through twc_reset_sync in each domain"
+reason = "each reset asserts asynchronously in its own domain and in step with the clock in the other, and is released through twc_reset_sync in each domain"
 
 [[crossing]]
 scheme = "other"
