@@ -35,6 +35,7 @@ ci-function:
 	$(PYTHON) tests/generate_cases.py --check
 	signoff run signoff/twc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
 	signoff run signoff/twc_lane.toml --only lock,design,bench --out $(CI_OUT)/lane_function
+	$(MAKE) reset-paths reset-paths-bad
 
 # CI stops the lane at placement, so the top reads views of the placed lane.
 ci-flow: lane-ci lane-check-bad lane-spares-bad

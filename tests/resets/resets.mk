@@ -23,8 +23,9 @@ reset-paths:
 # Bad inputs
 # ---------------------------------------------------------------------------
 # Three copies of lane RTL, each made here from rtl/:
-#   link   the lane's ring node cleared by the link reset, which includes
-#          rst_n, so that a main reset reaches registers of the ring reset
+#   async  twc_lane.sv with the main reset asserted asynchronously in the
+#          ring domain, so that it clears the ring side of the status
+#          handshake under the status copies of the ring reset
 #   cut    lane_ring_stop.sv cut short, so that yosys fails
 #   latch  lane_pass.sv with latches, a cell that the check does not model
 # The first must fail with exit status 1 and name the planted path, the
@@ -35,21 +36,20 @@ RESETS_BAD := $(RESETS_BUILD)/bad
 reset-paths-bad:
 	rm -rf $(RESETS_BAD)
 	mkdir -p $(RESETS_BAD)
-	sed -e '0,/negedge ring_rst_n/s//negedge ring_link_rst_n/' \
-	    -e '0,/if (!ring_rst_n)/s//if (!ring_link_rst_n)/' \
-	    rtl/lane_ring_stop.sv > $(RESETS_BAD)/lane_ring_stop_link.sv
+	sed 's/twc_reset_sync #(.ASYNC_ASSERT(1.b0)) u_ring_main_reset/twc_reset_sync u_ring_main_reset/' \
+	    rtl/twc_lane.sv > $(RESETS_BAD)/twc_lane_async.sv
 	head -n 120 rtl/lane_ring_stop.sv > $(RESETS_BAD)/lane_ring_stop_cut.sv
 	sed 's/always_ff @(posedge clk) begin/always_latch if (clk) begin/' \
 	    rtl/lane_pass.sv > $(RESETS_BAD)/lane_pass_latch.sv
-	! cmp -s rtl/lane_ring_stop.sv $(RESETS_BAD)/lane_ring_stop_link.sv
+	! cmp -s rtl/twc_lane.sv $(RESETS_BAD)/twc_lane_async.sv
 	! cmp -s rtl/lane_pass.sv $(RESETS_BAD)/lane_pass_latch.sv
 
-	$(RESETS_CHECK) --design designs/twc_lane.json --out $(RESETS_BAD)/link \
-	    --replace rtl/lane_ring_stop.sv=$(RESETS_BAD)/lane_ring_stop_link.sv > $(RESETS_BAD)/link.txt; \
-	    code=$$?; cat $(RESETS_BAD)/link.txt; \
-	    [ $$code -eq 1 ] || { echo "reset-paths-bad: the link copy gave exit status $$code"; exit 1; }
-	grep -Eq '^rst_n +u_ring_stop\.data_phase +rst_n ring_rst_n +u_ring_stop\.ring_threshold +ring_rst_n' \
-	    $(RESETS_BAD)/link.txt
+	$(RESETS_CHECK) --design designs/twc_lane.json --out $(RESETS_BAD)/async \
+	    --replace rtl/twc_lane.sv=$(RESETS_BAD)/twc_lane_async.sv > $(RESETS_BAD)/async.txt; \
+	    code=$$?; cat $(RESETS_BAD)/async.txt; \
+	    [ $$code -eq 1 ] || { echo "reset-paths-bad: the async copy gave exit status $$code"; exit 1; }
+	grep -Eq '^rst_n +u_ring_stop\.status_acknowledge +rst_n ring_rst_n +u_ring_stop\.ring_count +ring_rst_n' \
+	    $(RESETS_BAD)/async.txt
 
 	$(RESETS_CHECK) --design designs/twc_lane.json --out $(RESETS_BAD)/cut \
 	    --replace rtl/lane_ring_stop.sv=$(RESETS_BAD)/lane_ring_stop_cut.sv > $(RESETS_BAD)/cut.txt; \
