@@ -83,13 +83,25 @@ module lane_binner #(
   end
 
   // With a scoring lag the line is scored in the next period, so its bins
-  // are copied to a second set at the line start.
+  // are copied to a second set after the line start.
   if (LAG != 0) begin : g_held
+    logic copy;
     logic held_clock;
+
+    // The copy waits one cycle. A reference line that completes in the
+    // cycle before the line start still has its bin 63 compared with the
+    // held set in the cycle after it.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        copy <= 1'b0;
+      end else begin
+        copy <= line_start;
+      end
+    end
 
     twc_clock_gate u_gate (
       .clk     (clk),
-      .enable  (line_start),
+      .enable  (copy),
       .scan_en (scan_en),
       .gclk    (held_clock)
     );

@@ -216,13 +216,18 @@ module lane_scorer #(
     logic [11:0] delay_bin;
     logic        select_valid;
     logic        select_first;
+    logic        select_last;
     logic [11:0] select_capture;
     logic [11:0] select_reference;
     logic        difference_valid;
     logic        difference_first;
+    logic        difference_last;
     logic [11:0] newest_difference;
+    logic [17:0] newest_sum;
     logic        newest_clock;
     logic [17:0] newest_total;
+    logic        finished_clock;
+    logic [17:0] finished_total;
 
     // One cycle of delay lets a capture bin that ends in the same cycle as
     // the reference bin reach its register first.
@@ -242,15 +247,19 @@ module lane_scorer #(
       delay_index      <= reference_bin_index;
       delay_bin        <= reference_bin;
       select_first     <= (delay_index == 6'd0);
+      select_last      <= (delay_index == 6'd63);
       select_capture   <= capture_bins[delay_index];
       select_reference <= delay_bin;
       difference_first <= select_first;
+      difference_last  <= select_last;
       if (select_reference > select_capture) begin
         newest_difference <= select_reference - select_capture;
       end else begin
         newest_difference <= select_capture - select_reference;
       end
     end
+
+    assign newest_sum = (difference_first ? 18'd0 : newest_total) + 18'(newest_difference);
 
     twc_clock_gate u_gate (
       .clk     (clk),
@@ -260,10 +269,24 @@ module lane_scorer #(
     );
 
     always_ff @(posedge newest_clock) begin
-      newest_total <= (difference_first ? 18'd0 : newest_total) + 18'(newest_difference);
+      newest_total <= newest_sum;
     end
 
-    assign accumulator[WINDOW-1] = newest_total;
+    // The cost is taken from a copy made at bin 63. The next reference line
+    // restarts the running sum 12 cycles after its first beat, which can
+    // come before the lattice has read the cost.
+    twc_clock_gate u_finished_gate (
+      .clk     (clk),
+      .enable  (difference_valid & difference_last),
+      .scan_en (scan_en),
+      .gclk    (finished_clock)
+    );
+
+    always_ff @(posedge finished_clock) begin
+      finished_total <= newest_sum;
+    end
+
+    assign accumulator[WINDOW-1] = finished_total;
   end
 
 endmodule
