@@ -135,12 +135,20 @@ At W = 7 the lane scores line n against candidates n-3 to n+3. Candidate
 n+3 is the reference line arriving in the same period. It is scored
 straight from the binner as its bins complete, so the store is read W-1
 times per word and the scoring of line n ends with the 512th reference
-beat.
+beat. Its sum is copied into a register of its own when bin 63 is added,
+and the cost is read from that copy. The next reference line restarts the
+running sum 12 cycles after its first beat, which can come before the
+lattice has read the cost, and the copy changes only with the next bin 63,
+at least 512 cycles later.
 
 At W = 9 the newest candidate of line n, line n+4, arrives only in period
 n+1. Scoring therefore runs one line late. In period p the lane scores line
 p-1 against candidates p-5 to p+3, and the capture bins of line p-1 are
-held through period p in a second set of bin flops. The compare moves one
+held through period p in a second set of bin flops. The set is copied one
+cycle after the line start, so that a reference line that completes in the
+cycle before it still has its bin 63 compared with the old set. The next
+reference line's first bin needs the new set 9 cycles after the line start
+at the earliest, and the store pass 33 cycles after it. The compare moves one
 period earlier and D drops to 6 (section 4). The first period after a reset
 has no line to score and scores nothing. The last line of a run is never
 scored, and the line before a pause longer than 4,375 cycles is not scored
