@@ -20,11 +20,11 @@ export PROJECT_ROOT NUM_CORES
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-# The README's test command. Model and cases first, then the bench and its
-# mutants on the RTL of both levels, the bench's runs at the other two
-# windows and the reset-split runs, then the lane through global placement
-# with its floorplan check, the top placed from the lane's views, and the
-# early sign-off run of each level.
+# The README's test command. Model and cases first, then the reset split
+# benches, the bench and its mutants on the RTL of both levels, the bench's
+# runs at the other two windows and the reset-path check, then the lane
+# through global placement with its floorplan check, the top placed from the
+# lane's views, and the early sign-off run of each level.
 
 CI_OUT := build/ci
 
@@ -33,6 +33,7 @@ ci: ci-function ci-flow
 ci-function:
 	$(PYTHON) -m unittest discover -s model
 	$(PYTHON) tests/generate_cases.py --check
+	$(MAKE) reset-split reset-split-bad
 	signoff run signoff/twc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
 	signoff run signoff/twc_lane.toml --only lock,design,bench --out $(CI_OUT)/lane_function
 	$(MAKE) reset-paths reset-paths-bad
@@ -536,6 +537,12 @@ include tests/gate/gate.mk
 # ---------------------------------------------------------------------------
 
 include tests/resets/resets.mk
+
+# ---------------------------------------------------------------------------
+# Reset split benches
+# ---------------------------------------------------------------------------
+
+include tests/split/split.mk
 
 # ---------------------------------------------------------------------------
 # Flat timing across the top and the four lanes

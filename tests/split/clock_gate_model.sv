@@ -1,0 +1,22 @@
+// ===========================================================================
+// clock_gate_model.sv    Latch clock gate model for simulation
+// ===========================================================================
+
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input  logic GATE,
+  input  logic CLK,
+  input  logic SCE
+);
+
+  logic enable;
+
+  always_latch begin
+    if (!CLK) begin
+      enable = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule
