@@ -36,6 +36,7 @@ ci-function:
 	$(MAKE) reset-split reset-split-bad
 	signoff run signoff/twc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
 	signoff run signoff/twc_lane.toml --only lock,design,bench --out $(CI_OUT)/lane_function
+	$(MAKE) window-tests window-tests-bad
 	$(MAKE) reset-paths reset-paths-bad
 
 # CI stops the lane at placement, so the top reads views of the placed lane.

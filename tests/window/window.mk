@@ -32,28 +32,29 @@ window-w5 window-w7 window-w9: window-w%:
 	    --jobs $(WINDOW_JOBS) $(WINDOW_RUNS_$*)
 
 # ---------------------------------------------------------------------------
-# RTL of commit 445f30d
+# RTL before the mend
 # ---------------------------------------------------------------------------
-# At commit 445f30d the newest candidate's sum is restarted by the next
+# before_mend.patch turns lane_scorer.sv and lane_binner.sv back into their
+# form before the mend: the newest candidate's sum is restarted by the next
 # reference line, and at WINDOW 9 the held capture bins are replaced at the
 # line start, both before the lattice has read them. Every run at 7 and 9
-# must fail on that RTL in the bench.
+# must fail on that copy in the bench.
 
-WINDOW_BAD_COMMIT := 445f30d
 WINDOW_BAD        := $(WINDOW_BUILD)/bad
 WINDOW_BAD_REPORT := $(WINDOW_BUILD)/bad.txt
 
 window-tests-bad:
 	rm -rf $(WINDOW_BAD)
 	mkdir -p $(WINDOW_BAD)
-	git archive $(WINDOW_BAD_COMMIT) rtl | tar -x -C $(WINDOW_BAD)
+	cp -r rtl $(WINDOW_BAD)/rtl
+	patch -s -p1 -F0 -d $(WINDOW_BAD) < tests/window/before_mend.patch
 	if $(MAKE) --no-print-directory -k window-tests WINDOW_SIZES="7 9" \
 	        WINDOW_RTL=$(WINDOW_BAD)/rtl WINDOW_BUILD=$(WINDOW_BAD) > $(WINDOW_BAD_REPORT) 2>&1; then \
-	    cat $(WINDOW_BAD_REPORT); echo "window-tests-bad: the RTL of $(WINDOW_BAD_COMMIT) passed"; exit 1; \
+	    cat $(WINDOW_BAD_REPORT); echo "window-tests-bad: the RTL before the mend passed"; exit 1; \
 	fi
 	grep "^WINDOW-RUN" $(WINDOW_BAD_REPORT)
 	for run in $(addprefix 7:,$(WINDOW_RUNS_7)) $(addprefix 9:,$(WINDOW_RUNS_9)); do \
 	    grep -q "^WINDOW-RUN FAIL w$${run%%:*} $${run#*:} [0-9.]* s: BENCH FAIL" $(WINDOW_BAD_REPORT) || \
 	        { echo "window-tests-bad: $${run#*:} at WINDOW $${run%%:*} did not fail in the bench"; exit 1; }; \
 	done
-	@echo "window-tests-bad: every run failed on the RTL of $(WINDOW_BAD_COMMIT) as expected"
+	@echo "window-tests-bad: every run failed on the RTL before the mend as expected"
