@@ -322,6 +322,7 @@ of section 11 and does not include the logic around it.
 State                                    W = 5      W = 7      W = 9
 ======================================== ========== ========== ==========
 SAD accumulator bits, 18 per candidate   90         126        162
+Finished sum of the newest candidate     0          18         18
 Cumulative cost bits, 21 per offset      105        147        189
 Pointer bits, 2 per offset for D lines   80         112        108
 Capture bin sets of 768 bits             1          1          2
