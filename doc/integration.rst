@@ -489,7 +489,10 @@ changed lane's GDS. ``make release`` writes the 1.2.1 hand-off set into
 ``build/handoff_eco/`` beside 1.2's in ``build/handoff/``, with the same
 files and manifest.
 
-Neither release has been built by a clean release run yet. The rehearsal
+Both releases are built from commit 445f30d, whose ``make release`` makes
+release 1.2 and then the change. Neither has been built by a clean release
+run yet, and the design after that commit is a new base whose RTL differs
+in its resets (Hebei-TWC Specification, section 6). The rehearsal
 figures are given in the README and in run rehearsal_1_2; the lane of
 the rehearsal met its sign-off with setup +0.557 ns, hold +0.049 ns and
 18.08 mW at the workload (lane_signoff of rehearsal_1_2_b).

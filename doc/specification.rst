@@ -1293,7 +1293,12 @@ spares of a kind than stand within reach, cannot be made in metal.
 The release 1.2 database is rebuilt first, from its unchanged sources,
 with the ordinary lane and top targets. The ECO targets then follow in
 the order of the table below. Each lane target takes the lane's own
-scripts and settings, and ``eco-all`` builds all of them.
+scripts and settings, and ``eco-all`` builds all of them. The targets are
+defined in ``eco/eco.mk`` and ``eco/cases.mk``, which the Makefile includes
+up to commit 445f30d. The RTL after that commit differs from release 1.2's
+in its resets (section 6), so the ECO is made from a checkout of commit
+445f30d, where ``make release`` builds release 1.2 and then the change, and
+later commits keep its files outside the build and CI.
 
 =========================== ============================================= ==========================
 Target                      Result                                        Folder
