@@ -1249,6 +1249,22 @@ The weaknesses that stand at sign-off are listed below with their reason.
 * The signature store leads its registers by about 1.5 ns instead of
   2.5 ns (section 7.5), so hold at its inputs rests on the lane's hold
   repair, which sign-off checks at both corners.
+* The handshakes' order at a ring reset rests on the clock periods. The
+  ``clk`` side stops at most three ``clk`` periods (30 ns) after
+  ``ring_rst_n`` falls, and the ring side of the settings and commit
+  handshakes changes at the second ``ring_clk`` edge (40 ns or more), so a
+  ``ring_clk`` faster than the specified 25 MHz by a third or more would
+  break it (section 6).
+* The status handshake under a main reset has no simulation, because a
+  delay-free simulation cannot clear two registers of one reset net at
+  different instants. It rests on the check of paths between the two
+  resets and on the order given in section 6. The split benches of the
+  frame and apply bits use bench registers in place of the real stops,
+  stations and pass registers, and model clock skew only.
+* The bench's runs at W = 7 and 9 cover late reference lines only. The
+  eleven cases of the locked bench are written for W = 5: regenerated at
+  W = 9, ``drain`` times its ring reads to the W = 5 latency and fails
+  alike with and without the mend, and ``settings`` cannot be generated.
 
 13. Engineering changes
 =======================

@@ -213,10 +213,11 @@ with the ihp-sg13g2 platform, the IHP SG13G2 kit in `$PDK_ROOT`, Yosys with
 read_slang, OpenROAD, Verilator, Icarus Verilog and Python 3 with NumPy.
 
 The test command is `.ci/run`, which runs `make ci`: the model's
-self-test, the check that the cases match their generator, the bench on both
-levels with coverage and mutants on the top, the 1.2.1 copy patched from
-`eco/dm_magnitude.patch` with its model's self-test, its regenerated cases and
-its bench on both levels, the lane through global placement with its
+self-test, the check that the cases match their generator, the reset split
+benches and their failing copy, the bench on both levels with coverage and
+mutants on the top, the bench's runs of late reference lines at WINDOW 7
+and 9 and their failing copy, the check of register paths between the two
+resets with its bad inputs, the lane through global placement with its
 floorplan check, and the top placed from the lane's views, each level with
 its early sign-off run. Other targets:
 
@@ -230,13 +231,11 @@ its early sign-off run. Other targets:
 | `make top-all` | the top routed, streamed out and its views written |
 | `make flat-timing` | flat timing of the top with four lane netlists and their SPEFs |
 | `make gate-signoff` | scan shift, four-state and netlist latency runs with their bad-input checks |
-| `make eco-cases` | the 1.2.1 copy's model self-test and its cases in `build/eco/cases`, from the copy in `build/eco/src` |
-| `make latency-eco-bad` | the 1.2.1 bench on the unchanged lane netlist, which must fail on a defect-map line |
-| `make gate-eco` | scan shift, four-state and netlist latency runs with the 1.2.1 bench on the ECO'd lane |
 | `make signoff` | every level rebuilt to GDS, `signoff run --record` on both, and the project's own checks, in four timed phases with pinned threads; `build/signoff_summary.txt` gives each step's result and wall time |
-| `make release RELEASE_RUN=NAME` | `make signoff`, then `make handoff` and its bad-input checks on that build, then `signoff run --release` on both levels into `build/release/`, the lane's cell classes and flat timing at the typical corner, then the 1.2.1 chain on the same build (below) with its sign-off, netlist runs, flat timing, hand-off set in `build/handoff_eco/` and release bars; every step runs even after one fails, and the summary gains those steps and the release's total wall time |
-| `make eco-all` | the 1.2.1 change on the routed lane: the patched copy (`build/eco/src`), its synthesis, the metal-only stage (`build/twc_lane_eco/`), views, GDS and the top with the changed lane's GDS (`build/twc_top_eco/`) |
-| `make lane-eco-signoff`, `make top-eco-signoff` | sign-off of both 1.2.1 levels (`signoff/twc_lane_eco.toml`, `signoff/twc_top_eco.toml`), the lane first |
+| `make release RELEASE_RUN=NAME` | `make signoff`, then `make handoff` and its bad-input checks on that build, then `signoff run --release` on both levels into `build/release/`, the lane's cell classes and flat timing at the typical corner; every step runs even after one fails, and the summary gains those steps and the release's total wall time |
+| `make window-tests`, `make window-tests-bad` | the locked bench at WINDOW 7 and 9 on cases of late reference lines from the model, and the same runs on a copy with the scorer and binner before their mend, which must fail (`tests/README.rst`, section 9) |
+| `make reset-split`, `make reset-split-bad` | the frame bit and the apply bit taken by receivers clocked up to 1 ns apart while the other reset falls, on the RTL and on a copy with asynchronous assertion, which must split (`tests/split/README.rst`) |
+| `make reset-paths`, `make reset-paths-bad` | every register path between the two resets at both levels, against `tests/resets/waivers.toml`, and three bad inputs (`tests/resets/README.rst`) |
 | `make lane-classes` | the lane's cells by class (clock buffers, ties, hold buffers, repeaters, diodes and so on) after the tree, after detailed routing and at the end, in `build/twc_lane/classes/table.txt` |
 | `make flat-timing-typical` | flat timing at the typical corner on sign-off's typical parasitics |
 | `make handoff HANDOFF_RUN=NAME` | the hand-off set of both levels in `build/handoff/` from their final databases: GDS, abstract LEF, Liberty at slow, typical and fast, netlist, SPEF per corner, standalone SDC for `func` and `shift`, the lane's port budgets as CSV, and `MANIFEST.csv` with the run, source commit and SHA-256 of every file; it builds no level itself |
