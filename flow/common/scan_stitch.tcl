@@ -143,9 +143,19 @@ proc stitch_scan_chains {chains report} {
             set start  [expr {$start + $length}]
             incr count -1
 
-            # Move the last flop that is no first stage to the end.
-            for {set k [expr {[llength $chain] - 1}]} {$k >= 0} {incr k -1} {
-                if {![scan_first_stage [lindex $chain $k] $domain_of]} break
+            # Move the last flop that is no first stage to the end. It drives
+            # scan_out, a port, so it is also taken from the register tree
+            # where possible: behind a clock gate it reaches the port skew
+            # limit (0.89 ns over the mean on a read register of the capture
+            # store).
+            set k -1
+            foreach ungated {1 0} {
+                for {set k [expr {[llength $chain] - 1}]} {$k >= 0} {incr k -1} {
+                    set inst [lindex $chain $k]
+                    if {[scan_first_stage $inst $domain_of]} continue
+                    if {!$ungated || [llength [[[$inst findITerm CLK] getNet] getBTerms]] > 0} break
+                }
+                if {$k >= 0} break
             }
             if {$k < 0} {
                 error "chain $number holds only synchronizer first stages"
