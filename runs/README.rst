@@ -104,6 +104,9 @@ eco_metal_1     twc_lane  d0a4551 ECO stage      +0.176   0       +0.050   0    
 lane_route_11   twc_lane  7aa2e3d detail route   +0.717   0       n/a      0         0     extracted, before repair; A_MEN +0.745
 rehearsal_1_2_a both      baebd14 lane sign-off  -0.586   -0.586  +0.049   0         0     484,830 lane cells; stopped
 rehearsal_1_2_b both      4e31175 ECO sign-off   +0.557   0       +0.049   0         0     484,877 lane cells; 1.2 and 1.2.1
+mend_1          both      94d6c89 bench runs     n/a      n/a     n/a      n/a       n/a   defects fail before, pass after
+signoff_run_2   both      382ce46 make signoff   +0.472   0       +0.038   0         0     495,387; lane port skew FAIL
+signoff_run_3   both      f9ad792 make signoff   +0.595   0       +0.045   0         0     495,616; 49.2%; SIGNOFF PASS
 =============== ========= ======= ============== ======== ======= ======== ========= ===== =================================
 
 Each run has a record of its own in this folder, titled with the run's
@@ -111,4 +114,6 @@ name, and the placed layouts of the two placement runs are kept beside
 them as scaled-down pictures. The report lines of a clean rebuild of both
 levels are kept with them too. The steps of the release build are
 recorded together in ``release_1.rst``, with an excerpt of each, and
-those of the three builds of release 1.1 in ``release_1_1.rst``.
+those of the three builds of release 1.1 in ``release_1_1.rst``. The
+whole sign-off of the mended RTL is recorded in ``signoff_run_3.rst``,
+with its excerpts in ``signoff_run_3.txt``.
