@@ -1141,7 +1141,9 @@ Timestamp width       13 bits    A slot holds a time at most 4,966 cycles
 ======================
 
 The RTL is frozen at commit c889140. Later RTL changes need a reason from
-a report, a review or a failing test. The die is 2,420.16 x 3,630.24 um
+a report, a review or a failing test. The only such changes are the mends
+of the scoring hold at W = 7 and 9 and of the reset paths between the two
+domains (sections 3 and 6), signed off at commit f9ad792. The die is 2,420.16 x 3,630.24 um
 (8.786 mm2) and the lane 1,170.24 x 1,610.28 um (1.884 mm2, section 7).
 
 The targets that verification measures are listed below with their
@@ -1173,6 +1175,27 @@ Flat setup / hold WNS           0 or better       +0.198 / +0.050 ns     flat_ro
 Lane static IR drop             2.0%              0.084%                 lane_signoff_7
 Top static IR drop              1.0%              0.131%                 top_signoff_9
 =============================== ================= ====================== ==========================
+
+Commit f9ad792, with the spare cells and signature store clock of release
+1.2 and the mends, was signed off in one ``make signoff`` from a clean
+checkout (run signoff_run_3). It measured the figures below.
+
+=============================== ================= ======================
+Figure                          Limit             signoff_run_3
+=============================== ================= ======================
+Lane logic cells                at most 39,000    15,997 at W = 5
+Top logic cells                 at most 27,000    2,066
+Lane utilization, plan basis    at most 52%       49.2% routed
+Lane power at the workload      at most 20.0 mW   18.52 mW
+Lane clock network power        given             5.01 mW
+Block power at the workload     given             83.05 mW
+Lane setup / hold WNS           0 or better       +0.595 / +0.045 ns
+Top setup / hold WNS            0 or better       +0.919 / +0.157 ns
+Flat setup / hold WNS           0 or better       +0.613 / +0.049 ns
+Lane static IR drop             2.0%              0.104%
+Top static IR drop              1.0%              0.130%
+Latency, final netlists         5,012, spread 0   5,012, spread 0
+=============================== ================= ======================
 
 Releases 1.2 and 1.2.1 have not been built by a clean release run. Their
 rehearsal (run rehearsal_1_2_b at commit 4e31175, with the top rebuilt at

@@ -9,80 +9,88 @@ returns a defect map and a per-line summary. Each tap is processed by one
 hardened lane (`twc_lane`, four SRAMs), placed four times under the top
 level (`twc_top`).
 
-The design is signed off as Release 1.1, the lane's first power and area
-recovery; the function and the RTL are those of Release 1.0. Releases 1.2
-(spare cells at both levels and the signature store's enable path fixed
-at its cause) and 1.2.1 (a metal-only change that reports magnitude 0 for
-a pixel whose flag is clear) are built and rehearsed on this commit's
-scripts but not yet released: no clean `make release` has been run for
-them (section "Releases 1.2 and 1.2.1" below). One
-`make release` from a fresh clone of commit f7fb33d with an empty build
-folder (run `release_1_1_3`, 2 h 0 min) rebuilt both levels to GDS, ended
-SIGNOFF PASS on each level in the recorded runs and in
-`signoff run --release`, passed every project check, and wrote the
-hand-off set. Every 1.1 figure below comes from that run unless a row says
-otherwise. Release 1.0 (commit 0e03028, run `release_1`) builds as it
-stands: `git checkout 0e03028 && make release RELEASE_RUN=NAME` on a fresh
-clone with an empty build folder. The RTL is frozen at commit c889140. The
-lane is 1,170.24 x 1,610.28 um (1.884 mm2) and the die 2,420.16 x
-3,630.24 um (8.786 mm2, ratio 1.5).
+The design at commit f9ad792 is signed off: one `make signoff` from a
+fresh clone with an empty build folder (run `signoff_run_3`, 1 h 26 min)
+rebuilt both levels to GDS, ended SIGNOFF PASS on each level in its
+recorded run, and passed flat timing, scan shift, the four-state run and
+the netlist latency on every lane. That commit carries the spare cells and
+the signature store's clock of release 1.2 and mends three RTL defects:
+the newest candidate's cost at WINDOW 7 and 9, the main reset's clear of
+the top's input frame bit under lane 0's ring stop, and the ring reset's
+clear of `apply_ready` under the four registers that take `line_apply`
+(`runs/mend_1.rst`). Later commits change only documents and tests. The
+commit has not been released. Release 1.1 (commit f7fb33d, run
+`release_1_1_3`) is the latest release, and releases 1.2 and 1.2.1 were
+rehearsed but not released (section "Releases 1.2 and 1.2.1"). The RTL is
+that of Release 1.0 (frozen at commit c889140) with the mends. The lane is
+1,170.24 x 1,610.28 um (1.884 mm2) and the die 2,420.16 x 3,630.24 um
+(8.786 mm2, ratio 1.5).
 
-![twc_top, routed: four lanes above the south band of port registers, stations and line timer](runs/release_1_1_top.png)
+![twc_top, routed in run signoff_run_3: four lanes above the south band of port registers, stations and line timer](runs/signoff_run_3_top.png)
 
 ## Targets and results
 
-The table gives each target of the specification against what the two
-releases measured: Release 1.0 in run `release_1` from commit 0e03028,
-Release 1.1 in run `release_1_1_3` from commit f7fb33d. The runs' records
-are in `runs/` (`runs/release_1.rst` and `runs/release_1_1.rst` name each
-step), and `runs/signoff.csv` holds the figures of the latest recorded
-sign-off runs. The run names of each release's steps are given under the
-table.
+The table gives each target of the specification against Release 1.1 (run
+`release_1_1_3`, commit f7fb33d) and the signed-off commit f9ad792 (run
+`signoff_run_3`). The runs' records are in `runs/` (`runs/release_1_1.rst`
+and `runs/signoff_run_3.rst` name each step), and `runs/signoff.csv` holds
+the figures of `signoff_run_3`. Release 1.0's figures are in
+`runs/release_1.rst`.
 
-| Target | Specification | Release 1.0 | Release 1.1 |
+| Target | Specification | Release 1.1 | f9ad792, `signoff_run_3` |
 |---|---|---|---|
-| Lane power at the workload, sign-off | at most 20.0 mW (goal of `signoff/twc_lane.toml`) | 24.94 mW | 18.03 mW |
-| Lane clock network power | given, against 11.5 mW | 11.53 mW | 4.84 mW |
-| Block power at the workload | given, against 108.0 mW | 108.0 mW | 80.53 mW |
-| Lane utilization, plan's basis | at most 52.0% | 53.3% (74.8% on sign-off's basis) | 46.2% (71.1%) |
-| Lane cell area, routed | none | 536,402 um2 | 465,586 um2 |
+| Lane power at the workload, sign-off | at most 20.0 mW (goal of `signoff/twc_lane.toml`) | 18.03 mW | 18.52 mW |
+| Lane clock network power | given, against 11.5 mW | 4.84 mW | 5.01 mW |
+| Block power at the workload | given, against 108.0 mW | 80.53 mW | 83.05 mW |
+| Lane utilization, plan's basis | at most 52.0% | 46.2% (71.1% on sign-off's basis) | 49.2% (72.7%), spare cells 1.65 points |
+| Lane cell area, routed | none | 465,586 um2 | 495,616 um2 |
+| Spare cells | a mix within reach of every register group | none | lane 1,302 (16,598 um2), top 1,152 (14,762 um2) |
+| Signature enable path, extracted before repair | at least estimate - 0.1 ns and +0.5 ns | +0.038 ns (estimate +0.059) | +0.711 ns (estimate +0.570) |
 | Throughput | 625 cycles per line | 625 | 625 |
 | End-to-end latency, RTL | at most 5,012 cycles, same on every lane | 5,012, spread 0 | 5,012, spread 0 |
-| End-to-end latency, final netlists | as above | 5,012 on every lane from four start states, spread 0, 625 cycles per line | same |
-| Lane size | about 13,000 logic cells, WINDOW nearest it | 15,726 at WINDOW 5 | 15,726 |
+| End-to-end latency, final netlists | as above | 5,012 on every lane from four start states, spread 0 | same |
+| Late reference lines at WINDOW 7 and 9 | scored over the complete line (Interface Manual, section 3.5) | not tested | 5 runs pass; every one fails before the mend |
+| Frame and apply bits at a reset of the other domain | taken whole by every register | not tested | no split in 1,600 falls; 16 splits before the mend |
+| Register paths between the two resets | none that the rule forbids | not checked | none; 59 rows under 2 waivers with reasons |
+| Lane size | about 13,000 logic cells, WINDOW nearest it | 15,726 at WINDOW 5 | 15,997 |
 | Lane outline, goal | at most 1,884,500 um2 | 1,884,414 um2 (1,170.24 x 1,610.28 um) | same |
 | Die outline, goal | ratio 1.5, at most 8,786,000 um2 | 2,420.16 x 3,630.24 um, 1.5000, 8,785,762 um2 | same |
 | Channels between lanes | at most 30 um | 29.76 and 26.46 um | same |
-| Lane routing | no overflow, no DRC | GR overflow 0; DR 0 after 6 passes; sign-off DRC 0 | GR overflow 0; DR 0 after 5 passes; sign-off DRC 0 |
-| Lane setup, sign-off | no negative slack | +0.303 ns (func, slow); +3.261 ns (shift, slow) | +0.175 ns; +2.998 ns |
-| Lane hold, sign-off | no negative slack | +0.050 ns (func and shift, fast) | +0.050 ns |
+| Lane routing | no overflow, no DRC | GR overflow 0; DR 0 after 5 passes; sign-off DRC 0 | GR overflow 0; sign-off DRC 0 |
+| Lane setup, sign-off | no negative slack | +0.175 ns (func, slow); +2.998 ns (shift, slow) | +0.595 ns; +2.722 ns |
+| Lane hold, sign-off | no negative slack | +0.050 ns (func and shift, fast) | +0.045 ns |
 | Lane antennas, electrical | none | none | none |
-| Lane static IR drop | at most 2.0% | 0.096% at 24.9 mW | 0.084% at 18.0 mW |
-| Lane clock, sign-off (slow) | sign-off's clock limits | mean arrival 2.119 ns, skew 0.502 ns, port registers 0.241 ns | 2.889 ns, 0.980 ns, 0.502 ns |
-| Lane mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; 27 of 30 at the release, which runs no extra bench | same |
-| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (28 checks); at the release 29 | SIGNOFF PASS (28 checks); at the release 29 |
-| Top setup, sign-off | no negative slack | +2.386 ns (func, slow); +16.351 ns (shift, slow) | +0.939 ns; +7.181 ns |
-| Top hold, sign-off | no negative slack | +0.169 ns (func and shift, fast) | +0.142 ns |
+| Lane static IR drop | at most 2.0% | 0.084% at 18.0 mW | 0.104% at 18.5 mW |
+| Lane clock, sign-off (slow) | sign-off's clock limits | mean arrival 2.889 ns, skew 0.980 ns, port registers 0.502 ns | 2.998 ns, 1.474 ns, 0.319 ns |
+| Lane mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 27 of 30, 18 of 20 |
+| Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (28 checks); at the release 29 | SIGNOFF PASS (28 checks) |
+| Top setup, sign-off | no negative slack | +0.939 ns (func, slow); +7.181 ns (shift, slow) | +0.919 ns; +7.781 ns |
+| Top hold, sign-off | no negative slack | +0.142 ns (func and shift, fast) | +0.157 ns |
 | Top routing, DRC, LVS, antennas | pass | pass (0 router markers, 0 DRC) | pass (0, 0) |
-| Top static IR drop | at most 1.0% | 0.140% at 108.0 mW | 0.131% at 80.5 mW |
-| Top mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | 27 of 30, 15 of 20 |
-| Top size | about 9,000 logic cells (estimate) | 1,963 | 1,963 |
-| Top sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (29 checks); at the release 30 | SIGNOFF PASS (29 checks); at the release 30 |
-| Flat timing, routed, sign-off parasitics, both modes, both corners | no negative slack, every lane pin group inside its budget | setup +0.325 ns (slow), hold +0.050 ns (fast); in shift mode the scan inputs read 8.875 ns against the functional 5.0 ns, which the script then did not fail on | setup +0.198 ns, hold +0.050 ns; every group inside its own mode's budget, `thru_fwd_in*` 2.862 ns against 5.0 ns (4.585 in 1.0) |
-| Flat timing, typical corner | no negative slack | not run on the release build | func +2.492 / +0.105 ns, shift +7.885 / +0.105 ns |
-| `scan_en` timed in shift mode | at both levels and flat | held constant in both modes | timed; flat shift setup +2.638 ns, hold +0.523 ns (slow) |
-| Scan chains | per clock domain, balanced | lane 1,487 x 3 (`clk`), 75 (`ring_clk`); top 6,226, 6,228, 6,228, 363 | lane as 1.0; top 6,228, 6,227, 6,227, 363 |
+| Top static IR drop | at most 1.0% | 0.131% at 80.5 mW | 0.130% at 83.0 mW |
+| Top mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | 28 of 30, 15 of 20 |
+| Top size | about 9,000 logic cells (estimate) | 1,963 | 2,066 |
+| Top sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (29 checks); at the release 30 | SIGNOFF PASS (29 checks) |
+| Flat timing, routed, sign-off parasitics, both modes, both corners | no negative slack, every lane pin group inside its budget | setup +0.198 ns, hold +0.050 ns; every group inside its own mode's budget | setup +0.613 ns, hold +0.049 ns; every group inside its own mode's budget |
+| Flat timing, typical corner | no negative slack | func +2.492 / +0.105 ns, shift +7.885 / +0.105 ns | not run (`make release` only) |
+| `scan_en` timed in shift mode | at both levels and flat | timed; flat shift setup +2.638 ns, hold +0.523 ns (slow) | timed; flat shift setup +3.199 ns, hold +0.781 ns (slow) |
+| Scan chains | per clock domain, balanced | lane 1,487 x 3 (`clk`), 75 (`ring_clk`); top 6,228, 6,227, 6,227, 363 | lane 1,503, 1,504, 1,504 (`clk`), 77 (`ring_clk`), each ending on the register tree; top 6,317, 6,321, 6,327, 373 |
 | Four-state after reset | no control output unknown | none in 5,000 samples | none in 5,000 samples |
 | Line and branch coverage | 90% each | lane 100%, 99.2%; top 100%, 99.4% | same |
-| Hand-off set and its bad-input checks | pass on the release build | hand-off passed; bad-input checks not run on it | both passed (`handoff_7`) |
-| Whole rebuild | one clean `make release`, every step passing | 2 h 2 min | 2 h 0 min |
+| Hand-off set and its bad-input checks | pass on the release build | both passed (`handoff_7`) | not run (`make release` only) |
+| Whole rebuild | one clean run, every step passing | `make release`, 2 h 0 min | `make signoff`, 1 h 26 min |
 
-Runs of Release 1.0: `lane_route_6`, `lane_signoff_4`, `lane_release_1`,
-`top_route_6`, `top_signoff_5`, `top_release_1`, `flat_routed_5`,
-`gate_final_5`, `handoff_3`. Runs of Release 1.1: `lane_route_9`,
-`lane_signoff_7`, `lane_release_4`, `top_route_12`, `top_signoff_9`,
-`top_release_4`, `flat_routed_13`, `flat_typical_3`, `gate_final_8`,
-`handoff_7`, and the lane's cell classes in `runs/lane_classes_1_1.txt`.
+Runs of Release 1.1: `lane_route_9`, `lane_signoff_7`, `lane_release_4`,
+`top_route_12`, `top_signoff_9`, `top_release_4`, `flat_routed_13`,
+`flat_typical_3`, `gate_final_8`, `handoff_7`, and the lane's cell classes
+in `runs/lane_classes_1_1.txt`. The steps of `signoff_run_3` and their
+lines are in `runs/signoff_run_3.rst` and `runs/signoff_run_3.txt`, the
+defects' tests before and after the mend in `runs/mend_1.rst`.
+
+The mends add to each lane 51 delay flops of status samples and four
+synchronizer flops (the top 81 and four), and with the spare cells they
+take the lane from 46.2% to 49.2% on the plan's basis. The newest
+candidate's copy at WINDOW 7 and 9 is not built at WINDOW 5.
 
 The lane's power went from 24.94 to 18.03 mW, almost all of it in the
 clock network: the trees are built from `sg13g2_buf_8` trunks and
@@ -99,13 +107,20 @@ buffers 13,145 against 17,244.
 
 Release 1.2 adds spare cells in the base layers and moves the signature
 store's clock; release 1.2.1 is a metal-only ECO on the routed 1.2 lane
-(specification, sections 7.4, 7.5 and 13). Their figures below come from
-the rehearsal build `rehearsal_1_2_b` at commit 4e31175
+(specification, sections 7.4, 7.5 and 13). Neither has been released.
+Both are built from commit 445f30d, where
+`git checkout 445f30d && make release RELEASE_RUN=NAME` on a fresh clone
+with an empty build folder makes release 1.2 and then 1.2.1 in one run of
+about 4 h; that clean run has not been made. The 1.2.1 patch, stage and
+sign-off configurations (`eco/`, `flow/lane/eco_metal.tcl`,
+`signoff/twc_lane_eco.toml`, `signoff/twc_top_eco.toml`) stay in the tree
+but outside the build and CI since then, because the RTL after that
+commit differs from 1.2's in its resets. The figures below come from the
+rehearsal build `rehearsal_1_2_b` at commit 4e31175
 (`runs/rehearsal_1_2.rst`), which rebuilt both levels with make on the
 working build and ran the 1.2.1 chain on its lane; its top was built
-again at commit 2353315, whose route stage takes up to six antenna rounds
-(the first top left one antenna net). It is not a release build. The clean `make release RELEASE_RUN=NAME` from a fresh clone, which
-now builds 1.2 and then 1.2.1 in one run of about 4 h, has not been run.
+again at commit 2353315, whose route stage takes up to six antenna rounds.
+It is not a release build.
 
 | Target | Specification | Release 1.1 | 1.2, rehearsal | 1.2.1, rehearsal |
 |---|---|---|---|---|
@@ -142,9 +157,9 @@ now takes its clock from the end of the register tree's root delay chain
 (lead about 1.5 ns, above its 1 ns input hold), and the flow's
 constraints hold its pins 0.6 ns inside sign-off's uncertainty. After
 detailed routing, before any repair round, the path reads +0.512 ns
-estimated and +0.745 ns extracted (`make lane-rc-compare`, run
-`lane_route_11` and both rehearsals), and the lane takes one repair round
-in place of three.
+estimated and +0.745 ns extracted in the rehearsal and +0.570 and +0.711
+ns in `signoff_run_3` (`make lane-rc-compare`), and the lane takes one
+repair round in place of three.
 
 ## Release 1.1
 
@@ -194,7 +209,9 @@ step passed; `runs/release_1.rst`). Its commit builds as it stands.
 ## Deliverables
 
 The hand-off set and the documents that go with it are listed below with
-the run behind each. All come from commit f7fb33d (Release 1.1).
+the run behind each. All come from commit f7fb33d (Release 1.1). No
+hand-off set has been made of commit f9ad792, whose `make signoff` does not
+write one.
 
 | Deliverable | Where | Run |
 |---|---|---|
@@ -248,31 +265,32 @@ the content of its inputs changes.
 
 ## What is closed and what is open
 
-Releases 1.2 and 1.2.1 are open: their flows, checks, configurations and
-documents are in place and rehearsed (`runs/rehearsal_1_2.rst`), but the
-clean `make release` from a fresh clone, which is their record, has not
-been run, so neither is released or signed off. Their targets as far as
-the rehearsal measured them are given above; what the rehearsal did not
-finish is listed in the record.
-
 Closed: the specification, interface manual, design review and bus plan
 (in `doc/`) and the integration notes (`doc/integration.rst`); the
-reference model and its cases; the frozen RTL of both levels at WINDOW 5;
-the testbench, locked with its cases; constraints by mode, with `scan_en`
-timed in shift mode at both levels and in flat timing; the lane port
-budgets with a budget per mode for the scan pins; both levels from
-synthesis to GDS with the lane's scripted ECO round (three in 1.1); sign-off of
-both levels, recorded and at the release; flat timing at the slow, fast
-and typical corners, scan shift through every chain, the four-state run
-and the netlist latency; the hand-off set with its bad-input checks;
-Release 1.0 (`release_1`, commit 0e03028) and Release 1.1
-(`release_1_1_3`, commit f7fb33d), whose lane meets its 20.0 mW power goal
-(18.03 mW) and the 52.0% utilization (46.2%); CI with coverage.
-`tb/pending` holds the locked row `*` alone, and there are no 'tool:'
-rows.
+reference model and its cases; the RTL of both levels at WINDOW 5, with
+the newest candidate's cost held until the lattice reads it at WINDOW 7
+and 9 and every reset brought into the other clock domain in step with its
+clock; the testbench, locked with its cases, and the project's own runs
+at WINDOW 7 and 9, reset split benches and check of register paths
+between the two resets, each seen to fail on the RTL before the mend;
+constraints by mode, with `scan_en` timed in shift mode at both levels and
+in flat timing; the lane port budgets with a budget per mode for the scan
+pins; both levels from synthesis to GDS with spare cells and the lane's
+scripted ECO round (one round); sign-off of both levels of commit f9ad792
+in `signoff_run_3`, with flat timing at the slow and fast corners, scan
+shift through every chain, the four-state run and the netlist latency on
+every lane; Release 1.0 (`release_1`, commit 0e03028) and Release 1.1
+(`release_1_1_3`, commit f7fb33d) with their hand-off sets; CI with
+coverage. `tb/pending` holds the locked row `*` alone, and there are no
+'tool:' rows.
 
-Open, none of them a sign-off miss. Each is listed with its figure in the
-integration notes (section 12) or the specification (section 12.1).
+Open: no release has been made of commit f9ad792 (its hand-off set,
+`signoff run --release` and flat timing at the typical corner are made only
+by `make release`), and releases 1.2 and 1.2.1 have not had their clean
+release run at commit 445f30d.
+
+Weaknesses, none of them a sign-off miss. Each is listed with its figure
+in the integration notes (section 12) or the specification (section 12.1).
 
 - The lane's equivalence check rests on 20,000 random cycles for 32 of
   14,957 compare points, the ring tags' low bits; it is not a synthesis
@@ -280,17 +298,24 @@ integration notes (section 12) or the specification (section 12.1).
 - The lane's IR-drop figure feeds it over its whole TopMetal1 stripes,
   and the top's over its TopMetal2 pins, each with ideal supplies; no run
   combines the two drops. Metal5 straps stand over the SRAMs only.
-- The lane's registers spread over about 1.0 ns at the slow corner with
-  the trees of 1.1 (sign-off's clock skew 0.980 ns, port registers within
-  0.502 ns of their mean, against 0.502 and 0.241 ns in 1.0); the clock
-  check passes, and the top's tree is balanced to the lane's mean.
+- The lane's registers spread over about 1.5 ns at the slow corner
+  (sign-off's clock skew 1.474 ns in `signoff_run_3`, 0.980 ns in 1.1),
+  with the port registers of `clk` within 0.319 ns of their mean; the
+  clock check passes, and the top's tree is balanced to the lane's mean.
+  Registers behind clock gates lead that spread, so scan chains end on
+  the register tree.
 - The top's Liberty views carry `write_timing_model`'s clock tree path,
   the point from which their arcs count (1.829 ns for `clk` at slow), not
   the delay to the top's registers (up to 5.202 ns); the integration
   notes give the arrivals. The hand-off's view check no longer holds that
   path to the corners' order (`runs/release_1_1.rst`, section 1).
-- Mutant survivors: lane 2 of 30 (3 at a release), top 3 of 30, each with
-  its reason in `tests/README.rst`.
+- Mutant survivors: lane 3 of 30 and 2 of 20 in control, top 2 of 30 and
+  5 of 20 in control, each with its reason in `tests/README.rst`.
+- The reset mend's order between the two sides of the settings and commit
+  handshakes at a ring reset rests on `ring_clk` being no faster than
+  specified, and the status handshake under a main reset has no
+  simulation; the WINDOW 7 and 9 runs cover late reference lines only
+  (specification, section 12.1).
 - Carried weaknesses: after a main reset the reloaded settings are
   compared in output lines only after the last point of the reset sweep;
   the stale ring slot of review case C1 cannot be reached from the ports
