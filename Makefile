@@ -12,7 +12,8 @@ export PROJECT_ROOT NUM_CORES
 
 .PHONY: ci ci-function ci-flow signoff lane-build lane-signoff lane-utilization lane-classes top-build top-signoff gate-signoff-final lane-synth lane-floorplan lane-place lane-cts lane-global-route lane-views lane-views-check-bad lane-early \
         lane-check lane-size lane-check-bad lane-spares-bad lane-ci lane-clean \
-        lane-detail-route lane-rc-compare lane-rc-compare-bad lane-eco lane-antennas lane-final lane-gds FORCE
+        lane-detail-route lane-rc-compare lane-rc-compare-bad lane-eco lane-antennas lane-final lane-gds \
+        lane-antenna-gds FORCE
 
 # A recipe that fails leaves no half-written target behind.
 .DELETE_ON_ERROR:
@@ -47,14 +48,15 @@ ci-flow: lane-ci lane-check-bad lane-spares-bad
 # Full sign-off
 # ---------------------------------------------------------------------------
 # Every level from its sources to GDS, then the sign-off command on each
-# level with --record and the project's own netlist, flat timing and
-# floorplan checks. Independent steps run side by side in four phases, each
+# level with --record and the project's own netlist, flat timing,
+# floorplan and layout checks. Independent steps run side by side in four phases, each
 # with its thread count pinned and the sum of a phase at most 15:
 #
 #   1  lane-build (12), leaving three cores for work beside it
 #   2  lane-signoff (4) | top-build (8) | lane-utilization (1) | lane-rc-compare (2)
-#   3  top-signoff (4) | gate-signoff-final (4) | top-check (1)
-#   4  flat-timing (4), which reads both levels' sign-off netlists and SPEFs
+#   3  top-signoff (4) | gate-signoff-final (4) | top-check (1) | top-antenna-gds (6)
+#   4  flat-timing (4), which reads both levels' sign-off netlists and SPEFs |
+#      top-wide-space (1)
 #
 # A failing step does not stop the others; the target fails at the end if
 # any step failed. build/signoff_summary.txt gives each step's result,
@@ -67,22 +69,24 @@ SIGNOFF_STEP          = flow/common/timed_step.sh
 .PHONY: signoff-phase-1 signoff-phase-2 signoff-phase-3 signoff-phase-4 \
         signoff-step-lane-build signoff-step-lane-signoff signoff-step-top-build \
         signoff-step-lane-utilization signoff-step-top-signoff signoff-step-gate-signoff-final \
-        signoff-step-top-check signoff-step-flat-timing
+        signoff-step-top-check signoff-step-flat-timing signoff-step-top-antenna-gds \
+        signoff-step-top-wide-space
 
 signoff:
 	@mkdir -p build && rm -f build/signoff_summary.txt && date -u +%s > build/signoff_start.txt
 	-@$(MAKE) --no-print-directory signoff-phase-1
 	-@$(MAKE) --no-print-directory -j3 signoff-phase-2
-	-@$(MAKE) --no-print-directory -j3 signoff-phase-3
-	-@$(MAKE) --no-print-directory signoff-phase-4
+	-@$(MAKE) --no-print-directory -j4 signoff-phase-3
+	-@$(MAKE) --no-print-directory -j2 signoff-phase-4
 	@echo "total wall $$(( $$(date -u +%s) - $$(cat build/signoff_start.txt) )) s" | tee -a build/signoff_summary.txt
 	@! grep -q FAIL build/signoff_summary.txt
 
 signoff-phase-1: signoff-step-lane-build
 signoff-phase-2: signoff-step-lane-signoff signoff-step-top-build signoff-step-lane-utilization \
                  signoff-step-lane-rc-compare
-signoff-phase-3: signoff-step-top-signoff signoff-step-gate-signoff-final signoff-step-top-check
-signoff-phase-4: signoff-step-flat-timing
+signoff-phase-3: signoff-step-top-signoff signoff-step-gate-signoff-final signoff-step-top-check \
+                 signoff-step-top-antenna-gds
+signoff-phase-4: signoff-step-flat-timing signoff-step-top-wide-space
 
 signoff-step-lane-build:
 	@$(SIGNOFF_STEP) lane-build $(SIGNOFF_LANE_THREADS) $(MAKE) lane-build NUM_CORES=$(SIGNOFF_LANE_THREADS)
@@ -102,6 +106,10 @@ signoff-step-top-check:
 	@$(SIGNOFF_STEP) top-check 1 $(MAKE) top-check top-spares TOP_THREADS=1
 signoff-step-flat-timing:
 	@$(SIGNOFF_STEP) flat-timing 4 $(MAKE) flat-timing FLAT_THREADS=4
+signoff-step-top-antenna-gds:
+	@$(SIGNOFF_STEP) top-antenna-gds 6 $(MAKE) top-antenna-gds TOP_LAYOUT_THREADS=6
+signoff-step-top-wide-space:
+	@$(SIGNOFF_STEP) top-wide-space 1 sh -c '$(MAKE) top-wide-space && $(MAKE) top-wide-space-bad'
 
 # ---------------------------------------------------------------------------
 # Release
@@ -211,7 +219,7 @@ LANE_STAMPS  := $(LANE_BUILD)/stamps
 LANE_ORFS    := $(LANE_BUILD)/orfs/results/ihp-sg13g2/twc_lane/base
 LANE_VERILOG ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/twc_lane.json"))["files"]))')
 LANE_STAGE   := flow/common/run_stage.sh
-LANE_TCL     := flow/lane/lane.tcl flow/common/flow_checks.tcl $(LANE_STAGE)
+LANE_TCL     := flow/lane/lane.tcl flow/common/flow_checks.tcl flow/common/pin_diodes.tcl $(LANE_STAGE)
 
 # The constraints source the sign-off command's clock arrival helper.
 LANE_SDC     := constraints/twc_lane.common.sdc constraints/twc_lane.func.sdc \
@@ -482,6 +490,18 @@ lane-views-check-bad: $(LANE_VIEW_FILES)
 # ---------------------------------------------------------------------------
 # Lane checks
 # ---------------------------------------------------------------------------
+
+# The antenna ratios of the streamed lane, the SRAMs' own metal and gates
+# included (flow/common/antenna_gds.sh); the top's check, top-antenna-gds,
+# adds the top's wires. Each marker is named by the cells under it.
+lane-antenna-gds: $(LANE_BUILD)/final.gds
+	mkdir -p $(LANE_BUILD)/names
+	BOXES_DB=$(abspath $(LANE_BUILD))/final.odb BOXES_OUT=$(abspath $(LANE_BUILD))/names/lane.tsv \
+	    openroad -exit -no_init -no_splash -threads 1 flow/common/instance_boxes.tcl \
+	    > $(LANE_BUILD)/logs/boxes_lane.log 2>&1 || { tail -5 $(LANE_BUILD)/logs/boxes_lane.log; exit 1; }
+	$(PYTHON) flow/common/marker_names.py $(LANE_BUILD)/names/lane.tsv > $(LANE_BUILD)/names/names.tsv
+	flow/common/antenna_gds.sh $(LANE_BUILD)/final.gds twc_lane $(LANE_BUILD)/antenna_gds $(NUM_CORES) \
+	    $(LANE_BUILD)/names/names.tsv
 
 lane-check: $(LANE_BUILD)/7_place.odb flow/common/check_floorplan.tcl
 	$(LANE_STAGE) $(LANE_BUILD) check flow/common/check_floorplan.tcl $(LANE_BUILD)/7_place.odb

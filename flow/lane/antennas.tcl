@@ -17,15 +17,31 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # Diodes
 # ---------------------------------------------------------------------------
 # Each round places diodes beside the gates that the router's wires leave
-# over the ratio and routes again; only the nets with new diodes change.
-# The fillers go in once the last round is routed, and a net still over
-# the ratio after five rounds stops the stage.
+# within 20% of the ratio and routes again; only the nets with new diodes
+# change. The margin covers the gap between the router's check and the
+# kit's deck, which reads the drawn layout: the deck put two port nets of
+# the rebuilt f9ad792 lane at 200.5 and 201.8, where the router's check
+# passed every net (runs/antenna_1.rst). The rounds end when one adds no
+# diode; the fillers go in once the last round is routed, and a net still
+# over the ratio after five rounds stops the stage.
+
+proc diode_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+            incr count
+        }
+    }
+    return $count
+}
 
 for {set round 1} {$round <= 5} {incr round} {
     set violations [check_antennas -report_file [file join $report_dir ${antenna_output}_round_$round.rpt]]
-    puts "antenna nets before round $round: $violations"
-    if {$violations == 0} break
+    set before [diode_count]
     repair_antennas -iterations 1 -ratio_margin 20
+    set added [expr {[diode_count] - $before}]
+    puts "antenna round $round: $violations nets over the ratio, $added diodes added within 20% of it"
+    if {$added == 0} break
     global_connect
     detailed_route \
         -output_drc [file join $report_dir ${antenna_output}_drc_$round.rpt] \
@@ -45,6 +61,10 @@ set left [check_antennas -report_file [file join $report_dir ${antenna_output}_a
 puts "antenna nets left: $left"
 if {$left > 0} {
     error "$left antenna nets are left after the repair rounds"
+}
+if {[llength [check_pin_diodes [lane_diode_pins] $pin_diode_radius \
+        [file join $report_dir ${antenna_output}_pin_diodes.rpt]]] > 0} {
+    error "pins without a diode within $pin_diode_radius um"
 }
 if {![design_is_routed]} {
     error "the lane has unrouted nets"

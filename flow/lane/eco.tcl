@@ -112,6 +112,13 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 unset_dont_use $weak_buffers
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 
+# A buffer that the repair put in front of an SRAM input or between an
+# input port and its diode leaves the pin without one, so such a pin gets
+# a diode of its own (global_route.tcl).
+set diode_pins  [lane_diode_pins]
+set diode_added [add_pin_diodes $diode_pins ${eco_output}_pin_diode $pin_diode_radius]
+puts "SRAM inputs and input ports: [llength $diode_pins], diodes added: [llength $diode_added]"
+
 puts "after repair, before legalization"
 report_corner slow
 report_corner fast

@@ -91,7 +91,24 @@ global_route -start_incremental
 set repeaters [insert_repeaters_after_slow_outputs 1.0 0.8 global_route]
 puts "repeaters after slow outputs: $repeaters"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# Diodes at the SRAM inputs
+# The SRAM's LEF gives only part of its own wire, which takes up to 41% of
+# the kit's ratio in the GDS, so each SRAM input that a logic cell drives
+# gets a diode beside it, on the net that the repair above left there. The
+# input ports have theirs since placement, but for the clocks, whose
+# diodes go in here, after the tree; a port whose net the repair split
+# from its diode gets another. The ECO round gives a diode to any such pin
+# whose net it splits (flow/common/pin_diodes.tcl).
+set diode_pins  [lane_diode_pins]
+set diode_added [add_pin_diodes $diode_pins pin_diode $pin_diode_radius]
+puts "SRAM inputs and input ports: [llength $diode_pins], diodes added: [llength $diode_added]"
+
 detailed_placement
+if {[llength [check_pin_diodes $diode_pins $pin_diode_radius \
+        [file join $report_dir global_route_pin_diodes.rpt]]] > 0} {
+    error "pins without a diode within $pin_diode_radius um"
+}
 set repair_report [file join $report_dir global_route_congestion_repair.rpt]
 file delete $repair_report
 global_route -end_incremental -allow_congestion -congestion_iterations 5 \

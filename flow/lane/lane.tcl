@@ -9,6 +9,7 @@ set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set lane_srams   {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 
 source [file join $project_root flow/common/flow_checks.tcl]
+source [file join $project_root flow/common/pin_diodes.tcl]
 
 # ---------------------------------------------------------------------------
 # Libraries
@@ -202,3 +203,14 @@ set lane_pin_pitch    0.96
 # placement
 set place_density     0.62
 set setup_margin      0.0
+
+# antennas: a diode beside each SRAM input that a logic cell drives, on the
+# first free sites outside the SRAM's one-row halo, and beside each input
+# port (flow/common/pin_diodes.tcl). Where the address and control pins
+# crowd the middle of a macro's edge, the legalizer put 10 of 290 SRAM
+# diodes between 20 and 28 um from their pins.
+set pin_diode_radius 30.0
+
+proc lane_diode_pins {} {
+    return [concat [macro_input_pins [lane_macros]] [port_inputs]]
+}

@@ -64,6 +64,20 @@ estimate_parasitics -placement
 # Every port gets its own buffer, so that the wire to the pin and the
 # outside load never sit on an internal net.
 buffer_ports -inputs -outputs
+
+# A diode beside each input port but the clocks protects the port's buffer
+# from the top's wire. It is placed after the port buffers, which take
+# every load of the port's net, and fixed before the legalizer fills the
+# rows at the pins. The clocks' diodes follow the tree, since the tree
+# builder stops on a diode on a clock net (flow/common/pin_diodes.tcl).
+set clock_ports {clk ring_clk}
+set port_diodes [place_port_diodes port_diode $clock_ports]
+puts "port diodes: [llength $port_diodes]"
+if {[llength [check_pin_diodes [port_inputs_except $clock_ports] 16.0 \
+        [file join $report_dir place_port_diodes.rpt]]] > 0} {
+    error "input ports without a diode within 16 um"
+}
+
 repair_design -slew_margin 20 -cap_margin 20
 
 # ---------------------------------------------------------------------------

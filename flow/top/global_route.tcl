@@ -17,84 +17,43 @@ file mkdir $top_build/reports
 # ----------------------------------------------------------------------------
 # The lane's abstract carries no gate area, so the router's antenna check
 # cannot see a long top-level wire that reaches a lane input before it
-# reaches a driver. A diode is placed beside every lane input pin and
-# beside every gate that a lane output drives, ahead of global routing.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diode_width  [$diode_master getWidth]
-set diode_height [$diode_master getHeight]
-set diodes {}
+# reaches a driver, nor one from a lane output to a gate; the lane has a
+# diode of its own beside each of its inputs as well. A diode is placed
+# beside every lane input pin and beside every gate that a lane output
+# drives (flow/common/pin_diodes.tcl), ahead of global routing, and again
+# after the timing repair for each such pin, and each input port of the
+# top, whose net the repair split from its diode. The input ports' diodes
+# are fixed at placement, but for the clocks', which go in here, after the
+# tree.
+source [file dirname [info script]]/../common/pin_diodes.tcl
+set lane_insts [lmap lane $lanes {$block findInst $lane}]
 
-proc add_diode {net x y} {
-    global block diode_master diodes
-    set diode [odb::dbInst_create $block $diode_master "lane_diode_[llength $diodes]"]
-    [$diode findITerm A] connect $net
-    $diode setLocation [expr {round($x)}] [expr {round($y)}]
-    $diode setPlacementStatus PLACED
-    lappend diodes [list $diode $x $y]
+proc lane_diode_pins {} {
+    global lane_insts
+    return [concat [macro_input_pins $lane_insts 1] [macro_driven_gates $lane_insts] [port_inputs]]
 }
 
-# A pin's diode goes just outside the lane edge that the pin is on.
-set gate_loads {}
-foreach lane $lanes {
-    set inst [$block findInst $lane]
-    set box  [$inst getBBox]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+proc place_lane_diodes {stage} {
+    global lane_diode_radius
+    set added [add_pin_diodes [lane_diode_pins] lane_diode $lane_diode_radius]
+    puts "lane diodes added $stage: [llength $added]"
+    return $added
+}
 
-        if {[$iterm isInputSignal]} {
-            set pin [$iterm getBBox]
-            set x [$pin xCenter]
-            set y [$pin yCenter]
-            if {[$pin yMin] <= [$box yMin]} {
-                set y [expr {[$box yMin] - $diode_height}]
-            } elseif {[$pin yMax] >= [$box yMax]} {
-                set y [expr {[$box yMax]}]
-            } elseif {[$pin xMin] <= [$box xMin]} {
-                set x [expr {[$box xMin] - $diode_width - $dbu}]
-            } else {
-                set x [expr {[$box xMax] + $dbu}]
-            }
-            add_diode $net $x $y
-        } elseif {[$iterm isOutputSignal]} {
-            foreach load [$net getITerms] {
-                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-                    dict set gate_loads [$load getId] $load
-                }
-            }
-        }
+proc check_lane_diodes {stage} {
+    global lane_diode_radius top_build
+    set missing [check_pin_diodes [lane_diode_pins] $lane_diode_radius \
+        $top_build/reports/lane_diodes_$stage.rpt]
+    if {[llength $missing] > 0} {
+        error "[llength $missing] lane pins, lane-driven gates and input ports without a diode within $lane_diode_radius um"
     }
 }
-set pin_diodes [llength $diodes]
 
-# A gate's diode goes beside the gate.
-dict for {id load} $gate_loads {
-    lassign [[$load getInst] getLocation] x y
-    add_diode [$load getNet] [expr {$x - $diode_width}] $y
-}
-puts "lane diodes: $pin_diodes at lane input pins, [expr {[llength $diodes] - $pin_diodes}] at gates driven by lanes"
-
+place_lane_diodes "before global routing"
 global_connect
 detailed_placement
 check_placement -verbose
-
-# Diodes that the legalizer moved far from their pin do not protect it.
-set far 0
-set worst 0.0
-set report [open $top_build/reports/lane_diodes.rpt w]
-foreach entry $diodes {
-    lassign $entry diode x y
-    lassign [$diode getLocation] placed_x placed_y
-    set distance [expr {(abs($placed_x - $x) + abs($placed_y - $y)) / double($dbu)}]
-    set worst [expr {max($worst, $distance)}]
-    if {$distance > 20.0} {
-        incr far
-        puts $report [format "%-16s %-40s moved %7.1f um" [$diode getName] \
-            [[[$diode findITerm A] getNet] getName] $distance]
-    }
-}
-close $report
-puts [format "lane diodes: worst move %.1f um, %d moved more than 20 um" $worst $far]
+check_lane_diodes placed
 
 # ----------------------------------------------------------------------------
 # Layers and capacity
@@ -148,7 +107,10 @@ foreach lane $lanes {
 puts "lane input pins given a hold delay cell: $mended"
 
 global_route -start_incremental
+place_lane_diodes "after the timing repair"
+global_connect
 detailed_placement
+check_lane_diodes repaired
 global_route -end_incremental -congestion_iterations 30 \
     -congestion_report_file $top_build/reports/global_route_congestion_repair.rpt
 

@@ -36,17 +36,20 @@ set stripe_pitch [expr {round(($middle - $west_centre) / $pair_count * 200) / 20
 set stripe_offset [expr {$west_centre - $pair_width / 2 - [$core xMin] / $dbu}]
 puts [format "TopMetal1 pairs every %.3f um from %.3f um" $stripe_pitch $stripe_offset]
 
+# The TopMetal2 straps are 6 um wide and run the die's width, so the two of
+# a pair stand 5 um apart, the kit's space beside a line wider than 5 um
+# over a run longer than 50 um (TM2.bR).
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width 2.20 -spacing 2.00 \
     -pitch $stripe_pitch -offset $stripe_offset
-add_pdn_stripe -grid top -layer TopMetal2 -width 6.00 -spacing 4.00 \
+add_pdn_stripe -grid top -layer TopMetal2 -width 6.00 -spacing 5.00 \
     -pitch 60.00 -offset 10.00 -extend_to_boundary
 
 # The rows above the far lanes are cut off from the regular straps, so one
 # more TopMetal2 pair runs along that strip.
 set far_top [expr {[[[$block findInst u_lane2] getBBox] yMax] / $dbu}]
-add_pdn_stripe -grid top -layer TopMetal2 -width 6.00 -spacing 4.00 \
+add_pdn_stripe -grid top -layer TopMetal2 -width 6.00 -spacing 5.00 \
     -pitch 60.00 -offset [expr {$far_top + 1.0 - [$core yMin] / $dbu}] \
     -number_of_straps 1 -extend_to_boundary
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}

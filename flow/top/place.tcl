@@ -51,6 +51,21 @@ hold_spare_cells
 estimate_parasitics -placement
 buffer_ports
 
+# A diode beside each input port but the clocks protects the port's buffer
+# from the chip's wire. It is placed after the port buffers, which take
+# every load of the port's net, and fixed before the legalizer fills the
+# rows at the pins. The clocks' diodes follow the tree, since the tree
+# builder stops on a diode on a clock net (flow/common/pin_diodes.tcl).
+source [file dirname [info script]]/../common/pin_diodes.tcl
+set clock_ports {clk ring_clk}
+set port_diodes [place_port_diodes port_diode $clock_ports]
+puts "port diodes: [llength $port_diodes]"
+file mkdir $top_build/reports
+if {[llength [check_pin_diodes [port_inputs_except $clock_ports] 16.0 \
+        $top_build/reports/place_port_diodes.rpt]] > 0} {
+    error "input ports without a diode within 16 um"
+}
+
 # ----------------------------------------------------------------------------
 # Scan order by position
 # ----------------------------------------------------------------------------

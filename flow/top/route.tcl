@@ -37,6 +37,17 @@ if {$antenna_nets > 0} {
     error "$antenna_nets antenna nets are left after $round repair rounds"
 }
 
+# Each lane input, each gate that a lane drives and each input port keeps
+# its own diode (global_route.tcl).
+source [file dirname [info script]]/../common/pin_diodes.tcl
+set block [ord::get_db_block]
+set lane_insts [lmap lane {u_lane0 u_lane1 u_lane2 u_lane3} {$block findInst $lane}]
+set lane_diode_pins [concat [macro_input_pins $lane_insts 1] [macro_driven_gates $lane_insts] [port_inputs]]
+set missing [check_pin_diodes $lane_diode_pins $lane_diode_radius $top_build/reports/lane_diodes_routed.rpt]
+if {[llength $missing] > 0} {
+    error "[llength $missing] lane pins, lane-driven gates and input ports without a diode within $lane_diode_radius um"
+}
+
 # ----------------------------------------------------------------------------
 # Router markers
 # ----------------------------------------------------------------------------

@@ -11,6 +11,12 @@ set project   [file normalize [file dirname [info script]]/../..]
 
 source [file dirname [info script]]/checks.tcl
 
+# A lane pin's or a lane-driven gate's diode lies within this distance of
+# it (flow/top/global_route.tcl). Placed beside the lane edge ahead of
+# global routing, the legalizer moved 53 of 1,026 such diodes of commit
+# 4475e66 more than 20 um, the farthest 28.2 um.
+set lane_diode_radius 40.0
+
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------

@@ -109,7 +109,7 @@ $(TOP_BUILD)/scan.odb: $(TOP_STAMPS)/scan.sha256 | $(TOP_BUILD)/grid.odb
 	$(call top_stage,scan)
 
 $(TOP_STAMPS)/place.sha256: $(TOP_STAMPS)/scan.sha256 flow/top/place.tcl flow/top/chains.tcl \
-        flow/common/spare_cells.tcl $(TOP_SCRIPTS) FORCE
+        flow/common/spare_cells.tcl flow/common/pin_diodes.tcl $(TOP_SCRIPTS) FORCE
 	+@$(call content_stamp,$(TOP_STAMP_SETTINGS))
 
 $(TOP_BUILD)/placed.odb: $(TOP_STAMPS)/place.sha256 | $(TOP_BUILD)/scan.odb
@@ -121,13 +121,15 @@ $(TOP_STAMPS)/cts.sha256: $(TOP_STAMPS)/place.sha256 flow/top/cts.tcl flow/top/c
 $(TOP_BUILD)/cts.odb: $(TOP_STAMPS)/cts.sha256 | $(TOP_BUILD)/placed.odb
 	$(call top_stage,cts)
 
-$(TOP_STAMPS)/global_route.sha256: $(TOP_STAMPS)/cts.sha256 flow/top/global_route.tcl $(TOP_SCRIPTS) FORCE
+$(TOP_STAMPS)/global_route.sha256: $(TOP_STAMPS)/cts.sha256 flow/top/global_route.tcl flow/common/pin_diodes.tcl \
+        $(TOP_SCRIPTS) FORCE
 	+@$(call content_stamp,$(TOP_STAMP_SETTINGS))
 
 $(TOP_BUILD)/global_route.odb: $(TOP_STAMPS)/global_route.sha256 | $(TOP_BUILD)/cts.odb
 	$(call top_stage,global_route)
 
-$(TOP_STAMPS)/route.sha256: $(TOP_STAMPS)/global_route.sha256 flow/top/route.tcl $(TOP_SCRIPTS) FORCE
+$(TOP_STAMPS)/route.sha256: $(TOP_STAMPS)/global_route.sha256 flow/top/route.tcl flow/common/pin_diodes.tcl \
+        $(TOP_SCRIPTS) FORCE
 	+@$(call content_stamp,$(TOP_STAMP_SETTINGS))
 
 # The stage also writes the DEF that the stream-out reads.
@@ -169,6 +171,7 @@ $(TOP_BUILD)/final.gds: $(TOP_STAMPS)/gds.sha256 | $(TOP_BUILD)/final.odb
 # Stage targets
 # ----------------------------------------------------------------------------
 .PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-views top-gds top-all top-spares \
+        top-antenna-gds top-wide-space top-wide-space-bad \
         top-check top-check-bad top-gds-check-bad top-early top-ci
 
 top-synth: $(TOP_BUILD)/synth.v
@@ -225,6 +228,56 @@ top-gds-check-bad: $(TOP_BUILD)/final.odb flow/top/merge_gds.py
 	    fi; \
 	    cat $(TOP_LOGS)/gds_bad_$$case.log; \
 	done
+
+# ----------------------------------------------------------------------------
+# Layout checks beyond the sign-off decks
+# ----------------------------------------------------------------------------
+# top-antenna-gds: the antenna ratios of the streamed top, the lanes' and
+# SRAMs' metal and gates included, with a diode or driver counted at a
+# layer only where that layer or a lower one joins it
+# (flow/common/antenna_gds.sh). Each marker is named by the cells under
+# it, from the top's and the lane's databases. It takes about half an
+# hour and more. top-wide-space: the kit's recommended rule TM2.bR (5 um
+# beside a TopMetal2 line wider than 5 um over a run of more than 50 um),
+# which the sign-off deck leaves out (flow/common/wide_space.py);
+# top-wide-space-bad runs it on two such lines 4 um apart, which must
+# fail, and 5 um apart, which must pass. All fail on any marker. LANE_DB
+# is the lane database that the names come from.
+LANE_DB ?= $(LANE_VIEWS)/final.odb
+TOP_LAYOUT_THREADS ?= 8
+
+top-antenna-gds: $(TOP_BUILD)/final.gds
+	mkdir -p $(TOP_BUILD)/names
+	BOXES_DB=$(abspath $(TOP_BUILD))/final.odb BOXES_OUT=$(abspath $(TOP_BUILD))/names/top.tsv \
+	    openroad -exit -no_init -no_splash -threads 1 flow/common/instance_boxes.tcl > $(TOP_LOGS)/boxes_top.log 2>&1 \
+	    || { tail -5 $(TOP_LOGS)/boxes_top.log; exit 1; }
+	BOXES_DB=$(abspath $(LANE_DB)) BOXES_OUT=$(abspath $(TOP_BUILD))/names/lane.tsv \
+	    openroad -exit -no_init -no_splash -threads 1 flow/common/instance_boxes.tcl > $(TOP_LOGS)/boxes_lane.log 2>&1 \
+	    || { tail -5 $(TOP_LOGS)/boxes_lane.log; exit 1; }
+	$(TOP_PYTHON) flow/common/marker_names.py $(TOP_BUILD)/names/top.tsv twc_lane=$(TOP_BUILD)/names/lane.tsv \
+	    > $(TOP_BUILD)/names/names.tsv
+	flow/common/antenna_gds.sh $(TOP_BUILD)/final.gds twc_top $(TOP_BUILD)/antenna_gds $(TOP_LAYOUT_THREADS) \
+	    $(TOP_BUILD)/names/names.tsv
+
+top-wide-space: $(TOP_BUILD)/final.gds
+	$(TOP_PYTHON) flow/common/wide_space.py $(TOP_BUILD)/final.gds twc_top 134/0 5.0 5.0 50.0 \
+	    $(TOP_BUILD)/reports/wide_space.txt
+
+top-wide-space-bad:
+	mkdir -p $(TOP_BUILD)/wide_space_bad
+	for gap in 4 5; do \
+	    $(TOP_PYTHON) -c "import klayout.db as db; l = db.Layout(); l.dbu = 0.001; c = l.create_cell('t'); \
+	        s = c.shapes(l.layer(134, 0)); s.insert(db.Box(0, 0, 200000, 6000)); \
+	        s.insert(db.Box(0, 6000 + $$gap * 1000, 200000, 12000 + $$gap * 1000)); \
+	        l.write('$(TOP_BUILD)/wide_space_bad/gap_$$gap.gds')" || exit 1; \
+	done
+	if $(TOP_PYTHON) flow/common/wide_space.py $(TOP_BUILD)/wide_space_bad/gap_4.gds t 134/0 5.0 5.0 50.0 \
+	        $(TOP_BUILD)/wide_space_bad/gap_4.txt; then \
+	    echo "top-wide-space-bad: two 6 um lines 4 um apart passed"; exit 1; \
+	fi
+	$(TOP_PYTHON) flow/common/wide_space.py $(TOP_BUILD)/wide_space_bad/gap_5.gds t 134/0 5.0 5.0 50.0 \
+	    $(TOP_BUILD)/wide_space_bad/gap_5.txt
+	@echo "top-wide-space-bad: 4 um failed and 5 um passed as expected"
 
 top-early: $(TOP_BUILD)/placed.odb
 	signoff run signoff/twc_top.toml --early $(TOP_BUILD)/placed.odb --out $(TOP_BUILD)/early \

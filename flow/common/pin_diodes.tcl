@@ -1,0 +1,376 @@
+# ===========================================================================
+# pin_diodes.tcl    Diodes beside the input pins of hardened blocks and
+#                   SRAMs, beside the gates that hardened blocks drive, and
+#                   beside the input ports of the block being built
+# ===========================================================================
+#
+# The router's antenna check reads LEF views. A hardened lane's abstract
+# carries no gate area and an SRAM's LEF carries only part of its own wire
+# (up to 41% of the ratio), so a net into or out of a macro can break the
+# kit's ratio in the GDS while check_antennas passes; so can the wire that
+# the next level up brings to one of this block's inputs. A diode counts
+# at a layer only where a wire at or below that layer joins it, so each
+# such pin gets a diode of its own, beside it, on the net that reaches it:
+# a short wire joins the two on the lowest layers. Beside a hardened
+# block, each gate that the block drives gets one as well.
+#
+# In the lane a net driven by a tie cell gets no diode: the tie's
+# diffusion protects it, and the lane's ties are shared only within 30 um
+# (share_ties.tcl). The top gives every lane input a diode, tied or not.
+#
+# A pin is an instance pin (dbITerm) or a port of the block (dbBTerm).
+# Procedures:
+#   macro_input_pins INSTS ?WITH_TIES?
+#                                 input pins of INSTS on signal nets that
+#                                 a logic cell drives (or a tie, if WITH_TIES)
+#   macro_driven_gates INSTS      input pins of standard cells driven by
+#                                 an output of INSTS
+#   port_inputs                   the block's input ports on signal and
+#                                 clock nets
+#   port_inputs_except NAMES      the same without the ports named
+#   pin_diode DIODES PIN RADIUS   the diode of PIN's net nearest to the
+#                                 pin, and its distance in um, within RADIUS
+#   add_pin_diodes PINS PREFIX RADIUS
+#                                 a diode beside each pin of PINS whose net
+#                                 has none within RADIUS um; returns the new
+#                                 instances with their pins
+#   place_port_diodes PREFIX ?SKIP?
+#                                 before placement: a fixed diode on the
+#                                 free site nearest each input port but the
+#                                 ports named in SKIP, in the rows within
+#                                 16 um of the die edge that the port is on;
+#                                 returns the new instances
+#   check_pin_diodes PINS RADIUS REPORT
+#                                 the nearest diode of each pin, written to
+#                                 REPORT; returns the pins without one
+
+proc pin_diode_master {} {
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    if {$master eq "NULL"} {
+        error "pin_diodes: no sg13g2_antennanp master"
+    }
+    return $master
+}
+
+proc is_port {pin} {
+    return [string match *dbBTerm $pin]
+}
+
+proc is_tie_master {master} {
+    return [string match sg13g2_tie* [$master getName]]
+}
+
+proc net_driver_masters {net} {
+    set masters {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend masters [[$iterm getInst] getMaster]
+        }
+    }
+    return $masters
+}
+
+proc macro_input_pins {insts {with_ties 0}} {
+    set pins {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set tied 0
+            foreach master [net_driver_masters $net] {
+                if {[is_tie_master $master]} { set tied 1 }
+            }
+            if {$tied && !$with_ties} continue
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+# Input pins of standard cells on NETS, diodes left out, each pin once.
+proc net_gates {nets} {
+    set gates [dict create]
+    foreach net $nets {
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set master [[$load getInst] getMaster]
+            if {[$master isBlock] || [$master getType] eq "CORE_ANTENNACELL"} continue
+            dict set gates [$load getId] $load
+        }
+    }
+    return [dict values $gates]
+}
+
+proc macro_driven_gates {insts} {
+    set nets {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            lappend nets $net
+        }
+    }
+    return [net_gates $nets]
+}
+
+proc port_inputs {} {
+    set ports {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} continue
+        if {[$bterm getSigType] ni {SIGNAL CLOCK}} continue
+        if {[$bterm getNet] eq "NULL"} continue
+        lappend ports $bterm
+    }
+    return $ports
+}
+
+proc port_inputs_except {names} {
+    set ports {}
+    foreach port [port_inputs] {
+        if {[$port getName] ni $names} {
+            lappend ports $port
+        }
+    }
+    return $ports
+}
+
+proc pin_name {pin} {
+    if {[is_port $pin]} {
+        return "port [$pin getName]"
+    }
+    return "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+}
+
+# The point of a pin: the centre of its shapes, in database units.
+proc pin_point {pin} {
+    set box [$pin getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+}
+
+# Diodes of every net, keyed by net id, as lists of {inst x y}.
+proc net_diodes {} {
+    set diodes [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
+        set iterm [$inst findITerm A]
+        if {$iterm eq "NULL"} {
+            error "pin_diodes: antenna cell [$inst getName] has no pin A"
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lassign [pin_point $iterm] x y
+        dict lappend diodes [$net getId] [list $inst $x $y]
+    }
+    return $diodes
+}
+
+proc pin_diode {diodes pin radius} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set net [$pin getNet]
+    lassign [pin_point $pin] px py
+    set best {}
+    set best_distance {}
+    if {[dict exists $diodes [$net getId]]} {
+        foreach entry [dict get $diodes [$net getId]] {
+            lassign $entry inst x y
+            set distance [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $inst
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best_distance eq "" || $best_distance > $radius} {
+        return [list {} $best_distance]
+    }
+    return [list $best $best_distance]
+}
+
+# A point for the diode of a pin: for a port, just inside the core beside
+# it; for a macro pin, outside the macro edge that the pin lies on; for a
+# standard cell, just west of it. The legalizer takes it to the nearest
+# free site.
+proc diode_point {pin} {
+    set master [pin_diode_master]
+    set width  [$master getWidth]
+    set height [$master getHeight]
+    lassign [pin_point $pin] x y
+    if {[is_port $pin]} {
+        set block [ord::get_db_block]
+        set core  [$block getCoreArea]
+        set x [expr {min(max($x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+        set y [expr {min(max($y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+        return [list $x $y]
+    }
+    set inst [$pin getInst]
+    set box  [$inst getBBox]
+    if {![[$inst getMaster] isBlock]} {
+        return [list [expr {[$box xMin] - $width}] [$box yMin]]
+    }
+    set edge [$pin getBBox]
+    set x [expr {$x - $width / 2}]
+    if {[$edge yMin] <= [$box yMin]} {
+        return [list $x [expr {[$box yMin] - $height}]]
+    } elseif {[$edge yMax] >= [$box yMax]} {
+        return [list $x [$box yMax]]
+    } elseif {[$edge xMin] <= [$box xMin]} {
+        return [list [expr {[$box xMin] - $width}] [expr {$y - $height / 2}]]
+    }
+    return [list [$box xMax] [expr {$y - $height / 2}]]
+}
+
+proc add_pin_diodes {pins prefix radius} {
+    set block  [ord::get_db_block]
+    set master [pin_diode_master]
+    set diodes [net_diodes]
+    set added {}
+    set index 0
+    foreach pin $pins {
+        lassign [pin_diode $diodes $pin $radius] found distance
+        if {$found ne ""} continue
+        while {[$block findInst ${prefix}_$index] ne "NULL"} {
+            incr index
+        }
+        set diode [odb::dbInst_create $block $master ${prefix}_$index]
+        [$diode findITerm A] connect [$pin getNet]
+        lassign [diode_point $pin] x y
+        $diode setLocation [expr {round($x)}] [expr {round($y)}]
+        $diode setPlacementStatus PLACED
+        lappend added [list $diode $pin]
+        # A net with several pins in PINS takes one diode for each.
+        lassign [pin_point [$diode findITerm A]] dx dy
+        dict lappend diodes [[$pin getNet] getId] [list $diode $dx $dy]
+    }
+    return $added
+}
+
+# Each pin's nearest diode on its net. A line per pin, worst first, and
+# the pins without a diode within RADIUS are returned.
+proc check_pin_diodes {pins radius report_file} {
+    set diodes [net_diodes]
+    set rows {}
+    set missing {}
+    set worst 0.0
+    foreach pin $pins {
+        lassign [pin_diode $diodes $pin 1e9] diode distance
+        set name [pin_name $pin]
+        if {$diode eq ""} {
+            lappend rows [list 1e9 $name [[$pin getNet] getName] "none"]
+            lappend missing $pin
+            continue
+        }
+        lappend rows [list $distance $name [[$pin getNet] getName] [$diode getName]]
+        set worst [expr {max($worst, $distance)}]
+        if {$distance > $radius} {
+            lappend missing $pin
+        }
+    }
+    set file [open $report_file w]
+    puts $file [format "# %d pins, radius %.1f um, %d without a diode within it, worst %.2f um" \
+        [llength $pins] $radius [llength $missing] $worst]
+    foreach row [lsort -real -decreasing -index 0 $rows] {
+        lassign $row distance name net diode
+        puts $file [format "%-48s %-36s %-24s %s" $name $net $diode \
+            [expr {$distance >= 1e9 ? "none" : [format "%.2f um" $distance]}]]
+    }
+    close $file
+    puts [format "pin diodes: %d pins, %d without a diode within %.1f um, nearest worst %.2f um (%s)" \
+        [llength $pins] [llength $missing] $radius $worst $report_file]
+    return $missing
+}
+
+# ---------------------------------------------------------------------------
+# Port diodes before placement
+# ---------------------------------------------------------------------------
+# Placed ahead of global placement and fixed, so that the port registers
+# and hold buffers that crowd the pins later cannot push them away. Each
+# diode takes the free site nearest its port in the rows within 16 um of
+# the die edge that the port lies on; only other port diodes hold sites at
+# this stage. The clock ports are skipped: the tree builder stops on a
+# diode on a clock net (a crash in the lane's tree for ring_clk), so their
+# diodes are added once the tree is built, by add_pin_diodes.
+
+proc place_port_diodes {prefix {skip {}}} {
+    set block  [ord::get_db_block]
+    set master [pin_diode_master]
+    set width  [$master getWidth]
+    set height [$master getHeight]
+    set dbu    [$block getDbUnitsPerMicron]
+    set die    [$block getDieArea]
+    set reach  [expr {16 * $dbu}]
+    set rows   [$block getRows]
+    set taken  [dict create]
+    set added  {}
+    set index  0
+    foreach port [port_inputs_except $skip] {
+        lassign [pin_point $port] px py
+        set box [$port getBBox]
+        # The edge that the port lies on, and its distance to each row.
+        set edges [list [expr {[$box yMin] - [$die yMin]}] [expr {[$die yMax] - [$box yMax]}] \
+                        [expr {[$box xMin] - [$die xMin]}] [expr {[$die xMax] - [$box xMax]}]]
+        set edge [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]]
+        set best {}
+        foreach row $rows {
+            set rbox [$row getBBox]
+            set site [[$row getSite] getWidth]
+            switch $edge {
+                0 { set depth [expr {[$rbox yMin] - [$die yMin]}] }
+                1 { set depth [expr {[$die yMax] - [$rbox yMax]}] }
+                2 { set depth [expr {[$rbox xMin] - [$die xMin]}] }
+                3 { set depth [expr {[$die xMax] - [$rbox xMax]}] }
+            }
+            if {$depth > $reach} continue
+            if {$edge < 2} {
+                set want [expr {$px - $width / 2}]
+            } else {
+                if {abs([$rbox yMin] + $height / 2 - $py) > $reach} continue
+                set want [expr {$edge == 2 ? [$rbox xMin] : [$rbox xMax] - $width}]
+            }
+            # The free site of the row nearest the wanted one, within reach.
+            set spans {}
+            if {[dict exists $taken $row]} {
+                set spans [dict get $taken $row]
+            }
+            set x0 [$rbox xMin]
+            set first [expr {round(double($want - $x0) / $site)}]
+            set found {}
+            for {set step 0} {$step * $site <= $reach && $found eq ""} {incr step} {
+                foreach k [list [expr {$first + $step}] [expr {$first - $step}]] {
+                    set x [expr {$x0 + $k * $site}]
+                    if {$x < [$rbox xMin] || $x + $width > [$rbox xMax]} continue
+                    set free 1
+                    foreach span $spans {
+                        lassign $span a b
+                        if {$x < $b && $x + $width > $a} { set free 0; break }
+                    }
+                    if {$free} {
+                        set found $x
+                        break
+                    }
+                }
+            }
+            if {$found eq ""} continue
+            set cost [expr {abs($found + $width / 2 - $px) + abs([$rbox yMin] + $height / 2 - $py)}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $row $found [$rbox yMin] [$row getOrient]]
+            }
+        }
+        if {$best eq ""} {
+            error "pin_diodes: no free site within 16 um of port [$port getName]"
+        }
+        lassign $best cost row x y orient
+        while {[$block findInst ${prefix}_$index] ne "NULL"} {
+            incr index
+        }
+        set diode [odb::dbInst_create $block $master ${prefix}_$index]
+        [$diode findITerm A] connect [$port getNet]
+        $diode setOrient $orient
+        $diode setLocation $x $y
+        $diode setPlacementStatus FIRM
+        dict lappend taken $row [list $x [expr {$x + $width}]]
+        lappend added $diode
+    }
+    return $added
+}
