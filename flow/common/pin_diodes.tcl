@@ -289,8 +289,8 @@ proc check_pin_diodes {pins radius report_file} {
 # diode takes the free site nearest its port in the rows within 16 um of
 # the die edge that the port lies on; only other port diodes hold sites at
 # this stage. The clock ports are skipped: the tree builder stops on a
-# diode on a clock net (a crash in the lane's tree for ring_clk), so their
-# diodes are added once the tree is built, by add_pin_diodes.
+# diode on a clock net (it crashed in the lane's tree of ring_clk), so
+# their diodes are added once the tree is built, by add_pin_diodes.
 
 proc place_port_diodes {prefix {skip {}}} {
     set block  [ord::get_db_block]

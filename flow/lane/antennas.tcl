@@ -19,9 +19,9 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # Each round places diodes beside the gates that the router's wires leave
 # within 20% of the ratio and routes again; only the nets with new diodes
 # change. The margin covers the gap between the router's check and the
-# kit's deck, which reads the drawn layout: the deck put two port nets of
-# the rebuilt f9ad792 lane at 200.5 and 201.8, where the router's check
-# passed every net (runs/antenna_1.rst). The rounds end when one adds no
+# kit's deck, which reads the drawn layout and can read a net just over
+# the ratio where the router's check passes it (runs/antenna_1.rst,
+# section 2). The rounds end when one adds no
 # diode; the fillers go in once the last round is routed, and a net still
 # over the ratio after five rounds stops the stage.
 

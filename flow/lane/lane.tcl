@@ -207,8 +207,8 @@ set setup_margin      0.0
 # antennas: a diode beside each SRAM input that a logic cell drives, on the
 # first free sites outside the SRAM's one-row halo, and beside each input
 # port (flow/common/pin_diodes.tcl). Where the address and control pins
-# crowd the middle of a macro's edge, the legalizer put 10 of 290 SRAM
-# diodes between 20 and 28 um from their pins.
+# crowd the middle of a macro's edge, the legalizer puts some SRAM diodes
+# over 20 um from their pins.
 set pin_diode_radius 30.0
 
 proc lane_diode_pins {} {

@@ -40,12 +40,20 @@ proc place_lane_diodes {stage} {
     return $added
 }
 
+# Once legal, the diodes are fixed, so that the legalization after the
+# timing repair moves the new cells around them instead of pushing the
+# diodes away from their pins.
 proc check_lane_diodes {stage} {
     global lane_diode_radius top_build
     set missing [check_pin_diodes [lane_diode_pins] $lane_diode_radius \
         $top_build/reports/lane_diodes_$stage.rpt]
     if {[llength $missing] > 0} {
         error "[llength $missing] lane pins, lane-driven gates and input ports without a diode within $lane_diode_radius um"
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match lane_diode_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+        }
     }
 }
 

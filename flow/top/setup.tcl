@@ -12,9 +12,8 @@ set project   [file normalize [file dirname [info script]]/../..]
 source [file dirname [info script]]/checks.tcl
 
 # A lane pin's or a lane-driven gate's diode lies within this distance of
-# it (flow/top/global_route.tcl). Placed beside the lane edge ahead of
-# global routing, the legalizer moved 53 of 1,026 such diodes of commit
-# 4475e66 more than 20 um, the farthest 28.2 um.
+# it (flow/top/global_route.tcl). Where the rows along a lane's edge are
+# full, the legalizer puts some of them over 20 um from their pins.
 set lane_diode_radius 40.0
 
 # ----------------------------------------------------------------------------
