@@ -28,18 +28,21 @@
 #   port_inputs                   the block's input ports on signal and
 #                                 clock nets
 #   port_inputs_except NAMES      the same without the ports named
+#   macro_pins_but_clocks PINS    PINS without the macros' clock pins
 #   pin_diode DIODES PIN RADIUS   the diode of PIN's net nearest to the
 #                                 pin, and its distance in um, within RADIUS
 #   add_pin_diodes PINS PREFIX RADIUS
 #                                 a diode beside each pin of PINS whose net
 #                                 has none within RADIUS um; returns the new
 #                                 instances with their pins
+#   place_fixed_diodes PINS PREFIX REACH
+#                                 after global placement: a fixed diode on
+#                                 the free site nearest each pin of PINS, in
+#                                 the rows within REACH um of the edge that
+#                                 the pin lies on; returns the new instances
 #   place_port_diodes PREFIX ?SKIP?
-#                                 before placement: a fixed diode on the
-#                                 free site nearest each input port but the
-#                                 ports named in SKIP, in the rows within
-#                                 16 um of the die edge that the port is on;
-#                                 returns the new instances
+#                                 the same for each input port but those
+#                                 named in SKIP, within 16 um
 #   check_pin_diodes PINS RADIUS REPORT
 #                                 the nearest diode of each pin, written to
 #                                 REPORT; returns the pins without one
@@ -134,6 +137,18 @@ proc port_inputs_except {names} {
         }
     }
     return $ports
+}
+
+# PINS without the macros' clock pins (the kit's SRAMs name them A_CLK and
+# B_CLK), which sit on clock nets until the tree is built.
+proc macro_pins_but_clocks {pins} {
+    set kept {}
+    foreach pin $pins {
+        if {![string match *_CLK [[$pin getMTerm] getName]]} {
+            lappend kept $pin
+        }
+    }
+    return $kept
 }
 
 proc pin_name {pin} {
@@ -282,51 +297,97 @@ proc check_pin_diodes {pins radius report_file} {
 }
 
 # ---------------------------------------------------------------------------
-# Port diodes before placement
+# Fixed diodes before the repair
 # ---------------------------------------------------------------------------
-# Placed ahead of global placement and fixed, so that the port registers
-# and hold buffers that crowd the pins later cannot push them away. Each
-# diode takes the free site nearest its port in the rows within 16 um of
-# the die edge that the port lies on; only other port diodes hold sites at
-# this stage. The clock ports are skipped: the tree builder stops on a
-# diode on a clock net (it crashed in the lane's tree of ring_clk), so
-# their diodes are added once the tree is built, by add_pin_diodes.
+# Placed after global placement and fixed, so that the legalizer and the
+# timing repair place the logic around them, and the cells that crowd the
+# pins later cannot push them away. Each diode takes the free site nearest
+# its pin in the rows within REACH um of the edge that the pin lies on:
+# inside the die for a port, outside the macro for a macro pin. Fixed
+# cells (spare cells, diodes placed before) hold their sites. Clock ports
+# and the macros' clock pins are left out: the tree builder stops on a
+# diode on a clock net (it crashed in the lane's trees of ring_clk and of
+# the SRAMs' clk), so their diodes are added once the tree is built, by
+# add_pin_diodes.
 
-proc place_port_diodes {prefix {skip {}}} {
+# The edge of OUTLINE nearest the pin box BOX: 0 south, 1 north, 2 west,
+# 3 east.
+proc pin_edge {box outline} {
+    set distances [list [expr {abs([$box yMin] - [$outline yMin])}] \
+                        [expr {abs([$outline yMax] - [$box yMax])}] \
+                        [expr {abs([$box xMin] - [$outline xMin])}] \
+                        [expr {abs([$outline xMax] - [$box xMax])}]]
+    return [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+}
+
+# How far ROW lies from the edge, on the side where the pin's diode goes,
+# or -1 where the row is on the other side.
+proc row_depth {rbox outline edge inside} {
+    if {$inside} {
+        switch $edge {
+            0 { return [expr {[$rbox yMin] - [$outline yMin]}] }
+            1 { return [expr {[$outline yMax] - [$rbox yMax]}] }
+            2 { return [expr {[$rbox xMin] - [$outline xMin]}] }
+            3 { return [expr {[$outline xMax] - [$rbox xMax]}] }
+        }
+    }
+    switch $edge {
+        0 { set depth [expr {[$outline yMin] - [$rbox yMax]}] }
+        1 { set depth [expr {[$rbox yMin] - [$outline yMax]}] }
+        2 { set depth [expr {[$outline xMin] - [$rbox xMax]}] }
+        3 { set depth [expr {[$rbox xMin] - [$outline xMax]}] }
+    }
+    return [expr {$depth < 0 ? -1 : $depth}]
+}
+
+proc place_fixed_diodes {pins prefix reach_um} {
     set block  [ord::get_db_block]
     set master [pin_diode_master]
     set width  [$master getWidth]
     set height [$master getHeight]
     set dbu    [$block getDbUnitsPerMicron]
     set die    [$block getDieArea]
-    set reach  [expr {16 * $dbu}]
+    set reach  [expr {round($reach_um * $dbu)}]
     set rows   [$block getRows]
-    set taken  [dict create]
-    set added  {}
-    set index  0
-    foreach port [port_inputs_except $skip] {
-        lassign [pin_point $port] px py
-        set box [$port getBBox]
-        # The edge that the port lies on, and its distance to each row.
-        set edges [list [expr {[$box yMin] - [$die yMin]}] [expr {[$die yMax] - [$box yMax]}] \
-                        [expr {[$box xMin] - [$die xMin]}] [expr {[$die xMax] - [$box xMax]}]]
-        set edge [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]]
+
+    # Sites that fixed cells hold, by row.
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+        set box [$inst getBBox]
+        foreach row $rows {
+            set rbox [$row getBBox]
+            if {[$box yMin] < [$rbox yMax] && [$box yMax] > [$rbox yMin] &&
+                [$box xMin] < [$rbox xMax] && [$box xMax] > [$rbox xMin]} {
+                dict lappend taken $row [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+
+    set added {}
+    set index 0
+    foreach pin $pins {
+        lassign [pin_point $pin] px py
+        set box [$pin getBBox]
+        if {[is_port $pin]} {
+            set outline $die
+            set inside 1
+        } else {
+            set outline [[$pin getInst] getBBox]
+            set inside 0
+        }
+        set edge [pin_edge $box $outline]
         set best {}
         foreach row $rows {
             set rbox [$row getBBox]
             set site [[$row getSite] getWidth]
-            switch $edge {
-                0 { set depth [expr {[$rbox yMin] - [$die yMin]}] }
-                1 { set depth [expr {[$die yMax] - [$rbox yMax]}] }
-                2 { set depth [expr {[$rbox xMin] - [$die xMin]}] }
-                3 { set depth [expr {[$die xMax] - [$rbox xMax]}] }
-            }
-            if {$depth > $reach} continue
+            set depth [row_depth $rbox $outline $edge $inside]
+            if {$depth < 0 || $depth > $reach} continue
             if {$edge < 2} {
                 set want [expr {$px - $width / 2}]
             } else {
                 if {abs([$rbox yMin] + $height / 2 - $py) > $reach} continue
-                set want [expr {$edge == 2 ? [$rbox xMin] : [$rbox xMax] - $width}]
+                set want [expr {($edge == 2) == $inside ? [$rbox xMin] : [$rbox xMax] - $width}]
             }
             # The free site of the row nearest the wanted one, within reach.
             set spans {}
@@ -358,14 +419,14 @@ proc place_port_diodes {prefix {skip {}}} {
             }
         }
         if {$best eq ""} {
-            error "pin_diodes: no free site within 16 um of port [$port getName]"
+            error "pin_diodes: no free site within $reach_um um of [pin_name $pin]"
         }
         lassign $best cost row x y orient
         while {[$block findInst ${prefix}_$index] ne "NULL"} {
             incr index
         }
         set diode [odb::dbInst_create $block $master ${prefix}_$index]
-        [$diode findITerm A] connect [$port getNet]
+        [$diode findITerm A] connect [$pin getNet]
         $diode setOrient $orient
         $diode setLocation $x $y
         $diode setPlacementStatus FIRM
@@ -373,4 +434,8 @@ proc place_port_diodes {prefix {skip {}}} {
         lappend added $diode
     }
     return $added
+}
+
+proc place_port_diodes {prefix {skip {}}} {
+    return [place_fixed_diodes [port_inputs_except $skip] $prefix 16.0]
 }

@@ -92,14 +92,13 @@ set repeaters [insert_repeaters_after_slow_outputs 1.0 0.8 global_route]
 puts "repeaters after slow outputs: $repeaters"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
-# Diodes at the SRAM inputs
+# Diodes at the SRAM inputs and the input ports
 # The SRAM's LEF gives only part of its own wire, which takes up to 41% of
 # the kit's ratio in the GDS, so each SRAM input that a logic cell drives
-# gets a diode beside it, on the net that the repair above left there. The
-# input ports have theirs since placement, but for the clocks, whose
-# diodes go in here, after the tree; a port whose net the repair split
-# from its diode gets another. The ECO round gives a diode to any such pin
-# whose net it splits (flow/common/pin_diodes.tcl).
+# has a diode beside it, fixed at placement like the input ports' (but for
+# the clocks', which go in here, after the tree). A pin whose net a repair
+# split from its diode gets another here, on the net that the repair left
+# at the pin, and the ECO round does the same (flow/common/pin_diodes.tcl).
 set diode_pins  [lane_diode_pins]
 set diode_added [add_pin_diodes $diode_pins pin_diode $pin_diode_radius]
 puts "SRAM inputs and input ports: [llength $diode_pins], diodes added: [llength $diode_added]"

@@ -205,9 +205,9 @@ set place_density     0.62
 set setup_margin      0.0
 
 # antennas: a diode beside each SRAM input that a logic cell drives, on the
-# first free sites outside the SRAM's one-row halo, and beside each input
-# port (flow/common/pin_diodes.tcl). Where the address and control pins
-# crowd the middle of a macro's edge, the legalizer puts some SRAM diodes
+# free sites beyond the SRAM's one-row halo, and beside each input port
+# (flow/common/pin_diodes.tcl), within this distance. Where the address and
+# control pins crowd the middle of a macro's edge, some SRAM diodes lie
 # over 20 um from their pins.
 set pin_diode_radius 30.0
 

@@ -70,12 +70,19 @@ buffer_ports -inputs -outputs
 # every load of the port's net, and fixed before the legalizer fills the
 # rows at the pins. The clocks' diodes follow the tree, since the tree
 # builder stops on a diode on a clock net (flow/common/pin_diodes.tcl).
+#
+# Each SRAM input that a logic cell drives gets its diode here too, fixed
+# in the rows beyond the macro's halo, so that the legalizer and every
+# timing repair after it place the logic around the diodes; the SRAMs'
+# clock pins get theirs after the tree.
 set clock_ports {clk ring_clk}
 set port_diodes [place_port_diodes port_diode $clock_ports]
-puts "port diodes: [llength $port_diodes]"
-if {[llength [check_pin_diodes [port_inputs_except $clock_ports] 16.0 \
-        [file join $report_dir place_port_diodes.rpt]]] > 0} {
-    error "input ports without a diode within 16 um"
+set sram_pins   [macro_pins_but_clocks [macro_input_pins [lane_macros]]]
+set sram_diodes [place_fixed_diodes $sram_pins sram_diode 20.0]
+puts "port diodes: [llength $port_diodes], SRAM input diodes: [llength $sram_diodes]"
+if {[llength [check_pin_diodes [concat [port_inputs_except $clock_ports] $sram_pins] \
+        $pin_diode_radius [file join $report_dir place_pin_diodes.rpt]]] > 0} {
+    error "input ports or SRAM inputs without a diode within $pin_diode_radius um"
 }
 
 repair_design -slew_margin 20 -cap_margin 20

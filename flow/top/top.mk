@@ -283,4 +283,4 @@ top-early: $(TOP_BUILD)/placed.odb
 	signoff run signoff/twc_top.toml --early $(TOP_BUILD)/placed.odb --out $(TOP_BUILD)/early \
 	    -D lane=$(LANE_VIEWS)
 
-top-ci: top-check top-check-bad top-early
+top-ci: top-check top-check-bad top-early top-wide-space-bad
