@@ -28,6 +28,20 @@ out=$3
 threads=$4
 names=${5:-}
 here=$(cd "$(dirname "$0")" && pwd)
+
+# KLayout takes a relative report path from the layout's folder, and exits
+# 0 when it cannot write the report there, so every path is made absolute.
+absolute() {
+    case $1 in
+        /*) echo "$1" ;;
+        *)  echo "$(pwd)/$1" ;;
+    esac
+}
+gds=$(absolute "$gds")
+out=$(absolute "$out")
+if [ -n "$names" ]; then
+    names=$(absolute "$names")
+fi
 python=${PYTHON_EXE:-python3}
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
