@@ -8,8 +8,9 @@
 #
 # Reads the report of a kit deck run (antenna_gds.sh) and
 # prints one line for each marker: rule, cell, centre in um and the values
-# that the marker carries. With --names, a table of "x0 y0 x1 y1 name"
-# rows in um gives each marker the names whose box holds its centre.
+# that the marker carries. With --names, a table of "cell x0 y0 x1 y1
+# name" rows in um (marker_names.py) gives each marker the names whose box
+# holds its centre in the cell that the marker is reported in.
 # Exit 0 only if the run's log holds LOG-LINE (the deck's last step), the
 # report lists a rule that matches REGEX, and it holds no marker; a
 # missing, empty or unreadable report and an unknown value exit 1.
@@ -41,25 +42,28 @@ def points(text):
 
 
 def read_names(path):
-    names = []
+    """Rows "cell x0 y0 x1 y1 name" of marker_names.py, by cell; the cell
+    "*" holds the top's rows."""
+    names = {}
     with open(path) as file:
         for number, line in enumerate(file, 1):
             fields = line.split("\t")
-            if len(fields) != 5:
-                fail(f"{path}:{number}: expected x0 y0 x1 y1 name, read {line.strip()!r}")
+            if len(fields) != 6:
+                fail(f"{path}:{number}: expected cell x0 y0 x1 y1 name, read {line.strip()!r}")
             try:
-                box = tuple(float(value) for value in fields[:4])
+                box = tuple(float(value) for value in fields[1:5])
             except ValueError:
                 fail(f"{path}:{number}: unreadable box {line.strip()!r}")
-            names.append((box, fields[4].strip()))
-    if not names:
-        fail(f"{path} holds no names")
+            names.setdefault(fields[0], []).append((box, fields[5].strip()))
+    if "*" not in names:
+        fail(f"{path} holds no rows of the top")
     return names
 
 
-def name_at(names, x, y):
-    found = [name for (x0, y0, x1, y1), name in names if x0 <= x <= x1 and y0 <= y <= y1]
-    return ", ".join(found) if found else "(no gate pin found)"
+def name_at(names, cell, x, y):
+    rows = names.get(cell, names["*"])
+    found = [name for (x0, y0, x1, y1), name in rows if x0 <= x <= x1 and y0 <= y <= y1]
+    return ", ".join(found) if found else "(no cell found)"
 
 
 def main():
@@ -141,7 +145,7 @@ def main():
         if ratios:
             line += "  " + " ".join(ratios)
         if names is not None:
-            line += "  " + name_at(names, x, y)
+            line += "  " + name_at(names, cell, x, y)
         print(line)
 
     if markers:

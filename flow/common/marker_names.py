@@ -5,11 +5,16 @@
 #
 # Usage: marker_names.py TOP_BOXES.tsv [BLOCK=BLOCK_BOXES.tsv ...] > NAMES.tsv
 #
-# Reads the tables of instance_boxes.tcl, places each block's cells in the
-# top by the block instance's orientation, and writes "x0 y0 x1 y1 name"
-# rows in um for lyrdb_report.py. A cell's name lists its input nets; a
-# net that is a block port also gives the top's net on that port. A table
-# row that cannot be read stops the script.
+# Reads the tables of instance_boxes.tcl and writes "cell x0 y0 x1 y1 name"
+# rows in um for lyrdb_report.py. The deck reports a marker in the cell
+# that holds it: in the top's coordinates (cell "*", any cell without rows
+# of its own) or, when every placement of a block shows it alike, once in
+# the block's own coordinates. So each block's cells are written twice:
+# placed in the top by each block instance's orientation, and in the
+# block's coordinates under the block's name. A cell's name lists its
+# input nets; a net that is a block port also gives the top's net on that
+# port, in the top's rows. A table row that cannot be read stops the
+# script.
 
 import sys
 
@@ -71,6 +76,11 @@ def main():
         blocks[master] = read_boxes(path)
 
     out = sys.stdout
+    for master, cells in blocks.items():
+        for cell, _, _, cell_box, cell_pins in cells:
+            nets = " ".join(f"{pin}={net}" for pin, net in sorted(cell_pins.items()))
+            out.write(f"{master}\t{cell_box[0]}\t{cell_box[1]}\t{cell_box[2]}\t{cell_box[3]}\t"
+                      f"{master}/{cell} {nets}\n")
     for name, master, orient, box, pins in top:
         if master in blocks:
             cells = blocks[master]
@@ -85,13 +95,13 @@ def main():
                     if net in ports:
                         text += f" (top net {ports[net]})"
                     nets.append(text)
-                out.write(f"{min(ax, bx)}\t{min(ay, by)}\t{max(ax, bx)}\t{max(ay, by)}\t"
+                out.write(f"*\t{min(ax, bx)}\t{min(ay, by)}\t{max(ax, bx)}\t{max(ay, by)}\t"
                           f"{name}/{cell} {' '.join(nets)}\n")
         elif master in {"", None}:
             fail(f"instance {name} has no master")
         else:
             nets = " ".join(f"{pin}={net}" for pin, net in sorted(pins.items()))
-            out.write(f"{box[0]}\t{box[1]}\t{box[2]}\t{box[3]}\t{name} {nets}\n")
+            out.write(f"*\t{box[0]}\t{box[1]}\t{box[2]}\t{box[3]}\t{name} {nets}\n")
 
 
 if __name__ == "__main__":
