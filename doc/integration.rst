@@ -118,6 +118,20 @@ Test              ``test_mode``, ``scan_en``, ``scan_in[0]`` to        215.04 to
                   ``[3]``, ``scan_out[0]`` to ``[3]``
 ================= ==================================================== ================
 
+3.3 Antenna diodes at the inputs
+--------------------------------
+
+Each input pin has an ``sg13g2_antennanp`` diode of its own inside the
+block, on the pin's net beside the pin: fixed on the nearest free site
+after the port buffers for every input but ``clk`` and ``ring_clk``,
+whose diodes go in after the clock tree (Hebei-TWC Specification,
+section 8.3). The block's abstract carries no antenna figures, so the
+chip's router sees neither these diodes nor the gates behind the pins. A
+diode counts for the chip's wire only from the layer at which the
+block's own wiring joins it to the pin, and the block's check of its
+streamed layout covers the block's wires alone, so the chip's check of
+its GDS, with the block's layout merged, decides the chip's wires.
+
 4. Metal layers
 ===============
 
@@ -149,15 +163,16 @@ TopMetal2        not used                       supply straps, the block's     n
 The top's grid joins its TopMetal2 straps to its own TopMetal1 stripe pairs
 and to the lanes' TopMetal1 stripes, and TopMetal1 to the Metal1 rails
 through via stacks. The TopMetal2 straps are the block's supply pins. They
-are set by ``flow/top/grid.tcl`` as listed below and were built in run
-top_route_12.
+are set by ``flow/top/grid.tcl`` as listed below and were built so in run
+signoff_run_5.
 
 =========== ==============================================================
 Item        Value
 =========== ==============================================================
 Direction   east-west, extended to the west and east die edges
 Width       6.00 um
-Pair        one ``VDD`` and one ``VSS`` strap, 4.00 um apart
+Pair        one ``VDD`` and one ``VSS`` strap, 5.00 um apart (the kit's
+            TM2.bR beside lines wider than 5 um)
 Pitch       60.00 um
 First pair  10.00 um above the core's south edge, which lies 11.34 um
             above the die's

@@ -910,7 +910,18 @@ Clock from the chain, buffer at     +0.017      -0.093      +0.329      +0.055
 the macro, no flow margin
 Clock from the chain, buffer at     +0.512      +0.745      +1.177      +1.317
 the tap, 0.6 ns flow margin
+Run signoff_run_3 (commit f9ad792)  +0.570      +0.711      +1.022      +1.089
+Run signoff_run_4, SRAM diodes      +0.218      +0.294      n/a         n/a
+after the global-route repair
+Run signoff_run_5 (commit a936dc5), +0.201      +0.477      +0.828      +1.064
+SRAM diodes fixed at placement
 =================================== =========== =========== =========== ===========
+
+In run signoff_run_5, with the diodes beside the SRAM inputs fixed at
+placement (section 8.3), the enable path read +0.477 ns extracted before
+the repair round, 0.023 ns short of the +0.5 ns target, and
+``make lane-rc-compare`` fails. The miss is listed in section 12.1. The
+lane took one repair round of 199 cells, and its sign-off passed.
 
 With the path fixed, the lane flow runs one repair round after detailed
 routing instead of three. It mends the hold misses, SRAM input slews and
@@ -934,6 +945,17 @@ straps, which join the lanes' TopMetal1 stripes. The static IR-drop target
 of 3% per rail is shared as 2.0% in the lane and 1.0% at the top, because
 a lane cell sees the top's drop to the lane pins and the lane's own drop
 beyond them.
+
+The TopMetal2 straps are 6 um wide and run the die's full width, in
+``VDD``/``VSS`` pairs 5 um apart at a pitch of 60 um. Beside a TopMetal2
+line wider than 5 um, over a parallel run of more than 50 um, the kit's
+recommended rule TM2.bR asks for 5 um. The sign-off deck leaves the kit's
+recommended rules out, and the kit's own coding of TM2.bR reports nothing
+on two 6 um lines 4 um apart over 200 um, so ``make top-wide-space``
+checks the rule (``flow/common/wide_space.py``), and
+``make top-wide-space-bad`` shows it failing on two such lines 4 um apart
+and passing at 5 um. On a top whose pairs stand 4 um apart it fails with
+61 markers, one a pair (run antenna_1).
 
 8.1 Clock trees
 ---------------
@@ -1000,6 +1022,63 @@ is under 0.06 pF with the pins. A 40 um square would save only a further
 190 cells (0.1% of utilization) and double the longest wire, so 30 um is
 used. Pins of a net that reaches a port keep their own cell. The lane then
 has 1,050 tie cells in place of 5,004.
+
+8.3 Antenna diodes
+------------------
+
+The kit's antenna rule is cumulative: at each metal layer the area of the
+net's metal up to that layer, over the area of the gates it joins, stays
+under 200, and a diode or a driver counts at a layer only where a wire at
+or below that layer joins it. The router's check reads the LEF views,
+which hold neither the gates behind a lane's pins nor more than part of
+an SRAM's own wire, so the nets that cross a macro's edge are given
+diodes (``sg13g2_antennanp``) beside the pins, by
+``flow/common/pin_diodes.tcl``, as listed below.
+
+================== ============================================ =====================================
+Level              Diode beside                                 When
+================== ============================================ =====================================
+Lane               each input port but ``clk`` and ``ring_clk`` after the port buffers, fixed on the
+                                                                nearest free site within 16 um
+Lane               ``clk`` and ``ring_clk``                     after the tree (the tree builder
+                                                                stops on a diode on a clock net)
+Lane               each SRAM input that a logic cell drives     at global routing after the timing
+                                                                repair, within 30 um
+Top                each input port but ``clk`` and ``ring_clk`` as in the lane
+Top                ``clk`` and ``ring_clk``                     after the tree
+Top                each lane input, tied or not, and each gate  before global routing, and again
+                   that a lane output drives                    after the timing repair, within 40 um,
+                                                                fixed once legal
+================== ============================================ =====================================
+
+An SRAM input driven by a tie cell gets no diode, since the tie's own
+diffusion joins it within 30 um (section 8.2). Every stage that can split
+such a net (the lane's timing repair and ECO round, the top's timing
+repair) gives each pin left without a diode a new one, and the last stage
+of each level stops if a pin has none within its distance. The lane's
+antenna rounds after its ECO repair every net within 20% of the ratio,
+not only those over it, because the kit's deck can read a net just over
+the ratio where the router's check passes it (run antenna_1).
+
+``make top-antenna-gds`` checks the streamed top, lanes and SRAMs
+included, with a copy of the kit's antenna deck made at run time that
+counts a diode or driver only from the metal that joins it
+(``flow/common/antenna_gds.sh``); ``make lane-antenna-gds`` does the same
+for the lane alone. Each marker is named by the cells under it. Both fail
+on any ratio at or over the kit's 200 and on a run that does not finish.
+On a top with diodes beside the lane pins on the top's side only, the
+check fails on five nets: each a lane input whose gate is a hold buffer
+inside the lane, at 210.6 to 264.3 from Metal4 up (run antenna_1). With
+the diodes above it fails on 13 gates at 202.1 to 203.5, three lane nets
+in every lane and one top net, each gate a hold buffer (run
+signoff_run_5; section 12.1).
+
+In that run the lane placed 197 port diodes and 290 SRAM-input diodes at
+placement and 2 after the tree, its ECO round 7, and the router's repair
+247 more; the top placed 149 port diodes, 941 beside the lane pins and
+lane-driven gates before global routing and 10 after its repair. The
+farthest diode of a listed pin stood 19.7 um from it in the lane and
+33.3 um at the top.
 
 9. Bus plan
 ===========
@@ -1178,24 +1257,31 @@ Top static IR drop              1.0%              0.131%                 top_sig
 
 Commit f9ad792, with the spare cells and signature store clock of release
 1.2 and the mends, was signed off in one ``make signoff`` from a clean
-checkout (run signoff_run_3). It measured the figures below.
+checkout (run signoff_run_3), and commit a936dc5, which adds the antenna
+diodes of section 8.3 and the TopMetal2 spacing of section 8, in another
+(run signoff_run_5). They measured the figures below.
 
-=============================== ================= ======================
-Figure                          Limit             signoff_run_3
-=============================== ================= ======================
-Lane logic cells                at most 39,000    15,997 at W = 5
-Top logic cells                 at most 27,000    2,066
-Lane utilization, plan basis    at most 52%       49.2% routed
-Lane power at the workload      at most 20.0 mW   18.52 mW
-Lane clock network power        given             5.01 mW
-Block power at the workload     given             83.05 mW
-Lane setup / hold WNS           0 or better       +0.595 / +0.045 ns
-Top setup / hold WNS            0 or better       +0.919 / +0.157 ns
-Flat setup / hold WNS           0 or better       +0.613 / +0.049 ns
-Lane static IR drop             2.0%              0.104%
-Top static IR drop              1.0%              0.130%
-Latency, final netlists         5,012, spread 0   5,012, spread 0
-=============================== ================= ======================
+=============================== ================= ====================== ======================
+Figure                          Limit             signoff_run_3          signoff_run_5
+=============================== ================= ====================== ======================
+Lane logic cells                at most 39,000    15,997 at W = 5        15,997 at W = 5
+Top logic cells                 at most 27,000    2,066                  2,066
+Lane utilization, plan basis    at most 52%       49.2% routed           49.5% routed
+Lane power at the workload      at most 20.0 mW   18.52 mW               18.47 mW
+Lane clock network power        given             5.01 mW                4.99 mW
+Block power at the workload     given             83.05 mW               82.85 mW
+Lane setup / hold WNS           0 or better       +0.595 / +0.045 ns     +0.302 / +0.046 ns
+Top setup / hold WNS            0 or better       +0.919 / +0.157 ns     +0.891 / +0.170 ns
+Flat setup / hold WNS           0 or better       +0.613 / +0.049 ns     +0.320 / +0.046 ns
+Lane static IR drop             2.0%              0.104%                 0.105%
+Top static IR drop              1.0%              0.130%                 0.132%
+Latency, final netlists         5,012, spread 0   5,012, spread 0        5,012, spread 0
+Antenna ratio, streamed top     under 200         not checked            202.1 to 203.5 at 13
+                                                                         gates (missed)
+TopMetal2 space, TM2.bR         at least 5 um     4 um (not checked)     5 um
+Signature enable path, before   at least +0.5 ns  +0.711 ns              +0.477 ns (missed)
+repair
+=============================== ================= ====================== ======================
 
 Releases 1.2 and 1.2.1 have not been built by a clean release run. Their
 rehearsal (run rehearsal_1_2_b at commit 4e31175, with the top rebuilt at
@@ -1284,6 +1370,22 @@ The weaknesses that stand at sign-off are listed below with their reason.
   resets and on the order given in section 6. The split benches of the
   frame and apply bits use bench registers in place of the real stops,
   stations and pass registers, and model clock skew only.
+* The streamed top breaks the kit's antenna ratio of 200, read with a
+  diode or driver counted only from the metal that joins it, at 13
+  gates: ``hold8671`` on ``capture_pixels[4]`` (203.5 from Metal4),
+  ``hold9099`` on the port net ``in_cap_data[2]`` (203.0 from Metal4) and
+  ``hold9100`` on ``in_ref_data[7]`` (202.1 from Metal4), each in every
+  lane, and the top's ``hold2717`` on ``net2321`` (202.3 from Metal3), in
+  run signoff_run_5 (section 8.3). The router's check, with the lane's
+  repair of every net within 20% of the ratio, passed them.
+  ``make top-antenna-gds`` fails on them.
+* The signature store's enable path read +0.477 ns extracted before the
+  lane's repair round in run signoff_run_5, against the target of
+  +0.5 ns (section 7.5), with the SRAM input diodes of section 8.3 beside
+  its control pins; before them it read +0.711 ns (run signoff_run_3).
+  The cause within the path was not traced. ``make lane-rc-compare``
+  fails on it. The round that follows changed 199 cells, and the lane's
+  sign-off passed.
 * The bench's runs at W = 7 and 9 cover late reference lines only. The
   eleven cases of the locked bench are written for W = 5: regenerated at
   W = 9, ``drain`` times its ring reads to the W = 5 latency and fails

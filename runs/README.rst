@@ -107,6 +107,9 @@ rehearsal_1_2_b both      4e31175 ECO sign-off   +0.557   0       +0.049   0    
 mend_1          both      94d6c89 bench runs     n/a      n/a     n/a      n/a       n/a   defects fail before, pass after
 signoff_run_2   both      382ce46 make signoff   +0.472   0       +0.038   0         0     495,387; lane port skew FAIL
 signoff_run_3   both      f9ad792 make signoff   +0.595   0       +0.045   0         0     495,616; 49.2%; SIGNOFF PASS
+antenna_1       both      4475e66 layout checks  n/a      n/a     n/a      n/a       n/a   5 nets over 200; 61 TM2.bR
+signoff_run_4   both      f060066 make signoff   +0.535   0       +0.037   0         0     A_MEN +0.294 FAIL; stopped
+signoff_run_5   both      a936dc5 make signoff   +0.302   0       +0.046   0         0     497,639; 49.5%; 2 own checks FAIL
 =============== ========= ======= ============== ======== ======= ======== ========= ===== =================================
 
 Each run has a record of its own in this folder, titled with the run's
@@ -116,4 +119,7 @@ levels are kept with them too. The steps of the release build are
 recorded together in ``release_1.rst``, with an excerpt of each, and
 those of the three builds of release 1.1 in ``release_1_1.rst``. The
 whole sign-off of the mended RTL is recorded in ``signoff_run_3.rst``,
-with its excerpts in ``signoff_run_3.txt``.
+with its excerpts in ``signoff_run_3.txt``. The layout checks of the
+antenna diodes and TopMetal2 straps are recorded in ``antenna_1.rst`` (on
+the rebuilt commit 4475e66, before the diodes), ``signoff_run_4.rst`` and
+``signoff_run_5.rst``.
