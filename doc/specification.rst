@@ -1042,8 +1042,10 @@ Lane               each input port but ``clk`` and ``ring_clk`` after the port b
                                                                 nearest free site within 16 um
 Lane               ``clk`` and ``ring_clk``                     after the tree (the tree builder
                                                                 stops on a diode on a clock net)
-Lane               each SRAM input that a logic cell drives     at global routing after the timing
-                                                                repair, within 30 um
+Lane               each SRAM input that a logic cell drives,    with the port diodes, fixed on the
+                   but the SRAMs' clock pins                    nearest free site beyond the SRAM's
+                                                                halo within 20 um
+Lane               the SRAMs' clock pins                        after the tree
 Top                each input port but ``clk`` and ``ring_clk`` as in the lane
 Top                ``clk`` and ``ring_clk``                     after the tree
 Top                each lane input, tied or not, and each gate  before global routing, and again
@@ -1055,7 +1057,8 @@ An SRAM input driven by a tie cell gets no diode, since the tie's own
 diffusion joins it within 30 um (section 8.2). Every stage that can split
 such a net (the lane's timing repair and ECO round, the top's timing
 repair) gives each pin left without a diode a new one, and the last stage
-of each level stops if a pin has none within its distance. The lane's
+of each level stops if a pin has none within its distance (30 um in the
+lane, 40 um at the top). The lane's
 antenna rounds after its ECO repair every net within 20% of the ratio,
 not only those over it, because the kit's deck can read a net just over
 the ratio where the router's check passes it (run antenna_1).
