@@ -28,6 +28,8 @@
 #   port_inputs                   the block's input ports on signal and
 #                                 clock nets
 #   port_inputs_except NAMES      the same without the ports named
+#   port_net_gates                input pins of standard cells on the nets
+#                                 of the input ports
 #   macro_pins_but_clocks PINS    PINS without the macros' clock pins
 #   pin_diode DIODES PIN RADIUS   the diode of PIN's net nearest to the
 #                                 pin, and its distance in um, within RADIUS
@@ -127,6 +129,15 @@ proc port_inputs {} {
         lappend ports $bterm
     }
     return $ports
+}
+
+# Input pins of the standard cells on the input ports' nets. The wire that
+# the next level up brings to a port joins these gates, and a gate that a
+# repair puts on the net away from the port's diode can join that diode
+# only above the layers that carry the wire, so each gets a diode of its
+# own within the distance.
+proc port_net_gates {} {
+    return [net_gates [lmap port [port_inputs] {$port getNet}]]
 }
 
 proc port_inputs_except {names} {
@@ -438,4 +449,58 @@ proc place_fixed_diodes {pins prefix reach_um} {
 
 proc place_port_diodes {prefix {skip {}}} {
     return [place_fixed_diodes [port_inputs_except $skip] $prefix 16.0]
+}
+
+# ---------------------------------------------------------------------------
+# Ratios read with a margin
+# ---------------------------------------------------------------------------
+# The router's check reads each wire from the LEF's widths and lengths; the
+# kit's deck reads the drawn shapes, and read 202.1 to 203.5 on hold
+# buffers that the router's check left at 198.3 to 199.7 (run
+# signoff_run_5). repair_antennas -ratio_margin does not make the router
+# repair a net under the ratio: a round with a margin of 20 added no diode
+# while such a net stood at 199.7. So the repair rounds read every ratio of
+# the technology (each layer's PAR and CAR) at a fraction of its value, and
+# the checks after them read it at a larger fraction.
+#   antenna_ratio_fraction F      every ratio read at F of the LEF's value
+#                                 (1.0 restores it); returns the old F
+#   check_antennas_at F REPORT    the nets over F of the ratio, counted
+#                                 with the ratios restored afterwards
+
+if {![info exists ::antenna_ratio_values]} {
+    set ::antenna_ratio_values {}
+    set ::antenna_ratio_current 1.0
+}
+
+proc antenna_ratio_fraction {fraction} {
+    if {$fraction <= 0.0 || $fraction > 1.0} {
+        error "antenna_ratio_fraction: $fraction is not in (0, 1]"
+    }
+    set tech [ord::get_db_tech]
+    set scaled 0
+    foreach layer [$tech getLayers] {
+        if {![$layer hasDefaultAntennaRule]} continue
+        set rule [$layer getDefaultAntennaRule]
+        set name [$layer getName]
+        if {![dict exists $::antenna_ratio_values $name]} {
+            dict set ::antenna_ratio_values $name [list [$rule getPAR] [$rule getCAR]]
+        }
+        lassign [dict get $::antenna_ratio_values $name] par car
+        if {$par > 0} { $rule setPAR [expr {$par * $fraction}]; incr scaled }
+        if {$car > 0} { $rule setCAR [expr {$car * $fraction}]; incr scaled }
+    }
+    if {$scaled == 0} {
+        error "antenna_ratio_fraction: the technology has no antenna ratio to read"
+    }
+    set old $::antenna_ratio_current
+    set ::antenna_ratio_current $fraction
+    return $old
+}
+
+proc check_antennas_at {fraction report_file} {
+    set old [antenna_ratio_fraction $fraction]
+    set nets [check_antennas -report_file $report_file]
+    antenna_ratio_fraction $old
+    puts [format "antenna nets over %.0f%% of the ratio: %d (%s)" [expr {$fraction * 100}] $nets $report_file]
+    return $nets
 }

@@ -123,6 +123,43 @@ if {[overflow_count $repair_report] > 0} {
 
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Closing setup repair
+# ---------------------------------------------------------------------------
+# The diodes, their legalization and the antenna repair come after the
+# setup repair above, and the antenna repair puts jumpers on long nets and
+# diodes beside their gates. In run signoff_run_5 the repair had left every
+# path at its margin, and the stage's saved routes read the signature
+# store's enable path 0.14 ns under it (+0.461 ns against sign-off's
+# uncertainty, for the flow's +0.6); extraction after detailed routing read
+# +0.477 ns. So the saved routes are estimated again and setup is repaired
+# once more, incrementally; a pin that this repair splits from its diode
+# gets another, and the antenna repair runs again on what it changed.
+
+global_route -start_incremental
+estimate_parasitics -global_routing
+puts "timing before the closing setup repair"
+report_corner slow
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+set diode_pins  [lane_diode_pins]
+set diode_added [add_pin_diodes $diode_pins pin_diode $pin_diode_radius]
+puts "closing repair: diodes added: [llength $diode_added]"
+detailed_placement
+set closing_report [file join $report_dir global_route_congestion_closing.rpt]
+file delete $closing_report
+global_route -end_incremental -allow_congestion -congestion_iterations 5 \
+    -congestion_report_file $closing_report
+if {[overflow_count $closing_report] > 0} {
+    draw_congestion [file join $build_dir 9_global_route_congestion.png]
+    error "global route after the closing repair left [overflow_count $closing_report] congested grid cells"
+}
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+if {[llength [check_pin_diodes $diode_pins $pin_diode_radius \
+        [file join $report_dir global_route_pin_diodes_closing.rpt]]] > 0} {
+    error "pins without a diode within $pin_diode_radius um after the closing repair"
+}
 check_antennas -report_file [file join $report_dir global_route_antennas.rpt]
 global_connect
 
@@ -146,6 +183,16 @@ report_checks -path_delay min -group_path_count 10 -corner fast -format full_clo
     -digits 3 > [file join $report_dir global_route_hold_fast.rpt]
 report_checks -path_delay min -group_path_count 10 -corner slow -format full_clock_expanded \
     -digits 3 > [file join $report_dir global_route_hold_slow.rpt]
+
+# The signature store's enable and read pins, at the flow's margin.
+sta::redirect_string_begin
+foreach pin {A_MEN A_REN} {
+    report_checks -path_delay max -to [get_pins u_memory.u_signature.u_macro/$pin] \
+        -format full_clock_expanded -fields {slew cap fanout} -digits 3
+}
+set file [open [file join $report_dir global_route_signature.rpt] w]
+puts $file [sta::redirect_string_end]
+close $file
 
 write_guides [file join $build_dir 9_global_route.guide]
 save_lane_stage 9_global_route

@@ -24,25 +24,37 @@ detailed_route -output_drc $drc_report -verbose 1
 # Wires that the router moved can break the rule again, so diodes are
 # added and the touched nets routed again until the check is clean. A net
 # left over the ratio stops the stage; after three rounds one was left on
-# the first 1.2 build and only sign-off found it.
+# the first 1.2 build and only sign-off found it. The rounds read every
+# ratio at 80% of its value and the check after them at 90%, since the
+# kit's deck read 202.3 on a gate that the router's check left at 198.4
+# (flow/common/pin_diodes.tcl).
+source [file dirname [info script]]/../common/pin_diodes.tcl
+set repair_fraction 0.8
+set check_fraction  0.9
+antenna_ratio_fraction $repair_fraction
 set round 0
 while {[check_antennas] && $round < 6} {
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    repair_antennas sg13g2_antennanp -iterations 5
     detailed_route -output_drc $drc_report -verbose 1
     incr round
 }
+antenna_ratio_fraction 1.0
 set antenna_nets [check_antennas -report_file $top_build/reports/route_antennas.rpt]
 puts "antenna repair rounds after detailed route: $round"
 if {$antenna_nets > 0} {
     error "$antenna_nets antenna nets are left after $round repair rounds"
 }
+set near [check_antennas_at $check_fraction $top_build/reports/route_antennas_90.rpt]
+if {$near > 0} {
+    error "$near antenna nets are left over 90% of the ratio after $round repair rounds"
+}
 
 # Each lane input, each gate that a lane drives and each input port keeps
 # its own diode (global_route.tcl).
-source [file dirname [info script]]/../common/pin_diodes.tcl
 set block [ord::get_db_block]
 set lane_insts [lmap lane {u_lane0 u_lane1 u_lane2 u_lane3} {$block findInst $lane}]
-set lane_diode_pins [concat [macro_input_pins $lane_insts 1] [macro_driven_gates $lane_insts] [port_inputs]]
+set lane_diode_pins [concat [macro_input_pins $lane_insts 1] [macro_driven_gates $lane_insts] [port_inputs] \
+        [port_net_gates]]
 set missing [check_pin_diodes $lane_diode_pins $lane_diode_radius $top_build/reports/lane_diodes_routed.rpt]
 if {[llength $missing] > 0} {
     error "[llength $missing] lane pins, lane-driven gates and input ports without a diode within $lane_diode_radius um"
