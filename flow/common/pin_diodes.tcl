@@ -28,8 +28,6 @@
 #   port_inputs                   the block's input ports on signal and
 #                                 clock nets
 #   port_inputs_except NAMES      the same without the ports named
-#   port_net_gates                input pins of standard cells on the nets
-#                                 of the input ports
 #   macro_pins_but_clocks PINS    PINS without the macros' clock pins
 #   pin_diode DIODES PIN RADIUS   the diode of PIN's net nearest to the
 #                                 pin, and its distance in um, within RADIUS
@@ -129,15 +127,6 @@ proc port_inputs {} {
         lappend ports $bterm
     }
     return $ports
-}
-
-# Input pins of the standard cells on the input ports' nets. The wire that
-# the next level up brings to a port joins these gates, and a gate that a
-# repair puts on the net away from the port's diode can join that diode
-# only above the layers that carry the wire, so each gets a diode of its
-# own within the distance.
-proc port_net_gates {} {
-    return [net_gates [lmap port [port_inputs] {$port getNet}]]
 }
 
 proc port_inputs_except {names} {

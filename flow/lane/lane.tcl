@@ -205,13 +205,12 @@ set place_density     0.62
 set setup_margin      0.0
 
 # antennas: a diode beside each SRAM input that a logic cell drives, on the
-# free sites beyond the SRAM's one-row halo, beside each input port and
-# beside each gate on an input port's net (flow/common/pin_diodes.tcl),
-# within this distance. Where the address and control pins crowd the
-# middle of a macro's edge, some SRAM diodes lie over 20 um from their
-# pins.
+# free sites beyond the SRAM's one-row halo, and beside each input port
+# (flow/common/pin_diodes.tcl), within this distance. Where the address and
+# control pins crowd the middle of a macro's edge, some SRAM diodes lie
+# over 20 um from their pins.
 set pin_diode_radius 30.0
 
 proc lane_diode_pins {} {
-    return [concat [macro_input_pins [lane_macros]] [port_inputs] [port_net_gates]]
+    return [concat [macro_input_pins [lane_macros]] [port_inputs]]
 }

@@ -30,8 +30,7 @@ set lane_insts [lmap lane $lanes {$block findInst $lane}]
 
 proc lane_diode_pins {} {
     global lane_insts
-    return [concat [macro_input_pins $lane_insts 1] [macro_driven_gates $lane_insts] [port_inputs] \
-        [port_net_gates]]
+    return [concat [macro_input_pins $lane_insts 1] [macro_driven_gates $lane_insts] [port_inputs]]
 }
 
 proc place_lane_diodes {stage} {

@@ -53,8 +53,7 @@ if {$near > 0} {
 # its own diode (global_route.tcl).
 set block [ord::get_db_block]
 set lane_insts [lmap lane {u_lane0 u_lane1 u_lane2 u_lane3} {$block findInst $lane}]
-set lane_diode_pins [concat [macro_input_pins $lane_insts 1] [macro_driven_gates $lane_insts] [port_inputs] \
-        [port_net_gates]]
+set lane_diode_pins [concat [macro_input_pins $lane_insts 1] [macro_driven_gates $lane_insts] [port_inputs]]
 set missing [check_pin_diodes $lane_diode_pins $lane_diode_radius $top_build/reports/lane_diodes_routed.rpt]
 if {[llength $missing] > 0} {
     error "[llength $missing] lane pins, lane-driven gates and input ports without a diode within $lane_diode_radius um"
