@@ -39,8 +39,8 @@ set_input_delay {*}$main_edge -min 1.3 [get_ports scan_en]
 # The signature store's enable and read strobe come from logic about 1 mm
 # away in the inner column, and repair leaves every path at the margin it
 # is given. These pins are held 0.7 ns inside sign-off's 0.3 ns so that the
-# routed path keeps the 0.5 ns that the specification asks of it, with
-# 0.2 ns for the difference between the estimate at global route and the
-# extracted figure, which has been +0.02 to +0.28 ns (specification,
-# Signature store control).
+# routed path keeps the 0.5 ns that the specification asks of it: the
+# estimate at global route has read the path up to 0.14 ns better than
+# its saved routes and extraction did (specification, Signature store
+# control).
 set_clock_uncertainty -setup 1.0 [get_pins u_memory.u_signature.u_macro/A_CLK]

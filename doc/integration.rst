@@ -164,7 +164,7 @@ The top's grid joins its TopMetal2 straps to its own TopMetal1 stripe pairs
 and to the lanes' TopMetal1 stripes, and TopMetal1 to the Metal1 rails
 through via stacks. The TopMetal2 straps are the block's supply pins. They
 are set by ``flow/top/grid.tcl`` as listed below and were built so in run
-signoff_run_5.
+signoff_run_6.
 
 =========== ==============================================================
 Item        Value

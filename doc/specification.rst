@@ -890,9 +890,18 @@ macro's input hold of about 1 ns at the slow corner, and hold repair
 mends the rest. The buffer drives the long wire itself, because a buffer
 at the macro hung the wire on the tap, and its delay read 0.484 ns at
 global route against 0.216 ns extracted. The flow's constraints also hold
-the macro's pins 0.6 ns inside sign-off's setup uncertainty, so that
+the macro's pins 0.7 ns inside sign-off's setup uncertainty, so that
 repair leaves the path a margin and not 0 ns. The other three macros keep
 their lead.
+
+The margin covers what the estimate at global route misses: the stage's
+own estimate has read the enable path at its margin while the saved
+routes, estimated again, read it 0.14 ns lower and extraction agreed with
+the saved routes (run signoff_run_5). The diodes, their legalization and
+the antenna repair (jumpers on long nets, diodes beside gates) follow the
+stage's setup repair, so the stage ends with a closing setup repair on
+the routes as they then stand (``flow/lane/global_route.tcl``), and
+writes the two pins' paths to ``global_route_signature.rpt``.
 
 The path's extracted slack after detailed routing, before any repair
 round, must be at least its global-route estimate less 0.1 ns and at
@@ -914,14 +923,11 @@ Run signoff_run_3 (commit f9ad792)  +0.570      +0.711      +1.022      +1.089
 Run signoff_run_4, SRAM diodes      +0.218      +0.294      n/a         n/a
 after the global-route repair
 Run signoff_run_5 (commit a936dc5), +0.201      +0.477      +0.828      +1.064
-SRAM diodes fixed at placement
+SRAM diodes fixed at placement,
+0.6 ns flow margin
+Run signoff_run_6 (commit 2ed24b0), +0.629      +0.997      +1.066      +1.447
+0.7 ns flow margin, closing repair
 =================================== =========== =========== =========== ===========
-
-In run signoff_run_5, with the diodes beside the SRAM inputs fixed at
-placement (section 8.3), the enable path read +0.477 ns extracted before
-the repair round, 0.023 ns short of the +0.5 ns target, and
-``make lane-rc-compare`` fails. The miss is listed in section 12.1. The
-lane took one repair round of 199 cells, and its sign-off passed.
 
 With the path fixed, the lane flow runs one repair round after detailed
 routing instead of three. It mends the hold misses, SRAM input slews and
@@ -1058,10 +1064,22 @@ diffusion joins it within 30 um (section 8.2). Every stage that can split
 such a net (the lane's timing repair and ECO round, the top's timing
 repair) gives each pin left without a diode a new one, and the last stage
 of each level stops if a pin has none within its distance (30 um in the
-lane, 40 um at the top). The lane's
-antenna rounds after its ECO repair every net within 20% of the ratio,
-not only those over it, because the kit's deck can read a net just over
-the ratio where the router's check passes it (run antenna_1).
+lane, 40 um at the top).
+
+The router's check reads each wire from the LEF's widths and lengths and
+the kit's deck reads the drawn shapes, and the deck reads about 2% more:
+202.1 to 203.5 on hold buffers that the router's check had left at 198.3
+to 199.7 (run signoff_run_5). The router's ``-ratio_margin`` does not
+make it repair a net under the ratio. So the last antenna rounds of each
+level, the lane's after its ECO round and the top's after detailed
+routing, read every ratio of the technology LEF (each layer's PAR and
+CAR) at 80% of its value, which makes the router put a diode beside each
+gate within 20% of a ratio; the ratios are then restored, and the stage
+stops if a net is over the ratio or over 90% of it
+(``antenna_ratio_fraction`` and ``check_antennas_at`` in
+``flow/common/pin_diodes.tcl``). Read at 90%, the lane and top of run
+signoff_run_5 hold 23 and 12 such nets, and the check would have stopped
+both.
 
 ``make top-antenna-gds`` checks the streamed top, lanes and SRAMs
 included, with a copy of the kit's antenna deck made at run time that
@@ -1069,19 +1087,18 @@ counts a diode or driver only from the metal that joins it
 (``flow/common/antenna_gds.sh``); ``make lane-antenna-gds`` does the same
 for the lane alone. Each marker is named by the cells under it. Both fail
 on any ratio at or over the kit's 200 and on a run that does not finish.
-On a top with diodes beside the lane pins on the top's side only, the
-check fails on five nets: each a lane input whose gate is a hold buffer
-inside the lane, at 210.6 to 264.3 from Metal4 up (run antenna_1). With
-the diodes above it fails on 13 gates at 202.1 to 203.5, three lane nets
-in every lane and one top net, each gate a hold buffer (run
-signoff_run_5; section 12.1).
+The top's check found five nets at 210.6 to 264.3 on the layout with
+diodes beside the lane pins on the top's side only (run antenna_1), 82
+markers on 13 hold buffers at 202.1 to 203.5 on the layout whose antenna
+rounds read the ratio at 100% (run signoff_run_5), and none on the
+layout of run signoff_run_6.
 
-In that run the lane placed 197 port diodes and 290 SRAM-input diodes at
-placement and 2 after the tree, its ECO round 7, and the router's repair
-247 more; the top placed 149 port diodes, 941 beside the lane pins and
-lane-driven gates before global routing and 10 after its repair. The
-farthest diode of a listed pin stood 19.7 um from it in the lane and
-33.3 um at the top.
+In run signoff_run_6 the lane placed 197 port diodes and 290 SRAM-input
+diodes at placement and 2 after the tree, its router repair at global
+routing 221, its ECO round 9 and its antenna rounds 169; the top placed
+149 port diodes, 954 beside the lane pins and lane-driven gates and 35 in
+its route rounds. The farthest diode of a listed pin stood 22.1 um from
+it in the lane and 33.3 um at the top.
 
 9. Bus plan
 ===========
@@ -1260,29 +1277,31 @@ Top static IR drop              1.0%              0.131%                 top_sig
 
 Commit f9ad792, with the spare cells and signature store clock of release
 1.2 and the mends, was signed off in one ``make signoff`` from a clean
-checkout (run signoff_run_3), and commit a936dc5, which adds the antenna
-diodes of section 8.3 and the TopMetal2 spacing of section 8, in another
-(run signoff_run_5). They measured the figures below.
+checkout (run signoff_run_3). Commit 2ed24b0, which adds the antenna
+diodes and antenna rounds of section 8.3, the TopMetal2 spacing of
+section 8 and the signature store's flow margin of section 7.5, is signed
+off in another (run signoff_run_6): both levels ended SIGNOFF PASS and
+every check of the project's own passed. The two runs measured the
+figures below.
 
 =============================== ================= ====================== ======================
-Figure                          Limit             signoff_run_3          signoff_run_5
+Figure                          Limit             signoff_run_3          signoff_run_6
 =============================== ================= ====================== ======================
 Lane logic cells                at most 39,000    15,997 at W = 5        15,997 at W = 5
 Top logic cells                 at most 27,000    2,066                  2,066
-Lane utilization, plan basis    at most 52%       49.2% routed           49.5% routed
-Lane power at the workload      at most 20.0 mW   18.52 mW               18.47 mW
-Lane clock network power        given             5.01 mW                4.99 mW
-Block power at the workload     given             83.05 mW               82.85 mW
-Lane setup / hold WNS           0 or better       +0.595 / +0.045 ns     +0.302 / +0.046 ns
-Top setup / hold WNS            0 or better       +0.919 / +0.157 ns     +0.891 / +0.170 ns
-Flat setup / hold WNS           0 or better       +0.613 / +0.049 ns     +0.320 / +0.046 ns
-Lane static IR drop             2.0%              0.104%                 0.105%
-Top static IR drop              1.0%              0.130%                 0.132%
+Lane utilization, plan basis    at most 52%       49.2% routed           49.6% routed
+Lane power at the workload      at most 20.0 mW   18.52 mW               18.48 mW
+Lane clock network power        given             5.01 mW                4.98 mW
+Block power at the workload     given             83.05 mW               82.84 mW
+Lane setup / hold WNS           0 or better       +0.595 / +0.045 ns     +0.664 / +0.023 ns
+Top setup / hold WNS            0 or better       +0.919 / +0.157 ns     +0.880 / +0.159 ns
+Flat setup / hold WNS           0 or better       +0.613 / +0.049 ns     +0.672 / +0.028 ns
+Lane static IR drop             2.0%              0.104%                 0.110%
+Top static IR drop              1.0%              0.130%                 0.131%
 Latency, final netlists         5,012, spread 0   5,012, spread 0        5,012, spread 0
-Antenna ratio, streamed top     under 200         not checked            202.1 to 203.5 at 13
-                                                                         gates (missed)
+Antenna ratio, streamed top     under 200         not checked            no marker
 TopMetal2 space, TM2.bR         at least 5 um     4 um (not checked)     5 um
-Signature enable path, before   at least +0.5 ns  +0.711 ns              +0.477 ns (missed)
+Signature enable path, before   at least +0.5 ns  +0.711 ns              +0.997 ns
 repair
 =============================== ================= ====================== ======================
 
@@ -1373,22 +1392,6 @@ The weaknesses that stand at sign-off are listed below with their reason.
   resets and on the order given in section 6. The split benches of the
   frame and apply bits use bench registers in place of the real stops,
   stations and pass registers, and model clock skew only.
-* The streamed top breaks the kit's antenna ratio of 200, read with a
-  diode or driver counted only from the metal that joins it, at 13
-  gates: ``hold8671`` on ``capture_pixels[4]`` (203.5 from Metal4),
-  ``hold9099`` on the port net ``in_cap_data[2]`` (203.0 from Metal4) and
-  ``hold9100`` on ``in_ref_data[7]`` (202.1 from Metal4), each in every
-  lane, and the top's ``hold2717`` on ``net2321`` (202.3 from Metal3), in
-  run signoff_run_5 (section 8.3). The router's check, with the lane's
-  repair of every net within 20% of the ratio, passed them.
-  ``make top-antenna-gds`` fails on them.
-* The signature store's enable path read +0.477 ns extracted before the
-  lane's repair round in run signoff_run_5, against the target of
-  +0.5 ns (section 7.5), with the SRAM input diodes of section 8.3 beside
-  its control pins; before them it read +0.711 ns (run signoff_run_3).
-  The cause within the path was not traced. ``make lane-rc-compare``
-  fails on it. The round that follows changed 199 cells, and the lane's
-  sign-off passed.
 * The bench's runs at W = 7 and 9 cover late reference lines only. The
   eleven cases of the locked bench are written for W = 5: regenerated at
   W = 9, ``drain`` times its ring reads to the W = 5 latency and fails

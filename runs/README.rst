@@ -110,6 +110,7 @@ signoff_run_3   both      f9ad792 make signoff   +0.595   0       +0.045   0    
 antenna_1       both      4475e66 layout checks  n/a      n/a     n/a      n/a       n/a   5 nets over 200; 61 TM2.bR
 signoff_run_4   both      f060066 make signoff   +0.535   0       +0.037   0         0     A_MEN +0.294 FAIL; stopped
 signoff_run_5   both      a936dc5 make signoff   +0.302   0       +0.046   0         0     497,639; 49.5%; 2 own checks FAIL
+signoff_run_6   both      2ed24b0 make signoff   +0.664   0       +0.023   0         0     498,878; 49.6%; every step passes
 =============== ========= ======= ============== ======== ======= ======== ========= ===== =================================
 
 Each run has a record of its own in this folder, titled with the run's
@@ -122,4 +123,6 @@ whole sign-off of the mended RTL is recorded in ``signoff_run_3.rst``,
 with its excerpts in ``signoff_run_3.txt``. The layout checks of the
 antenna diodes and TopMetal2 straps are recorded in ``antenna_1.rst`` (on
 the rebuilt commit 4475e66, before the diodes), ``signoff_run_4.rst`` and
-``signoff_run_5.rst``.
+``signoff_run_5.rst``, and the sign-off that passes both of the
+project's checks that failed there in ``signoff_run_6.rst``, with its
+excerpts in ``signoff_run_6.txt``.

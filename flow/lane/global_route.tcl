@@ -129,13 +129,14 @@ check_placement -verbose
 # ---------------------------------------------------------------------------
 # The diodes, their legalization and the antenna repair come after the
 # setup repair above, and the antenna repair puts jumpers on long nets and
-# diodes beside their gates. In run signoff_run_5 the repair had left every
-# path at its margin, and the stage's saved routes read the signature
-# store's enable path 0.14 ns under it (+0.461 ns against sign-off's
-# uncertainty, for the flow's +0.6); extraction after detailed routing read
-# +0.477 ns. So the saved routes are estimated again and setup is repaired
-# once more, incrementally; a pin that this repair splits from its diode
-# gets another, and the antenna repair runs again on what it changed.
+# diodes beside their gates; on the lane of run signoff_run_5 the stage
+# ended with an endpoint 0.018 ns under its margin. So the routes are
+# estimated again as they then stand and setup is repaired once more,
+# incrementally; a pin that this repair splits from its diode gets
+# another, and the antenna repair runs again on what it changed. The
+# estimate can still read a path better than its saved routes and
+# extraction do, which the signature store's margin covers
+# (constraints/twc_lane.flow.sdc).
 
 global_route -start_incremental
 estimate_parasitics -global_routing

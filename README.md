@@ -9,60 +9,60 @@ returns a defect map and a per-line summary. Each tap is processed by one
 hardened lane (`twc_lane`, four SRAMs), placed four times under the top
 level (`twc_top`).
 
-The design at commit a936dc5 is signed off: one `make signoff` from a
-fresh clone with an empty build folder (run `signoff_run_5`, 1 h 26 min)
+The design at commit 2ed24b0 is signed off: one `make signoff` from a
+fresh clone with an empty build folder (run `signoff_run_6`, 1 h 43 min)
 rebuilt both levels to GDS, ended SIGNOFF PASS on each level in its
-recorded run, and passed flat timing, scan shift, the four-state run, the
-netlist latency on every lane and the check of 5 um beside every TopMetal2
-strap. Two of the project's own checks in that run fail (section "Known
-issues"): 13 gates (three in each lane, one at the top) stay at 202.1 to
-203.5 against the kit's antenna
-ratio of 200 in the streamed top, the lanes' and SRAMs' metal and gates
-included, and the signature store's enable path reads +0.477 ns before
-the lane's repair round against its +0.5 ns target. That
-commit gives every input port of both levels, every SRAM input that a
-logic cell drives, every lane input and every gate that a lane drives a
-diode of its own beside it, and stands the top's TopMetal2 straps 5 um
-apart (specification, sections 8 and 8.3; `runs/antenna_1.rst` gives
-the faults on the layout before). Its RTL is that of commit f9ad792,
-which carries the spare cells and the signature store's clock of release
-1.2 and mends three RTL defects: the newest candidate's cost at WINDOW 7
-and 9, the main reset's clear of the top's input frame bit under lane 0's
-ring stop, and the ring reset's clear of `apply_ready` under the four
-registers that take `line_apply` (`runs/mend_1.rst`). The run's clone
-was moved before its phase 3 to commit 07f560f, which changes only the
-antenna check's paths; later commits change the picture script, the
-antenna check's marker names, run records and documents. The commit
-has not been released. Release 1.1 (commit f7fb33d, run `release_1_1_3`)
+recorded run, and passed every check of the project's own: flat timing,
+scan shift, the four-state run, the netlist latency on every lane, the
+signature store's enable path before the lane's repair round (+0.997 ns
+extracted against +0.5 ns), the antenna ratios of the streamed top with
+the lanes' and SRAMs' metal and gates (no marker), and the 5 um beside
+every TopMetal2 strap. That commit gives every input port of both
+levels, every SRAM input that a logic cell drives, every lane input and
+every gate that a lane drives a diode of its own beside it, and the last
+antenna rounds of both levels repair every net within 20% of the kit's
+ratio (specification, sections 8 and 8.3); the lane's flow holds the
+signature store's pins 0.7 ns inside sign-off's uncertainty and ends its
+global route with a closing setup repair (section 7.5). Its RTL is that
+of commit f9ad792, which carries the spare cells and the signature
+store's clock of release 1.2 and mends three RTL defects: the newest
+candidate's cost at WINDOW 7 and 9, the main reset's clear of the top's
+input frame bit under lane 0's ring stop, and the ring reset's clear of
+`apply_ready` under the four registers that take `line_apply`
+(`runs/mend_1.rst`). Later commits change only comments of the lane's
+flow constraints and global-route stage, the pending list, run records
+and documents. The
+commit has not been released. Release 1.1 (commit f7fb33d, run `release_1_1_3`)
 is the latest release, and releases 1.2 and 1.2.1 were rehearsed but not
 released (section "Releases 1.2 and 1.2.1"). The RTL is that of Release
 1.0 (frozen at commit c889140) with the mends. The lane is 1,170.24 x
 1,610.28 um (1.884 mm2) and the die 2,420.16 x 3,630.24 um (8.786 mm2,
 ratio 1.5).
 
-![twc_top, routed in run signoff_run_5: four lanes above the south band of port registers, stations and line timer](runs/signoff_run_5_top.png)
+![twc_top, routed in run signoff_run_6: four lanes above the south band of port registers, stations and line timer](runs/signoff_run_6_top.png)
 
 ## Targets and results
 
 The table gives each target of the specification against Release 1.1 (run
-`release_1_1_3`, commit f7fb33d) and the signed-off commit a936dc5 (run
-`signoff_run_5`). The rows of the RTL tests (late reference lines, reset
+`release_1_1_3`, commit f7fb33d) and the signed-off commit 2ed24b0 (run
+`signoff_run_6`). The rows of the RTL tests (late reference lines, reset
 splits, register paths between the resets) come from runs `mend_1` and
 `window_tests_1` on the same RTL. The runs' records are in `runs/`
-(`runs/release_1_1.rst` and `runs/signoff_run_5.rst` name each step), and
-`runs/signoff.csv` holds the figures of `signoff_run_5`. Release 1.0's
-figures are in `runs/release_1.rst`, and those of commit f9ad792 in
-`runs/signoff_run_3.rst`.
+(`runs/release_1_1.rst` and `runs/signoff_run_6.rst` name each step), and
+`runs/signoff.csv` holds the figures of `signoff_run_6`. Release 1.0's
+figures are in `runs/release_1.rst`, those of commit f9ad792 in
+`runs/signoff_run_3.rst`, and those of commit a936dc5, whose antenna and
+signature-path checks failed, in `runs/signoff_run_5.rst`.
 
-| Target | Specification | Release 1.1 | a936dc5, `signoff_run_5` |
+| Target | Specification | Release 1.1 | 2ed24b0, `signoff_run_6` |
 |---|---|---|---|
-| Lane power at the workload, sign-off | at most 20.0 mW (goal of `signoff/twc_lane.toml`) | 18.03 mW | 18.47 mW |
-| Lane clock network power | given, against 11.5 mW | 4.84 mW | 4.99 mW |
-| Block power at the workload | given, against 108.0 mW | 80.53 mW | 82.85 mW |
-| Lane utilization, plan's basis | at most 52.0% | 46.2% (71.1% on sign-off's basis) | 49.5% (72.8%), spare cells 1.65 points |
-| Lane cell area, routed | none | 465,586 um2 | 497,639 um2 |
+| Lane power at the workload, sign-off | at most 20.0 mW (goal of `signoff/twc_lane.toml`) | 18.03 mW | 18.48 mW |
+| Lane clock network power | given, against 11.5 mW | 4.84 mW | 4.98 mW |
+| Block power at the workload | given, against 108.0 mW | 80.53 mW | 82.84 mW |
+| Lane utilization, plan's basis | at most 52.0% | 46.2% (71.1% on sign-off's basis) | 49.6% (72.8%), spare cells 1.65 points |
+| Lane cell area, routed | none | 465,586 um2 | 498,878 um2 |
 | Spare cells | a mix within reach of every register group | none | lane 1,302 (16,598 um2), top 1,152 (14,762 um2) |
-| Signature enable path, extracted before repair | at least estimate - 0.1 ns and +0.5 ns | +0.038 ns (estimate +0.059) | **missed**: +0.477 ns (estimate +0.201); +0.711 in `signoff_run_3` |
+| Signature enable path, extracted before repair | at least estimate - 0.1 ns and +0.5 ns | +0.038 ns (estimate +0.059) | +0.997 ns (estimate +0.629) |
 | Throughput | 625 cycles per line | 625 | 625 |
 | End-to-end latency, RTL | at most 5,012 cycles, same on every lane | 5,012, spread 0 | 5,012, spread 0 |
 | End-to-end latency, final netlists | as above | 5,012 on every lane from four start states, spread 0 | same |
@@ -74,43 +74,43 @@ figures are in `runs/release_1.rst`, and those of commit f9ad792 in
 | Die outline, goal | ratio 1.5, at most 8,786,000 um2 | 2,420.16 x 3,630.24 um, 1.5000, 8,785,762 um2 | same |
 | Channels between lanes | at most 30 um | 29.76 and 26.46 um | same |
 | Lane routing | no overflow, no DRC | GR overflow 0; DR 0 after 5 passes; sign-off DRC 0 | GR overflow 0; sign-off DRC 0 |
-| Lane setup, sign-off | no negative slack | +0.175 ns (func, slow); +2.998 ns (shift, slow) | +0.302 ns; +2.296 ns |
-| Lane hold, sign-off | no negative slack | +0.050 ns (func and shift, fast) | +0.046 ns |
+| Lane setup, sign-off | no negative slack | +0.175 ns (func, slow); +2.998 ns (shift, slow) | +0.664 ns; +2.834 ns |
+| Lane hold, sign-off | no negative slack | +0.050 ns (func and shift, fast) | +0.023 ns |
 | Lane antennas, electrical | none | none | none |
-| Lane static IR drop | at most 2.0% | 0.084% at 18.0 mW | 0.105% at 18.5 mW |
-| Lane clock, sign-off (slow) | sign-off's clock limits | mean arrival 2.889 ns, skew 0.980 ns, port registers 0.502 ns | 2.989 ns, 1.396 ns, 0.253 ns |
+| Lane static IR drop | at most 2.0% | 0.084% at 18.0 mW | 0.110% at 18.5 mW |
+| Lane clock, sign-off (slow) | sign-off's clock limits | mean arrival 2.889 ns, skew 0.980 ns, port registers 0.502 ns | 2.981 ns, 1.405 ns, 0.231 ns |
 | Lane mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 27 of 30, 18 of 20 |
 | Lane sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (28 checks); at the release 29 | SIGNOFF PASS (28 checks) |
-| Top setup, sign-off | no negative slack | +0.939 ns (func, slow); +7.181 ns (shift, slow) | +0.891 ns; +7.688 ns |
-| Top hold, sign-off | no negative slack | +0.142 ns (func and shift, fast) | +0.170 ns |
+| Top setup, sign-off | no negative slack | +0.939 ns (func, slow); +7.181 ns (shift, slow) | +0.880 ns; +7.490 ns |
+| Top hold, sign-off | no negative slack | +0.142 ns (func and shift, fast) | +0.159 ns |
 | Top routing, DRC, LVS, antennas | pass | pass (0 router markers, 0 DRC) | pass (0, 0) |
-| Antenna ratios of the streamed top, lanes' and SRAMs' metal and gates included, a diode or driver counted from the metal that joins it (`top-antenna-gds`) | under the kit's 200 at every layer | not checked | **missed**: 13 gates at 202.1 to 203.5 (three lane nets in every lane, one top net); five nets at 210.6 to 264.3 on the rebuilt 4475e66 (`antenna_1`) |
+| Antenna ratios of the streamed top, lanes' and SRAMs' metal and gates included, a diode or driver counted from the metal that joins it (`top-antenna-gds`) | under the kit's 200 at every layer | not checked | pass, no marker; 13 gates at 202.1 to 203.5 on a936dc5 (`signoff_run_5`) |
 | TopMetal2 space beside lines wider than 5 um over runs of more than 50 um (kit's TM2.bR, `top-wide-space`) | at least 5 um | not checked (straps 4 um apart) | pass (straps 5 um apart); 61 markers on the rebuilt 4475e66 |
-| Top static IR drop | at most 1.0% | 0.131% at 80.5 mW | 0.132% at 82.8 mW |
+| Top static IR drop | at most 1.0% | 0.131% at 80.5 mW | 0.131% at 82.8 mW |
 | Top mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | 28 of 30, 15 of 20 |
 | Top size | about 9,000 logic cells (estimate) | 1,963 | 2,066 |
 | Top sign-off, whole | SIGNOFF PASS | SIGNOFF PASS (29 checks); at the release 30 | SIGNOFF PASS (29 checks) |
-| Flat timing, routed, sign-off parasitics, both modes, both corners | no negative slack, every lane pin group inside its budget | setup +0.198 ns, hold +0.050 ns; every group inside its own mode's budget | setup +0.320 ns, hold +0.046 ns; every group inside its own mode's budget |
+| Flat timing, routed, sign-off parasitics, both modes, both corners | no negative slack, every lane pin group inside its budget | setup +0.198 ns, hold +0.050 ns; every group inside its own mode's budget | setup +0.672 ns, hold +0.028 ns; every group inside its own mode's budget |
 | Flat timing, typical corner | no negative slack | func +2.492 / +0.105 ns, shift +7.885 / +0.105 ns | not run (`make release` only) |
-| `scan_en` timed in shift mode | at both levels and flat | timed; flat shift setup +2.638 ns, hold +0.523 ns (slow) | timed; flat shift setup +0.741 ns, hold +0.709 ns (slow; scan group) |
+| `scan_en` timed in shift mode | at both levels and flat | timed; flat shift setup +2.638 ns, hold +0.523 ns (slow) | timed; flat shift setup +3.153 ns, hold +0.728 ns (slow; scan group) |
 | Scan chains | per clock domain, balanced | lane 1,487 x 3 (`clk`), 75 (`ring_clk`); top 6,228, 6,227, 6,227, 363 | lane 1,503, 1,504, 1,504 (`clk`), 77 (`ring_clk`), each ending on the register tree; top 6,317, 6,321, 6,327, 373 |
 | Four-state after reset | no control output unknown | none in 5,000 samples | none in 5,000 samples |
 | Line and branch coverage | 90% each | lane 100%, 99.2%; top 100%, 99.4% | same |
 | Hand-off set and its bad-input checks | pass on the release build | both passed (`handoff_7`) | not run (`make release` only) |
-| Whole rebuild | one clean run, every step passing | `make release`, 2 h 0 min | `make signoff`, 1 h 26 min; two of its own checks fail (lane-rc-compare, top-antenna-gds) |
+| Whole rebuild | one clean run, every step passing | `make release`, 2 h 0 min | `make signoff`, 1 h 43 min, every step passing |
 
 Runs of Release 1.1: `lane_route_9`, `lane_signoff_7`, `lane_release_4`,
 `top_route_12`, `top_signoff_9`, `top_release_4`, `flat_routed_13`,
 `flat_typical_3`, `gate_final_8`, `handoff_7`, and the lane's cell classes
-in `runs/lane_classes_1_1.txt`. The steps of `signoff_run_5` and their
-lines are in `runs/signoff_run_5.rst` and `runs/signoff_run_5.txt`, the
+in `runs/lane_classes_1_1.txt`. The steps of `signoff_run_6` and their
+lines are in `runs/signoff_run_6.rst` and `runs/signoff_run_6.txt`, the
 defects' tests before and after the mend in `runs/mend_1.rst`, and the
 layout checks of the rebuilt commit 4475e66 in `runs/antenna_1.rst`.
 
 The mends add to each lane 51 delay flops of status samples and four
 synchronizer flops (the top 81 and four), and with the spare cells they
 take the lane from 46.2% to 49.2% on the plan's basis; the antenna
-diodes take it to 49.5%. The newest
+diodes take it to 49.6%. The newest
 candidate's copy at WINDOW 7 and 9 is not built at WINDOW 5.
 
 The lane's power went from 24.94 to 18.03 mW, almost all of it in the
@@ -176,13 +176,15 @@ The signature store's enable path (`u_ingress.period_line[*]` to
 because the macro clock led its registers by 2.5 ns. The signature store
 now takes its clock from the end of the register tree's root delay chain
 (lead about 1.5 ns, above its 1 ns input hold), and the flow's
-constraints hold its pins 0.6 ns inside sign-off's uncertainty. After
+constraints hold its pins 0.6 ns inside sign-off's uncertainty (0.7 ns
+from commit 33e8640). After
 detailed routing, before any repair round, the path reads +0.512 ns
 estimated and +0.745 ns extracted in the rehearsal and +0.570 and +0.711
 ns in `signoff_run_3` (`make lane-rc-compare`), and the lane takes one
-repair round in place of three. With the SRAM input diodes it read +0.201
-and +0.477 ns in `signoff_run_5`, under the +0.5 ns target (section
-"Known issues").
+repair round in place of three. With the SRAM input diodes and the 0.6 ns
+margin it read +0.201 and +0.477 ns in `signoff_run_5`, under the
++0.5 ns target; with the 0.7 ns margin +0.629 and +0.997 ns in
+`signoff_run_6`.
 
 ## Release 1.1
 
@@ -233,7 +235,7 @@ step passed; `runs/release_1.rst`). Its commit builds as it stands.
 
 The hand-off set and the documents that go with it are listed below with
 the run behind each. All come from commit f7fb33d (Release 1.1). No
-hand-off set has been made of commits f9ad792 or a936dc5, whose
+hand-off set has been made of commits f9ad792, a936dc5 or 2ed24b0, whose
 `make signoff` does not write one.
 
 | Deliverable | Where | Run |
@@ -291,35 +293,26 @@ the content of its inputs changes.
 
 ## Known issues
 
-These break the kit's rules or the project's own targets, though the
-sign-off command does not show them; each is a failing step of
-`make signoff` in `signoff_run_5` (commit a936dc5) and is listed with
-its figure, not eased.
+No check of the sign-off command or of the project fails on commit
+2ed24b0 (run `signoff_run_6`), and `tb/pending` holds the locked row `*`
+alone. The two project checks that failed on commit a936dc5 in
+`signoff_run_5` now pass:
 
-- `twc_top`, antenna ratio of the streamed layout (`make top-antenna-gds`,
-  the kit's cumulative ratio of 200 with a diode or driver counted only
-  from the metal that joins it): 13 gates stay over it, three in each
-  lane and one at the top, each at every layer from the one given up (`runs/signoff_run_5.rst`, section 3).
-
-  | Gate | Net | Where | From | Ratio |
-  |---|---|---|---|---|
-  | `hold8671` | `capture_pixels[4]` | every lane (reported once, in the lane's cell) | Metal4 | 203.5 |
-  | `u_lane0/hold9099` to `u_lane3/hold9099` | `in_cap_data[2]` (top nets `lane_input[2]`, `net892`, `lane_input[146]`, `lane_input[218]`) | every lane | Metal4 | 203.0 |
-  | `hold2717` | `net2321` | top | Metal3 | 202.3 |
-  | `u_lane0/hold9100` to `u_lane3/hold9100` | `in_ref_data[7]` (top nets `lane_input[25]`, `[97]`, `[169]`, `[241]`) | every lane | Metal4 | 202.1 |
-
-  The router's own check, with the lane's repair of every net within 20%
-  of the ratio, passed all of them. On the layout of commit 4475e66 the
-  same check found five nets at 210.6 to 264.3 (`runs/antenna_1.rst`).
-- `twc_lane`, signature store enable path before the repair round
-  (`make lane-rc-compare`, specification, section 7.5): +0.477 ns
-  extracted against the target of +0.5 ns (estimate +0.201 ns). The
-  lane's single repair round after it changed 199 cells, and the lane's
-  sign-off passed.
+- `make top-antenna-gds` found no marker. On a936dc5 it found 13 hold
+  buffers at 202.1 to 203.5, which the router's own check had left at
+  198.3 to 199.7; the last antenna rounds of both levels now read every
+  ratio at 80% of its value and stop if a net is left over 90%
+  (specification, section 8.3).
+- `make lane-rc-compare` read the signature store's enable path at
+  +0.997 ns extracted (estimate +0.629 ns) against +0.5 ns. On a936dc5 it
+  read +0.477 ns: the global-route stage's own estimate had read the path
+  at its 0.6 ns margin, but its saved routes read it 0.14 ns lower and
+  extraction agreed with them. The margin is now 0.7 ns, and the stage
+  ends with a closing setup repair (specification, section 7.5).
 
 The kit's recommended rule TM2.bR (`twc_top:drc:rule/TM2.bR`, 5 um beside
-a TopMetal2 line wider than 5 um over a run of more than 50 um) no longer
-fails: the straps stand 5 um apart, and `make top-wide-space` finds no
+a TopMetal2 line wider than 5 um over a run of more than 50 um) does not
+fail: the straps stand 5 um apart, and `make top-wide-space` finds no
 marker (61 on the layout of commit 4475e66).
 
 ## What is closed and what is open
@@ -339,21 +332,21 @@ beside the pins of the lanes, the SRAMs and both levels' inputs, and the
 lane's scripted ECO round (one round); the layout checks that the
 sign-off command does not make: antenna ratios of the streamed top with
 the macros' metal and gates, and the kit's recommended TopMetal2 space
-TM2.bR, each seen to fail on the layout of commit 4475e66 (`antenna_1`);
-sign-off of both levels of commit a936dc5 in `signoff_run_5`, with flat
+TM2.bR, each seen to fail on the layout of commit 4475e66 (`antenna_1`),
+and the antenna check again on that of a936dc5 (`signoff_run_5`);
+sign-off of both levels of commit 2ed24b0 in `signoff_run_6`, with flat
 timing at the slow and fast corners, scan shift through every chain, the
-four-state run, the netlist latency on every lane and the TopMetal2
-check; Release 1.0 (`release_1`, commit 0e03028) and Release 1.1
-(`release_1_1_3`, commit f7fb33d) with their hand-off sets; CI with
-coverage (passed on a clean clone of commit b9f33c8 with an empty HOME;
-later commits change the antenna check's marker names and documents). `tb/pending` holds the locked row `*` alone, and there are no
-'tool:' rows.
+four-state run, the netlist latency on every lane, the signature store's
+enable path and both layout checks passing; Release 1.0 (`release_1`,
+commit 0e03028) and Release 1.1 (`release_1_1_3`, commit f7fb33d) with
+their hand-off sets; CI with coverage (passed on a clean clone of commit
+b9f33c8 with an empty HOME; not yet run on later commits). `tb/pending`
+holds the locked row `*` alone, and there are no 'tool:' rows.
 
-Open: no release has been made of commit a936dc5 (its hand-off set,
+Open: no release has been made of commit 2ed24b0 (its hand-off set,
 `signoff run --release` and flat timing at the typical corner are made only
 by `make release`), and releases 1.2 and 1.2.1 have not had their clean
-release run at commit 445f30d. The two known issues above stand.
-Release 1.1 and the 1.2 rehearsal were
+release run at commit 445f30d. Release 1.1 and the 1.2 rehearsal were
 built with the top's TopMetal2 straps 4 um apart and with diodes at the
 lane pins on the top's side only, and neither layout check was run on
 them.
@@ -368,8 +361,8 @@ in the integration notes (section 12) or the specification (section 12.1).
   and the top's over its TopMetal2 pins, each with ideal supplies; no run
   combines the two drops. Metal5 straps stand over the SRAMs only.
 - The lane's registers spread over about 1.4 ns at the slow corner
-  (sign-off's clock skew 1.396 ns in `signoff_run_5`, 0.980 ns in 1.1),
-  with the port registers of `clk` within 0.253 ns of their mean; the
+  (sign-off's clock skew 1.405 ns in `signoff_run_6`, 0.980 ns in 1.1),
+  with the port registers of `clk` within 0.231 ns of their mean; the
   clock check passes, and the top's tree is balanced to the lane's mean.
   Registers behind clock gates lead that spread, so scan chains end on
   the register tree.
