@@ -340,7 +340,8 @@ four-state run, the netlist latency on every lane, the signature store's
 enable path and both layout checks passing; Release 1.0 (`release_1`,
 commit 0e03028) and Release 1.1 (`release_1_1_3`, commit f7fb33d) with
 their hand-off sets; CI with coverage (passed on a clean clone of commit
-b9f33c8 with an empty HOME; not yet run on later commits). `tb/pending`
+423a416 with an empty HOME in about 13 min; later commits change only
+this README line). `tb/pending`
 holds the locked row `*` alone, and there are no 'tool:' rows.
 
 Open: no release has been made of commit 2ed24b0 (its hand-off set,
